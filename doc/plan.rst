@@ -1,8 +1,384 @@
 Edenite-ROP write unit: plan
 ============================
 
-.. This file is the specification of the implementation. doc/interface.rst holds
-   what is seen at the ports and registers.
+Edenite-ROP is the sparse render-target write unit of one render backend. It takes
+2x2 quads from the color and depth pipes on four west ports, finds the 64 KB tile
+that each quad writes, drops writes to tiles that are not resident or not mapped, and
+merges the rest into 64-byte blocks that leave on two east write ports. We build it
+as two levels. ``rop_slice`` is a hardened partition, placed four times, with an
+input queue, the tile translation and residency caches, the write-combine buffer and
+its eviction. ``rop_write`` is the top. Its west strip holds the input registers, the
+surface check and the crossbar that sends each quad to its slice. Its east strip
+holds the two egress arbiters, the second-level translation cache (L2) and the fill
+unit on the AXI4 read port. The AXI4-Lite slave, the counters and the remap drain
+controller sit at the north end of the channel between the two slice columns. The
+ports, registers and ordering rules are given in the interface specification and
+are not repeated here.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``core_clk``
+     - 0.938 ns
+     - 10 ns
+     - Slices, crossbar, L2, fill unit, egress, drain controller, register file,
+       counters and perf events
+   * - ``ctrl_clk``
+     - 1.876 ns
+     - 10 ns
+     - AXI4-Lite slave only
+
+``ctrl_clk`` is ``core_clk`` divided by two in the GPU's clock generator and arrives
+on a separate pin, with each rising edge on a rising edge of ``core_clk``. Both clocks
+are defined in one SDC and timed together. There are no asynchronous crossings and
+no synchronizers, and the slices see ``core_clk`` only.
+
+The register file is in the core domain, so the only paths between the clocks are
+the slave's access strobe, address and write data into the register file and the
+read data coming back. With coincident edges the timer gives each of them one core
+period without any exception in the SDC. A path from ``ctrl_clk`` is captured at
+the next ``core_clk`` edge, and a path from ``core_clk`` launched at the edge between
+two ``ctrl_clk`` edges is captured at the next ``ctrl_clk`` edge.
+
+The slave raises its strobe for one ``ctrl_clk`` cycle and holds address and data
+with it. The register file sees the strobe at two core edges and acts at the first,
+where the strobe is high and its registered copy is low. It loads the read data
+register at that same edge, and the slave takes the read data at its next edge, so
+an access always takes two core cycles and the slave does not wait on the core domain.
+The slave keeps the strobe low for at least one ``ctrl_clk`` cycle between accesses,
+because an access right behind another would otherwise not be seen. We use a level
+strobe rather than a toggle because a control reset alone would leave a toggle out of
+step with the core's copy and make up an access.
+
+These paths only work if both clocks reach the register file together. The
+``ctrl_clk`` tree is delayed at its root to match the insertion delay of the
+``core_clk`` tree at the register file, and the skew between the two clocks at
+these registers must stay within 30 ps at SS and FF. The flat timing run across the
+hierarchy checks it. SRAM clock pins are taken off the macro tree and hung on the
+register tree, to keep each SRAM in step with the flops that drive and capture it.
+
+Pipeline
+--------
+
+The hit path below is counted from the west input register and assumes no
+contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Work
+   * - 0
+     - top, west strip
+     - West input register.
+   * - 1
+     - top, west strip
+     - Range check against the surface's descriptor, relative tile, tile key and slice
+       hash. Quads out of range or without byte enables are dropped.
+   * - 2
+     - top, west strip
+     - Crossbar arbitration (round robin for each slice, one credit spent) and the
+       crossbar output register.
+   * - 3
+     - slice
+     - Slice input register. The input queue is bypassed when it is empty.
+   * - 4
+     - slice
+     - Translation and residency macros read (address latched at the end of cycle 3),
+       tag compare and way select.
+   * - 5
+     - slice
+     - Physical block address and the match against all combine entries in one
+       stage. Quads on a tile that is not resident or not mapped are dropped.
+   * - 6
+     - slice
+     - Merge or allocate decision, dword-valid update, bank and row.
+   * - 7
+     - slice
+     - Combine SRAM write.
+
+The eviction path is counted from the cycle in which the slice selects a closed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0 to 3
+     - Rows 0 to 3 read from the block's bank, one a cycle.
+   * - 4
+     - Row 3 lands in the bank's block buffer, which now holds the whole block.
+   * - 5, 6
+     - Beats 0 and 1 in the slice output register (``blk_valid``).
+   * - 6, 7
+     - Beats 0 and 1 in the top's egress register.
+   * - 7, 8
+     - Beats 0 and 1 in the east output register, beat 1 with ``wrM_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycle 0
+     - Ends with
+     - Without contention
+     - Bound
+   * - Hit quad
+     - West input register
+     - Combine SRAM write
+     - 7
+     - 11
+   * - Eviction
+     - Block selected
+     - Last beat in the east output register
+     - 8
+     - 9
+
+The hit path leaves four cycles of its bound spare, for a transit register or a
+longer lookup if the floorplan needs one. The eviction path has one spare cycle.
+
+"Without contention" is defined in the interface specification, section Latency. In
+terms of this pipeline it means that the quad finds its slice's input queue empty and
+no stage ahead of it stopped by a miss, that the merge does not write the block's
+bank while its four rows are read, and that the egress grants the block at once
+because the port is ready and the pair's other slice is idle. Latency runs must state
+these conditions.
+
+Flow control. The crossbar holds ``SLICE_CREDITS`` (8) credits for each slice. A
+credit comes back about five cycles after it is spent (sent in cycle 2, returned
+by the slice the cycle after the quad enters its lookup, registered in the top), so
+eight credits keep one quad a clock flowing into each slice. ``blk_ready`` comes from
+a flop, so the egress keeps a two-beat skid buffer for each slice to take the beat
+already on its way when ready falls. On the east side ``wrM_ready`` is captured in a
+flop and the east output stage is a two-beat skid buffer, to keep the 470 ps input
+budget away from the enables of some 320 data flops. A fill response is not
+stalled (``fill_rready`` stays high), so an install takes the L2 macros ahead of any
+lookup.
+
+Rate. A slice takes one quad a clock, so the unit takes four when the four ports'
+quads fall on different slices. A slice evicts one 128-bit row a clock and each east
+port takes one 256-bit beat a clock from its two slices (``wr0`` from slices 0 and 2,
+``wr1`` from slices 1 and 3), so the unit sends one block a clock. The egress
+arbitrates between the two slices of a pair per block, round robin, so the two beats
+of a block stay back to back.
+
+Misses. The slice pipeline is in order and stops on a miss. The quad waits at the
+lookup stage while the slice asks the top over its miss port, installs the returned
+line and looks the quad up again. Translation misses go to the L2, which misses to
+the fill port. Residency misses go to the fill unit directly.
+
+Address mapping and lookup tables
+---------------------------------
+
+The tile is address bits 43:16. The top subtracts the descriptor's first tile to get
+the relative tile, which must fit in 18 bits, so a surface spans at most 2^18 tiles of
+64 KB (16 GB). The tile key is ``{surface, relative tile}``, 22 bits. The slice hash
+folds the key into two bits, the even key bits into bit 0 and the odd bits into
+bit 1. Relative tile bits 0 and 1 are key bits 0 and 1, so tiles 4k to 4k+3 of one
+surface go to four different slices. The slice receives the surface, the relative
+tile and address bits 15:4 (``in_offset``), and forms the 30-bit physical block
+address ``{PFN, addr[15:6]}`` in cycle 5.
+
+Translation cache. Two ways of 256 sets, one fakeram7_256x34 for each way, indexed by
+relative tile bits 9:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33
+     - valid
+   * - 32:21
+     - tag, ``{surface, tile[17:10]}``
+   * - 20
+     - mapped
+   * - 19:0
+     - PFN
+
+Tile bits 1:0 need not be stored. With the surface and tile bits 17:2 fixed, the four
+values of tile bits 1:0 give four different slice numbers, so inside one slice they
+follow from the rest of the key. For example, tiles 8 to 11 of surface 3 land in
+four different slices, so the slice that holds tile 9 never sees tiles 8, 10 or 11
+and needs no bits to tell them apart. An install goes to an invalid way of the set
+if there is one, otherwise to the way named by a single replacement bit for the whole
+cache, which flips on each install.
+
+Residency cache. 256 direct-mapped lines of 64 tiles. The bits are in the
+fakeram_256x64 and the tags in the fakeram7_256x32. A line holds relative tiles
+``64n`` to ``64n+63`` of one surface and tile bits 5:0 select the bit. The index is
+tile bits 13:6 with the surface XORed into its upper four bits, and the tag is valid
+and ``{surface, tile[17:14]}``, 9 of the 32 bits. The XOR keeps the color and depth
+surfaces, which are written at the same relative tiles, from evicting each other
+(surfaces 1 and 2 at relative tile 0 use lines 16 and 32). Note that a slice only
+ever reads the quarter of a line's bits that hash to it. We keep the whole line
+because the fill returns it and the macro is 64 bits wide anyway.
+
+L2. 256 direct-mapped lines of 128 bits in two fakeram_256x64 side by side. A line
+holds the four tile-table entries of one 16-byte table line (relative tiles ``4n`` to
+``4n+3``), each stored as mapped and PFN (21 bits). The line's valid bit and
+tag ``{surface, tile[17:10]}`` (13 bits) are kept in its spare bits. That uses
+4 x 21 + 13 = 97 of the 128 bits, and the L2 needs no tag macro. The index is tile
+bits 9:2 with the surface XORed into its upper four bits, for the same reason as
+above. The four
+entries of a line belong to four different slices.
+
+Fill IDs. A slice has at most one miss outstanding, so each fill ID (interface
+specification, section Fill port) has at most one read outstanding. The fill unit
+keeps one entry for each of the eight IDs with the slice, the kind and the address,
+and needs no reorder buffer. Two slices that miss in one L2 line each read it under
+their respective IDs, and the second install writes the same line again. A response
+with an error installs nothing and is passed to the slice as ``rsp_error``.
+
+Memories
+--------
+
+Only released shapes are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per slice
+     - Top
+     - Total
+     - Organisation
+   * - Translation cache
+     - fakeram7_256x34
+     - 2
+     -
+     - 8
+     - one macro a way, 256 sets
+   * - Residency bits
+     - fakeram_256x64
+     - 1
+     -
+     - 4
+     - 64 tiles a line, direct mapped
+   * - Residency tags
+     - fakeram7_256x32
+     - 1
+     -
+     - 4
+     - valid and tag of each line
+   * - Combine data
+     - fakeram7_128x64
+     - 4
+     -
+     - 16
+     - two banks by two halves
+   * - L2
+     - fakeram_256x64
+     -
+     - 2
+     - 2
+     - side by side, one 128-bit line
+   * - Total
+     -
+     - 8
+     - 2
+     - 34
+     -
+
+The withdrawn fakeram_256x128 held the combine data of a slice and the L2. A
+build-time script writes the flow's macro list from the kit's without the 256x128,
+and both levels read only that list. The hand-off shows that no netlist instantiates
+the withdrawn shape.
+
+Combine data rebank. A block is four 128-bit rows, one quad each. Entry ``e`` sits in
+bank ``e % 2`` at rows ``4*(e/2)`` to ``4*(e/2)+3``. Each bank is two fakeram7_128x64,
+one for dwords 0-1 and one for dwords 2-3 of the row. For example, entry 5 is in bank
+1 at rows 8 to 11, and a quad on row 2 of that block writes row 10 of both halves of
+bank 1. The macros are single port with no write mask, so a half-row is written
+whole, and a half in which the quad sets no dword is not enabled. The allocator puts
+a new block in the bank opposite to the last allocation when that bank has a free
+entry.
+
+SRAM read cycle. The kit provides a typical view only, so these figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Core period less setup uncertainty
+     - 910
+   * - Clock to output at the typical view
+     - 218
+   * - Clock to output derated by 10%
+     - 240
+   * - Left for logic after a read (910 less 240)
+     - 670
+   * - Macro input setup
+     - 50
+
+Each bank's two macros feed the block buffer of that bank, so the read route has no
+bank multiplexer and the read lands in a flop in the cycle after the read. The bank
+is chosen at the output of the block buffers, a cycle later. In the lookup the 670 ps
+cover the tag compare and way select of cycle 4.
+
+Write-combine buffer and eviction
+---------------------------------
+
+Each entry keeps its state in flops, because all entries are matched in one stage.
+The state is the block address (30 bits), a 16-bit mask, a write-through flag with
+its row, and whether the entry is free, open or closed. For a merged block the mask
+holds one valid bit for each of the 16 dwords. For a write-through block it holds the
+16 byte enables of its one row.
+
+Merging rules. A quad is whole when each dword has all four byte enables set or none.
+
+- A whole quad merges into the open entry of its block address, or allocates a new
+  entry when there is none.
+- A whole quad that sets only one dword of a pair (dwords 0-1 or 2-3 of its row) whose
+  other dword is already valid closes the entry and allocates a new one. Writing the
+  half-row would otherwise overwrite the valid dword. For example, a quad setting
+  only dword 1 of row 2, after an earlier quad set dword 0 of row 2, opens a new
+  block.
+- A quad that is not whole is written through. Any open entry of its block is closed
+  first, then the quad takes a new entry that closes at once.
+
+A block closes when all 16 dwords are valid, when one of the rules above closes it,
+when its bank runs short of free entries, or at a fence. Closed blocks leave the
+slice in the order in which they closed. Entries that close in the same cycle are
+queued oldest allocation first, so a flushed entry always leaves before the entry
+that replaced it.
+
+Hazards between neighbouring quads:
+
+- A quad in cycle 5 whose block the quad ahead is allocating in cycle 6 merges into
+  that new entry by bypass. A write-through entry is never a bypass target.
+- An entry that the quad ahead closes in cycle 6 is removed from the match of the
+  quad behind, which then allocates a new entry. That entry closes later, so it
+  leaves later.
+- An entry can be selected for eviction no earlier than the cycle after its last SRAM
+  write, and it is free again only after its last row has been read.
+- When a bank has fewer than two free entries, its oldest open entry is closed, so
+  an allocation never waits for an eviction.
+
+Eviction. At full rate a slice needs one row write and one row read a clock on two
+single-port banks, so the banks are fully used and eviction must not depend on the
+order in which quads arrive. The slice keeps the closed entries of each bank in a
+queue, and a second one-bit queue records which bank closed each block. In each
+cycle the eviction reads one row, from the bank that the merge is not writing, for
+the oldest closed block of that bank, into that bank's block buffer. When neither
+bank is written it reads for the older of the two blocks, and a bank whose buffer
+still holds a block that has not been sent is not read. The output sends the two
+block buffers in the order of the one-bit queue. A block whose bank is
+not written is read in four consecutive cycles, which gives the eviction path above.
+For example, with quads arriving A A B B on blocks in opposite banks, the merge
+writes each bank for two cycles at a time and the eviction reads the other bank
+meanwhile, so reading still runs at one row a clock.
 
 Slice boundary
 --------------
@@ -71,3 +447,308 @@ holds a quad in cycle 2, the slice's input register in cycle 3. For an eviction
 selected in slice cycle 0, the slice presents the first beat in cycle 5 and the last
 in cycle 6. The top's egress register and the east output register add one cycle
 each, so the last beat is at the east port in cycle 8.
+
+Remap fence
+-----------
+
+A fence runs in this order:
+
+1. Software writes FENCE.START. The drain controller raises ``fence_req`` to the four
+   slices and stops the crossbar, which stalls the input of all slices in the same
+   cycle. Each slice stops taking quads out of its input queue.
+2. Quads past the queues (at most five, in slice cycles 3 to 7) finish under the
+   cached mapping. A quad that waits for a fill gets it, installs it and uses it.
+3. When its pipeline is empty a slice closes all open entries and evicts them, and
+   at the same time walks its translation and residency macros to clear their valid
+   bits. The top walks the L2 in the same way.
+4. The fence completes when all four slices have raised ``fence_done``, the egress is
+   empty and no fill is outstanding. ``fence_req`` then falls and the quads held in
+   the queues go on under the new mapping. With HOLD set, only the west ports stay
+   not ready until RELEASE, and the logic behind them runs on.
+
+Quads in the input queues wait for the fence because they have not been translated
+yet, and translating them afterwards under the new mapping is correct. Letting them
+through would also break the drain bound. Each of the eight queued quads could open
+one more block, adding four cycles each, about 287 + 32 = 319 cycles.
+
+Drain bound. With the buffer full when the fence starts, each of the five quads past
+the queues can open one block, and the blocks leave at one row a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``COMBINE_ENTRIES`` 64
+     - ``COMBINE_ENTRIES`` 48
+   * - Stop the crossbar
+     - about 3
+     - about 3
+   * - Blocks to evict (entries + 5)
+     - 69
+     - 53
+   * - Rows at one a clock
+     - 276
+     - 212
+   * - Selection of the last block to its last beat
+     - 8
+     - 8
+   * - Total, against the limit of 300
+     - about 287
+     - about 223
+
+The walks take 256 cycles and start when the pipeline is empty, about 8 cycles into
+the fence, so they end near cycle 264. At 64 entries the eviction sets the time of
+the fence. At 48 entries the walk does, at about 264 cycles, which is still inside
+the limit. The bound assumes that no miss is waiting when the fence starts. A fill
+outstanding at the start delays the fence by the fill's latency.
+
+Resets
+------
+
+Each domain has a synchronous, active-low reset, registered where it enters
+the top. Every ready and valid output comes from a flop that is cleared by that
+register, so a port goes quiet at the second rising edge that samples its reset low.
+The slice registers ``core_rst_n`` once more, so the wire across the die is timed like
+any other slice input. A port cannot go quiet at the first edge, because that would
+need a path from the reset pin through to the output. The design review of the plan
+(finding R8) shows that it does not fit. The reset input delay of 469 ps (half the
+core period), the east output budget of 470 ps and the 28 ps uncertainty add up to
+967 ps against a period of 938 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Clears
+     - Keeps running
+   * - ``core_rst_n``
+     - Combine buffers, queues, credits, block buffers, the fill ID table, fence state,
+       register file, descriptors and counters. Work in flight is lost.
+     - AXI4-Lite slave
+   * - ``ctrl_rst_n``
+     - AXI4-Lite slave
+     - Everything in the core domain, including the register file, descriptors,
+       fence state and counters
+
+Core reset. The memory fabric's side of ``wr0``, ``wr1`` and ``fill`` is reset by the
+same signal, so no beat or read is left half done. The valid bits of the lookup
+caches are in SRAM, where they survive reset and power up random. After
+``core_rst_n`` rises, each slice walks its 256 translation sets and residency lines and
+the top walks the 256 L2 lines, one write a clock. ``init_done`` is low during the
+slice's walk, and the west ports stay not ready until all four slices and the L2 have
+finished. A quad offered in the first cycle after the reset therefore waits for
+``ready``. While the core domain is in reset the slave still answers on time. A read
+returns the register's reset value and a write is lost.
+
+Control reset. The slave's strobe is forced low, so the core domain sees no access
+until the slave starts a new one. The first access after the control reset is served
+normally, because the register file's copy of the strobe is low by then.
+
+Modes and scan
+--------------
+
+``func`` is the mission mode. ``shift`` holds ``scan_en`` at 1 and runs both clocks at
+10 ns. The design is full scan. Clock gates are the kit's ICGx1_ASAP7_75t_R behind the
+clock-gate wrapper, with ``scan_en`` on the cell's test enable, so the gated clocks
+run during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+   * - 2 in each slice, 8 in all
+     - ``rop_slice``, stitched in the slice's layout
+     - ``core_clk``
+   * - 7
+     - top, core domain
+     - ``core_clk``
+   * - 1
+     - top, control domain
+     - ``ctrl_clk``
+
+The 16 chains keep to their clock domain, so no lockup latch is needed.
+
+Sizes and margins
+-----------------
+
+Cells. These are first estimates, to be replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+   * - ``rop_slice``
+     - about 25,000
+   * - Four slices
+     - about 100,000
+   * - Top's own logic
+     - about 15,000
+   * - Total
+     - about 115,000
+
+The combine entries move the slice's size most, because each one carries an address
+comparator and its state in flops. ``COMBINE_ENTRIES`` is planned at 64 and is set
+once, after the first synthesis of the slice, from its cell count against the
+estimate above. Any value from 48 to 64 is accepted. The rates and latencies do not
+depend on it, and the drain gets shorter.
+
+Macro area of a slice, from the kit's abstracts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram7_256x34
+     - 8.93 x 42.0
+     - 2
+     - 2 x 375.1 = 750.1
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 1
+     - 702.2
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 1
+     - 351.1
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 4
+     - 4 x 361.2 = 1,444.6
+   * - Total
+     -
+     - 8
+     - 3,248
+
+Slice outline. With a first estimate of about 3,500 um2 of cells and 3,250 um2 of
+macros at 53% utilisation, the slice needs about 12,750 um2, for example 150 x 85 um.
+Utilisation here is standard cells with taps plus macros over the slice's core area,
+measured on the routed slice. The outline is fixed at RTL freeze from that
+measurement.
+
+Die. Two slices and a 12 um channel make the die 2 x 85 + 12 = 182 um tall. Taking
+the die about twice as wide as tall, 365 um, leaves 365 - (2 x 150 + 12) = 53 um for
+the west and east strips, about 26 um each in the first estimate. At the slice's cell
+density (3,500 um2 for 25,000 cells) the top's 15,000 cells need about 2,100 um2,
+again a first estimate.
+With the two L2 macros (1,404 um2) that is about 3,500 um2 in some 9,650 um2 of
+strips, which leaves room for the crossbar's wiring and the repeaters.
+
+Pins. The west edge carries four quad ports of 194 signals, 776 pins on 182 um. The
+east edge carries two write ports of 321 signals and the fill port of 179, 821 pins.
+At the M4 pitch of 48 nm an edge of 182 um has about 3,790 tracks, so either edge
+uses about one track in five. The AXI4-Lite port (106 signals), the perf events (12),
+scan (33), clocks and resets (4) are placed on the north edge.
+
+Descriptors. The 16 descriptors need 16 x (56 range + 24 table base + 24 bitmap base)
+= 1,664 flops, plus 16 valid bits. The design review of the plan (finding R10) showed
+that they do not fit at the north end of the vertical channel, which also holds
+repeaters and the clock trunk. The range fields and valid bits (912 flops) therefore
+sit in the west strip beside the surface check, and the table and bitmap bases
+(768 flops) in the east strip beside the fill unit.
+
+Crossing buses. The crossbar's bus to slice 2 (180 wires) crosses slice 0, and slice
+0's block bus (321 wires) crosses slice 2. The south row is the same with slices 1
+and 3. An 85 um slice has about 1,330 M6 tracks at the 64 nm pitch, fewer where the
+top's M6 straps run, so the worst slice gives up about a quarter of them. Each
+crossing is about 150 um of unrepeated M6 (about 50 ps, an estimate) with its
+repeaters in the vertical channel.
+
+Floorplan
+---------
+
+::
+
+          north edge: AXI4-Lite, clocks, resets, perf, scan
+   +-------+-------------+----+-------------+-------+
+   |       |   slice 0   |    |   slice 2   |       |
+   |       |     NW      |    |     NE      |       |
+   | west  +-------------+    +-------------+  east |
+   | strip |        horizontal channel      | strip |
+   |       +-------------+    +-------------+       |
+   |       |   slice 1   |    |   slice 3   |       |
+   |       |     SW      |    |     SE      |       |
+   +-------+-------------+----+-------------+-------+
+      quads in         vertical channel        blocks out
+
+The die is about twice as wide (west to east) as it is tall. The slices form a 2x2
+array with channels of at most 12 um between them. The west strip holds the input
+registers, the surface check with the descriptors' range fields, and the crossbar.
+The east strip holds the egress, the fill unit with the descriptors' table bases,
+and the two L2 macros. The AXI4-Lite slave, the counters and the drain controller sit
+at the north end of the vertical channel, under the AXI4-Lite pins.
+
+Each slice has its quad input on its west edge and its block output on its east edge,
+both as M4 pins, and its miss, fence, status, event, scan, clock and reset pins on
+the edge that faces the horizontal channel. The north slices are placed as drawn
+and the south slices mirrored about the horizontal axis, so that edge faces the die's
+centre in all four. Inside a slice the lookup macros sit in the west half, near the
+quad input, and the four combine macros form a 2x2 group in the east half, near the
+block output. Each macro's pin edge faces the logic that uses it.
+
+The slices route on M1 to M5 and the top on M1 to M7, with M8 and M9 for power. The
+buses that cross the other column run over the slices on M6, with repeaters in the
+vertical channel.
+
+Power grid
+----------
+
+In a slice, M1 and M2 carry the follow-pins and M5 the straps, with M4 to M5
+connections over the M4 supply bars of each SRAM. The slice's supply pins are its M5
+straps. At the top, M8 and M9 carry power, with narrow M6 and M7 straps only where
+they are needed to reach the slices' M5 and the top's own rows.
+
+The static IR drop limit of 3% a rail is shared between the levels because their drops
+add. A slice is allowed 1% and the top 2%. Each SRAM is taken at 2.5 mW, 20 mW for the
+eight macros of a slice. The top's grid carries the current of all 34 macros, 85 mW.
+
+Clock structure
+---------------
+
+``core_clk`` and ``ctrl_clk`` enter at the north edge over the vertical channel. The
+core tree runs a trunk down the vertical channel and a branch along the horizontal
+channel to the west and east strips. The branch also feeds the slices' clock pins,
+which sit on the slice edge facing that channel. The top's tree is balanced against
+the insertion delay inside the slices. The ``ctrl_clk`` tree is small and sits at the
+north end of the channel, delayed to the core tree as described under Clocking.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Period
+     - 938 ps ``core_clk``, 1,876 ps ``ctrl_clk``, 10 ns in ``shift``
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold, plus 5% OCV
+   * - Skew between ``core_clk`` and ``ctrl_clk`` registers
+     - at most 30 ps at SS and FF
+   * - Reset inputs
+     - 50% of their clock's period outside, registered at entry
+   * - West ports
+     - 375 ps in and out
+   * - East write and fill ports
+     - 470 ps in and out
+   * - AXI4-Lite
+     - 845 ps in and out
+   * - Full drain
+     - about 287 cycles (estimate), limit 300
+   * - SRAM read
+     - 240 ps clock to output (estimate from the typical view), 50 ps setup
+   * - Cells
+     - about 25,000 a slice and 15,000 in the top's own logic (first estimate)
+   * - SLVT
+     - at most 35% of cells at each level
+   * - Static IR drop
+     - 1% in the slice, 2% at the top
+   * - Trial placement
+     - worst slack at SS, with scan flops, clock gates, OCV and uncertainty, no
+       worse than -47 ps (5% of the period)

@@ -1,0 +1,138 @@
+Design review of the plan
+=========================
+
+The table lists the findings of the review of the plan, each with the case that made
+it fail, the fix now in the specification and the run that covers it, marked open
+until that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Four quads fill block X and the fourth closes it in cycle 6 while the next
+       quad, an overdraw of row 0, matches X in cycle 5. The overdraw merges into X
+       after the eviction has read row 0, so it is lost or lands in an entry that has
+       been reused. An oldest-first close and a write-through block taken by the
+       allocation bypass fail in the same way.
+     - An entry closed in cycle 6 is removed from the match of the quad behind. A
+       write-through entry is never a bypass target. An eviction starts no earlier
+       than the cycle after the entry's last SRAM write.
+     - Bench run ``test=combine``, case "overdraw after close", and model check
+       pipeline.m (open)
+   * - R2
+     - serious
+     - Full-coverage quads arriving A A B B (neighbouring blocks in opposite banks) or
+       A B A B (two ports on one slice) write both banks every few cycles. Four
+       back-to-back eviction reads keep colliding with the writes, and a slice takes
+       only 0.57 to 0.67 quads a clock.
+     - The eviction works on the oldest closed block of each bank at once. It reads
+       one row a cycle from the bank that the merge is not writing, into a block
+       buffer for each bank, and blocks still leave in the order they closed.
+     - Bench run ``test=workload``, FIGURE quads_per_kcycle and blocks_per_kcycle
+       (open)
+   * - R3
+     - serious
+     - A quad in slice 1 waits for a residency fill when a fence starts. If fills
+       issued before the fence are dropped, the slice hangs, and the fence still
+       completes with blocks of the old mapping in that slice.
+     - Quads past the input queues finish, and a waiting quad uses its fill as
+       usual. The fence completes only when the pipelines, entries, block buffers and
+       walks of all slices are done, the egress is empty and no fill is outstanding.
+     - Bench run ``test=fence``, case "fence with fill outstanding", and model check
+       messages.m (open)
+   * - R4
+     - serious
+     - The valid bits held in the lookup SRAMs survive reset and power up random, and
+       clearing them takes 256 writes to a single-port macro. A quad just after reset
+       or after a short fence hits a stale line and is written to an unmapped tile.
+     - A 256-cycle walk clears the lookup caches after core reset, with the west
+       ports not ready meanwhile, and during each fence, whose completion waits for
+       it.
+     - Bench runs ``test=reset_core``, case "first access after core reset", and
+       ``test=drops``, case "fence unmaps a cached tile" (open)
+   * - R5
+     - serious
+     - A core reset alone in mid-traffic drops ``wr0_valid`` between the two beats of
+       a block, and clears the fill ID table while ID 3 is outstanding, so a later
+       read with ID 3 takes the old response.
+     - The fabric's side of the east write and fill ports is reset by ``core_rst_n``
+       as well, following the AXI4 reset rule. The testbench's fabric model resets
+       with it.
+     - Bench run ``test=reset_core``, case "core reset mid-traffic" (open)
+   * - R6
+     - serious
+     - A control reset alone in mid-traffic returns the descriptors to their reset
+       values. Quads are dropped or checked against nothing, fills use a table base
+       of 0, and the fence status reads idle in the middle of a fence.
+     - The register file, the fence state and the counters are in the core domain.
+       ``ctrl_rst_n`` resets only the AXI4-Lite slave.
+     - Bench run ``test=reset_ctrl`` (open)
+   * - R7
+     - serious
+     - A fill response with an error either installs meaningless bits, so that a
+       non-resident tile looks resident, or installs nothing and leaves the quad
+       missing forever.
+     - An error installs nothing. The waiting quad is dropped and counted as a fill
+       error, and a sticky status register keeps the failing address.
+     - Bench run ``test=misses``, case "error responses" (open)
+   * - R8
+     - serious
+     - Ports that go quiet in the first cycle of reset need a path from the reset pin
+       to the output. The reset budget of 469 ps, the output budget of 470 ps and the
+       28 ps uncertainty make 967 ps against a period of 938 ps.
+     - Resets are registered at entry and every ready and valid output comes from a
+       flop, so a port goes quiet at the second edge that samples its reset low.
+     - Timing runs of ``rop_slice`` and ``rop_write``, and the testbench's reset checks
+       (open)
+   * - R9
+     - serious
+     - ``ctrl_clk`` registers under their pins are clocked about 150 to 200 ps before
+       the core registers behind a tree balanced to the slices. Each bit from control
+       to core then needs about 150 ps of hold buffering, about 10,000 cells over 900
+       bits.
+     - The register file moves into the core domain. The ``ctrl_clk`` tree is delayed
+       at its root to the core tree's insertion at the register file, and the skew
+       between the clocks stays within 30 ps at SS and FF.
+     - Flat timing run, inter-clock skew figure (open)
+   * - R10
+     - serious
+     - About 1,700 descriptor flops need about 620 um2 at the north end of the
+       vertical channel, which has about 680 um2 of rows and also holds repeaters
+       and the clock trunk. The 896 range bits would also cross slice 0 to reach the
+       west strip.
+     - The range fields sit in the west strip beside the surface check and the table
+       bases in the east strip beside the fill unit. Only the AXI4-Lite slave, the
+       counters and the drain controller stay at the head of the channel.
+     - Floorplan check in CI and the placement run (open)
+   * - R11
+     - moderate
+     - With the buffer full when a fence starts, each quad past the crossbar can open
+       a new block. With input queues of depth Q the drain takes about 287 + 4Q
+       cycles, over 300 already for Q of 4.
+     - Quads still in the input queues wait until the fence completes and are then
+       translated under the new mapping, which keeps the drain at about 287 cycles.
+     - Bench run ``test=drain``, FIGURE drain_cycles (open)
+   * - R12
+     - moderate
+     - With all 64 entries holding partial blocks, the first quad of a new block waits
+       four cycles for an eviction and is written in cycle 12, past the bound of 11.
+     - When a bank has fewer than two free entries, its oldest open entry is closed
+       early.
+     - Bench run ``test=latency``, case "buffer full of partial blocks" (open)
+   * - R13
+     - moderate
+     - When both slices of a pair close a block together, the one that loses the
+       east port delivers its last beat in cycle 10, and a hit behind a miss waits
+       for the miss. The bounds do not say whether they apply in these cases.
+     - "Without contention" is defined. The quad has no quad or miss ahead of it in
+       its slice, the block has no bank conflict, the east port is free and the
+       pair's other slice is not sending.
+     - The interface specification's definition of "without contention" (section
+       Latency), and the conditions stated by the latency run (open)
