@@ -1,0 +1,92 @@
+// Open entries of one combine bank in allocation order, oldest at slot 0
+module rop_combine_age #(
+  parameter int SLOTS = 32,
+  parameter int INDEX_BITS = 5
+)
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+
+  input  logic                  append_valid,
+  input  logic [INDEX_BITS-1:0] append_index,
+  input  logic                  remove_head,
+  input  logic                  remove_valid,
+  input  logic [INDEX_BITS-1:0] remove_index,
+
+  output logic                  head_valid,
+  output logic [INDEX_BITS-1:0] head_index
+);
+
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+  localparam int POSITION_BITS = $clog2(SLOTS);
+
+  logic [INDEX_BITS-1:0]    slot [SLOTS];
+  logic [INDEX_BITS-1:0]    closed_up [SLOTS];
+  logic [INDEX_BITS-1:0]    shifted [SLOTS];
+  logic [COUNT_BITS-1:0]    count;
+  logic [COUNT_BITS-1:0]    count_after;
+  logic [POSITION_BITS-1:0] position;
+  logic                     slots_clk;
+
+  // position of the removed entry
+  always_comb begin
+    position = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (COUNT_BITS'(i) < count && slot[i] == remove_index) begin
+        position = position | POSITION_BITS'(i);
+      end
+    end
+  end
+
+  // Slots above the removed entry move down one, then all move down one more when the
+  // head is closed. The two removals are never the same entry.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (remove_valid && POSITION_BITS'(i) >= position && i < SLOTS - 1) begin
+        closed_up[i] = slot[i + 1];
+      end else begin
+        closed_up[i] = slot[i];
+      end
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (remove_head && i < SLOTS - 1) begin
+        shifted[i] = closed_up[i + 1];
+      end else begin
+        shifted[i] = closed_up[i];
+      end
+    end
+  end
+
+  assign count_after = count - COUNT_BITS'(remove_valid) - COUNT_BITS'(remove_head);
+
+  // storage
+  rop_clock_gate u_slots_gate (
+    .clk(clk),
+    .enable(append_valid || remove_head || remove_valid),
+    .scan_en(scan_en),
+    .gated_clk(slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (append_valid && COUNT_BITS'(i) == count_after) begin
+        slot[i] <= append_index;
+      end else begin
+        slot[i] <= shifted[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= '0;
+    end else begin
+      count <= count_after + COUNT_BITS'(append_valid);
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_index = slot[0];
+
+endmodule
