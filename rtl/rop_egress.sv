@@ -35,6 +35,7 @@ module rop_egress
   logic [1:0][BEAT_WORD-1:0] live_beat;
   logic [1:0][BEAT_WORD-1:0] hold_beat;
   logic [1:0][BEAT_WORD-1:0] offer_beat;
+  logic [BEAT_WORD-1:0]      selected_beat;
   logic [1:0]                hold_valid;
   logic [1:0]                hold_valid_next;
   logic [1:0]                arrive;
@@ -102,6 +103,8 @@ module rop_egress
     assign hold_beat[x] = hold_value;
   end
 
+  assign selected_beat = offer_beat[select];
+
   // Between blocks the slice that did not send last goes first.
   always_comb begin
     if (in_block) begin
@@ -124,7 +127,7 @@ module rop_egress
       egress_valid <= 1'b0;
     end else begin
       if (take) begin
-        in_block <= !offer_beat[select][0];
+        in_block <= !selected_beat[0];
         owner <= select;
       end
       egress_valid <= take | (egress_valid & !out_ready);
@@ -139,7 +142,7 @@ module rop_egress
   );
 
   always_ff @(posedge egress_clk) begin
-    egress_beat <= offer_beat[select];
+    egress_beat <= selected_beat;
   end
 
   // east output register and skid

@@ -58,6 +58,7 @@ module rop_fill
   logic [1:0]                   picked;
   logic [SURFACE_BITS-1:0]      surface;
   logic [REL_TILE_BITS-1:2]     tile;
+  logic [REL_TILE_BITS-1:0]     selected_tile;
   logic [BASE_BITS-1:0]         base;
   logic [7:0]                   base_offset;
   logic [7:0]                   line_offset;
@@ -115,7 +116,8 @@ module rop_fill
   // Read address. A table line is base + 16 * (tile >> 2) and a bitmap line
   // base + 16 * (tile >> 7), so only the bits above 11 need an adder.
   assign surface = request_surface[select_slice];
-  assign tile = request_tile[select_slice][REL_TILE_BITS-1:2];
+  assign selected_tile = request_tile[select_slice];
+  assign tile = selected_tile[REL_TILE_BITS-1:2];
 
   always_comb begin
     if (select_kind == MISS_RESIDENCY) begin

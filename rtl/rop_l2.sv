@@ -91,6 +91,9 @@ module rop_l2
   logic [SLICES-1:0]                    pending_kind;
   logic [SLICES-1:0][SURFACE_BITS-1:0]  pending_surface;
   logic [SLICES-1:0][REL_TILE_BITS-1:0] pending_tile;
+  logic [REL_TILE_BITS-1:0]             response_tile;
+  logic [REL_TILE_BITS-1:0]             granted_tile;
+  logic [REL_TILE_BITS-1:0]             lookup_tile;
   state_t [SLICES-1:0]                  state;
 
   assign usable = !fence_active & !walk_active;
@@ -111,6 +114,10 @@ module rop_l2
   end
 
   assign request_surface = pending_surface;
+
+  assign response_tile = pending_tile[response_slice];
+  assign granted_tile = pending_tile[granted_slice];
+  assign lookup_tile = pending_tile[lookup_slice];
   assign request_tile = pending_tile;
 
   // install a table line unless it failed or a fence is running
@@ -183,7 +190,7 @@ module rop_l2
     {(LINE_BITS - VALID_BIT - 1){1'b0}},
     1'b1,
     pending_surface[response_slice],
-    pending_tile[response_slice][17:10],
+    response_tile[17:10],
     table_entry(response_data, 2'd3),
     table_entry(response_data, 2'd2),
     table_entry(response_data, 2'd1),
@@ -198,12 +205,12 @@ module rop_l2
     if (walk_active) begin
       ram_addr = walk_index;
     end else if (install) begin
-      ram_addr = line_index(pending_surface[response_slice], pending_tile[response_slice][9:2]);
+      ram_addr = line_index(pending_surface[response_slice], response_tile[9:2]);
       ram_wdata = install_line;
     end else begin
       ram_write = 1'b0;
       ram_enable = lookup_grant != '0;
-      ram_addr = line_index(pending_surface[granted_slice], pending_tile[granted_slice][9:2]);
+      ram_addr = line_index(pending_surface[granted_slice], granted_tile[9:2]);
     end
   end
 
@@ -228,8 +235,8 @@ module rop_l2
   // tag compare in the cycle after the read
   assign hit = lookup_active
              & line[VALID_BIT]
-             & (line[VALID_BIT-1:TAG_LOW] == {pending_surface[lookup_slice], pending_tile[lookup_slice][17:10]});
-  assign hit_entry = line[ENTRY_BITS*pending_tile[lookup_slice][1:0] +: ENTRY_BITS];
+             & (line[VALID_BIT-1:TAG_LOW] == {pending_surface[lookup_slice], lookup_tile[17:10]});
+  assign hit_entry = line[ENTRY_BITS*lookup_tile[1:0] +: ENTRY_BITS];
 
   // slice state machines and answers
   for (genvar s = 0; s < SLICES; s++) begin : g_slice

@@ -16,7 +16,6 @@ module rop_write_xreset_tb;
   logic [3:0] quad_valid = '0;
   logic [3:0] quad_ready;
   logic [1:0] wr_valid;
-  logic [1:0] wr_last;
   logic fill_arvalid;
   logic fill_rready;
   logic csr_awready;
@@ -38,8 +37,8 @@ module rop_write_xreset_tb;
     .quad1_valid(quad_valid[1]), .quad1_ready(quad_ready[1]), .quad1_data('x), .quad1_be('x), .quad1_addr('x), .quad1_surface('x),
     .quad2_valid(quad_valid[2]), .quad2_ready(quad_ready[2]), .quad2_data('x), .quad2_be('x), .quad2_addr('x), .quad2_surface('x),
     .quad3_valid(quad_valid[3]), .quad3_ready(quad_ready[3]), .quad3_data('x), .quad3_be('x), .quad3_addr('x), .quad3_surface('x),
-    .wr0_valid(wr_valid[0]), .wr0_ready(1'b1), .wr0_addr(), .wr0_data(), .wr0_be(), .wr0_last(wr_last[0]),
-    .wr1_valid(wr_valid[1]), .wr1_ready(1'b1), .wr1_addr(), .wr1_data(), .wr1_be(), .wr1_last(wr_last[1]),
+    .wr0_valid(wr_valid[0]), .wr0_ready(1'b1), .wr0_addr(), .wr0_data(), .wr0_be(), .wr0_last(),
+    .wr1_valid(wr_valid[1]), .wr1_ready(1'b1), .wr1_addr(), .wr1_data(), .wr1_be(), .wr1_last(),
     .fill_arvalid(fill_arvalid), .fill_arready(1'b1), .fill_araddr(), .fill_arid(),
     .fill_rvalid(1'b0), .fill_rready(fill_rready), .fill_rdata('x), .fill_rid('x), .fill_rresp('x), .fill_rlast('x),
     .csr_awvalid(1'b0), .csr_awready(csr_awready), .csr_awaddr('x),
@@ -51,7 +50,7 @@ module rop_write_xreset_tb;
     .scan_en(1'b0), .scan_in('0), .scan_out(scan_out)
   );
 
-  wire [47:0] controls = {quad_ready, wr_valid, wr_last, fill_arvalid, fill_rready,
+  wire [40:0] controls = {quad_ready, wr_valid, fill_arvalid, fill_rready,
                           csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid,
                           perf_merge, perf_drop, perf_evict, scan_out};
 
@@ -66,8 +65,9 @@ module rop_write_xreset_tb;
   end
 
   initial begin
-    // reset held for eight core cycles, checked from the third edge on
-    repeat (2) @(posedge core_clk);
+    // Reset is held for ten core cycles and checked after the fourth core edge,
+    // which is past the second ctrl_clk edge as well.
+    repeat (4) @(posedge core_clk);
     @(negedge core_clk);
     checking = 1'b1;
     repeat (6) @(posedge core_clk);

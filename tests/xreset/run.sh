@@ -8,7 +8,6 @@ mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 test -f "$cells"
 
-# the cell file has no timescale of its own
 sources=$(python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' "$root/designs/rop_write.json")
 test -n "$sources"
 cd "$root"
