@@ -123,6 +123,14 @@ is already valid in the open block closes that block and opens a new one. A bloc
 closes when all 16 dwords are valid, when its slice needs room, or at a fence.
 Closed blocks of one slice leave in the order in which they closed.
 
+Order. Each slice applies its quads in the order in which the crossbar passes them
+to it, which we call slice order. Quads from one port keep their port order. Quads
+from different ports are passed in order of transfer only while neither port is held
+up. A port whose head quad waits for a busy slice holds its later quads too, so a
+later quad from another port can reach a slice first. A source that needs its quad
+to land after another port's quad of the same block must wait for that quad's
+``perf_merge`` before offering its own.
+
 Outcome where writes meet:
 
 .. list-table::
@@ -132,19 +140,18 @@ Outcome where writes meet:
      - Outcome
    * - Two quads on one block from one port
      - Applied in port order.
-   * - Two quads on one block from two ports in one cycle
-     - Both are applied. Their order is free and may differ from run to run of the
-       arbitration, so overlapping bytes take either value.
-   * - Two quads on one block from two ports in different cycles
-     - Applied in order of transfer.
+   * - Two quads on one block from two ports
+     - Both are applied, in slice order, so overlapping bytes take the value of the
+       later one in slice order. That order is free unless the second quad was
+       offered after the first one's ``perf_merge``.
    * - A quad on a block that is closing or leaving
      - The quad opens a new block, which leaves after the first.
-   * - A write-through quad behind a whole quad of its block
+   * - A write-through quad behind a whole quad of its block in slice order
      - The open block leaves first, then the write-through block.
 
 Delivery. Every quad written lands in exactly one block that leaves on the east
 ports, and memory that applies the blocks in the order they leave holds the same
-bytes as memory that applies the accepted quads in their order. Nothing is ever
+bytes as memory that applies the written quads in slice order. Nothing is ever
 written to a tile that is not resident and mapped.
 
 East write ports
