@@ -46,6 +46,11 @@ rising edge that samples ``core_rst_n`` high. STATUS.INIT_BUSY is set meanwhile.
 quad offered in the first cycle after the reset ends waits for ``ready`` and is then
 handled like any other.
 
+The AXI4-Lite slave takes no new address while the core domain is in reset, so
+``csr_awready``, ``csr_wready`` and ``csr_arready`` are low then as well. An access
+that the slave had taken before the core reset is passed to the register file after
+the reset ends. A write that reached the register file during the reset is lost.
+
 Control reset. The control reset affects only the AXI4-Lite slave. The register
 file, descriptors, fence state and counters belong to the core domain and keep
 their values, and the datapath carries on. A register write whose B response had

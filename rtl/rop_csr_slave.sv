@@ -6,6 +6,7 @@
 module rop_csr_slave (
   input  logic        ctrl_clk,
   input  logic        reset_n,
+  input  logic        core_active,
 
   // AXI4-Lite
   input  logic        csr_awvalid,
@@ -62,8 +63,9 @@ module rop_csr_slave (
   // sees every rising edge.
   assign write_wanted = (aw_held | aw_fire) & (w_held | w_fire) & !csr_bvalid;
   assign read_wanted = (ar_held | ar_fire) & !csr_rvalid;
-  assign issue_write = !access_strobe & write_wanted & (!read_wanted | !last_was_write);
-  assign issue_read = !access_strobe & read_wanted & !issue_write;
+  // Nothing is accepted or issued while the core domain is in reset.
+  assign issue_write = core_active & !access_strobe & write_wanted & (!read_wanted | !last_was_write);
+  assign issue_read = core_active & !access_strobe & read_wanted & !issue_write;
   assign end_write = access_strobe & access_write;
   assign end_read = access_strobe & !access_write;
 
@@ -88,9 +90,9 @@ module rop_csr_slave (
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
-      csr_awready <= !aw_held_next;
-      csr_wready <= !w_held_next;
-      csr_arready <= !ar_held_next;
+      csr_awready <= core_active & !aw_held_next;
+      csr_wready <= core_active & !w_held_next;
+      csr_arready <= core_active & !ar_held_next;
       access_strobe <= issue_write | issue_read;
       if (issue_write | issue_read) begin
         access_write <= issue_write;

@@ -565,6 +565,7 @@ module rop_write
   rop_csr_slave u_csr_slave (
     .ctrl_clk(ctrl_clk),
     .reset_n(ctrl_reset_n),
+    .core_active(core_reset_n),
     .csr_awvalid(csr_awvalid),
     .csr_awready(csr_awready),
     .csr_awaddr(csr_awaddr),
