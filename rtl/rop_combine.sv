@@ -7,7 +7,7 @@
 module rop_combine
   import rop_pkg::*;
 #(
-  parameter int COMBINE_ENTRIES = 64,
+  parameter int COMBINE_ENTRIES = 48,
   localparam int ENTRY_BITS = $clog2(COMBINE_ENTRIES),
   localparam int BANK_BITS = ENTRY_BITS - 1,
   localparam int COUNT_BITS = ENTRY_BITS + 1
@@ -54,7 +54,7 @@ module rop_combine
 );
 
   localparam int BANK_ENTRIES = COMBINE_ENTRIES / 2;
-  localparam int BANK_COUNT_BITS = BANK_BITS + 1;
+  localparam int BANK_GROUPS = (BANK_ENTRIES + 3) / 4;
 
   // entries
   logic [BLOCK_ADDR_BITS-1:0]  entry_addr [COMBINE_ENTRIES];
@@ -107,18 +107,28 @@ module rop_combine
   logic [1:0][BANK_BITS-1:0]   candidate_index;
   logic [1:0]                  age_valid;
   logic [1:0][BANK_BITS-1:0]   age_head;
-  logic [1:0][BANK_COUNT_BITS-1:0] open_count;
-  logic [1:0][BANK_COUNT_BITS-1:0] free_count;
+  logic [1:0]                  bank_crowded;
   logic                        removal_valid;
   logic [ENTRY_BITS-1:0]       removal_entry;
 
-  // room and fence closes
+  // room and fence closes, chosen a cycle ahead
   logic [1:0]                  background_want;
+  logic                        background_choose;
+  logic                        background_choice;
+  logic                        background_turn;
   logic                        background_fire;
   logic                        background_bank;
-  logic                        background_turn;
   logic [ENTRY_BITS-1:0]       background_entry;
   logic [COMBINE_ENTRIES-1:0]  background_vector;
+  logic                        background_live;
+  logic                        next_through;
+
+  // closes of this cycle, registered for the eviction
+  logic [1:0]                  close_now;
+  logic [1:0][ENTRY_BITS-1:0]  close_now_entry;
+  logic [1:0]                  freed;
+  logic [COUNT_BITS-1:0]       free_in;
+  logic [COUNT_BITS-1:0]       free_taken;
 
   // cycle 7 register
   logic                        stage7_clk;
@@ -207,20 +217,40 @@ module rop_combine
 
   // room and fence closes
   // A bank closes its oldest open entry when fewer than two of its entries are not
-  // open, so an allocation finds a free entry without waiting for an eviction. These
-  // closes wait while a write-through quad is in cycle 6, which keeps the closes of
-  // one cycle to two.
+  // open, so an allocation finds a free entry without waiting for an eviction. The
+  // entry is chosen one cycle before its close, which keeps the age and count compares
+  // out of the cycle-6 decision. A bank with a close in flight is not chosen again, and
+  // no close is chosen for a cycle that has a write-through quad in cycle 6, which
+  // keeps the closes of one cycle to two.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       background_want[b] = age_valid[b]
+                           && !(background_fire && background_bank == 1'(b))
                            && !(removal_valid && removal_entry == {age_head[b], 1'(b)})
-                           && (fence_close || open_count[b] >= BANK_COUNT_BITS'(BANK_ENTRIES - 1));
+                           && (fence_close || bank_crowded[b]);
     end
   end
 
-  assign background_fire = |background_want && !(stage6_valid && stage6_through);
-  assign background_bank = (&background_want) ? background_turn : background_want[1];
-  assign background_entry = {age_head[background_bank], background_bank};
+  assign next_through = quad_valid && !(&dword_whole);
+  assign background_choose = |background_want && !next_through;
+  assign background_choice = (&background_want) ? background_turn : background_want[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      background_fire <= 1'b0;
+      background_turn <= 1'b0;
+    end else begin
+      background_fire <= background_choose;
+      if (background_choose && &background_want) begin
+        background_turn <= !background_turn;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    background_bank <= background_choice;
+    background_entry <= {age_head[background_choice], background_choice};
+  end
 
   always_comb begin
     for (int e = 0; e < COMBINE_ENTRIES; e++) begin
@@ -228,13 +258,31 @@ module rop_combine
     end
   end
 
+  // A quad can close the chosen entry in the cycle it is chosen, so the close goes
+  // ahead only while the entry is still open.
+  assign background_live = |(background_vector & entry_open);
+
   // close order: room or fence close, then the matched entry, then a write-through block
   always_comb begin
-    close_valid[0] = background_fire || close_target || (allocate && stage6_through);
-    close_valid[1] = (background_fire && (close_target || (allocate && stage6_through)))
-                     || (close_target && allocate && stage6_through);
-    close_entry[0] = background_fire ? background_entry : close_target ? target_index : alloc_entry;
-    close_entry[1] = (background_fire && close_target) ? target_index : alloc_entry;
+    close_now[0] = background_live || close_target || (allocate && stage6_through);
+    close_now[1] = (background_live && (close_target || (allocate && stage6_through)))
+                   || (close_target && allocate && stage6_through);
+    close_now_entry[0] = background_live ? background_entry : close_target ? target_index : alloc_entry;
+    close_now_entry[1] = (background_live && close_target) ? target_index : alloc_entry;
+  end
+
+  // Closes reach the eviction one cycle later. The last SRAM write of a closed entry is
+  // in that cycle at the latest, so no selection is lost.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      close_valid <= '0;
+    end else begin
+      close_valid <= close_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_entry <= close_now_entry;
   end
 
   // entries
@@ -294,11 +342,13 @@ module rop_combine
       .gated_clk(mask_clk)
     );
 
+    // A merge always has this entry as its target and an allocation never does, so the
+    // target bit selects the new mask without waiting for the decision.
     always_ff @(posedge mask_clk) begin
-      if (allocate_here) begin
-        mask <= stage6_through ? stage6_be : stage6_mask;
-      end else begin
+      if (target[e]) begin
         mask <= mask | stage6_mask;
+      end else begin
+        mask <= stage6_through ? stage6_be : stage6_mask;
       end
     end
 
@@ -312,14 +362,12 @@ module rop_combine
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [BANK_ENTRIES-1:0] bank_busy;
     logic                    allocate_bank;
-    logic                    close_open;
 
     for (genvar i = 0; i < BANK_ENTRIES; i++) begin : g_slot
       assign bank_busy[i] = entry_busy[2*i + b];
     end
 
     assign allocate_bank = allocate && alloc_bank == 1'(b);
-    assign close_open = close_target && target_index[0] == 1'(b);
 
     rop_combine_free #(
       .SLOTS(BANK_ENTRIES),
@@ -344,24 +392,43 @@ module rop_combine
       .scan_en(scan_en),
       .append_valid(allocate_bank && !stage6_through),
       .append_index(alloc_index),
-      .remove_head(background_fire && background_bank == 1'(b)),
+      .remove_head(background_live && background_bank == 1'(b)),
       .remove_valid(removal_valid && removal_entry[0] == 1'(b)),
       .remove_index(removal_entry[ENTRY_BITS-1:1]),
       .head_valid(age_valid[b]),
       .head_index(age_head[b])
     );
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        open_count[b] <= '0;
-        free_count[b] <= BANK_COUNT_BITS'(BANK_ENTRIES);
-      end else begin
-        open_count[b] <= open_count[b]
-                         + BANK_COUNT_BITS'(allocate_bank && !stage6_through)
-                         - BANK_COUNT_BITS'(close_open)
-                         - BANK_COUNT_BITS'(background_fire && background_bank == 1'(b));
-        free_count[b] <= free_count[b] + BANK_COUNT_BITS'(free_valid[b]) - BANK_COUNT_BITS'(allocate_bank);
+    // A bank is crowded when at most one of its entries is not open. The open flags
+    // are counted in groups of four, which keeps the test shallow.
+    always_comb begin
+      logic [4*BANK_GROUPS-1:0] not_open;
+      logic [BANK_GROUPS-1:0]   group_any;
+      logic                     several;
+
+      not_open = '0;
+      for (int i = 0; i < BANK_ENTRIES; i++) begin
+        not_open[i] = !entry_open[2*i + b];
       end
+      several = 1'b0;
+      for (int g = 0; g < BANK_GROUPS; g++) begin
+        group_any[g] = |not_open[4*g +: 4];
+        for (int i = 0; i < 4; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            if (j > i) begin
+              several = several || (not_open[4*g + i] && not_open[4*g + j]);
+            end
+          end
+        end
+      end
+      for (int g = 0; g < BANK_GROUPS; g++) begin
+        for (int h = 0; h < BANK_GROUPS; h++) begin
+          if (h > g) begin
+            several = several || (group_any[g] && group_any[h]);
+          end
+        end
+      end
+      bank_crowded[b] = !several;
     end
 
     // block details for the eviction
@@ -371,21 +438,32 @@ module rop_combine
     assign meta_through[b] = entry_through[{meta_index[b], 1'(b)}];
   end
 
-  assign free_total = COUNT_BITS'(free_count[0]) + COUNT_BITS'(free_count[1]);
+  // free entries over both banks
+  // Released entries are counted one cycle late, which only delays an issue, and the
+  // late allocation selects between two sums formed from registers.
+  assign free_in = free_total + COUNT_BITS'(freed[0]) + COUNT_BITS'(freed[1]);
+  assign free_taken = free_in - COUNT_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      freed <= '0;
+      free_total <= COUNT_BITS'(COMBINE_ENTRIES);
+    end else begin
+      freed <= free_valid;
+      free_total <= allocate ? free_taken : free_in;
+    end
+  end
+
   assign all_free = free_total == COUNT_BITS'(COMBINE_ENTRIES);
 
   // allocation and close state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_bank <= 1'b1;
-      background_turn <= 1'b0;
       removal_valid <= 1'b0;
     end else begin
       if (allocate) begin
         last_bank <= alloc_bank;
-      end
-      if (background_fire && &background_want) begin
-        background_turn <= !background_turn;
       end
       removal_valid <= close_target;
     end
@@ -434,7 +512,7 @@ module rop_combine
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!allocate || candidate_valid[alloc_bank]);
-      assert (!(close_valid[1] && close_entry[0] == close_entry[1]));
+      assert (!(close_now[1] && close_now_entry[0] == close_now_entry[1]));
     end
   end
 

@@ -19,23 +19,26 @@ module rop_combine_age #(
 );
 
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
-  localparam int POSITION_BITS = $clog2(SLOTS);
 
   logic [INDEX_BITS-1:0]    slot [SLOTS];
   logic [INDEX_BITS-1:0]    closed_up [SLOTS];
   logic [INDEX_BITS-1:0]    shifted [SLOTS];
+  logic [SLOTS-1:0]         found;
+  logic [SLOTS-1:0]         at_or_above;
+  logic [SLOTS-1:0]         append_here;
   logic [COUNT_BITS-1:0]    count;
   logic [COUNT_BITS-1:0]    count_after;
-  logic [POSITION_BITS-1:0] position;
   logic                     slots_clk;
 
-  // position of the removed entry
+  // slots at and above the removed entry
+  // Slots past the count can hold stale copies of an index, but the live copy is
+  // always below them, so the first match is the right one.
   always_comb begin
-    position = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (COUNT_BITS'(i) < count && slot[i] == remove_index) begin
-        position = position | POSITION_BITS'(i);
-      end
+      found[i] = slot[i] == remove_index;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      at_or_above[i] = |(found & ({SLOTS{1'b1}} >> (SLOTS - 1 - i)));
     end
   end
 
@@ -43,7 +46,7 @@ module rop_combine_age #(
   // head is closed. The two removals are never the same entry.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (remove_valid && POSITION_BITS'(i) >= position && i < SLOTS - 1) begin
+      if (remove_valid && at_or_above[i] && i < SLOTS - 1) begin
         closed_up[i] = slot[i + 1];
       end else begin
         closed_up[i] = slot[i];
@@ -60,6 +63,17 @@ module rop_combine_age #(
 
   assign count_after = count - COUNT_BITS'(remove_valid) - COUNT_BITS'(remove_head);
 
+  // The append slot is decoded from the registered count for each number of removals.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      case ({remove_valid, remove_head})
+        2'b00: append_here[i] = count == COUNT_BITS'(i);
+        2'b11: append_here[i] = count == COUNT_BITS'(i + 2);
+        default: append_here[i] = count == COUNT_BITS'(i + 1);
+      endcase
+    end
+  end
+
   // storage
   rop_clock_gate u_slots_gate (
     .clk(clk),
@@ -70,7 +84,7 @@ module rop_combine_age #(
 
   always_ff @(posedge slots_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (append_valid && COUNT_BITS'(i) == count_after) begin
+      if (append_valid && append_here[i]) begin
         slot[i] <= append_index;
       end else begin
         slot[i] <= shifted[i];
@@ -82,7 +96,7 @@ module rop_combine_age #(
     if (!reset_n) begin
       count <= '0;
     end else begin
-      count <= count_after + COUNT_BITS'(append_valid);
+      count <= append_valid ? count_after + COUNT_BITS'(1) : count_after;
     end
   end
 

@@ -6,7 +6,7 @@
 module rop_evict
   import rop_pkg::*;
 #(
-  parameter int COMBINE_ENTRIES = 64,
+  parameter int COMBINE_ENTRIES = 48,
   localparam int ENTRY_BITS = $clog2(COMBINE_ENTRIES),
   localparam int BANK_BITS = ENTRY_BITS - 1
 )
@@ -66,12 +66,17 @@ module rop_evict
   logic [1:0]                       copy_bank;
 
   // close order
-  logic                             order [ORDER_DEPTH];
+  logic [ORDER_DEPTH-1:0]           order;
+  logic [ORDER_DEPTH-1:0]           order_next_select;
   logic [ORDER_BITS-1:0]            order_head;
   logic [ORDER_BITS-1:0]            order_tail;
   logic [ORDER_BITS-1:0]            order_tail_next;
   logic [ORDER_COUNT_BITS-1:0]      order_count;
+  logic [ORDER_BITS-1:0]            order_head_next;
+  logic                             order_advance;
   logic                             source;
+  logic                             source_hold;
+  logic                             source_advance;
 
   // copy into the beat queue
   logic                             beat;
@@ -170,7 +175,41 @@ module rop_evict
     end
   end
 
-  assign source = order[order_head];
+  // The bank bit at the head is kept in a register, so the copy does not wait for a
+  // read of the whole order array. Its next value comes from the array or from a
+  // close written in this cycle.
+  assign order_advance = copy && beat;
+
+  // The second read is an AND-OR on a decoded pointer so that synthesis keeps the two
+  // reads apart instead of muxing one pointer in front of a single read.
+  assign order_next_select = ORDER_DEPTH'(1) << order_head_next;
+
+  always_comb begin
+    source_hold = order[order_head];
+    if (close_valid[0] && order_head == order_tail) begin
+      source_hold = close_entry[0][0];
+    end else if (close_valid[1] && order_head == order_tail) begin
+      source_hold = close_entry[1][0];
+    end else if (close_valid[0] && close_valid[1] && order_head == order_tail_next) begin
+      source_hold = close_entry[1][0];
+    end
+    source_advance = |(order & order_next_select);
+    if (close_valid[0] && order_head_next == order_tail) begin
+      source_advance = close_entry[0][0];
+    end else if (close_valid[1] && order_head_next == order_tail) begin
+      source_advance = close_entry[1][0];
+    end else if (close_valid[0] && close_valid[1] && order_head_next == order_tail_next) begin
+      source_advance = close_entry[1][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      source <= 1'b0;
+    end else begin
+      source <= order_advance ? source_advance : source_hold;
+    end
+  end
 
   // copy one beat a cycle
   // The first beat waits until the block is complete, at the latest in the cycle its
@@ -182,12 +221,14 @@ module rop_evict
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       order_head <= '0;
+      order_head_next <= ORDER_BITS'(1);
       order_tail <= '0;
       order_count <= '0;
       beat <= 1'b0;
     end else begin
-      if (copy && beat) begin
-        order_head <= (order_head == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_head + 1'b1;
+      if (order_advance) begin
+        order_head <= order_head_next;
+        order_head_next <= (order_head_next == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_head_next + 1'b1;
       end
       if (close_valid[0] && close_valid[1]) begin
         order_tail <= (order_tail_next == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_tail_next + 1'b1;
@@ -195,7 +236,7 @@ module rop_evict
         order_tail <= order_tail_next;
       end
       order_count <= order_count + ORDER_COUNT_BITS'(close_valid[0]) + ORDER_COUNT_BITS'(close_valid[1])
-                     - ORDER_COUNT_BITS'(copy && beat);
+                     - ORDER_COUNT_BITS'(order_advance);
       if (copy) begin
         beat <= !beat;
       end

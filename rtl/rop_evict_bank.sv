@@ -53,6 +53,7 @@ module rop_evict_bank
   logic [INDEX_BITS-1:0] queue_tail;
   logic [INDEX_BITS-1:0] queue_tail_next;
   logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS-1:0] count_pushed;
 
   // reader
   logic                  busy;
@@ -85,6 +86,9 @@ module rop_evict_bank
     end
   end
 
+  // The late start only selects the decrement.
+  assign count_pushed = queue_count + COUNT_BITS'(push_valid[0]) + COUNT_BITS'(push_valid[1]);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       queue_head <= '0;
@@ -99,8 +103,7 @@ module rop_evict_bank
       end else if (push_valid[0] || push_valid[1]) begin
         queue_tail <= queue_tail_next;
       end
-      queue_count <= queue_count + COUNT_BITS'(push_valid[0]) + COUNT_BITS'(push_valid[1])
-                     - COUNT_BITS'(start);
+      queue_count <= start ? count_pushed - COUNT_BITS'(1) : count_pushed;
     end
   end
 

@@ -57,6 +57,8 @@ module rop_lookup
   logic [SURFACE_BITS-1:0]   stage4_surface;
   logic [REL_TILE_BITS-1:0]  stage4_tile;
   logic [OFFSET_BITS-1:0]    stage4_offset;
+  logic [7:0]                stage4_bit_high;
+  logic [7:0]                stage4_bit_low;
 
   // miss handling
   logic                      victim_way;
@@ -143,7 +145,8 @@ module rop_lookup
     .write_tag({key_surface, key_tile[17:14]}),
     .write_bits(install_data),
     .compare_tag({stage4_surface, stage4_tile[17:14]}),
-    .compare_bit(stage4_tile[5:0]),
+    .compare_high(stage4_bit_high),
+    .compare_low(stage4_bit_low),
     .hit(residency_hit),
     .resident(resident)
   );
@@ -173,6 +176,8 @@ module rop_lookup
     stage4_surface <= head_surface;
     stage4_tile <= head_tile;
     stage4_offset <= head_offset;
+    stage4_bit_high <= 8'(1) << head_tile[5:3];
+    stage4_bit_low <= 8'(1) << head_tile[2:0];
   end
 
   always_ff @(posedge clk) begin

@@ -13,13 +13,15 @@ module rop_lookup_residency (
 
   // compare in the cycle after a read
   input  logic [7:0]  compare_tag,
-  input  logic [5:0]  compare_bit,
+  input  logic [7:0]  compare_high,
+  input  logic [7:0]  compare_low,
   output logic        hit,
   output logic        resident
 );
 
   logic [31:0] tag_word;
   logic [63:0] line;
+  logic [63:0] bit_select;
 
   // tags
   rop_sram_256x32 u_tags (
@@ -43,6 +45,12 @@ module rop_lookup_residency (
 
   // compare
   assign hit = tag_word[8] && tag_word[7:0] == compare_tag;
-  assign resident = line[compare_bit];
+  // The tile bit is selected by two one-hot halves of its index, which keeps the late
+  // macro data two gates from the result.
+  for (genvar i = 0; i < 64; i++) begin : g_bit
+    assign bit_select[i] = compare_high[i / 8] && compare_low[i % 8];
+  end
+
+  assign resident = |(line & bit_select);
 
 endmodule

@@ -35,12 +35,18 @@ module rop_queue_input
   logic [QUAD_ENTRY_BITS-1:0] queue [DEPTH];
   logic [2:0]                 head;
   logic [2:0]                 tail;
-  logic [2:0]                 count;
+  logic [DEPTH-1:0]           filled;
   logic                       queue_full;
   logic                       from_queue;
-  logic                       take_input;
   logic                       take_queue;
-  logic                       push;
+  logic                       push_pop;
+  logic                       push_hold;
+  logic [2:0]                 head_step;
+  logic [2:0]                 tail_step;
+  logic [2:0]                 tail_pop;
+  logic [2:0]                 tail_hold;
+  logic [DEPTH-1:0]           filled_pop;
+  logic [DEPTH-1:0]           filled_hold;
   logic                       drop;
   logic [QUAD_ENTRY_BITS-1:0] head_quad;
 
@@ -57,16 +63,15 @@ module rop_queue_input
   end
 
   // queue head, bypassed when empty
-  assign queue_full = count == 3'(DEPTH);
-  assign from_queue = count != 3'd0;
+  // Occupancy is a thermometer code, one bit an entry, so it moves without an adder.
+  assign queue_full = filled[DEPTH-1];
+  assign from_queue = filled[0];
   assign head_valid = from_queue || input_valid;
   assign head_quad = from_queue ? queue[head] : input_quad;
   assign {head_data, head_be, head_surface, head_tile, head_offset} = head_quad;
 
-  assign take_input = pop && !from_queue;
   assign take_queue = pop && from_queue;
   assign drop = input_valid && discard;
-  assign push = input_valid && !take_input && !queue_full && !discard;
 
   // queue storage
   // The tail entry is written whenever the input register holds a quad, and the tail
@@ -91,23 +96,32 @@ module rop_queue_input
 
   // pointers and credits
   // A full queue leaves the quad in the input register. The top has no credit left
-  // in that case, so nothing new arrives behind it.
+  // in that case, so nothing new arrives behind it. The pop comes late from the tag
+  // compare, so the next pointers and occupancy are formed for both cases and the pop
+  // only selects one.
+  assign push_pop = from_queue && input_valid && !queue_full && !discard;
+  assign push_hold = input_valid && !queue_full && !discard;
+  assign head_step = (head == 3'(DEPTH - 1)) ? 3'd0 : head + 3'd1;
+  assign tail_step = (tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 3'd1;
+  assign tail_pop = push_pop ? tail_step : tail;
+  assign tail_hold = push_hold ? tail_step : tail;
+  assign filled_pop = (from_queue && !push_pop) ? {1'b0, filled[DEPTH-1:1]} : filled;
+  assign filled_hold = push_hold ? {filled[DEPTH-2:0], 1'b1} : filled;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       input_valid <= 1'b0;
       head <= '0;
       tail <= '0;
-      count <= '0;
+      filled <= '0;
       in_credit <= 1'b0;
     end else begin
       input_valid <= in_valid || (input_valid && queue_full && !discard);
       if (take_queue) begin
-        head <= (head == 3'(DEPTH - 1)) ? 3'd0 : head + 3'd1;
+        head <= head_step;
       end
-      if (push) begin
-        tail <= (tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 3'd1;
-      end
-      count <= count + 3'(push) - 3'(take_queue);
+      tail <= pop ? tail_pop : tail_hold;
+      filled <= pop ? filled_pop : filled_hold;
       in_credit <= pop || drop;
     end
   end

@@ -3,7 +3,7 @@
 module rop_slice
   import rop_pkg::*;
 #(
-  parameter int COMBINE_ENTRIES = 64
+  parameter int COMBINE_ENTRIES = 48
 )
 (
   input  logic                         core_clk,
