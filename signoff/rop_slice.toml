@@ -1,0 +1,38 @@
+# rop_slice, hardened once and placed four times in rop_write
+include = "signoff/rop_slice.limits.toml"
+design = "designs/rop_slice.json"
+
+[files]
+synth = "build/rop_slice/results/asap7/rop_slice/base/1_2_yosys.v"
+odb = "build/rop_slice/results/asap7/rop_slice/base/6_final.odb"
+gds = "build/rop_slice/results/asap7/rop_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after floorplan, so the RTL ties scan_out low"

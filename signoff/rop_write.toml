@@ -1,0 +1,46 @@
+# rop_write, the top, with rop_slice placed four times as a hardened block
+include = "signoff/rop_write.limits.toml"
+design = "designs/rop_write.json"
+
+[files]
+synth = "build/rop_write/results/asap7/rop_write/base/1_2_yosys.v"
+odb = "build/rop_write/results/asap7/rop_write/base/6_final.odb"
+gds = "build/rop_write/results/asap7/rop_write/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_write.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_write.shift.sdc"]
+
+# the slice, from the views written by its own flow
+[[macro]]
+name = "rop_slice"
+lef = "build/rop_slice/views/rop_slice.lef"
+gds = "build/rop_slice/results/asap7/rop_slice/base/6_final.gds"
+lib = { slow = "build/rop_slice/views/rop_slice_slow.lib", fast = "build/rop_slice/views/rop_slice_fast.lib" }
+
+# SRAMs, in the slices and in the L2
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after floorplan, so the RTL ties scan_out low"

@@ -1,0 +1,221 @@
+// Fill port responder: AXI4 read slave over the fabric memory, with programmable latency,
+// out-of-order return and error injection
+module rop_tb_fill
+  import rop_pkg::*;
+  import rop_model_pkg::*;
+  import rop_tb_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 arvalid,
+  output logic                 arready,
+  input  logic [PA_BITS-1:0]   araddr,
+  input  logic [3:0]           arid,
+  output logic                 rvalid,
+  input  logic                 rready,
+  output logic [QUAD_BITS-1:0] rdata,
+  output logic [3:0]           rid,
+  output logic [1:0]           rresp,
+  output logic                 rlast
+);
+
+  localparam bit [1:0] RESP_OKAY = 2'b00;
+
+  logic arready_q;
+  logic rvalid_q;
+
+  // the fabric's side is reset with the core
+  assign arready = arready_q & core_rst_n;
+  assign rvalid = rvalid_q & core_rst_n;
+
+  rop_random  random;
+  longint     now;
+  bit         busy[8];
+  bit [35:0]  read_addr[8];
+  bit [127:0] read_data[8];
+  longint     read_due[8];
+  longint     read_order[8];
+  bit [1:0]   read_resp[8];
+  bit         read_last_low[8];
+  bit         answer_real;
+  bit         beat_taken;
+  bit         stray_cycle;
+  bit         previous_arvalid;
+  bit         previous_arready;
+  bit [35:0]  previous_araddr;
+  bit [3:0]   previous_arid;
+
+  initial begin
+    arready_q = 1'b0;
+    rvalid_q = 1'b0;
+    rdata = '0;
+    rid = '0;
+    rresp = '0;
+    rlast = 1'b0;
+    random = null;
+    now = 0;
+    answer_real = 0;
+    beat_taken = 0;
+    stray_cycle = 0;
+    previous_arvalid = 0;
+    previous_arready = 0;
+    previous_araddr = '0;
+    previous_arid = '0;
+    foreach (busy[i]) begin
+      busy[i] = 0;
+      read_addr[i] = '0;
+      read_data[i] = '0;
+      read_due[i] = 0;
+      read_order[i] = 0;
+      read_resp[i] = '0;
+      read_last_low[i] = 0;
+    end
+  end
+
+  function automatic int outstanding();
+    int count = 0;
+    foreach (busy[i]) begin
+      count += int'(busy[i]);
+    end
+    return count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      foreach (busy[i]) begin
+        busy[i] = 0;
+      end
+      beat_taken = 1;
+      answer_real = 0;
+      previous_arvalid = 0;
+      previous_arready = 0;
+    end else begin
+      if ($isunknown(arvalid) || (arvalid && $isunknown({arid, araddr}))) begin
+        env.fail("fill_arvalid, _arid or _araddr unknown");
+      end
+
+      // address held while valid and not ready
+      if (previous_arvalid && !previous_arready) begin
+        if (!arvalid) begin
+          env.fail("fill_arvalid fell before the address was taken");
+        end else if (araddr != previous_araddr || arid != previous_arid) begin
+          env.fail("fill_araddr or fill_arid changed while valid and not ready");
+        end
+      end
+
+      // read data beat
+      if (rvalid && rready) begin
+        if (answer_real) begin
+          busy[rid] = 0;
+          if (rresp[1] || !rlast) begin
+            env.model.fill_error_seen(read_addr[rid]);
+          end
+        end
+        beat_taken = 1;
+        answer_real = 0;
+      end
+
+      // read address
+      if (arvalid && arready) begin
+        env.fill_reads++;
+        if (arid >= 8) begin
+          env.fail($sformatf("fill read with ID %0d, which is not used", arid));
+        end else if (busy[arid]) begin
+          env.fail($sformatf("second fill read with ID %0d while one is outstanding", arid));
+        end else begin
+          if (!env.model.fill_line_legal(arid, araddr)) begin
+            env.fail($sformatf("fill read ID %0d at %h is no line of a valid surface's %s", arid, araddr,
+                               arid < 4 ? "bitmap" : "tile table"));
+          end
+          busy[arid] = 1;
+          read_addr[arid] = araddr;
+          read_data[arid] = env.memory.read_line(araddr);
+          read_due[arid] = now + random.range(env.fill_latency_min, env.fill_latency_max);
+          read_order[arid] = env.fill_reads;
+          read_resp[arid] = RESP_OKAY;
+          read_last_low[arid] = 0;
+          foreach (env.fill_fail_addr[i]) begin
+            if (env.fill_fail_addr[i] == araddr) begin
+              read_resp[arid] = env.fill_fail_resp[i];
+              read_last_low[arid] = env.fill_fail_last_low[i];
+              env.fill_fail_addr.delete(i);
+              env.fill_fail_resp.delete(i);
+              env.fill_fail_last_low.delete(i);
+              break;
+            end
+          end
+        end
+      end
+
+      previous_arvalid = arvalid;
+      previous_arready = arready;
+      previous_araddr = araddr;
+      previous_arid = arid;
+    end
+    env.fill_outstanding = outstanding();
+    now++;
+  end
+
+  always @(negedge core_clk) begin
+    bit free;
+    if (random == null) begin
+      random = new(env.seed * 32'd7919 + 32'd200);
+    end
+    stray_cycle = 0;
+    free = !rvalid_q || beat_taken;
+    if (beat_taken) begin
+      rvalid_q <= 1'b0;
+      beat_taken = 0;
+    end
+
+    if (free && core_rst_n) begin
+      int pick;
+      int count;
+      pick = -1;
+      count = 0;
+
+      // a response to an ID with nothing outstanding, which the unit must take and ignore
+      if (env.fill_stray_id.size() != 0 && !(env.fill_stray_id[0] < 8 && busy[env.fill_stray_id[0]])
+          && !arvalid) begin
+        rid <= env.fill_stray_id.pop_front();
+        rdata <= random.wide();
+        rresp <= RESP_OKAY;
+        rlast <= 1'b1;
+        rvalid_q <= 1'b1;
+        answer_real = 0;
+        stray_cycle = 1;
+      end else if (!env.fill_hold) begin
+        foreach (busy[i]) begin
+          if (busy[i] && read_due[i] <= now) begin
+            count++;
+            if (env.fill_reverse) begin
+              if (pick < 0 || read_order[i] > read_order[pick]) begin
+                pick = i;
+              end
+            end else if (random.range(1, count) == 1) begin
+              pick = i;
+            end
+          end
+        end
+        if (pick >= 0) begin
+          rid <= 4'(pick);
+          rdata <= read_data[pick];
+          rresp <= read_resp[pick];
+          rlast <= !read_last_low[pick];
+          rvalid_q <= 1'b1;
+          answer_real = 1;
+        end
+      end
+    end
+
+    arready_q <= !stray_cycle && random.chance(env.fill_arready_percent);
+  end
+
+  // Held reads become due now
+  function automatic void release_all();
+    foreach (busy[i]) begin
+      read_due[i] = now;
+    end
+  endfunction
+
+endmodule

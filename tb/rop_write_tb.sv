@@ -1,0 +1,1977 @@
+// Self-checking testbench of rop_write
+module rop_write_tb;
+
+  import rop_pkg::*;
+  import rop_model_pkg::*;
+  import rop_tb_pkg::*;
+
+  localparam int KIND_MAPPED = 0;
+  localparam int KIND_ABSENT = 1;
+  localparam int KIND_UNMAPPED = 2;
+
+  localparam bit [1:0] RESP_EXOKAY = 2'b01;
+  localparam bit [1:0] RESP_SLVERR = 2'b10;
+  localparam bit [1:0] RESP_DECERR = 2'b11;
+
+  // Clocks and resets
+
+  real   period_ns = 0.938;
+  string test = "workload";
+  int    seed = 1;
+  longint watchdog_cycles = 40000;
+
+  logic core_clk = 1'b0;
+  logic ctrl_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ctrl_rst_n = 1'b0;
+  longint cycle_count = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    env = new(seed);
+    env.model.trace_on = $value$plusargs("trace_block=%h", env.model.trace_block);
+    void'($value$plusargs("trace_from=%d", env.model.trace_from));
+    void'($value$plusargs("trace_to=%d", env.model.trace_to));
+    void'($value$plusargs("error_limit=%d", env.model.error_limit));
+  end
+
+  // ctrl_clk is core_clk divided by two, its rising edges on core_clk rising edges
+  initial begin
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      ctrl_clk = !ctrl_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle_count <= cycle_count + 1;
+  end
+
+  always @(negedge core_clk) begin
+    env.cycle = cycle_count;
+    env.model.cycle = cycle_count;
+  end
+
+  // Design under test
+
+  logic                       quad_valid [4];
+  logic                       quad_ready [4];
+  logic [QUAD_BITS-1:0]       quad_data [4];
+  logic [QUAD_BE_BITS-1:0]    quad_be [4];
+  logic [VA_BITS-1:0]         quad_addr [4];
+  logic [SURFACE_BITS-1:0]    quad_surface [4];
+
+  logic                       wr_valid [2];
+  logic                       wr_ready [2];
+  logic [BLOCK_ADDR_BITS-1:0] wr_addr [2];
+  logic [BEAT_BITS-1:0]       wr_data [2];
+  logic [BEAT_BE_BITS-1:0]    wr_be [2];
+  logic                       wr_last [2];
+
+  logic                       fill_arvalid;
+  logic                       fill_arready;
+  logic [PA_BITS-1:0]         fill_araddr;
+  logic [3:0]                 fill_arid;
+  logic                       fill_rvalid;
+  logic                       fill_rready;
+  logic [QUAD_BITS-1:0]       fill_rdata;
+  logic [3:0]                 fill_rid;
+  logic [1:0]                 fill_rresp;
+  logic                       fill_rlast;
+
+  logic        csr_awvalid;
+  logic        csr_awready;
+  logic [11:0] csr_awaddr;
+  logic        csr_wvalid;
+  logic        csr_wready;
+  logic [31:0] csr_wdata;
+  logic [3:0]  csr_wstrb;
+  logic        csr_bvalid;
+  logic        csr_bready;
+  logic [1:0]  csr_bresp;
+  logic        csr_arvalid;
+  logic        csr_arready;
+  logic [11:0] csr_araddr;
+  logic        csr_rvalid;
+  logic        csr_rready;
+  logic [31:0] csr_rdata;
+  logic [1:0]  csr_rresp;
+
+  logic [SLICES-1:0]      perf_merge;
+  logic [SLICES-1:0]      perf_drop;
+  logic [SLICES-1:0]      perf_evict;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rop_write dut (
+    .core_clk(core_clk),
+    .ctrl_clk(ctrl_clk),
+    .core_rst_n(core_rst_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .quad0_valid(quad_valid[0]),
+    .quad0_ready(quad_ready[0]),
+    .quad0_data(quad_data[0]),
+    .quad0_be(quad_be[0]),
+    .quad0_addr(quad_addr[0]),
+    .quad0_surface(quad_surface[0]),
+    .quad1_valid(quad_valid[1]),
+    .quad1_ready(quad_ready[1]),
+    .quad1_data(quad_data[1]),
+    .quad1_be(quad_be[1]),
+    .quad1_addr(quad_addr[1]),
+    .quad1_surface(quad_surface[1]),
+    .quad2_valid(quad_valid[2]),
+    .quad2_ready(quad_ready[2]),
+    .quad2_data(quad_data[2]),
+    .quad2_be(quad_be[2]),
+    .quad2_addr(quad_addr[2]),
+    .quad2_surface(quad_surface[2]),
+    .quad3_valid(quad_valid[3]),
+    .quad3_ready(quad_ready[3]),
+    .quad3_data(quad_data[3]),
+    .quad3_be(quad_be[3]),
+    .quad3_addr(quad_addr[3]),
+    .quad3_surface(quad_surface[3]),
+    .wr0_valid(wr_valid[0]),
+    .wr0_ready(wr_ready[0]),
+    .wr0_addr(wr_addr[0]),
+    .wr0_data(wr_data[0]),
+    .wr0_be(wr_be[0]),
+    .wr0_last(wr_last[0]),
+    .wr1_valid(wr_valid[1]),
+    .wr1_ready(wr_ready[1]),
+    .wr1_addr(wr_addr[1]),
+    .wr1_data(wr_data[1]),
+    .wr1_be(wr_be[1]),
+    .wr1_last(wr_last[1]),
+    .fill_arvalid(fill_arvalid),
+    .fill_arready(fill_arready),
+    .fill_araddr(fill_araddr),
+    .fill_arid(fill_arid),
+    .fill_rvalid(fill_rvalid),
+    .fill_rready(fill_rready),
+    .fill_rdata(fill_rdata),
+    .fill_rid(fill_rid),
+    .fill_rresp(fill_rresp),
+    .fill_rlast(fill_rlast),
+    .csr_awvalid(csr_awvalid),
+    .csr_awready(csr_awready),
+    .csr_awaddr(csr_awaddr),
+    .csr_wvalid(csr_wvalid),
+    .csr_wready(csr_wready),
+    .csr_wdata(csr_wdata),
+    .csr_wstrb(csr_wstrb),
+    .csr_bvalid(csr_bvalid),
+    .csr_bready(csr_bready),
+    .csr_bresp(csr_bresp),
+    .csr_arvalid(csr_arvalid),
+    .csr_arready(csr_arready),
+    .csr_araddr(csr_araddr),
+    .csr_rvalid(csr_rvalid),
+    .csr_rready(csr_rready),
+    .csr_rdata(csr_rdata),
+    .csr_rresp(csr_rresp),
+    .perf_merge(perf_merge),
+    .perf_drop(perf_drop),
+    .perf_evict(perf_evict),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  // Drivers and fabric models
+
+  for (genvar p = 0; p < 4; p++) begin : g_quad
+    rop_tb_quad #(.PORT(p)) u_quad (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .valid(quad_valid[p]),
+      .ready(quad_ready[p]),
+      .data(quad_data[p]),
+      .be(quad_be[p]),
+      .addr(quad_addr[p]),
+      .surface(quad_surface[p])
+    );
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_sink
+    rop_tb_sink #(.PORT(m)) u_sink (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .valid(wr_valid[m]),
+      .ready(wr_ready[m]),
+      .addr(wr_addr[m]),
+      .data(wr_data[m]),
+      .be(wr_be[m]),
+      .last(wr_last[m])
+    );
+  end
+
+  rop_tb_fill u_fill (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .arvalid(fill_arvalid),
+    .arready(fill_arready),
+    .araddr(fill_araddr),
+    .arid(fill_arid),
+    .rvalid(fill_rvalid),
+    .rready(fill_rready),
+    .rdata(fill_rdata),
+    .rid(fill_rid),
+    .rresp(fill_rresp),
+    .rlast(fill_rlast)
+  );
+
+  rop_tb_csr u_csr (
+    .core_clk(core_clk),
+    .ctrl_clk(ctrl_clk),
+    .ctrl_rst_n(ctrl_rst_n),
+    .awvalid(csr_awvalid),
+    .awready(csr_awready),
+    .awaddr(csr_awaddr),
+    .wvalid(csr_wvalid),
+    .wready(csr_wready),
+    .wdata(csr_wdata),
+    .wstrb(csr_wstrb),
+    .bvalid(csr_bvalid),
+    .bready(csr_bready),
+    .bresp(csr_bresp),
+    .arvalid(csr_arvalid),
+    .arready(csr_arready),
+    .araddr(csr_araddr),
+    .rvalid(csr_rvalid),
+    .rready(csr_rready),
+    .rdata(csr_rdata),
+    .rresp(csr_rresp)
+  );
+
+  // Reset behaviour and perf events, seen at the core edges
+
+  int  core_low_run = 0;
+  int  core_high_run = 0;
+  bit  core_reset_seen = 0;
+  bit  ready_seen [4];
+  bit  fence_since_reset = 0;
+  longint first_ready_cycle = 0;
+
+  always @(posedge core_clk) begin
+    logic [3:0] ready_now;
+    for (int p = 0; p < 4; p++) begin
+      ready_now[p] = quad_ready[p];
+    end
+
+    // quiet from the second edge that samples the reset low (R8)
+    if (core_low_run >= 2) begin
+      if (ready_now != 0 || wr_valid[0] || wr_valid[1] || fill_arvalid || fill_rready) begin
+        env.fail($sformatf("core port not quiet in reset: ready %b, wr_valid %b%b, fill_arvalid %b, fill_rready %b",
+                           ready_now, wr_valid[1], wr_valid[0], fill_arvalid, fill_rready));
+      end
+    end
+
+    if (core_reset_seen && core_high_run >= 1) begin
+      if ($isunknown(ready_now) || $isunknown({perf_merge, perf_drop, perf_evict}) || $isunknown(fill_rready)) begin
+        env.fail("control output unknown after reset");
+      end
+      if (core_high_run < 250 && ready_now != 0) begin
+        env.fail($sformatf("west port ready %0d cycles after the core reset, inside the clearing walk", core_high_run));
+      end
+      if (core_high_run >= 4 && fill_rready !== 1'b1) begin
+        env.fail("fill_rready low while the core is out of reset");
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (ready_now[p] && !ready_seen[p]) begin
+          ready_seen[p] = 1;
+          if (p == 0) begin
+            first_ready_cycle = env.cycle;
+          end
+        end
+      end
+      if (core_high_run == 302 && !fence_since_reset) begin
+        for (int p = 0; p < 4; p++) begin
+          if (!ready_seen[p]) begin
+            env.fail($sformatf("quad%0d_ready still low 300 cycles after the core reset", p));
+          end
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (perf_merge[s]) begin
+          env.model.perf_merge(s, env.cycle);
+        end
+        if (perf_drop[s]) begin
+          env.model.perf_drop(s, env.cycle);
+        end
+        if (perf_evict[s]) begin
+          env.model.perf_evict(s, env.cycle);
+        end
+      end
+      env.model.update_caught_up(env.cycle);
+    end
+
+    if (!core_rst_n) begin
+      core_low_run++;
+      core_high_run = 0;
+      if (core_low_run == 1) begin
+        env.model.reset();
+        core_reset_seen = 1;
+        fence_since_reset = 0;
+        foreach (ready_seen[p]) begin
+          ready_seen[p] = 0;
+        end
+      end
+    end else begin
+      core_high_run++;
+      core_low_run = 0;
+    end
+  end
+
+  int ctrl_low_run = 0;
+  int core_low_ctrl_edges = 0;
+
+  always @(posedge ctrl_clk) begin
+    if (ctrl_low_run >= 2) begin
+      if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
+        env.fail("AXI4-Lite slave not quiet in control reset");
+      end
+    end
+
+    // The slave takes no address while the core domain is in reset. The core reset is
+    // registered in the core domain and then seen at a ctrl_clk edge, so the check starts at
+    // the third ctrl_clk edge that samples it low.
+    if (core_low_ctrl_edges >= 2 && core_reset_seen && (csr_awready || csr_wready || csr_arready)) begin
+      env.fail($sformatf("AXI4-Lite slave ready for an address in core reset (awready %b, wready %b, arready %b)",
+                         csr_awready, csr_wready, csr_arready));
+    end
+    if (!core_rst_n) begin
+      core_low_ctrl_edges++;
+    end else begin
+      core_low_ctrl_edges = 0;
+    end
+    if (!ctrl_rst_n) begin
+      ctrl_low_run++;
+    end else begin
+      ctrl_low_run = 0;
+    end
+  end
+
+  // Run control
+
+  initial begin
+    @(negedge core_clk);
+    #(period_ns * real'(watchdog_cycles));
+    env.fail($sformatf("watchdog: test %s did not finish in %0d cycles", test, watchdog_cycles));
+    end_run();
+  end
+
+  always @(negedge core_clk) begin
+    if (env.model.errors > env.model.error_limit) begin
+      end_run();
+    end
+  end
+
+  function automatic void end_run();
+    if (env.model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", env.model.errors, test);
+    end
+    $finish;
+  endfunction
+
+  // Bench view of the surfaces and their tiles
+
+  bit [27:0] surface_first [16];
+  bit [27:0] surface_last [16];
+  bit [23:0] surface_table [16];
+  bit [23:0] surface_bitmap [16];
+  bit        surface_valid [16];
+  int        tile_kind [bit [21:0]];
+  int        pfn_count = 0;
+
+  function automatic bit [19:0] new_pfn();
+    bit [17:0] scrambled = 18'(pfn_count * 2531);
+    pfn_count++;
+    return 20'h40000 + 20'(scrambled);
+  endfunction
+
+  function automatic bit [35:0] table_line_addr(int s, int tile);
+    return {surface_table[s], 12'h000} + 36'(16 * (tile >> 2));
+  endfunction
+
+  function automatic bit [35:0] bitmap_line_addr(int s, int tile);
+    return {surface_bitmap[s], 12'h000} + 36'(16 * (tile >> 7));
+  endfunction
+
+  // Software's view of a tile: the bitmap bit and the table entry
+  function automatic void set_tile(int s, int tile, int kind);
+    bit [35:0] entry = {surface_table[s], 12'h000} + 36'(4 * tile);
+    bit [35:0] bitmap = {surface_bitmap[s], 12'h000} + 36'(tile >> 3);
+    bit [31:0] word = {kind != KIND_UNMAPPED, 11'h0, new_pfn()};
+    env.memory.write_word(entry, word);
+    env.memory.write_bit(bitmap, tile % 8, kind != KIND_ABSENT);
+    tile_kind[{4'(s), 18'(tile)}] = kind;
+  endfunction
+
+  function automatic int kind_of(int s, int tile);
+    bit [21:0] key = {4'(s), 18'(tile)};
+    if (!tile_kind.exists(key)) begin
+      return KIND_ABSENT;
+    end
+    return tile_kind[key];
+  endfunction
+
+  // Kinds follow a hash of the tile, so that every bit of a residency line meets each kind on
+  // every slice. One tile in eight is not resident and one in eight is unmapped.
+  function automatic int default_kind(int s, int tile);
+    bit [31:0] hash = (32'(tile) + 32'(s) * 32'd977) * 32'h9E37_79B1;
+    case (hash[31:29])
+      3'd0: return KIND_ABSENT;
+      3'd1: return KIND_UNMAPPED;
+      default: return KIND_MAPPED;
+    endcase
+  endfunction
+
+  // Table and bitmap bases have no zero byte, so that a byte lane that is never written shows
+  function automatic void define_surface(int s, bit [27:0] first, int tiles, int mapped_tiles);
+    surface_valid[s] = 1;
+    surface_first[s] = first;
+    surface_last[s] = first + 28'(tiles - 1);
+    surface_table[s] = 24'h101010 + 24'(s * 'h1011);
+    surface_bitmap[s] = 24'h181818 + 24'(s * 'h107);
+    for (int tile = 0; tile < mapped_tiles; tile++) begin
+      set_tile(s, tile, default_kind(s, tile));
+    end
+  endfunction
+
+  // Surfaces that are not valid still get every field, so that each register is seen to hold it
+  function automatic void define_invalid_surface(int s);
+    surface_valid[s] = 0;
+    surface_first[s] = 28'h3010203 + 28'(s * 'h10203);
+    surface_last[s] = surface_first[s] + 28'h55;
+    surface_table[s] = 24'h0A0B0C + 24'(s * 'h1021);
+    surface_bitmap[s] = 24'h0C0D0E + 24'(s * 'h305);
+  endfunction
+
+  function automatic void setup_memory();
+    define_surface(0, 28'h0012340, 512, 512);
+    define_surface(1, 28'h0456000, 512, 512);
+    define_surface(2, 28'h0ABC000, 256, 256);
+    // surface 3 spans more than 2^18 tiles, so its upper tiles are out of range
+    define_surface(3, 28'h1000000, 28'h40000 + 64, 64);
+    for (int tile = 28'h3FFF0; tile < 28'h40000; tile++) begin
+      set_tile(3, tile, KIND_MAPPED);
+    end
+    define_surface(4, 28'h2000000, 256, 256);
+    for (int s = 5; s < 16; s++) begin
+      define_invalid_surface(s);
+    end
+  endfunction
+
+  function automatic int search_tile(int s, int slice, int kind, int from, int to);
+    for (int tile = from; tile < to; tile++) begin
+      if (env.model.slice_of(4'(s), 18'(tile)) == slice && kind_of(s, tile) == kind) begin
+        return tile;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_tile(int s, int slice, int kind, int from, int to = 512);
+    int tile = search_tile(s, slice, kind, from, to);
+    if (tile < 0) begin
+      env.fail($sformatf("bench: no tile of kind %0d on slice %0d in surface %0d from %0d", kind, slice, s, from));
+      return from;
+    end
+    return tile;
+  endfunction
+
+  // Quads
+
+  function automatic bit [15:0] dwords(bit [3:0] mask);
+    bit [15:0] be;
+    for (int d = 0; d < 4; d++) begin
+      be[4*d +: 4] = {4{mask[d]}};
+    end
+    return be;
+  endfunction
+
+  function automatic rop_quad quad_at(int s, bit [27:0] tile, int block, int row, bit [15:0] be, int gap = 0);
+    rop_quad q = new();
+    q.surface = 4'(s);
+    q.addr = {tile, 10'(block), 2'(row), 4'(env.random.range(0, 15))};
+    q.be = be;
+    q.data = env.random.wide();
+    q.gap = gap;
+    return q;
+  endfunction
+
+  function automatic rop_quad quad(int s, int tile, int block, int row, bit [15:0] be, int gap = 0);
+    return quad_at(s, surface_first[s] + 28'(tile), block, row, be, gap);
+  endfunction
+
+  function automatic bit [15:0] random_be();
+    int pick = env.random.range(0, 99);
+    if (pick < 55) begin
+      return 16'hFFFF;
+    end
+    if (pick < 75) begin
+      return dwords(4'(env.random.range(1, 15)));
+    end
+    if (pick < 85) begin
+      return dwords(4'(1 << env.random.range(0, 3)));
+    end
+    if (pick < 97) begin
+      bit [15:0] be;
+      do begin
+        be = 16'(env.random.value32());
+      end while (be == 0 || env.model.quad_whole(be));
+      return be;
+    end
+    return 16'h0000;
+  endfunction
+
+  // Waiting
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ports_idle();
+    while (!env.ports_idle()) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Every offered quad taken and reported, no fill outstanding and the east ports quiet
+  localparam int SETTLE_LIMIT = 5000;
+
+  task automatic wait_settled(int quiet = 30);
+    int     still = 0;
+    int     waited = 0;
+    longint beats = env.beats_seen[0] + env.beats_seen[1];
+    while (still < quiet) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited == SETTLE_LIMIT) begin
+        env.fail($sformatf("unit not settled after %0d cycles: %0d quads still owe a merge or drop event, %0d fills outstanding",
+                           SETTLE_LIMIT, env.model.slice_events_due(), env.fill_outstanding));
+        env.model.report_slices();
+        end_run();
+      end
+      if (env.ports_idle() && env.model.slice_events_due() == 0 && env.fill_outstanding == 0
+          && beats == env.beats_seen[0] + env.beats_seen[1] && !wr_valid[0] && !wr_valid[1]) begin
+        still++;
+      end else begin
+        still = 0;
+        beats = env.beats_seen[0] + env.beats_seen[1];
+      end
+    end
+  endtask
+
+  // Registers
+
+  task automatic csr_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit ok;
+    u_csr.write(addr, data, strb, ok);
+    if (ok) begin
+      env.model.write_register(addr, data, strb);
+    end else begin
+      env.fail($sformatf("csr write to %h did not complete", addr));
+    end
+  endtask
+
+  task automatic csr_read(bit [11:0] addr, output bit [31:0] data);
+    bit ok;
+    u_csr.read(addr, data, ok);
+    if (!ok) begin
+      env.fail($sformatf("csr read of %h did not complete", addr));
+    end
+  endtask
+
+  task automatic csr_check(bit [11:0] addr);
+    bit [31:0] data;
+    bit [31:0] expected;
+    csr_read(addr, data);
+    expected = env.model.read_register(addr);
+    if (addr == REG_STATUS) begin
+      data &= 32'h10;
+    end
+    if (data !== expected) begin
+      env.fail($sformatf("register %h reads %h, the model has %h", addr, data, expected));
+    end
+  endtask
+
+  task automatic check_status(bit [4:0] mask, bit [4:0] value, string what);
+    bit [31:0] status;
+    csr_read(REG_STATUS, status);
+    if ((status[4:0] & mask) != value) begin
+      env.fail($sformatf("STATUS %h where %s was expected", status, what));
+    end
+  endtask
+
+  task automatic check_counters();
+    csr_check(REG_RANGE_DROPS);
+    csr_check(REG_UNMAPPED_DROPS);
+    csr_check(REG_FILL_ERROR_DROPS);
+    csr_check(REG_BLOCKS_WRITTEN);
+    csr_check(REG_FENCE_COUNT);
+    csr_check(REG_FILL_ERROR_ADDR);
+    csr_check(REG_STATUS);
+  endtask
+
+  // Every descriptor register and a few addresses that hold none
+  task automatic check_registers();
+    for (int s = 0; s < 16; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        csr_check(REG_SURFACE + 12'(16 * s + 4 * i));
+      end
+    end
+    csr_check(REG_VERSION);
+    csr_check(12'h01C);
+    csr_check(12'h030);
+    csr_check(12'h200);
+    csr_check(12'hFFC);
+  endtask
+
+  task automatic program_surface(int s);
+    csr_write(REG_SURFACE + 12'(16 * s), {surface_valid[s], 3'b000, surface_first[s]});
+    csr_write(REG_SURFACE + 12'(16 * s + 4), {4'h0, surface_last[s]});
+    csr_write(REG_SURFACE + 12'(16 * s + 8), {8'h00, surface_table[s]});
+    csr_write(REG_SURFACE + 12'(16 * s + 12), {8'h00, surface_bitmap[s]});
+  endtask
+
+  // Fences
+
+  longint fence_w_cycle;
+  longint fence_busy_ar_cycle;
+
+  task automatic fence_start(bit hold = 0);
+    csr_write(REG_FENCE, hold ? (FENCE_START | FENCE_HOLD) : FENCE_START);
+    fence_w_cycle = u_csr.w_cycle;
+    fence_since_reset = 1;
+  endtask
+
+  // Poll STATUS until FENCE_BUSY clears; done_cycle is the cycle of that read's response
+  task automatic wait_fence_idle(output longint done_cycle);
+    bit [31:0] status;
+    fence_busy_ar_cycle = fence_w_cycle;
+    for (int poll = 0; poll < 1000; poll++) begin
+      csr_read(REG_STATUS, status);
+      if (!status[STATUS_FENCE_BUSY]) begin
+        done_cycle = u_csr.r_cycle;
+        return;
+      end
+      fence_busy_ar_cycle = u_csr.ar_cycle;
+    end
+    env.fail("fence still busy after 1000 polls");
+    done_cycle = cycle_count;
+  endtask
+
+  task automatic fence(bit hold = 0);
+    longint done_cycle;
+    fence_start(hold);
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    env.model.fence_complete(done_cycle);
+  endtask
+
+  // Background traffic on tiles whose mapping stays put
+
+  bit background_on = 0;
+  int background_surface = 0;
+  int background_tiles[$];
+
+  task automatic background();
+    while (background_on) begin
+      for (int p = 0; p < 4; p++) begin
+        if (env.port_queue[p].size() < 2) begin
+          int tile = background_tiles[env.random.range(0, background_tiles.size() - 1)];
+          bit [15:0] be = env.random.chance(80) ? 16'hFFFF : dwords(4'(env.random.range(1, 15)));
+          env.push(p, quad(background_surface, tile, env.random.range(0, 63), env.random.range(0, 3), be,
+                           env.random.range(0, 2)));
+        end
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic start_background(int s, int from, int to);
+    background_surface = s;
+    background_tiles.delete();
+    for (int tile = from; tile < to; tile++) begin
+      background_tiles.push_back(tile);
+    end
+    background_on = 1;
+    fork
+      background();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_on = 0;
+    @(negedge core_clk);
+  endtask
+
+  // Touch each tile once so that later quads hit every lookup
+  task automatic warm(int s, int tiles[$], int block = 1023);
+    foreach (tiles[i]) begin
+      env.push(i % 4, quad(s, tiles[i], block, 0, 16'hFFFF));
+    end
+    wait_settled(20);
+  endtask
+
+  // Start of every run: reset, descriptors programmed during the reset walk
+
+  task automatic start_run();
+    setup_memory();
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    wait_cycles(6);
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    wait_cycles(2);
+    csr_check(REG_VERSION);
+    for (int s = 0; s < 16; s++) begin
+      program_surface(s);
+    end
+    while (quad_ready[0] !== 1'b1) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // End of every run: a final fence drains the unit, then counters and memory are compared
+
+  task automatic finish_run();
+    stop_background();
+    env.sink_stop[0] = 0;
+    env.sink_stop[1] = 0;
+    env.sink_ready_percent[0] = 100;
+    env.sink_ready_percent[1] = 100;
+    env.fill_hold = 0;
+
+    // every quad in a combine buffer first, since quads still queued at a fence go on after it
+    wait_settled(10);
+    fence();
+    wait_settled(40);
+    check_counters();
+    check_registers();
+    env.model.final_check();
+    $display("run %s: %0d quads accepted, %0d blocks written, %0d fill reads",
+             test, env.model.quads_accepted, env.model.blocks_seen, env.fill_reads);
+    end_run();
+  endtask
+
+  function automatic int per_kcycle(longint count, longint cycles);
+    if (cycles <= 0) begin
+      return 0;
+    end
+    return int'((count * 1000 + cycles / 2) / cycles);
+  endfunction
+
+  // Sustained traffic: each port on its own slice, full-coverage quads, in order, A A B B and
+  // A B A B (R2)
+
+  task automatic test_workload();
+    int     tiles[3][4];
+    int     warm_tiles[$];
+    int     per_port = 1200;
+    longint mark_cycle[6];
+    longint mark_quads[6];
+    longint mark_blocks[6];
+    longint min_quads;
+    longint min_blocks;
+    longint start;
+
+    for (int f = 0; f < 3; f++) begin
+      for (int s = 0; s < 4; s++) begin
+        tiles[f][s] = find_tile(0, s, KIND_MAPPED, 64 * f);
+        warm_tiles.push_back(tiles[f][s]);
+      end
+    end
+    foreach (warm_tiles[i]) begin
+      env.push(i % 4, quad(0, warm_tiles[i], 1023, 0, 16'hFFFF));
+    end
+    wait_settled(20);
+
+    for (int p = 0; p < 4; p++) begin
+      // blocks in order
+      for (int b = 0; b < per_port / 4; b++) begin
+        for (int r = 0; r < 4; r++) begin
+          env.push(p, quad(0, tiles[0][p], b, r, 16'hFFFF));
+        end
+      end
+      // A A B B: neighbouring blocks interleaved by pairs of rows
+      for (int b = 0; b < per_port / 4; b += 2) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int k = 0; k < 2; k++) begin
+            for (int r = 0; r < 2; r++) begin
+              env.push(p, quad(0, tiles[1][p], b + k, 2 * half + r, 16'hFFFF));
+            end
+          end
+        end
+      end
+      // A B A B: ports p and p^1 swap slices every quad, so each slice takes the two ports in turn
+      for (int b = 0; b < per_port / 8; b++) begin
+        for (int r = 0; r < 4; r++) begin
+          env.push(p, quad(0, tiles[2][p], b, r, 16'hFFFF));
+          env.push(p, quad(0, tiles[2][p ^ 1], 512 + b, r, 16'hFFFF));
+        end
+      end
+    end
+
+    // marks: window start, phase boundaries and window end, by port 0's count
+    start = env.port_accepted[0];
+    for (int i = 0; i < 6; i++) begin
+      longint target;
+      case (i)
+        0: target = start + 100;
+        1: target = start + per_port - 50;
+        2: target = start + per_port + 50;
+        3: target = start + 2 * per_port - 50;
+        4: target = start + 2 * per_port + 50;
+        default: target = start + 3 * per_port - 100;
+      endcase
+      while (env.port_accepted[0] < target) begin
+        @(negedge core_clk);
+      end
+      mark_cycle[i] = cycle_count;
+      mark_quads[i] = env.model.quads_accepted;
+      mark_blocks[i] = env.model.blocks_seen;
+    end
+
+    // Each pattern is a steady window of its own, so the figures are the lowest
+    // rate over the three windows. The changes from one pattern to the next are
+    // left out.
+    min_quads = 0;
+    min_blocks = 0;
+    for (int f = 0; f < 3; f++) begin
+      longint cycles = mark_cycle[2 * f + 1] - mark_cycle[2 * f];
+      longint quads_rate = per_kcycle(mark_quads[2 * f + 1] - mark_quads[2 * f], cycles);
+      longint blocks_rate = per_kcycle(mark_blocks[2 * f + 1] - mark_blocks[2 * f], cycles);
+      $display("workload %s: %0d quads and %0d blocks per 1000 cycles",
+               f == 0 ? "in order" : f == 1 ? "A A B B" : "A B A B",
+               quads_rate,
+               blocks_rate);
+      if (f == 0 || quads_rate < min_quads) min_quads = quads_rate;
+      if (f == 0 || blocks_rate < min_blocks) min_blocks = blocks_rate;
+    end
+    $display("FIGURE quads_per_kcycle %0d", min_quads);
+    $display("FIGURE blocks_per_kcycle %0d", min_blocks);
+    wait_settled(20);
+  endtask
+
+  // Isolated quads and evictions. The conditions, printed with the figures (R13): one quad in
+  // the unit at a time, every lookup a hit, both east ports always ready, no other slice sending.
+
+  task automatic test_latency();
+    int hit[4];
+    int absent[4];
+    int warm_tiles[$];
+    int block = 0;
+
+    $display("latency conditions: one quad in flight, lookups hit, wr0_ready and wr1_ready held high, no other slice sending");
+    // a mapped and a non-resident tile of each slice in one residency line
+    for (int s = 0; s < 4; s++) begin
+      hit[s] = -1;
+      for (int group = 1; group < 8 && hit[s] < 0; group++) begin
+        absent[s] = search_tile(0, s, KIND_ABSENT, 64 * group, 64 * group + 64);
+        if (absent[s] >= 0) begin
+          hit[s] = search_tile(0, s, KIND_MAPPED, 64 * group, 64 * group + 64);
+        end
+      end
+      if (hit[s] < 0) begin
+        env.fail($sformatf("bench: no residency line with both kinds of tile on slice %0d", s));
+      end
+      warm_tiles.push_back(hit[s]);
+      warm_tiles.push_back(absent[s]);
+    end
+    warm(0, warm_tiles);
+
+    env.model.measure_evict = 1;
+    for (int i = 0; i < 16; i++) begin
+      int s = i % 4;
+      int port = env.random.range(0, 3);
+      rop_quad q;
+      for (int r = 0; r < 4; r++) begin
+        q = quad(0, hit[s], block, r, 16'hFFFF);
+        q.measure = 1;
+        env.push(port, q);
+        wait_settled(12);
+      end
+      block++;
+      q = quad(0, absent[s], 0, 0, 16'hFFFF);
+      q.measure = 1;
+      env.push(port, q);
+      wait_settled(12);
+    end
+    env.model.measure_evict = 0;
+
+    // R12: every combine buffer full of partial blocks, then isolated quads that need a new entry
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 72; k++) begin
+        env.push(s, quad(0, hit[s], 100 + k, k % 4, 16'hFFFF));
+      end
+    end
+    wait_settled(40);
+    for (int i = 0; i < 16; i++) begin
+      rop_quad q = quad(0, hit[i % 4], 200 + i, 0, 16'hFFFF);
+      q.measure = 1;
+      env.push(env.random.range(0, 3), q);
+      wait_settled(12);
+    end
+
+    if (env.model.merge_latency_count == 0 || env.model.evict_latency_count == 0) begin
+      env.fail("latency run measured nothing");
+    end
+    $display("latency: %0d merges and %0d evictions measured, drop by cycle %0d",
+             env.model.merge_latency_count, env.model.evict_latency_count, env.model.drop_latency_max);
+    $display("FIGURE merge_latency_max %0d", env.model.merge_latency_max);
+    $display("FIGURE evict_latency_max %0d", env.model.evict_latency_max);
+  endtask
+
+  // Every combine buffer full of partial blocks, then a fence without back-pressure
+
+  task automatic fill_buffers(int tiles[4], int first_block, int count);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < count; k++) begin
+        env.push(s, quad(1, tiles[s], first_block + k, env.random.range(0, 3), 16'hFFFF));
+      end
+    end
+  endtask
+
+  task automatic test_drain();
+    int     tiles[4];
+    int     warm_tiles[$];
+    longint blocks_before;
+    longint done_cycle;
+    int     drain;
+
+    for (int s = 0; s < 4; s++) begin
+      tiles[s] = find_tile(1, s, KIND_MAPPED, 0);
+      warm_tiles.push_back(tiles[s]);
+    end
+    warm(1, warm_tiles);
+
+    fill_buffers(tiles, 0, 80);
+    wait_settled(40);
+    blocks_before = env.model.blocks_seen;
+    fence_start();
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    wait_settled(20);
+    drain = int'(env.last_beat_cycle - fence_w_cycle);
+    $display("drain: %0d blocks, fence seen complete %0d cycles after the W transfer",
+             env.model.blocks_seen - blocks_before, done_cycle - fence_w_cycle);
+    if (env.model.blocks_seen == blocks_before) begin
+      env.fail("the drain sent no block");
+    end
+    $display("FIGURE drain_cycles %0d", drain);
+
+    // R11: again with quads still arriving while the fence runs
+    fill_buffers(tiles, 100, 80);
+    wait_settled(40);
+    fill_buffers(tiles, 200, 40);
+    wait_cycles(6);
+    fence_start();
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    $display("drain with quads arriving: complete between %0d and %0d cycles after the W transfer",
+             fence_busy_ar_cycle - fence_w_cycle, done_cycle - fence_w_cycle);
+    if (fence_busy_ar_cycle - fence_w_cycle >= 300) begin
+      env.fail($sformatf("fence still busy %0d cycles after its W transfer", fence_busy_ar_cycle - fence_w_cycle));
+    end
+    wait_settled(20);
+  endtask
+
+  // Partial quads, write-through and dword-pair conflicts
+
+  typedef struct {
+    int        row;
+    bit [15:0] be;
+  } step_t;
+
+  step_t steps[$];
+
+  function automatic void step(int row, bit [15:0] be);
+    step_t item;
+    item.row = row;
+    item.be = be;
+    steps.push_back(item);
+  endfunction
+
+  // Fills steps with one case and returns the blocks it must give without a room close. Cases 12,
+  // 13 and 18 are a full block then an immediate overdraw (R1), 10 and 11 a write-through block
+  // that the next quad must not join.
+  function automatic int merge_case(int id);
+    steps.delete();
+    case (id)
+      0: begin
+        step(0, 16'hFFFF); step(1, 16'hFFFF); step(2, 16'hFFFF); step(3, 16'hFFFF);
+        return 1;
+      end
+      1: begin
+        step(0, dwords(4'h3)); step(0, dwords(4'hC)); step(1, 16'hFFFF); step(2, 16'hFFFF); step(3, 16'hFFFF);
+        return 1;
+      end
+      2: begin
+        step(0, dwords(4'h1)); step(0, dwords(4'h2));
+        return 2;
+      end
+      3: begin
+        step(0, dwords(4'h1)); step(0, dwords(4'h1));
+        return 1;
+      end
+      4: begin
+        step(0, dwords(4'h1)); step(0, dwords(4'h3));
+        return 1;
+      end
+      5: begin
+        step(0, dwords(4'h3)); step(0, dwords(4'h2));
+        return 2;
+      end
+      6: begin
+        step(1, dwords(4'h4)); step(2, dwords(4'h8));
+        return 1;
+      end
+      7: begin
+        step(0, dwords(4'h8)); step(0, dwords(4'h7));
+        return 2;
+      end
+      8: begin
+        step(0, 16'h0007);
+        return 1;
+      end
+      9: begin
+        step(0, 16'hFFFF); step(1, 16'h00F3);
+        return 2;
+      end
+      10: begin
+        step(2, 16'h1000); step(2, 16'hFFFF);
+        return 2;
+      end
+      11: begin
+        step(1, 16'h0300); step(1, 16'hF0F8);
+        return 2;
+      end
+      12: begin
+        step(0, 16'hFFFF); step(1, 16'hFFFF); step(2, 16'hFFFF); step(3, 16'hFFFF); step(0, 16'hFFFF);
+        return 2;
+      end
+      13: begin
+        step(0, 16'hFFFF); step(1, 16'hFFFF); step(2, 16'hFFFF); step(3, 16'hFFFF); step(3, 16'hFFFF);
+        return 2;
+      end
+      14: begin
+        step(0, 16'hFFFF); step(1, 16'h0000); step(2, 16'hFFFF);
+        return 1;
+      end
+      15: begin
+        step(3, dwords(4'h4)); step(3, dwords(4'h8));
+        return 2;
+      end
+      16: begin
+        step(0, dwords(4'h5)); step(1, dwords(4'hA)); step(0, dwords(4'h2));
+        return 2;
+      end
+      17: begin
+        step(0, 16'hFFFF); step(1, 16'hFFFF); step(2, 16'h8001); step(3, 16'hFFFF);
+        return 3;
+      end
+      18: begin
+        step(0, 16'hFFFF); step(1, 16'hFFFF); step(2, 16'hFFFF); step(3, 16'hFFFF); step(0, 16'h0001);
+        return 2;
+      end
+      19: begin
+        step(0, dwords(4'h1)); step(0, dwords(4'h2)); step(0, dwords(4'h1));
+        return 3;
+      end
+      20: begin
+        step(0, dwords(4'h3)); step(1, dwords(4'h3)); step(2, dwords(4'h3)); step(3, dwords(4'h3));
+        step(0, dwords(4'hC)); step(1, dwords(4'hC)); step(2, dwords(4'hC)); step(3, dwords(4'hC));
+        return 1;
+      end
+      21: begin
+        step(2, 16'hFFFF); step(2, dwords(4'h4)); step(0, 16'hFFFF); step(1, 16'hFFFF); step(3, 16'hFFFF);
+        return 2;
+      end
+      22: begin
+        step(0, 16'hFFFF); step(1, 16'hFFFF); step(2, 16'hFFFF); step(3, dwords(4'h1)); step(3, dwords(4'h2));
+        step(3, dwords(4'hC));
+        return 2;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  localparam int MERGE_CASES = 23;
+
+  task automatic test_merge();
+    int      tiles[4];
+    int      crowd[4];
+    int      warm_tiles[$];
+    int      expected[$];
+    rop_quad first_quad[$];
+    int      block = 0;
+
+    for (int s = 0; s < 4; s++) begin
+      tiles[s] = find_tile(1, s, KIND_MAPPED, 32);
+      crowd[s] = find_tile(1, s, KIND_MAPPED, 96);
+      warm_tiles.push_back(tiles[s]);
+      warm_tiles.push_back(crowd[s]);
+    end
+    warm(1, warm_tiles);
+
+    // each case back to back from one port, then spaced out, each on a block of its own
+    for (int spaced = 0; spaced < 2; spaced++) begin
+      for (int id = 0; id < MERGE_CASES; id++) begin
+        int s = (id + spaced) % 4;
+        int blocks = merge_case(id);
+        foreach (steps[i]) begin
+          rop_quad q = quad(1, tiles[s], block, steps[i].row, steps[i].be, spaced ? 14 : 0);
+          if (i == 0) begin
+            first_quad.push_back(q);
+            expected.push_back(blocks);
+          end
+          env.push(s, q);
+        end
+        block++;
+        if (!spaced) begin
+          wait_ports_idle();
+        end
+      end
+    end
+    wait_settled(20);
+
+    // each case again with the slice's input queue already holding quads of the other ports,
+    // so that the case leaves the queue back to back
+    for (int id = 0; id < MERGE_CASES; id++) begin
+      int s = id % 4;
+      int blocks = merge_case(id);
+      for (int p = 0; p < 4; p++) begin
+        if (p != s) begin
+          for (int i = 0; i < 3; i++) begin
+            env.push(p, quad(1, crowd[s], 500 + id, (3 * p + i) % 4, 16'hFFFF));
+          end
+        end
+      end
+      foreach (steps[i]) begin
+        rop_quad q = quad(1, tiles[s], block, steps[i].row, steps[i].be, i == 0 ? 2 : 0);
+        if (i == 0) begin
+          first_quad.push_back(q);
+          expected.push_back(blocks);
+        end
+        env.push(s, q);
+      end
+      block++;
+      wait_settled(10);
+    end
+    fence();
+    wait_settled(20);
+    foreach (first_quad[i]) begin
+      int seen = env.model.blocks_out_of(first_quad[i].block);
+      if (seen != expected[i]) begin
+        env.fail($sformatf("merge case %0d (%s) gave %0d blocks, the rules give %0d", i % MERGE_CASES,
+                           i < MERGE_CASES ? "back to back" : i < 2 * MERGE_CASES ? "spaced" : "behind a full queue",
+                           seen, expected[i]));
+      end
+    end
+
+    // R1: the same cases with every combine buffer full of partial blocks
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 72; k++) begin
+        env.push(s, quad(1, crowd[s], k, k % 4, 16'hFFFF));
+      end
+    end
+    wait_settled(30);
+
+    // a second row into each of those blocks, merging into whichever entries still hold them
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 71; k >= 0; k--) begin
+        env.push(s, quad(1, crowd[s], k, (k + 1) % 4, dwords(4'(1 + k % 15))));
+      end
+    end
+    wait_settled(30);
+    for (int id = 0; id < MERGE_CASES; id++) begin
+      int s = id % 4;
+      void'(merge_case(id));
+      foreach (steps[i]) begin
+        env.push(s, quad(1, tiles[s], block, steps[i].row, steps[i].be));
+      end
+      block++;
+    end
+    wait_ports_idle();
+
+    // a new block closes the oldest entry while the next quad overdraws that entry
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        env.push(s, quad(1, crowd[s], 300 + k, 0, 16'hFFFF));
+        env.push(s, quad(1, crowd[s], k, k % 4, 16'hFFFF));
+      end
+    end
+    wait_settled(30);
+  endtask
+
+  // Misses at every level, out-of-order and failing fill responses
+
+  task automatic test_miss();
+    int        t0;
+    int        t1;
+    int        t2;
+    int        tile;
+    rop_quad   q;
+    bit [35:0] first_error;
+
+    // misses of both lookups on many tiles at once, answered out of order
+    env.fill_latency_min = 10;
+    env.fill_latency_max = 80;
+    env.fill_arready_percent = 70;
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        tile = env.random.range(0, 127);
+        env.push(p, quad(2, tile, env.random.range(0, 31), env.random.range(0, 3), random_be()));
+      end
+    end
+    for (int k = 0; k < 100; k++) begin
+      tile = env.random.range(0, 127);
+      env.push(env.random.range(0, 3), quad(2, tile, env.random.range(0, 31), env.random.range(0, 3),
+                                            random_be(), env.random.range(0, 3)));
+    end
+    wait_settled(20);
+    env.fill_latency_min = 4;
+    env.fill_latency_max = 12;
+    env.fill_arready_percent = 100;
+
+    // translation miss in the L2 alone: residency line cached, table line not
+    t0 = find_tile(2, 0, KIND_MAPPED, 128, 192);
+    env.push(0, quad(2, t0, 0, 0, 16'hFFFF));
+    wait_settled(10);
+    t1 = find_tile(2, 0, KIND_MAPPED, (t0 & ~3) + 8, 192);
+    env.push(1, quad(2, t1, 0, 0, 16'hFFFF));
+    wait_settled(10);
+    // slice translation miss that hits the L2 line fetched for t1
+    t2 = (t1 & ~3) + ((t1 + 1) & 3);
+    if (kind_of(2, t2) != KIND_MAPPED) begin
+      t2 = (t1 & ~3) + ((t1 + 2) & 3);
+    end
+    env.push(2, quad(2, t2, 0, 0, 16'hFFFF));
+    wait_settled(10);
+
+    // R7: residency fill answered SLVERR, dropped and counted, nothing installed
+    tile = find_tile(2, 1, KIND_MAPPED, 192, 256);
+    first_error = bitmap_line_addr(2, tile);
+    env.fill_fail_addr.push_back(first_error);
+    env.fill_fail_resp.push_back(RESP_SLVERR);
+    env.fill_fail_last_low.push_back(0);
+    q = quad(2, tile, 0, 0, 16'hFFFF);
+    q.expect_fill_error = 1;
+    env.push(0, q);
+    wait_settled(10);
+    check_status(5'h10, 5'h10, "FILL_ERROR");
+    csr_check(REG_FILL_ERROR_ADDR);
+    csr_check(REG_FILL_ERROR_DROPS);
+    env.push(0, quad(2, tile, 0, 1, 16'hFFFF));
+    wait_settled(10);
+
+    // table fill through the L2 answered DECERR; the address kept is still the first
+    t1 = find_tile(2, 1, KIND_MAPPED, (tile & ~3) + 8, 256);
+    env.fill_fail_addr.push_back(table_line_addr(2, t1));
+    env.fill_fail_resp.push_back(RESP_DECERR);
+    env.fill_fail_last_low.push_back(0);
+    q = quad(2, t1, 0, 0, 16'hFFFF);
+    q.expect_fill_error = 1;
+    env.push(3, q);
+    wait_settled(10);
+    csr_check(REG_FILL_ERROR_ADDR);
+    csr_check(REG_FILL_ERROR_DROPS);
+    env.push(3, quad(2, t1, 0, 1, 16'hFFFF));
+    wait_settled(10);
+
+    // OKAY with rlast low is an error too
+    tile = find_tile(2, 2, KIND_MAPPED, 192, 256);
+    env.fill_fail_addr.push_back(bitmap_line_addr(2, tile));
+    env.fill_fail_resp.push_back(2'b00);
+    env.fill_fail_last_low.push_back(1);
+    q = quad(2, tile, 0, 0, 16'hFFFF);
+    q.expect_fill_error = 1;
+    env.push(1, q);
+    wait_settled(10);
+    env.push(1, quad(2, tile, 0, 1, 16'hFFFF));
+    wait_settled(10);
+
+    // a clear without strobes does nothing; then clear, and fail a fill of a tile that is not resident
+    csr_write(REG_FILL_ERROR_CLEAR, 32'h1, 4'h0);
+    check_status(5'h10, 5'h10, "FILL_ERROR kept after a clear without strobes");
+    csr_check(REG_FILL_ERROR_ADDR);
+    csr_write(REG_FILL_ERROR_CLEAR, 32'h1);
+    check_status(5'h10, 5'h00, "FILL_ERROR clear");
+    csr_check(REG_FILL_ERROR_ADDR);
+    tile = find_tile(2, 3, KIND_ABSENT, 192, 256);
+    env.fill_fail_addr.push_back(bitmap_line_addr(2, tile));
+    env.fill_fail_resp.push_back(RESP_DECERR);
+    env.fill_fail_last_low.push_back(0);
+    q = quad(2, tile, 0, 0, 16'hFFFF);
+    q.expect_fill_error = 1;
+    env.push(2, q);
+    wait_settled(10);
+    csr_check(REG_FILL_ERROR_ADDR);
+    env.push(2, quad(2, tile, 0, 0, 16'hFFFF));
+    wait_settled(10);
+
+    // EXOKAY installs
+    tile = find_tile(1, 0, KIND_MAPPED, 192, 256);
+    env.fill_fail_addr.push_back(bitmap_line_addr(1, tile));
+    env.fill_fail_resp.push_back(RESP_EXOKAY);
+    env.fill_fail_last_low.push_back(0);
+    env.push(0, quad(1, tile, 0, 0, 16'hFFFF));
+    wait_settled(10);
+
+    // responses to IDs with nothing outstanding are taken and ignored
+    env.fill_stray_id.push_back(4'd9);
+    env.fill_stray_id.push_back(4'd2);
+    env.fill_stray_id.push_back(4'd6);
+    wait_cycles(20);
+    for (int k = 0; k < 40; k++) begin
+      env.push(env.random.range(0, 3), quad(2, env.random.range(0, 127), env.random.range(0, 31),
+                                            env.random.range(0, 3), 16'hFFFF));
+    end
+    wait_settled(10);
+
+    // every slice waiting on held fills, answered youngest first
+    env.fill_hold = 1;
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        tile = 256 + 64 * k + 16 * p + env.random.range(0, 15);
+        env.push(p, quad(1, tile, env.random.range(0, 31), env.random.range(0, 3), 16'hFFFF));
+      end
+    end
+    wait_cycles(150);
+    if (env.fill_outstanding == 0) begin
+      env.fail("no fill outstanding with responses held");
+    end
+    env.fill_reverse = 1;
+    u_fill.release_all();
+    env.fill_hold = 0;
+    wait_settled(20);
+    env.fill_reverse = 0;
+  endtask
+
+  // Range and unmapped drops, counters, register access, and a fence that unmaps cached tiles
+
+  task automatic test_drops();
+    int        s;
+    int        tile;
+    int        cached[4];
+
+    csr_check(REG_RANGE_DROPS);
+    csr_check(REG_UNMAPPED_DROPS);
+
+    // out of range: invalid surface, below the first tile, past the last, relative tile of 2^18
+    env.push(0, quad_at(7, 28'h0012340, 0, 0, 16'hFFFF));
+    env.push(1, quad_at(0, surface_first[0] - 1, 0, 0, 16'hFFFF));
+    env.push(2, quad_at(0, surface_last[0] + 1, 0, 0, 16'hFFFF));
+    env.push(3, quad_at(3, surface_first[3] + 28'h40000, 0, 0, 16'hFFFF));
+    env.push(3, quad_at(3, surface_first[3] + 28'h3FFFF, 0, 0, 16'hFFFF));
+    env.push(0, quad(0, 5, 0, 1, 16'h0000));
+    wait_settled(10);
+    csr_check(REG_RANGE_DROPS);
+
+    // mixed traffic over mapped, unmapped and non-resident tiles
+    for (int k = 0; k < 400; k++) begin
+      tile = env.random.range(0, 63);
+      s = env.random.chance(10) ? 7 : 0;
+      if (s == 7) begin
+        env.push(env.random.range(0, 3), quad_at(7, 28'h0012340 + 28'(tile), 0, 0, 16'hFFFF, env.random.range(0, 2)));
+      end else begin
+        env.push(env.random.range(0, 3), quad(0, tile, env.random.range(0, 15), env.random.range(0, 3),
+                                              random_be(), env.random.range(0, 2)));
+      end
+    end
+    wait_settled(30);
+    check_counters();
+
+    // one quad on every tile of two surfaces, so that each residency bit of each slice is read
+    for (int s2 = 0; s2 < 2; s2++) begin
+      for (int t = 0; t < 256; t++) begin
+        env.push(env.random.range(0, 3), quad(s2, t, env.random.range(0, 15), env.random.range(0, 3),
+                                              16'hFFFF, env.random.range(0, 1)));
+      end
+    end
+    wait_settled(30);
+    check_counters();
+
+    // counter writes: no strobe does nothing, any strobe clears
+    csr_write(REG_RANGE_DROPS, 32'hFFFF_FFFF, 4'h0);
+    csr_write(REG_UNMAPPED_DROPS, 32'hFFFF_FFFF, 4'h0);
+    csr_write(REG_FILL_ERROR_DROPS, 32'hFFFF_FFFF, 4'h0);
+    csr_write(REG_BLOCKS_WRITTEN, 32'hFFFF_FFFF, 4'h0);
+    csr_write(REG_FENCE, FENCE_START, 4'h0);
+    check_counters();
+    check_status(5'h0F, 5'h00, "no fence after a FENCE write without strobes");
+    csr_write(REG_RANGE_DROPS, 32'h0, 4'h2);
+    csr_check(REG_RANGE_DROPS);
+    csr_write(REG_UNMAPPED_DROPS, 32'h1234_5678);
+    csr_check(REG_UNMAPPED_DROPS);
+    csr_write(REG_BLOCKS_WRITTEN, 32'h0, 4'h8);
+    csr_check(REG_BLOCKS_WRITTEN);
+
+    // register access: byte strobes, unused bits, empty addresses
+    csr_write(REG_SURFACE + 12'hF8, 32'hAABB_CCDD, 4'h5);
+    csr_check(REG_SURFACE + 12'hF8);
+    csr_write(REG_SURFACE + 12'hF0, 32'h7FFF_FFFF);
+    csr_check(REG_SURFACE + 12'hF0);
+    csr_write(REG_SURFACE + 12'hFC, 32'hFFFF_FFFF, 4'hA);
+    csr_check(REG_SURFACE + 12'hFC);
+    csr_check(REG_SURFACE + 12'hF4);
+    csr_write(12'h018, 32'hFFFF_FFFF);
+    csr_write(12'h800, 32'hFFFF_FFFF);
+    csr_check(12'h018);
+    csr_check(12'h030);
+    csr_check(12'h0FC);
+    csr_check(12'h200);
+    csr_check(12'h800);
+    csr_check(12'hFFC);
+    csr_check(REG_VERSION);
+
+    // R4: tiles cached on every slice, then unmapped, made non-resident or moved under a fence
+    for (int k = 0; k < 4; k++) begin
+      cached[k] = find_tile(0, k, KIND_MAPPED, 200, 260);
+      for (int r = 0; r < 4; r++) begin
+        env.push(k, quad(0, cached[k], r, r, 16'hFFFF));
+      end
+    end
+    wait_settled(20);
+    for (int k = 0; k < 4; k++) begin
+      env.model.begin_remap(0, 18'(cached[k]));
+    end
+    set_tile(0, cached[0], KIND_UNMAPPED);
+    set_tile(0, cached[1], KIND_ABSENT);
+    set_tile(0, cached[2], KIND_MAPPED);
+    set_tile(0, cached[3], KIND_UNMAPPED);
+    fence();
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        env.push(k, quad(0, cached[k], r, r, 16'hFFFF));
+      end
+    end
+    wait_settled(20);
+    check_counters();
+  endtask
+
+  // Writes to one block from several ports
+
+  // After a fence every accepted quad must have left, so a lost or overtaken quad shows here
+  task automatic check_delivered(string what);
+    fence();
+    wait_settled(10);
+    if (env.model.pending_quads() != 0) begin
+      env.fail($sformatf("%s: %0d accepted quads did not leave by the end of a fence", what, env.model.pending_quads()));
+      env.model.report_pending(4);
+    end
+  endtask
+
+  task automatic test_order();
+    int tiles[4];
+    int warm_tiles[$];
+    int shared_tile[6];
+    int shared_block[6];
+    rop_quad q;
+    bit [29:0] block;
+
+    for (int s = 0; s < 4; s++) begin
+      tiles[s] = find_tile(1, s, KIND_MAPPED, 16);
+      warm_tiles.push_back(tiles[s]);
+    end
+    warm(1, warm_tiles);
+
+    // four ports, one row each of one block, in one cycle
+    for (int p = 0; p < 4; p++) begin
+      q = quad(1, tiles[0], 5, p, 16'hFFFF);
+      env.push(p, q);
+    end
+    wait_settled(10);
+    block = q.block;
+    fence();
+    wait_settled(10);
+    if (env.model.blocks_out_of(block) != 1) begin
+      env.fail($sformatf("four rows from four ports in one cycle gave %0d blocks", env.model.blocks_out_of(block)));
+    end
+
+    // four ports on the same row in one cycle: any of them may win
+    for (int p = 0; p < 4; p++) begin
+      q = quad(1, tiles[1], 6, 0, 16'hFFFF);
+      env.push(p, q);
+    end
+    wait_settled(10);
+    block = q.block;
+    fence();
+    wait_settled(10);
+    if (env.model.blocks_out_of(block) != 1) begin
+      env.fail($sformatf("one row from four ports in one cycle gave %0d blocks", env.model.blocks_out_of(block)));
+    end
+
+    // two and three ports taking turns on one block a few cycles apart
+    for (int k = 0; k < 8; k++) begin
+      int s = k % 4;
+      env.push(3, quad(1, tiles[s], 40 + k, 0, 16'hFFFF, 0));
+      env.push(0, quad(1, tiles[s], 40 + k, 3, 16'hFFFF, 3));
+      env.push(2, quad(1, tiles[s], 40 + k, 3, 16'hFFFF, 5));
+      env.push(2, quad(1, tiles[s], 40 + k, 2, 16'hFFFF, 1));
+      env.push(3, quad(1, tiles[s], 40 + k, 1, 16'hFFFF, 7));
+      env.push(1, quad(1, tiles[s], 40 + k, 0, 16'hFFFF, 9));
+      wait_settled(10);
+    end
+    for (int k = 0; k < 8; k++) begin
+      int s = k % 4;
+      env.push(0, quad(1, tiles[s], 50 + k, 3, 16'hFFFF, 0));
+      env.push(1, quad(1, tiles[s], 50 + k, 0, 16'hFFFF, 1));
+      env.push(2, quad(1, tiles[s], 50 + k, 3, 16'h0A80, 3));
+      wait_settled(10);
+    end
+    check_delivered("ports taking turns on one block");
+
+    // the same row from two ports a few cycles apart, while the other two keep the slice's
+    // queue full
+    for (int k = 0; k < 36; k++) begin
+      int first = k % 4;
+      int second = (first + 1 + (k / 4) % 3) % 4;
+      int spacing = 1 + k / 12;
+      int s = k % 4;
+      for (int p = 0; p < 4; p++) begin
+        if (p != first && p != second) begin
+          for (int i = 0; i < 24; i++) begin
+            env.push(p, quad(1, tiles[s], 100 + 30 * p + i, i % 4, 16'hFFFF));
+          end
+        end
+      end
+      env.push(first, quad(1, tiles[s], 60 + k, 0, 16'hFFFF, 12));
+      env.push(second, quad(1, tiles[s], 60 + k, 0, 16'hFFFF, 12 + spacing));
+      wait_settled(10);
+    end
+    check_delivered("same row from two ports behind a full queue");
+
+    // A port holds quads for a busy slice and then takes one for another slice; a second port
+    // writes the same row of that block right after that transfer and must not overtake it.
+    for (int k = 0; k < 16; k++) begin
+      int     held = k % 4;
+      int     other = (k + 1) % 4;
+      int     busy = k % 4;
+      int     target = (busy + 1 + (k / 4) % 3) % 4;
+      longint taken = env.port_accepted[held] + 4;
+      for (int p = 0; p < 4; p++) begin
+        if (p != held && p != other) begin
+          for (int i = 0; i < 24; i++) begin
+            env.push(p, quad(1, tiles[busy], 200 + 30 * p + i, i % 4, 16'hFFFF));
+          end
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        env.push(held, quad(1, tiles[busy], 190 + i, i, 16'hFFFF, i == 0 ? 6 : 0));
+      end
+      env.push(held, quad(1, tiles[target], 80 + k, 0, 16'hFFFF));
+      while (env.port_accepted[held] < taken) begin
+        @(negedge core_clk);
+      end
+      env.push(other, quad(1, tiles[target], 80 + k, 0, 16'hFFFF));
+      wait_settled(10);
+    end
+    check_delivered("same row from two ports, one held behind a busy slice");
+
+    // A quad offered after the slice has reported an earlier quad of its block lands after it,
+    // even with two other ports keeping that slice busy
+    for (int k = 0; k < 8; k++) begin
+      int      s = k % 4;
+      rop_quad first = quad(1, tiles[s], 90 + k, k % 4, 16'hFFFF, 6);
+      longint  taken = env.port_accepted[0] + 1;
+      for (int i = 0; i < 24; i++) begin
+        env.push(1, quad(1, tiles[s], 250 + i, i % 4, 16'hFFFF));
+        env.push(3, quad(1, tiles[s], 280 + i, i % 4, 16'hFFFF));
+      end
+      env.push(0, first);
+      while (env.port_accepted[0] < taken || env.model.caught_up[s] <= first.cycle) begin
+        @(negedge core_clk);
+      end
+      env.push(2, quad(1, tiles[s], 90 + k, k % 4, 16'hFFFF));
+      wait_settled(10);
+    end
+    check_delivered("a quad offered after the slice reported the earlier one");
+
+    // a few blocks shared by every port, whole and write-through quads, with and without gaps
+    for (int i = 0; i < 6; i++) begin
+      shared_tile[i] = tiles[i < 2 ? 0 : i < 4 ? 1 : i - 2];
+      shared_block[i] = 20 + i;
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 80; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          int i = env.random.range(0, 5);
+          bit [15:0] be = env.random.chance(70) ? 16'hFFFF : random_be();
+          env.push(p, quad(1, shared_tile[i], shared_block[i], env.random.range(0, 3), be,
+                           round == 0 ? 0 : env.random.range(0, 3)));
+        end
+      end
+      wait_settled(10);
+    end
+  endtask
+
+  // Fences in mid-traffic: outstanding fills, queued, HOLD and RELEASE, remapping
+
+  task automatic test_fence();
+    int        stable[$];
+    int        moved[4];
+    int        warm_tiles[$];
+    bit [31:0] status;
+    longint    accepted;
+    longint    done_cycle;
+
+    for (int tile = 0; tile < 64; tile++) begin
+      warm_tiles.push_back(tile);
+    end
+    warm(0, warm_tiles);
+    for (int s = 0; s < 4; s++) begin
+      moved[s] = find_tile(0, s, KIND_MAPPED, 128, 192);
+      for (int r = 0; r < 4; r++) begin
+        env.push(s, quad(0, moved[s], r, r, 16'hFFFF));
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      env.push(k % 4, quad(4, k, 0, k % 4, 16'hFFFF));
+    end
+    wait_settled(10);
+    start_background(0, 0, 64);
+    wait_cycles(150);
+
+    // plain fence in mid-traffic
+    fence();
+    wait_cycles(50);
+
+    // R3: a quad waits on a held fill when the fence starts. The fill is held past the
+    // fence's own clearing walk, so only the outstanding fill can keep it busy.
+    env.fill_hold = 1;
+    env.push(3, quad(2, 200, 0, 0, 16'hFFFF));
+    env.push(3, quad(2, 201, 0, 0, 16'hFFFF));
+    while (env.fill_outstanding == 0) begin
+      @(negedge core_clk);
+    end
+    fence_start();
+    wait_cycles(350);
+    check_status(5'h02, 5'h02, "FENCE_BUSY with a fill outstanding");
+    csr_check(REG_FENCE_COUNT);
+    env.fill_hold = 0;
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    wait_cycles(50);
+
+    // back to back: the second START is queued behind the first
+    env.sink_stop[0] = 1;
+    env.sink_stop[1] = 1;
+    wait_cycles(30);
+    fence_start();
+    wait_cycles(10);
+    fence_start();
+    check_status(5'h0A, 5'h0A, "FENCE_BUSY and FENCE_QUEUED");
+    env.sink_stop[0] = 0;
+    env.sink_stop[1] = 0;
+    wait_fence_idle(done_cycle);
+    env.model.fence_count += 2;
+    csr_check(REG_FENCE_COUNT);
+
+    // HOLD keeps the west ports closed; the descriptor of surface 4 changes meanwhile
+    fence_start(1);
+    do begin
+      csr_read(REG_STATUS, status);
+    end while (status[STATUS_FENCE_BUSY]);
+    if (!status[STATUS_FENCE_HELD]) begin
+      env.fail($sformatf("STATUS %h after a fence with HOLD completed", status));
+    end
+    env.model.fence_count++;
+    accepted = env.model.quads_accepted;
+    wait_cycles(60);
+    if (env.model.quads_accepted != accepted) begin
+      env.fail($sformatf("%0d quads accepted while the fence was held", env.model.quads_accepted - accepted));
+    end
+    for (int tile = 0; tile < 16; tile++) begin
+      env.model.begin_remap(4, 18'(tile));
+    end
+    surface_last[4] = surface_first[4] + 28'd63;
+    surface_table[4] = 24'h140A05;
+    for (int tile = 0; tile < 64; tile++) begin
+      set_tile(4, tile, KIND_MAPPED);
+    end
+    csr_write(REG_SURFACE + 12'h44, {4'h0, surface_last[4]});
+    csr_write(REG_SURFACE + 12'h48, {8'h00, surface_table[4]});
+    csr_write(REG_FENCE, FENCE_RELEASE);
+    env.model.fence_complete(cycle_count);
+    check_status(5'h04, 5'h00, "FENCE_HELD clear after RELEASE");
+    for (int k = 0; k < 24; k++) begin
+      env.push(k % 4, quad(4, 4 * k, 0, k % 4, 16'hFFFF));
+    end
+    wait_cycles(100);
+
+    // remap in mid-traffic: traffic to the moved tiles stops, memory changes, the fence runs
+    for (int s = 0; s < 4; s++) begin
+      env.model.begin_remap(0, 18'(moved[s]));
+    end
+    set_tile(0, moved[0], KIND_MAPPED);
+    set_tile(0, moved[1], KIND_UNMAPPED);
+    set_tile(0, moved[2], KIND_ABSENT);
+    set_tile(0, moved[3], KIND_MAPPED);
+    fence();
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 4; r++) begin
+        env.push(s, quad(0, moved[s], r, r, 16'hFFFF));
+      end
+    end
+    wait_cycles(100);
+
+    // RELEASE with no held fence changes nothing
+    csr_write(REG_FENCE, FENCE_RELEASE);
+    check_status(5'h0E, 5'h00, "no fence state after a stray RELEASE");
+    csr_check(REG_FENCE_COUNT);
+    wait_cycles(50);
+  endtask
+
+  // Core reset alone in mid-traffic, then a quad in the first cycle after it (R5, and R4 for the
+  // clearing walk: two cached tiles change while the core is in reset)
+
+  task automatic test_core_reset();
+    int        warm_tiles[$];
+    int        moved;
+    int        gone;
+    longint    programmed;
+    longint    reset_end = 1 << 40;
+    bit        reset_access_done = 0;
+
+    for (int tile = 0; tile < 32; tile++) begin
+      warm_tiles.push_back(tile);
+    end
+    warm(0, warm_tiles);
+    moved = find_tile(0, 0, KIND_MAPPED, 0, 32);
+    gone = find_tile(0, 1, KIND_MAPPED, 0, 32);
+    start_background(0, 0, 32);
+    wait_cycles(150);
+
+    // a block half sent on wr0, then fills held on the slices of wr1
+    env.sink_stop_after_first[0] = 1;
+    while (env.beats_seen[0] % 2 == 0) begin
+      @(negedge core_clk);
+    end
+    env.fill_hold = 1;
+    env.push(1, quad(2, find_tile(2, 1, KIND_MAPPED, 100, 140), 0, 0, 16'hFFFF));
+    env.push(3, quad(2, find_tile(2, 3, KIND_MAPPED, 100, 140), 0, 0, 16'hFFFF));
+    while (env.fill_outstanding == 0) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(3);
+    stop_background();
+
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    env.fill_hold = 0;
+    env.sink_stop_after_first[0] = 0;
+    for (int p = 0; p < 4; p++) begin
+      env.port_queue[p].delete();
+    end
+    g_quad[1].u_quad.withdraw();
+    g_quad[2].u_quad.withdraw();
+    g_quad[3].u_quad.withdraw();
+
+    // software moves one cached tile and unmaps another while the core is in reset
+    set_tile(0, moved, KIND_MAPPED);
+    set_tile(0, gone, KIND_UNMAPPED);
+    g_quad[0].u_quad.withdraw();
+    env.push(0, quad(0, moved, 3, 1, 16'hFFFF));
+
+    // a read and then a write offered in the core reset wait for its end
+    fork
+      begin
+        bit [31:0] version;
+        csr_read(REG_VERSION, version);
+        if (version != VERSION_VALUE || cycle_count < reset_end) begin
+          env.fail($sformatf("VERSION read offered in the core reset gave %h at cycle %0d, the reset ending at %0d",
+                             version, cycle_count, reset_end));
+        end
+        csr_write(REG_SURFACE + 12'hE8, 32'h00E0_E0E0);
+        csr_check(REG_SURFACE + 12'hE8);
+        reset_access_done = 1;
+      end
+    join_none
+    wait_cycles(10);
+    reset_end = cycle_count;
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    env.push(1, quad(0, gone, 3, 1, 16'hFFFF));
+
+    while (!reset_access_done) begin
+      @(negedge core_clk);
+    end
+    check_status(5'h01, 5'h01, "INIT_BUSY during the reset walk");
+    csr_check(REG_FENCE_COUNT);
+    csr_check(REG_RANGE_DROPS);
+    csr_check(REG_BLOCKS_WRITTEN);
+    csr_check(REG_SURFACE);
+    for (int s = 0; s < 3; s++) begin
+      program_surface(s);
+    end
+    programmed = cycle_count;
+    if (ready_seen[0]) begin
+      env.fail("bench: descriptors were programmed after the west ports opened");
+    end
+    wait_settled(20);
+    check_status(5'h01, 5'h00, "INIT_BUSY clear");
+    $display("core reset: west ports open at cycle %0d, descriptors programmed by cycle %0d",
+             first_ready_cycle, programmed);
+
+    // traffic again, reusing the fill IDs that were outstanding at the reset
+    env.push(1, quad(2, find_tile(2, 1, KIND_MAPPED, 100, 140), 0, 1, 16'hFFFF));
+    env.push(3, quad(2, find_tile(2, 3, KIND_MAPPED, 100, 140), 0, 1, 16'hFFFF));
+    start_background(0, 0, 32);
+    wait_cycles(400);
+  endtask
+
+  // Control reset alone in mid-traffic and mid-fence, then an access in the first cycle after it (R6)
+
+  task automatic ctrl_reset_pulse(int ctrl_cycles);
+    u_csr.tick();
+    ctrl_rst_n = 1'b0;
+    repeat (ctrl_cycles) begin
+      u_csr.tick();
+    end
+    ctrl_rst_n = 1'b1;
+  endtask
+
+  task automatic test_ctrl_reset();
+    int        warm_tiles[$];
+    bit [31:0] old_value;
+    bit [31:0] value;
+    bit        ok;
+    longint    done_cycle;
+
+    for (int tile = 0; tile < 64; tile++) begin
+      warm_tiles.push_back(tile);
+    end
+    warm(0, warm_tiles);
+    start_background(0, 0, 64);
+    wait_cycles(100);
+
+    // a register write cut by the control reset may or may not take effect
+    old_value = env.model.read_register(REG_SURFACE + 12'hF8);
+    fork
+      u_csr.write(REG_SURFACE + 12'hF8, 32'h00AB_CDEF, 4'hF, ok);
+    join_none
+    u_csr.tick();
+    ctrl_reset_pulse(5);
+    csr_read(REG_STATUS, value);
+    if (value[STATUS_FENCE_BUSY] || value[STATUS_INIT_BUSY]) begin
+      env.fail($sformatf("STATUS %h after the control reset", value));
+    end
+    csr_read(REG_SURFACE + 12'hF8, value);
+    if (value != old_value && value != 32'h00AB_CDEF) begin
+      env.fail($sformatf("SURF_TABLE[15] reads %h, neither its old value nor the one written", value));
+    end
+    env.model.write_register(REG_SURFACE + 12'hF8, value, 4'hF);
+    check_registers();
+    wait_cycles(100);
+
+    // mid-fence: the fence state lives in the core domain and survives
+    env.sink_stop[0] = 1;
+    env.sink_stop[1] = 1;
+    wait_cycles(20);
+    fence_start();
+    wait_cycles(20);
+    ctrl_reset_pulse(4);
+    check_status(5'h02, 5'h02, "FENCE_BUSY after a control reset mid-fence");
+    csr_check(REG_FENCE_COUNT);
+    env.sink_stop[0] = 0;
+    env.sink_stop[1] = 0;
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    csr_check(REG_FENCE_COUNT);
+
+    // a read cut by the control reset, then a write as the first access after it
+    fork
+      u_csr.read(REG_RANGE_DROPS, value, ok);
+    join_none
+    u_csr.tick();
+    ctrl_reset_pulse(3);
+    csr_write(REG_SURFACE + 12'hF4, 32'h0000_0123);
+    csr_check(REG_SURFACE + 12'hF4);
+    wait_cycles(100);
+  endtask
+
+  // Random traffic against random east back-pressure and fill latency
+
+  task automatic test_backpressure();
+    int warm_tiles[$];
+
+    for (int tile = 0; tile < 64; tile++) begin
+      warm_tiles.push_back(tile);
+    end
+    warm(0, warm_tiles);
+    env.fill_latency_min = 2;
+    env.fill_latency_max = 40;
+    env.fill_arready_percent = 60;
+
+    for (int phase = 0; phase < 12; phase++) begin
+      int percent = phase % 4 == 0 ? 20 : phase % 4 == 1 ? 50 : phase % 4 == 2 ? 85 : 100;
+      env.sink_ready_percent[0] = percent;
+      env.sink_ready_percent[1] = phase % 3 == 0 ? 100 : 100 - percent / 2;
+      if (phase == 5) begin
+        env.sink_stop[0] = 1;
+      end
+      for (int k = 0; k < 160; k++) begin
+        int p = env.random.range(0, 3);
+        int s = env.random.chance(25) ? 1 : 0;
+        int tile = env.random.range(0, s == 1 ? 255 : 63);
+        if (env.random.chance(2)) begin
+          env.push(p, quad_at(9, 28'h0012340, 0, 0, 16'hFFFF));
+        end else begin
+          env.push(p, quad(s, tile, env.random.range(0, 7), env.random.range(0, 3), random_be(),
+                           env.random.chance(50) ? 0 : env.random.range(0, 4)));
+        end
+      end
+      if (phase == 5) begin
+        wait_cycles(60);
+        env.sink_stop[0] = 0;
+      end
+      if (phase == 8) begin
+        fence();
+      end
+      wait_cycles(100);
+    end
+    wait_settled(20);
+  endtask
+
+  // Test selection
+
+  initial begin
+    @(negedge core_clk);
+    case (test)
+      "workload", "latency", "drain", "merge", "miss", "drops", "order", "fence", "core_reset",
+      "ctrl_reset", "backpressure": ;
+      default: begin
+        env.fail($sformatf("unknown test %s", test));
+        end_run();
+      end
+    endcase
+    start_run();
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "drain": test_drain();
+      "merge": test_merge();
+      "miss": test_miss();
+      "drops": test_drops();
+      "order": test_order();
+      "fence": test_fence();
+      "core_reset": test_core_reset();
+      "ctrl_reset": test_ctrl_reset();
+      "backpressure": test_backpressure();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule
