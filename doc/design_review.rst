@@ -2,8 +2,9 @@ Design review of the plan
 =========================
 
 The table lists the findings of the review of the plan, each with the case that made
-it fail, the fix now in the specification and the run that covers it, marked open
-until that run exists.
+it fail, the fix now in the specification and the run that covers it. A run that
+does not exist yet is marked open. Bench results are from the twelve runs of the
+top-level testbench on the 48-entry RTL.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,9 @@ until that run exists.
      - An entry closed in cycle 6 is removed from the match of the quad behind. A
        write-through entry is never a bypass target. An eviction starts no earlier
        than the cycle after the entry's last SRAM write.
-     - Bench run ``test=combine``, case "overdraw after close", and model check
-       pipeline.m (open)
+     - Bench run ``test=merge`` (full block then an immediate overdraw, also with
+       every buffer full of partial blocks) and the model check pipeline.m. Both
+       pass.
    * - R2
      - serious
      - Full-coverage quads arriving A A B B (neighbouring blocks in opposite banks) or
@@ -35,8 +37,8 @@ until that run exists.
      - The eviction works on the oldest closed block of each bank at once. It reads
        one row a cycle from the bank that the merge is not writing, into a block
        buffer for each bank, and blocks still leave in the order they closed.
-     - Bench run ``test=workload``, FIGURE quads_per_kcycle and blocks_per_kcycle
-       (open)
+     - Bench run ``test=workload``: 4000 quads and 1000 blocks per 1000 cycles in
+       each of the three orders.
    * - R3
      - serious
      - A quad in slice 1 waits for a residency fill when a fence starts. If fills
@@ -45,8 +47,8 @@ until that run exists.
      - Quads past the input queues finish, and a waiting quad uses its fill as
        usual. The fence completes only when the pipelines, entries, block buffers and
        walks of all slices are done, the egress is empty and no fill is outstanding.
-     - Bench run ``test=fence``, case "fence with fill outstanding", and model check
-       messages.m (open)
+     - Bench run ``test=fence`` (a quad waits on a fill held past the fence's own
+       walk) and the model check messages.m. Both pass.
    * - R4
      - serious
      - The valid bits held in the lookup SRAMs survive reset and power up random, and
@@ -55,8 +57,9 @@ until that run exists.
      - A 256-cycle walk clears the lookup caches after core reset, with the west
        ports not ready meanwhile, and during each fence, whose completion waits for
        it.
-     - Bench runs ``test=reset_core``, case "first access after core reset", and
-       ``test=drops``, case "fence unmaps a cached tile" (open)
+     - Bench runs ``test=core_reset`` (a quad in the first cycle after the reset)
+       and ``test=drops`` (cached tiles unmapped, made non-resident or moved under a
+       fence). Both pass.
    * - R5
      - serious
      - A core reset alone in mid-traffic drops ``wr0_valid`` between the two beats of
@@ -65,7 +68,8 @@ until that run exists.
      - The fabric's side of the east write and fill ports is reset by ``core_rst_n``
        as well, following the AXI4 reset rule. The testbench's fabric model resets
        with it.
-     - Bench run ``test=reset_core``, case "core reset mid-traffic" (open)
+     - Bench run ``test=core_reset`` (reset mid-traffic with fills outstanding and a
+       block half sent, the fabric model reset with it). Passes.
    * - R6
      - serious
      - A control reset alone in mid-traffic returns the descriptors to their reset
@@ -73,7 +77,8 @@ until that run exists.
        of 0, and the fence status reads idle in the middle of a fence.
      - The register file, the fence state and the counters are in the core domain.
        ``ctrl_rst_n`` resets only the AXI4-Lite slave.
-     - Bench run ``test=reset_ctrl`` (open)
+     - Bench run ``test=ctrl_reset`` (mid-traffic and mid-fence, then an access in
+       the first cycle after it). Passes.
    * - R7
      - serious
      - A fill response with an error either installs meaningless bits, so that a
@@ -81,7 +86,8 @@ until that run exists.
        missing forever.
      - An error installs nothing. The waiting quad is dropped and counted as a fill
        error, and a sticky status register keeps the failing address.
-     - Bench run ``test=misses``, case "error responses" (open)
+     - Bench run ``test=miss`` (SLVERR and DECERR on residency and table fills).
+       Passes.
    * - R8
      - serious
      - Ports that go quiet in the first cycle of reset need a path from the reset pin
@@ -89,8 +95,8 @@ until that run exists.
        28 ps uncertainty make 967 ps against a period of 938 ps.
      - Resets are registered at entry and every ready and valid output comes from a
        flop, so a port goes quiet at the second edge that samples its reset low.
-     - Timing runs of ``rop_slice`` and ``rop_write``, and the testbench's reset checks
-       (open)
+     - The reset monitor in every bench run passes. Timing of the reset paths
+       after routing is open.
    * - R9
      - serious
      - ``ctrl_clk`` registers under their pins are clocked about 150 to 200 ps before
@@ -100,7 +106,8 @@ until that run exists.
      - The register file moves into the core domain. The ``ctrl_clk`` tree is delayed
        at its root to the core tree's insertion at the register file, and the skew
        between the clocks stays within 30 ps at SS and FF.
-     - Flat timing run, inter-clock skew figure (open)
+     - Flat timing run and its inter-clock skew figure (open: needs the routed
+       levels)
    * - R10
      - serious
      - About 1,700 descriptor flops need about 620 um2 at the north end of the
@@ -110,7 +117,8 @@ until that run exists.
      - The range fields sit in the west strip beside the surface check and the table
        bases in the east strip beside the fill unit. Only the AXI4-Lite slave, the
        counters and the drain controller stay at the head of the channel.
-     - Floorplan check in CI and the placement run (open)
+     - Floorplan check in CI (range fields in the west strip, bases in the east
+       strip) and the placement run of ``rop_write``
    * - R11
      - moderate
      - With the buffer full when a fence starts, each quad past the crossbar can open
@@ -118,14 +126,16 @@ until that run exists.
        cycles, over 300 already for Q of 4.
      - Quads still in the input queues wait until the fence completes and are then
        translated under the new mapping, which keeps the drain at about 287 cycles.
-     - Bench run ``test=drain``, FIGURE drain_cycles (open)
+     - Bench run ``test=drain``: 189 cycles at 48 entries, also with quads arriving
+       during the fence.
    * - R12
      - moderate
      - With all 64 entries holding partial blocks, the first quad of a new block waits
        four cycles for an eviction and is written in cycle 12, past the bound of 11.
      - When a bank has fewer than two free entries, its oldest open entry is closed
        early.
-     - Bench run ``test=latency``, case "buffer full of partial blocks" (open)
+     - Bench run ``test=latency`` with every buffer full of partial blocks: the
+       write is still in cycle 7.
    * - R13
      - moderate
      - When both slices of a pair close a block together, the one that loses the
@@ -135,4 +145,4 @@ until that run exists.
        its slice, the block has no bank conflict, the east port is free and the
        pair's other slice is not sending.
      - The interface specification's definition of "without contention" (section
-       Latency), and the conditions stated by the latency run (open)
+       Latency). The latency run prints its conditions with its figures.
