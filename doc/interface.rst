@@ -44,12 +44,16 @@ unit clears the valid bits of its lookup caches by a walk of 256 cycles. The wes
 ports stay not ready until every walk has ended, at most 300 cycles after the first
 rising edge that samples ``core_rst_n`` high. STATUS.INIT_BUSY is set meanwhile. A
 quad offered in the first cycle after the reset ends waits for ``ready`` and is then
-handled like any other.
+handled like any other. ``fill_rready`` is high from the second rising edge that
+samples ``core_rst_n`` high. Software may program the descriptors during the walk
+without a fence, because no quad can be in the unit then.
 
 The AXI4-Lite slave takes no new address while the core domain is in reset, so
-``csr_awready``, ``csr_wready`` and ``csr_arready`` are low then as well. An access
-that the slave had taken before the core reset is passed to the register file after
-the reset ends. A write that reached the register file during the reset is lost.
+``csr_awready``, ``csr_wready`` and ``csr_arready`` are low then as well, at the
+latest from the third rising edge of ``core_clk`` that samples ``core_rst_n`` low.
+An access that the slave had taken before the core reset is passed to the register
+file after the reset ends. A write that reached the register file during the reset
+is lost.
 
 Control reset. The control reset affects only the AXI4-Lite slave. The register
 file, descriptors, fence state and counters belong to the core domain and keep
@@ -103,10 +107,11 @@ Surface check. A quad is in range when its surface's descriptor is valid, the ti
 lies between the descriptor's first and last tile inclusive, and the tile minus the
 first tile (the relative tile) is below 2^18. A quad out of range is dropped and
 counted in RANGE_DROPS. A quad with no byte enable set is dropped at the same point
-without being counted. The check and the relative tile use the descriptor in force
-when the quad is checked, two cycles after its transfer. Software changes a
-descriptor only while a fence holds the unit and no quad of that surface waits in
-the unit.
+without being counted, even when it is also out of range. The check and the
+relative tile use the descriptor in force when the quad is checked, in the cycle
+after its transfer or later while its port is held. Software changes a descriptor
+only while a fence holds the unit and no quad of that surface waits in the unit, or
+during the walk after a core reset.
 
 Translation. The tile key is the surface and the relative tile. The quad is written
 only when its tile's bit in the surface's residency bitmap is 1 and its tile-table
@@ -164,7 +169,8 @@ East write ports
 
 Blocks from slices 0 and 2 leave on ``wr0``, blocks from slices 1 and 3 on ``wr1``.
 Each block is two beats, rows 0-1 then rows 2-3, with the same address. The two
-beats of a block are back to back on their port unless ``wrM_ready`` is low.
+beats of a block are back to back on their port unless ``wrM_ready`` is low. Data
+bytes whose byte enable is clear carry no defined value and must be ignored.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +254,8 @@ bytes, incrementing burst). It reads tile-table lines and residency bitmap lines
 
 At most one read for each ID is outstanding, so at most eight in all. Responses may
 return in any order. A response whose ID has no read outstanding is taken and
-ignored.
+ignored. Two slices that miss on the same tile-table line each read it under their
+own ID, so the same address can be outstanding twice.
 
 Tile table. Entry ``t`` of a surface is the 32-bit little-endian word at
 ``table_base + 4t``, with bit 31 set when the tile is mapped and bits 19:0 the
@@ -261,7 +268,9 @@ tile ``t`` of the surface is resident. A bitmap read fetches the 16 bytes at
 
 Error responses. A response with an error installs nothing. The quad that waited for
 it is dropped and counted in FILL_ERROR_DROPS, STATUS.FILL_ERROR is set and, if it
-was clear, FILL_ERROR_ADDR keeps bits 35:4 of the failing read's address.
+was clear, FILL_ERROR_ADDR keeps bits 35:4 of the failing read's address. An error
+response in the same core cycle as a write to FILL_ERROR_CLEAR is kept.
+STATUS.FILL_ERROR stays set and FILL_ERROR_ADDR takes the new address.
 
 Misses. A slice's pipeline is in order and stops on a miss. It asks for the
 residency line first when it misses both. A quad is translated again after every
@@ -271,9 +280,10 @@ North AXI4-Lite port
 --------------------
 
 The slave runs on ``ctrl_clk`` with a 12-bit byte address and 32-bit data. AWPROT and
-ARPROT are not ports. Write address and data are accepted in either order. Byte
-strobes apply to register fields byte by byte, except that FENCE, FILL_ERROR_CLEAR
-and the counters act on any write with a strobe set. Every response is OKAY.
+ARPROT are not ports. Address bits 1:0 are ignored. Write address and data are
+accepted in either order. Byte strobes apply to register fields byte by byte, except
+that FENCE, FILL_ERROR_CLEAR and the counters act on any write with a strobe set and
+ignore a write with none. Every response is OKAY.
 Addresses that hold no register read as zero and ignore writes. A write is in effect
 in the core domain before its B response. A read returns the value at a core cycle
 after the AR transfer and before the R response.
@@ -298,9 +308,10 @@ Registers
      - STATUS
      - RO
      - 0
-     - 0 INIT_BUSY (reset walk running), 1 FENCE_BUSY (a fence is running or
-       queued), 2 FENCE_HELD (a fence with HOLD has completed and waits for RELEASE),
-       3 FENCE_QUEUED, 4 FILL_ERROR (sticky).
+     - 0 INIT_BUSY (reset walk running, 0 while the core is in reset), 1 FENCE_BUSY
+       (a fence is running or queued), 2 FENCE_HELD (a fence with HOLD has completed
+       and waits for RELEASE), 3 FENCE_QUEUED (a START waits to begin), 4 FILL_ERROR
+       (sticky).
    * - 0x008
      - FENCE
      - WO
@@ -383,6 +394,22 @@ West ports keep accepting quads until the queues and west registers are full, so
 the west ports stay closed after the completion, and FENCE_HELD stays set, until
 software writes RELEASE. A START written while a fence runs is queued and runs after
 it (at most one is queued). RELEASE with no held fence has no effect.
+
+A second START written while one is queued merges with it, and their HOLD bits are
+ORed. A fence begins only once the previous one has fully ended, so a START written
+just as a fence completes can show FENCE_QUEUED for a few cycles. A START written
+while a completed fence is held begins a new fence at once. The hold still ends only
+with RELEASE, so the west ports stay closed through the new fence. A write with both
+START and RELEASE releases the held fence first and then starts the new one. A START
+written during the walk after a core reset begins a fence that completes after the
+walk, and the west ports can then open up to 256 cycles later than the 300-cycle
+limit of a plain reset.
+
+A quad that waits for a fill when the fence starts finishes under the cached
+mapping, but the line that it fetches then already holds the new tables, so the quad
+can combine a new residency bit with an old tile-table entry or the reverse.
+Software must therefore not reuse a physical tile released by the remap until the
+fence has completed.
 
 Without back-pressure on the east ports, a fence completes, and the last beat of its
 drain leaves, within 300 cycles of its start with every slice's combine buffer full.

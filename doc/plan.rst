@@ -41,21 +41,25 @@ are defined in one SDC and timed together. There are no asynchronous crossings a
 no synchronizers, and the slices see ``core_clk`` only.
 
 The register file is in the core domain, so the only paths between the clocks are
-the slave's access strobe, address and write data into the register file and the
-read data coming back. With coincident edges the timer gives each of them one core
-period without any exception in the SDC. A path from ``ctrl_clk`` is captured at
-the next ``core_clk`` edge, and a path from ``core_clk`` launched at the edge between
-two ``ctrl_clk`` edges is captured at the next ``ctrl_clk`` edge.
+the slave's access strobe, address and write data into the register file, the read
+data coming back, and the registered core reset that the slave uses to stay idle.
+With coincident edges the timer gives each of them one core period without any
+exception in the SDC. A path from ``ctrl_clk`` is captured at the next ``core_clk``
+edge, and a path from ``core_clk`` launched at the edge between two ``ctrl_clk``
+edges is captured at the next ``ctrl_clk`` edge.
 
 The slave raises its strobe for one ``ctrl_clk`` cycle and holds address and data
 with it. The register file sees the strobe at two core edges and acts at the first,
 where the strobe is high and its registered copy is low. It loads the read data
-register at that same edge, and the slave takes the read data at its next edge, so
-an access always takes two core cycles and the slave does not wait on the core domain.
-The slave keeps the strobe low for at least one ``ctrl_clk`` cycle between accesses,
-because an access right behind another would otherwise not be seen. We use a level
-strobe rather than a toggle because a control reset alone would leave a toggle out of
-step with the core's copy and make up an access.
+register at that same edge, and the slave takes the read data at the end of the
+strobe cycle, so an access always takes two core cycles and the slave never waits on
+the core domain. The slave keeps the strobe low for at least one ``ctrl_clk`` cycle
+between accesses, because an access right behind another would otherwise not be
+seen. We use a level strobe rather than a toggle because a control reset alone would
+leave a toggle out of step with the core's copy and make up an access. While the
+core domain is in reset the slave accepts no address and issues no strobe (it sees
+the core reset after the core's own reset register), so no AXI4-Lite channel accepts
+while the register file is in reset.
 
 These paths only work if both clocks reach the register file together. The
 ``ctrl_clk`` tree is delayed at its root to match the insertion delay of the
@@ -78,32 +82,38 @@ contention.
      - Work
    * - 0
      - top, west strip
-     - West input register.
+     - West input register. Range check against the surface's descriptor, relative
+       tile, tile key and slice hash, all from this register. Quads out of range or
+       without byte enables are dropped here.
    * - 1
      - top, west strip
-     - Range check against the surface's descriptor, relative tile, tile key and slice
-       hash. Quads out of range or without byte enables are dropped.
+     - Check register. Crossbar arbitration (round robin for each slice, one credit
+       spent).
    * - 2
      - top, west strip
-     - Crossbar arbitration (round robin for each slice, one credit spent) and the
-       crossbar output register.
+     - Crossbar output register, which drives the slice's ``in_valid``.
    * - 3
      - slice
-     - Slice input register. The input queue is bypassed when it is empty.
+     - Slice input register. The input queue is bypassed when it is empty. The quad
+       is issued to the lookup and its macro address latched at the end of the
+       cycle.
    * - 4
      - slice
-     - Translation and residency macros read (address latched at the end of cycle 3),
-       tag compare and way select.
+     - Translation and residency macros read, tag compare and way select.
    * - 5
      - slice
      - Physical block address and the match against all combine entries in one
        stage. Quads on a tile that is not resident or not mapped are dropped.
    * - 6
      - slice
-     - Merge or allocate decision, dword-valid update, bank and row.
+     - Merge or allocate decision, dword-valid update, bank and row, closes.
    * - 7
      - slice
      - Combine SRAM write.
+
+The range check uses the descriptor as it stands at the end of cycle 0. Behind its
+registered ``ready`` each west port has a one-quad skid, so a port takes a quad every
+cycle while the quads ahead move on.
 
 The eviction path is counted from the cycle in which the slice selects a closed block.
 
@@ -115,7 +125,8 @@ The eviction path is counted from the cycle in which the slice selects a closed 
    * - 0 to 3
      - Rows 0 to 3 read from the block's bank, one a cycle.
    * - 4
-     - Row 3 lands in the bank's block buffer, which now holds the whole block.
+     - Row 3 lands in the bank's block buffer, and beat 0 is copied into the beat
+       queue.
    * - 5, 6
      - Beats 0 and 1 in the slice output register (``blk_valid``).
    * - 6, 7
@@ -123,24 +134,58 @@ The eviction path is counted from the cycle in which the slice selects a closed 
    * - 7, 8
      - Beats 0 and 1 in the east output register, beat 1 with ``wrM_last``.
 
+The figures below were measured in RTL simulation of ``rop_write``. The two bounds
+come from the testbench run ``test=latency``, which also repeats the hit path with
+every combine buffer full of partial blocks.
+
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Cycle 0
-     - Ends with
-     - Without contention
+     - From
+     - To
+     - Measured
      - Bound
    * - Hit quad
-     - West input register
+     - West input register (cycle 0)
      - Combine SRAM write
-     - 7
+     - cycle 7 (``perf_merge`` in cycle 9)
      - 11
    * - Eviction
-     - Block selected
+     - Block selected (cycle 0)
      - Last beat in the east output register
-     - 8
+     - cycle 8
      - 9
+   * - Quad into a slice
+     - West input register (cycle 0)
+     - ``in_valid`` at the slice
+     - cycle 2
+     -
+   * - Block out of a slice
+     - Beat on ``blk_*`` in cycle N
+     - Same beat on ``wrM_*``
+     - cycle N+2
+     -
+   * - Perf events
+     - ``ev_*`` at the slice
+     - ``perf_*``
+     - one cycle later
+     -
+   * - Fence start
+     - W transfer of FENCE.START
+     - ``fence_req``
+     - one cycle later
+     -
+   * - L2 hit
+     - ``miss_valid`` rises
+     - ``rsp_valid``
+     - 3 cycles later
+     -
+   * - Fill
+     - R beat taken into the fill unit's response register
+     - ``rsp_valid``
+     - one cycle later
+     -
 
 The hit path leaves four cycles of its bound spare, for a transit register or a
 longer lookup if the floorplan needs one. The eviction path has one spare cycle.
@@ -152,28 +197,47 @@ bank while its four rows are read, and that the egress grants the block at once
 because the port is ready and the pair's other slice is idle. Latency runs must state
 these conditions.
 
-Flow control. The crossbar holds ``SLICE_CREDITS`` (8) credits for each slice. A
-credit comes back about five cycles after it is spent (sent in cycle 2, returned
-by the slice the cycle after the quad enters its lookup, registered in the top), so
-eight credits keep one quad a clock flowing into each slice. ``blk_ready`` comes from
-a flop, so the egress keeps a two-beat skid buffer for each slice to take the beat
-already on its way when ready falls. On the east side ``wrM_ready`` is captured in a
-flop and the east output stage is a two-beat skid buffer, to keep the 470 ps input
-budget away from the enables of some 320 data flops. A fill response is not
-stalled (``fill_rready`` stays high), so an install takes the L2 macros ahead of any
-lookup.
+Flow control. The crossbar holds ``SLICE_CREDITS`` (8) credits for each slice, one
+for the slice's input register and seven for its queue. A credit comes back about
+five cycles after it is spent (sent in cycle 2, returned by the slice the cycle after
+the quad is issued to the lookup, registered in the top), so eight credits keep one
+quad a clock flowing into each slice.
+
+Issue rule. The head of a slice's queue is issued to the lookup only when the free
+combine entries outnumber the quads in cycles 4 to 6, because each of those quads
+may still allocate an entry in cycle 6. A quad therefore never stalls in cycle 6, and
+under back-pressure quads wait in the queue. The head also waits while ``fence_req``
+is high, before ``init_done``, and in cycles in which the walk, an install or a
+replay read uses the lookup macros.
+
+East side. ``blk_ready`` comes from a flop, so the egress keeps a one-beat hold
+register for each slice to take the beat already on its way when ready falls. The
+east output register has a one-beat skid. ``wrM_ready`` drives only the load
+enables of the output and skid registers and a few control flops, and the egress
+register behind them sees a registered ready. That keeps the 470 ps input budget
+away from the enables of some 320 data flops in the egress register. A fill response
+is not stalled (``fill_rready`` stays high), so an install takes the L2 macros ahead
+of any lookup.
 
 Rate. A slice takes one quad a clock, so the unit takes four when the four ports'
-quads fall on different slices. A slice evicts one 128-bit row a clock and each east
-port takes one 256-bit beat a clock from its two slices (``wr0`` from slices 0 and 2,
-``wr1`` from slices 1 and 3), so the unit sends one block a clock. The egress
-arbitrates between the two slices of a pair per block, round robin, so the two beats
-of a block stay back to back.
+quads fall on different slices. Each east port takes one 256-bit beat a clock from
+its two slices (``wr0`` from slices 0 and 2, ``wr1`` from slices 1 and 3), so the
+unit sends one block a clock and each slice one block every four cycles on average.
+The egress arbitrates between the two slices of a pair per block, and between blocks
+the slice that did not send last goes first, so the two beats of a block stay back
+to back. The testbench run ``test=workload`` measured 4,000 quads and 998 blocks per
+thousand cycles, the lowest of its three steady patterns.
 
-Misses. The slice pipeline is in order and stops on a miss. The quad waits at the
-lookup stage while the slice asks the top over its miss port, installs the returned
-line and looks the quad up again. Translation misses go to the L2, which misses to
-the fill port. Residency misses go to the fill unit directly.
+Misses. The slice pipeline is in order and stops on a miss. The quad waits in cycle
+4 while the slice asks the top over its miss port, installs the returned line and
+looks the quad up again. A quad is dropped as unmapped as soon as either cache gives
+a known zero (a resident bit of 0 or an entry that is not mapped), even if the other
+lookup missed, and no fill is issued for it because no fill could change the
+outcome. When both caches miss the residency line is asked for first. Translation
+misses go to the L2, which misses to the fill port. Residency misses go to the fill
+unit directly. The slice registers the response before it installs it, so that the
+top's response wires get a whole cycle, and a miss costs the response time plus 3
+cycles.
 
 Address mapping and lookup tables
 ---------------------------------
@@ -208,17 +272,21 @@ Tile bits 1:0 need not be stored. With the surface and tile bits 17:2 fixed, the
 values of tile bits 1:0 give four different slice numbers, so inside one slice they
 follow from the rest of the key. For example, tiles 8 to 11 of surface 3 land in
 four different slices, so the slice that holds tile 9 never sees tiles 8, 10 or 11
-and needs no bits to tell them apart. An install goes to an invalid way of the set
-if there is one, otherwise to the way named by a single replacement bit for the whole
-cache, which flips on each install.
+and needs no bits to tell them apart.
+
+Replacement is least recently used within the set. Each set has one LRU bit in flops
+(256 in all) that names the way to replace. An install goes to an invalid way if
+there is one (way 0 before way 1), otherwise to the way named by the bit. The bit is
+updated on a hit, one cycle after the compare, and on an install, to point at the
+other way. The walks clear it.
 
 Residency cache. 256 direct-mapped lines of 64 tiles. The bits are in the
 fakeram_256x64 and the tags in the fakeram7_256x32. A line holds relative tiles
 ``64n`` to ``64n+63`` of one surface and tile bits 5:0 select the bit. The index is
-tile bits 13:6 with the surface XORed into its upper four bits, and the tag is valid
-and ``{surface, tile[17:14]}``, 9 of the 32 bits. The XOR keeps the color and depth
-surfaces, which are written at the same relative tiles, from evicting each other
-(surfaces 1 and 2 at relative tile 0 use lines 16 and 32). Note that a slice only
+tile bits 13:6, and the tag is valid and ``{surface, tile[17:14]}``, 9 of the 32
+bits. The surface is not folded into the index, so two surfaces written at the same
+relative tiles (a color and a depth surface, say) share lines and evict each other.
+The walk clears the tags only and leaves the bit macro idle. Note that a slice only
 ever reads the quarter of a line's bits that hash to it. We keep the whole line
 because the fill returns it and the macro is 64 bits wide anyway.
 
@@ -227,16 +295,31 @@ holds the four tile-table entries of one 16-byte table line (relative tiles ``4n
 ``4n+3``), each stored as mapped and PFN (21 bits). The line's valid bit and
 tag ``{surface, tile[17:10]}`` (13 bits) are kept in its spare bits. That uses
 4 x 21 + 13 = 97 of the 128 bits, and the L2 needs no tag macro. The index is tile
-bits 9:2 with the surface XORed into its upper four bits, for the same reason as
-above. The four
-entries of a line belong to four different slices.
+bits 9:2 with the surface XORed into its upper four bits, which keeps surfaces
+written at the same relative tiles from evicting each other (surfaces 1 and 2 at
+relative tile 0 use lines 16 and 32). The four entries of a line belong to four
+different slices. Each slice's miss is registered in the top and served by its own
+state machine, and lookups from the four slices take the macros round robin.
 
-Fill IDs. A slice has at most one miss outstanding, so each fill ID (interface
+While a fence runs, and during every walk, the L2 is neither read nor written.
+Translation requests go straight to the fill port, and a table line that returns
+meanwhile is passed to the waiting slice only and not installed. The protocol model
+check showed why. A line read from memory before software's remap but returning
+during the fence would otherwise be installed and still be in the L2 after the
+fence. The L2 walk starts in the same cycle as the fence, while each slice starts
+its own walk once its pipeline is empty.
+
+Fill unit. A slice has at most one miss outstanding, so each fill ID (interface
 specification, section Fill port) has at most one read outstanding. The fill unit
-keeps one entry for each of the eight IDs with the slice, the kind and the address,
-and needs no reorder buffer. Two slices that miss in one L2 line each read it under
-their respective IDs, and the second install writes the same line again. A response
-with an error installs nothing and is passed to the slice as ``rsp_error``.
+keeps one outstanding bit for each of the eight IDs and the read address of each
+slice's current fill, for FILL_ERROR_ADDR. The slice and the kind of a response
+follow from its ID, so no reorder buffer is needed. Requests from the four slices
+are taken round robin. Two slices that miss in one L2 line each read it under their
+own ID (4+s), and outside a fence the second install writes the same line again. A
+response with an error,
+or with ``fill_rlast`` low, installs nothing and is passed to the slice as
+``rsp_error``. A response whose ID has no read outstanding is ignored. An error in
+the same cycle as a write to FILL_ERROR_CLEAR is kept.
 
 Memories
 --------
@@ -301,7 +384,9 @@ one for dwords 0-1 and one for dwords 2-3 of the row. For example, entry 5 is in
 bank 1. The macros are single port with no write mask, so a half-row is written
 whole, and a half in which the quad sets no dword is not enabled. The allocator puts
 a new block in the bank opposite to the last allocation when that bank has a free
-entry.
+entry, and otherwise in the same bank. The first allocation after reset goes to bank
+0. Within a bank it takes the lowest free entry, which is picked a cycle ahead and
+held in a register.
 
 SRAM read cycle. The kit provides a typical view only, so these figures are
 estimates.
@@ -330,11 +415,12 @@ cover the tag compare and way select of cycle 4.
 Write-combine buffer and eviction
 ---------------------------------
 
-Each entry keeps its state in flops, because all entries are matched in one stage.
-The state is the block address (30 bits), a 16-bit mask, a write-through flag with
-its row, and whether the entry is free, open or closed. For a merged block the mask
-holds one valid bit for each of the 16 dwords. For a write-through block it holds the
-16 byte enables of its one row.
+``COMBINE_ENTRIES`` is 48, so each bank holds 24 entries. Each entry keeps its state
+in flops, because all entries are matched in one stage. The state is the block
+address (30 bits), a 16-bit mask, a write-through flag with its row, and whether the
+entry is free, open or closed. For a merged block the mask holds one valid bit for
+each of the 16 dwords. For a write-through block it holds the 16 byte enables of its
+one row.
 
 Merging rules. A quad is whole when each dword has all four byte enables set or none.
 
@@ -349,36 +435,67 @@ Merging rules. A quad is whole when each dword has all four byte enables set or 
   first, then the quad takes a new entry that closes at once.
 
 A block closes when all 16 dwords are valid, when one of the rules above closes it,
-when its bank runs short of free entries, or at a fence. Closed blocks leave the
-slice in the order in which they closed. Entries that close in the same cycle are
-queued oldest allocation first, so a flushed entry always leaves before the entry
-that replaced it.
+when its bank runs short of room, or at a fence. Closed blocks leave the slice in the
+order in which they closed. At most two entries close in one cycle, and they are
+passed to the eviction in this order: a room or fence close, then the entry that the
+quad closes, then the quad's own write-through block. A flushed entry therefore
+always leaves before the block that replaced it. The closes reach the eviction queues
+one cycle after the cycle-6 decision, through one register.
+
+Room and fence closes. A bank is short of room when fewer than two of its entries are
+not open, and then its oldest open entry is closed. Closed entries that still wait
+for eviction count as not open here. Counting only free entries would close one more
+entry every cycle while an eviction is under way. At a fence every open entry is
+closed in the same way, oldest first. Each bank keeps its open entries in allocation
+order for this. At most one room or fence close happens a cycle. It is chosen one
+cycle before it takes effect, from registers, and the banks take turns when both
+want one. The close is dropped if a quad has closed that entry in the meantime, and
+a bank with a close pending is not chosen again. No close is chosen for a cycle in
+which a write-through quad is in cycle 6, which keeps the closes of one cycle to two.
 
 Hazards between neighbouring quads:
 
 - A quad in cycle 5 whose block the quad ahead is allocating in cycle 6 merges into
   that new entry by bypass. A write-through entry is never a bypass target.
-- An entry that the quad ahead closes in cycle 6 is removed from the match of the
-  quad behind, which then allocates a new entry. That entry closes later, so it
-  leaves later.
+- An entry that the quad ahead closes in cycle 6, or that a room or fence close takes
+  in this cycle, is removed from the match of the quad behind, which then allocates a
+  new entry. That entry closes later, so it leaves later.
 - An entry can be selected for eviction no earlier than the cycle after its last SRAM
-  write, and it is free again only after its last row has been read.
-- When a bank has fewer than two free entries, its oldest open entry is closed, so
-  an allocation never waits for an eviction.
+  write. It is released once its last row has been read, and it counts as free for
+  the issue rule one cycle later.
+- A single new block never waits for an eviction, because room closes keep an entry
+  free in each bank. A burst of new blocks can use entries faster than the eviction
+  frees them. The quads then wait in the queue under the issue rule, which counts as
+  contention.
 
 Eviction. At full rate a slice needs one row write and one row read a clock on two
 single-port banks, so the banks are fully used and eviction must not depend on the
-order in which quads arrive. The slice keeps the closed entries of each bank in a
-queue, and a second one-bit queue records which bank closed each block. In each
-cycle the eviction reads one row, from the bank that the merge is not writing, for
-the oldest closed block of that bank, into that bank's block buffer. When neither
-bank is written it reads for the older of the two blocks, and a bank whose buffer
-still holds a block that has not been sent is not read. The output sends the two
-block buffers in the order of the one-bit queue. A block whose bank is
-not written is read in four consecutive cycles, which gives the eviction path above.
-For example, with quads arriving A A B B on blocks in opposite banks, the merge
-writes each bank for two cycles at a time and the eviction reads the other bank
-meanwhile, so reading still runs at one row a clock.
+order in which quads arrive. Each bank keeps its closed entries in a queue in close
+order, and a one-bit queue of ``COMBINE_ENTRIES`` + 2 places records which bank
+closed each block. Each bank reads its own oldest closed block, one row a cycle, in
+every cycle that the quad write leaves that bank alone, so the two banks can read in
+the same cycle. Starting a block (the selection, which ``ev_evict`` reports) is
+limited to one bank a cycle, and the banks take turns when both want, so the event
+stays at a fixed distance from the selection. Rows land in the bank's block buffer.
+A bank does not start a block while the buffer's half for rows 0 and 1 still holds
+an unsent beat, and it does not read row 2 while the other half does, unless that
+beat is copied out in the same cycle. The next block can therefore start while the
+last beat of the previous one waits for the egress.
+
+The block buffers are copied one beat a cycle into a three-beat queue in front of
+``blk_*``, in the order of the one-bit queue. A block's first beat is copied only
+when all four rows are in, so its two beats leave back to back. The three-beat queue
+is needed when two ports share a slice (A B A B) while ``blk_ready`` alternates in
+one phase. The two blocks then complete a cycle apart, and without the third place
+a read slot is lost. A block whose bank is not written is read in four consecutive
+cycles, which gives the eviction path above. For example, with quads arriving
+A A B B on blocks in opposite banks, the merge writes each bank for two cycles at a
+time and the eviction reads the other bank meanwhile, so reading still runs at one
+row a clock.
+
+Both beats of a block are always sent. A merged block with data only in rows 2 and 3
+still sends beat 0, with all its byte enables zero. A write-through block has its
+quad's enables on its own row and none elsewhere.
 
 Slice boundary
 --------------
@@ -425,7 +542,10 @@ than a few gates, so that the wires across the die get most of a cycle.
        pipeline is empty it closes every open entry, sends every block and walks its
        lookup macros to clear their valid bits, all once for each rise of
        ``fence_req``. ``fence_done`` rises when all of that is finished and falls in
-       the cycle after ``fence_req`` falls.
+       the cycle after ``fence_req`` falls. If ``fence_req`` falls before
+       ``fence_done`` rises, the slice finishes the work and goes back to idle
+       without raising ``fence_done``. A ``fence_req`` during the reset walk waits
+       for ``init_done``.
    * - Status
      - ``init_done``
      - Low during the 256-cycle walk after reset, high afterwards.
@@ -442,7 +562,7 @@ than a few gates, so that the wires across the die get most of a cycle.
 The clock is ``core_clk`` and the reset ``core_rst_n``, which the top drives from its
 own reset register. The slice registers it once more.
 
-Timing across the boundary, without contention: the top's crossbar output register
+Timing across the boundary, without contention. The top's crossbar output register
 holds a quad in cycle 2, the slice's input register in cycle 3. For an eviction
 selected in slice cycle 0, the slice presents the first beat in cycle 5 and the last
 in cycle 6. The top's egress register and the east output register add one cycle
@@ -453,54 +573,77 @@ Remap fence
 
 A fence runs in this order:
 
-1. Software writes FENCE.START. The drain controller raises ``fence_req`` to the four
-   slices and stops the crossbar, which stalls the input of all slices in the same
-   cycle. Each slice stops taking quads out of its input queue.
+1. Software writes FENCE.START. One cycle after the W transfer the drain controller
+   raises ``fence_req`` to the four slices and stops the crossbar, which stalls the
+   input of all slices in the same cycle, and the L2 starts its walk. Each slice
+   stops taking quads out of its input queue.
 2. Quads past the queues (at most five, in slice cycles 3 to 7) finish under the
    cached mapping. A quad that waits for a fill gets it, installs it and uses it.
 3. When its pipeline is empty a slice closes all open entries and evicts them, and
    at the same time walks its translation and residency macros to clear their valid
-   bits. The top walks the L2 in the same way.
+   bits.
 4. The fence completes when all four slices have raised ``fence_done``, the egress is
-   empty and no fill is outstanding. ``fence_req`` then falls and the quads held in
-   the queues go on under the new mapping. With HOLD set, only the west ports stay
-   not ready until RELEASE, and the logic behind them runs on.
+   empty, no fill is outstanding and the L2 walk has ended. ``fence_req`` then falls
+   and the quads held in the queues go on under the new mapping. With HOLD set, only
+   the west ports stay not ready until RELEASE, and the logic behind them runs on.
 
 Quads in the input queues wait for the fence because they have not been translated
 yet, and translating them afterwards under the new mapping is correct. Letting them
 through would also break the drain bound. Each of the eight queued quads could open
-one more block, adding four cycles each, about 287 + 32 = 319 cycles.
+one more block, adding four cycles each.
 
-Drain bound. With the buffer full when the fence starts, each of the five quads past
-the queues can open one block, and the blocks leave at one row a clock.
+A quad that waits for a fill when the fence starts can combine a line that software
+has already changed with a cached answer from before the remap (a new residency line
+with an old tile-table entry, for example). Software must therefore not reuse a
+released physical tile until the fence has completed.
+
+Fence requests. The drain controller keeps one running fence, one queued START and
+the held state.
+
+- A START while no fence runs launches at once, but only once every ``fence_done``
+  of the previous fence has fallen. Until then it counts as queued.
+- A START while a fence runs is queued. A second START merges with the queued one,
+  and their HOLD bits are ORed. STATUS.FENCE_QUEUED is set exactly while a START
+  waits to launch.
+- A START while a completed fence is held launches at once. The hold ends only with
+  RELEASE, so the west ports stay closed through the new fence.
+- START and RELEASE in one write release first, then start.
+- A START during the reset walk launches, and the slices begin their part when their
+  walk has ended. It restarts the L2 walk, so the west ports can open up to 256
+  cycles later than after a plain reset.
+
+Drain bound. With every combine buffer full when the fence starts, each of the five
+quads past the queues can open one block, so a slice has at most 48 + 5 = 53 blocks
+to send. Each east port carries two slices at one beat a clock, so each slice sends
+one block every four cycles, which is also its rate of one row a clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``COMBINE_ENTRIES`` 64
-     - ``COMBINE_ENTRIES`` 48
-   * - Stop the crossbar
-     - about 3
-     - about 3
-   * - Blocks to evict (entries + 5)
-     - 69
-     - 53
-   * - Rows at one a clock
-     - 276
+     - Cycles
+   * - From the W transfer to ``fence_req`` and the crossbar stop
+     - 1
+   * - Last quads through the pipeline
+     - about 5
+   * - 53 blocks at four cycles each
      - 212
    * - Selection of the last block to its last beat
      - 8
-     - 8
-   * - Total, against the limit of 300
-     - about 287
-     - about 223
+   * - Estimate of the drain, against the limit of 300
+     - about 226
+   * - Measured drain, testbench run ``test=drain`` (176 blocks, W transfer to the
+       last beat)
+     - 189
 
-The walks take 256 cycles and start when the pipeline is empty, about 8 cycles into
-the fence, so they end near cycle 264. At 64 entries the eviction sets the time of
-the fence. At 48 entries the walk does, at about 264 cycles, which is still inside
-the limit. The bound assumes that no miss is waiting when the fence starts. A fill
-outstanding at the start delays the fence by the fill's latency.
+The walks take 256 cycles. The L2 walk starts with the fence and each slice's walk
+once its pipeline is empty, about 6 cycles in, so the walks end near cycle 262 and
+set the completion time at 48 entries. In the same run the completion was seen 268
+cycles after the W transfer, and between 258 and 274 cycles with quads still
+arriving during the fence. These are read from STATUS over AXI4-Lite, so they
+include some polling time. At 64 entries the eviction would have set the time, at
+about 290 cycles. The bound assumes that no miss is waiting when the fence starts.
+A fill outstanding at the start delays the fence by the fill's latency.
 
 Resets
 ------
@@ -536,9 +679,31 @@ caches are in SRAM, where they survive reset and power up random. After
 ``core_rst_n`` rises, each slice walks its 256 translation sets and residency lines and
 the top walks the 256 L2 lines, one write a clock. ``init_done`` is low during the
 slice's walk, and the west ports stay not ready until all four slices and the L2 have
-finished. A quad offered in the first cycle after the reset therefore waits for
-``ready``. While the core domain is in reset the slave still answers on time. A read
-returns the register's reset value and a write is lost.
+finished. A quad that reaches a slice during its walk is discarded and its credit
+returned, although with the west ports closed none can arrive. A quad offered in the
+first cycle after the reset waits for ``ready``. Software may program the descriptors
+during the walk without a fence, because no quad can be in the unit then.
+
+While the core domain is in reset the AXI4-Lite slave accepts no address and issues
+no strobe. An access that it took before the reset is served once the reset has
+ended. STATUS.INIT_BUSY is masked with the registered core reset, so it reads 0
+during the reset and 1 during the walk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port behaviour around a core reset
+     - Value
+     - Source
+   * - West ports ready after the reset ends
+     - 259 cycles, limit 300
+     - measured in the testbench
+   * - ``fill_rready`` high
+     - from the second ``core_clk`` edge that samples ``core_rst_n`` high
+     - RTL, checked by the testbench from the 4th cycle
+   * - ``csr_awready``, ``csr_wready``, ``csr_arready`` low
+     - by the third ``core_clk`` edge that samples ``core_rst_n`` low
+     - RTL, checked by the testbench from the 3rd ``ctrl_clk`` edge
 
 Control reset. The slave's strobe is forced low, so the core domain sees no access
 until the slave starts a new one. The first access after the control reset is served
@@ -573,27 +738,46 @@ The 16 chains keep to their clock domain, so no lockup latch is needed.
 Sizes and margins
 -----------------
 
-Cells. These are first estimates, to be replaced by the first synthesis.
+Cells. The plan's estimates were set before any RTL. The slice figures come from the
+ORFS synthesis of the slice (standard cells only, before scan insertion and taps).
+The top's figure comes from a quick synthesis of its own logic to ASAP7 cells,
+without the slices, and is an estimate until the top goes through the flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
-   * - ``rop_slice``
+     - Estimate
+     - Synthesized
+   * - ``rop_slice``, ``COMBINE_ENTRIES`` 64
      - about 25,000
-   * - Four slices
-     - about 100,000
+     - 40,332
+   * - ``rop_slice``, ``COMBINE_ENTRIES`` 48
+     - about 25,000
+     - 34,126
    * - Top's own logic
      - about 15,000
-   * - Total
+     - about 30,500 (8,945 flops, 255 clock gates)
+   * - Total, four slices at 48 entries and the top
      - about 115,000
+     - about 167,000
 
 The combine entries move the slice's size most, because each one carries an address
-comparator and its state in flops. ``COMBINE_ENTRIES`` is planned at 64 and is set
-once, after the first synthesis of the slice, from its cell count against the
-estimate above. Any value from 48 to 64 is accepted. The rates and latencies do not
-depend on it, and the drain gets shorter.
+comparator, its mask and its age in flops. Going from 64 to 48 entries saved 6,206
+cells, about 390 an entry. ``COMBINE_ENTRIES`` is therefore set to 48, the smallest
+value the specification accepts (48 to 64). The slice is still about 37% over its
+estimate at 48 entries. The rates and latencies do not depend on the entry count,
+and the drain gets shorter.
+
+The top's own logic is about twice its estimate, mostly in flops that the estimate
+did not count. The west input skids and check registers hold about 4 x 3 x 200 bits,
+the egress hold and skid registers about 2 x 2 x 319 bits plus the output registers,
+and the descriptors 1,680 bits. All of them are needed for the 375 ps and 470 ps
+port budgets and for placing the descriptors beside the logic that reads them, so we
+keep the logic and correct the estimate. The total of about 167,000 cells is well
+over the 115,000 of the requirements. The slice outline is derived from the
+synthesized slice in the run record "Slice outline from the first full synthesis",
+while the die and strip figures below still rest on the first estimate.
 
 Macro area of a slice, from the kit's abstracts:
 
@@ -629,7 +813,8 @@ Slice outline. With a first estimate of about 3,500 um2 of cells and 3,250 um2 o
 macros at 53% utilisation, the slice needs about 12,750 um2, for example 150 x 85 um.
 Utilisation here is standard cells with taps plus macros over the slice's core area,
 measured on the routed slice. The outline is fixed at RTL freeze from that
-measurement.
+measurement. The synthesized slice is larger than this first estimate (see Cells
+above), so the outline now follows the run record named there.
 
 Die. Two slices and a 12 um channel make the die 2 x 85 + 12 = 182 um tall. Taking
 the die about twice as wide as tall, 365 um, leaves 365 - (2 x 150 + 12) = 53 um for
@@ -740,11 +925,14 @@ Budgets
    * - AXI4-Lite
      - 845 ps in and out
    * - Full drain
-     - about 287 cycles (estimate), limit 300
+     - 189 cycles to the last beat (testbench run ``test=drain``), completion
+       about 262 cycles (estimate, set by the walks), limit 300
    * - SRAM read
      - 240 ps clock to output (estimate from the typical view), 50 ps setup
    * - Cells
-     - about 25,000 a slice and 15,000 in the top's own logic (first estimate)
+     - about 25,000 a slice and 15,000 in the top's own logic (first estimate),
+       34,126 a slice at 48 entries (ORFS synthesis of the slice) and about 30,500
+       in the top's own logic (quick synthesis, estimate)
    * - SLVT
      - at most 35% of cells at each level
    * - Static IR drop
