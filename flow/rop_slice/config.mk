@@ -1,0 +1,62 @@
+# rop_slice, hardened once and placed four times in rop_write
+ROP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ROP_BUILD ?= $(ROP_ROOT)/build
+ROP_RTL ?= $(ROP_ROOT)/rtl
+
+export PLATFORM = asap7
+export DESIGN_NAME = rop_slice
+export DESIGN_NICKNAME = rop_slice
+
+# sources and constraints
+export VERILOG_FILES = $(ROP_RTL)/rop_pkg.sv $(filter-out %/rop_pkg.sv,$(sort $(wildcard $(ROP_RTL)/*.sv)))
+export SDC_FILE = $(ROP_ROOT)/constraints/rop_slice.func.sdc
+export ROP_SDC = $(SDC_FILE)
+export ROP_FLOW_SCAN_FREE = 1
+include $(ROP_BUILD)/macros.mk
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# corners, with the macros' typical views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan. With 48 combine entries the floorplan holds 5,369 um2 of cells after
+# the scan swap and taps, and 3,248 um2 of macros (2 x 375 + 702 + 351 + 4 x 361).
+# Placement, the clock tree and repair add about 12% to the cells, so the routed
+# slice needs (6,013 + 3,248) / 0.53 = 17,474 um2 of core for 53%. The outline is
+# a multiple of 0.432 um (site and M5 track) in x and of 2.16 um (row and M4
+# track) in y, so that the top can place mirrored copies on its own rows and
+# tracks: 179.28 x 99.36 um, with the core 0.54 um inside, 178.2 x 98.28 =
+# 17,513 um2 (49% at the floorplan).
+export DIE_AREA = 0 0 179.28 99.36
+export CORE_AREA = 0.54 0.54 178.74 98.82
+export MACRO_PLACEMENT_TCL = $(ROP_ROOT)/flow/scripts/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(ROP_ROOT)/flow/scripts/slice_pins.tcl
+export PDN_TCL = $(ROP_ROOT)/flow/scripts/slice_pdn.tcl
+export POST_FLOORPLAN_TCL = $(ROP_ROOT)/flow/scripts/scan_swap.tcl
+
+# routing layers: the top keeps M6 and up for its own wiring over the slices
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/place_repair.tcl
+
+# clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/post_cts.tcl
+# Hold inside a block reads a few ps worse in flat timing than alone, so the slice
+# keeps 10 ps of hold margin.
+export HOLD_SLACK_MARGIN = 10

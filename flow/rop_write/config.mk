@@ -1,0 +1,70 @@
+# rop_write, the top, with four rop_slice copies as a hardened block
+ROP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ROP_BUILD ?= $(ROP_ROOT)/build
+ROP_RTL ?= $(ROP_ROOT)/rtl
+
+export PLATFORM = asap7
+export DESIGN_NAME = rop_write
+export DESIGN_NICKNAME = rop_write
+
+# sources and constraints
+# rop_slice.sv is left out, so that the slice's Liberty view is the only definition
+# the top sees.
+export VERILOG_FILES = $(ROP_RTL)/rop_pkg.sv $(filter-out %/rop_pkg.sv %/rop_slice.sv,$(sort $(wildcard $(ROP_RTL)/*.sv)))
+export SDC_FILE = $(ROP_ROOT)/constraints/rop_write.func.sdc
+export ROP_SDC = $(SDC_FILE)
+export ROP_FLOW_SCAN_FREE = 1
+include $(ROP_BUILD)/macros.mk
+
+# the slice, from the views of its placed database
+ROP_KIT_LIBS := $(ADDITIONAL_LIBS)
+ROP_SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views
+export ADDITIONAL_LEFS += $(ROP_SLICE_VIEWS)/rop_slice.lef
+export ADDITIONAL_LIBS += $(ROP_SLICE_VIEWS)/rop_slice_slow.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# corners, each with its own view of the slice
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ROP_KIT_LIBS) $(ROP_SLICE_VIEWS)/rop_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ROP_KIT_LIBS) $(ROP_SLICE_VIEWS)/rop_slice_fast.lib
+
+# Floorplan. Slices of 179.28 x 99.36 um in a 2x2 array with 10.8 um channels, a
+# 25.92 um west strip, a 32.4 um east strip that also holds the two L2 macros
+# (16.72 um wide), and 2.16 um between the slices and the north and south edges.
+# Every slice corner then lies on a multiple of 0.432 um in x and 2.16 um in y, so
+# mirrored copies keep their pins on the top's tracks and rows.
+export ROP_WEST_STRIP = 25.92
+export ROP_CHANNEL = 10.8
+export ROP_EDGE_GAP = 2.16
+export DIE_AREA = 0 0 427.68 213.84
+export CORE_AREA = 1.08 1.08 426.6 212.76
+export MACRO_PLACEMENT_TCL = $(ROP_ROOT)/flow/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(ROP_ROOT)/flow/scripts/top_pins.tcl
+export PDN_TCL = $(ROP_ROOT)/flow/scripts/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(ROP_ROOT)/flow/scripts/scan_swap.tcl
+
+# routing layers, M8 and M9 carry only power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement. The top's own cells fill 44% of the strips and channels. At a target
+# density of 0.7 or less, global placement diverged while it pushed cells into the
+# narrow channels (HPWL from 0.6 to 14 m), and at 0.78 and 0.86 it converged.
+export PLACE_DENSITY = 0.80
+export POST_GLOBAL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/place_repair.tcl
+
+# clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,6 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+1,rop_slice,floorplan,65.5,0,-,-,-,9473,slice_outline.rst
+2,rop_slice,place,-65.9,-56210,-6.0,-,-,9656,slice_place_timing.rst
+3,rop_write,global place (diverged),-,-,-,-,-,-,top_place_density.rst
+4,rop_slice,place,12.6,0,-10.1,-,-,8623,slice_place_timing.rst
+5,rop_write,place,-248.7,-75816,0.9,-,-,79612,top_place_timing.rst
