@@ -82,6 +82,16 @@ package rop_model_pkg;
     int      blocks_out;
   endclass
 
+  // A block as it left on an east port, in the order of the last beats
+  typedef struct {
+    bit [29:0]  addr;
+    int         port;
+    int         slice;
+    longint     cycle;
+    bit [63:0]  be;
+    bit [511:0] data;
+  } departure_t;
+
   typedef struct packed {
     bit [511:0] data;
     bit [63:0]  be;
@@ -151,6 +161,7 @@ package rop_model_pkg;
     longint      cycle;
     int          errors;
     int          error_limit = 20;
+    string       section = "setup";
 
     // counters and status the registers report
     bit [31:0] range_drops;
@@ -164,6 +175,7 @@ package rop_model_pkg;
     // in flight
     rop_block_state blocks[bit [29:0]];
     rop_quad        slice_queue[SLICES][$];
+    departure_t     departures[$];
 
     // Every quad of a slice with a handshake cycle below caught_up has had its merge or drop
     // event, so a quad offered later is applied after all of them.
@@ -204,7 +216,7 @@ package rop_model_pkg;
     function void fail(string message);
       errors++;
       if (errors <= error_limit) begin
-        $display("BENCH FAIL cycle %0d: %s", cycle, message);
+        $display("BENCH FAIL cycle %0d, section %s: %s", cycle, section, message);
       end
     endfunction
 
@@ -225,6 +237,7 @@ package rop_model_pkg;
       fill_error = 0;
       fill_error_addr = 0;
       blocks.delete();
+      departures.delete();
       foreach (slice_queue[s]) begin
         slice_queue[s].delete();
         evict_select[s].delete();
@@ -632,6 +645,7 @@ package rop_model_pkg;
 
       blocks_written++;
       blocks_seen++;
+      departures.push_back('{addr: addr, port: port, slice: -1, cycle: last_cycle, be: be, data: data});
       if (trace_on && addr == trace_block) begin
         note($sformatf("trace: block on wr%0d, be %h, data %h", port, be, data));
       end
@@ -646,6 +660,7 @@ package rop_model_pkg;
       entry = blocks[addr];
 
       s = entry.pending[0].slice;
+      departures[departures.size() - 1].slice = s;
       if (port != (s & 1)) begin
         fail($sformatf("block %h of slice %0d left on wr%0d", addr, s, port));
       end

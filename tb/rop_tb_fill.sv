@@ -72,6 +72,15 @@ module rop_tb_fill
     end
   end
 
+  function automatic bit held(bit [35:0] addr);
+    foreach (env.fill_hold_addr[i]) begin
+      if (env.fill_hold_addr[i] == addr) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int outstanding();
     int count = 0;
     foreach (busy[i]) begin
@@ -118,6 +127,12 @@ module rop_tb_fill
       // read address
       if (arvalid && arready) begin
         env.fill_reads++;
+        env.fill_reads_by_id[arid]++;
+        if (env.fill_reads_at.exists(araddr)) begin
+          env.fill_reads_at[araddr]++;
+        end else begin
+          env.fill_reads_at[araddr] = 1;
+        end
         if (arid >= 8) begin
           env.fail($sformatf("fill read with ID %0d, which is not used", arid));
         end else if (busy[arid]) begin
@@ -186,7 +201,7 @@ module rop_tb_fill
         stray_cycle = 1;
       end else if (!env.fill_hold) begin
         foreach (busy[i]) begin
-          if (busy[i] && read_due[i] <= now) begin
+          if (busy[i] && read_due[i] <= now && !held(read_addr[i])) begin
             count++;
             if (env.fill_reverse) begin
               if (pick < 0 || read_order[i] > read_order[pick]) begin

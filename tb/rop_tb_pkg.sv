@@ -64,14 +64,20 @@ package rop_tb_pkg;
     longint beats_seen[2];
     longint last_beat_cycle;
 
+    // a repeating ready pattern such as "10" replaces the percentage while it is set
+    string  sink_pattern[2];
+
     // fill responder
     int  fill_latency_min;
     int  fill_latency_max;
     int  fill_arready_percent;
     bit  fill_hold;
+    bit [35:0] fill_hold_addr[$];
     bit  fill_reverse;
     int  fill_outstanding;
     longint fill_reads;
+    int  fill_reads_at[bit [35:0]];
+    int  fill_reads_by_id[16];
     bit [35:0] fill_fail_addr[$];
     bit [1:0]  fill_fail_resp[$];
     bit        fill_fail_last_low[$];

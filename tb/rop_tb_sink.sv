@@ -23,6 +23,7 @@ module rop_tb_sink
   assign ready = ready_q & core_rst_n;
 
   rop_random random;
+  int        pattern_step;
   bit        halted;
   bit        in_block;
   bit        previous_valid;
@@ -38,6 +39,7 @@ module rop_tb_sink
   initial begin
     ready_q = 1'b0;
     random = null;
+    pattern_step = 0;
     halted = 0;
     in_block = 0;
     previous_valid = 0;
@@ -59,7 +61,13 @@ module rop_tb_sink
     if (!env.sink_stop_after_first[PORT]) begin
       halted = 0;
     end
-    take = !env.sink_stop[PORT] && !halted && random.chance(env.sink_ready_percent[PORT]);
+    if (env.sink_pattern[PORT].len() != 0) begin
+      take = !env.sink_stop[PORT] && env.sink_pattern[PORT][pattern_step % env.sink_pattern[PORT].len()] == "1";
+      pattern_step++;
+    end else begin
+      pattern_step = 0;
+      take = !env.sink_stop[PORT] && !halted && random.chance(env.sink_ready_percent[PORT]);
+    end
     ready_q <= take;
   end
 

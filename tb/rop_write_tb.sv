@@ -9,6 +9,12 @@ module rop_write_tb;
   localparam int KIND_ABSENT = 1;
   localparam int KIND_UNMAPPED = 2;
 
+  // The slice's COMBINE_ENTRIES, which the bench cannot read from the design. Entry e is in
+  // bank e % 2, and a bank closes its oldest open entry when fewer than two of its entries
+  // are not open.
+  localparam int COMBINE_ENTRIES = 48;
+  localparam int BANK_ENTRIES = COMBINE_ENTRIES / 2;
+
   localparam bit [1:0] RESP_EXOKAY = 2'b01;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
   localparam bit [1:0] RESP_DECERR = 2'b11;
@@ -533,6 +539,60 @@ module rop_write_tb;
     return 16'h0000;
   endfunction
 
+  // Sections and the blocks they expect
+
+  task automatic section(string name);
+    env.model.section = name;
+    $display("section %s at cycle %0d", name, cycle_count);
+  endtask
+
+  function automatic int departure_count(bit [29:0] addr, int mark);
+    int count = 0;
+    for (int i = mark; i < env.model.departures.size(); i++) begin
+      count += int'(env.model.departures[i].addr == addr);
+    end
+    return count;
+  endfunction
+
+  // Position in the departure log of the n-th block of an address after a mark, or -1
+  function automatic int departure_index(bit [29:0] addr, int which, int mark);
+    int seen = 0;
+    for (int i = mark; i < env.model.departures.size(); i++) begin
+      if (env.model.departures[i].addr == addr) begin
+        if (seen == which) begin
+          return i;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The n-th block of an address after a mark must hold exactly these quads, later ones on top
+  function automatic void check_block(string what, bit [29:0] addr, int which, int mark, rop_quad quads[$]);
+    bit [63:0]  be = '0;
+    bit [511:0] data = '0;
+    bit [511:0] lanes = '0;
+    int         index = departure_index(addr, which, mark);
+    foreach (quads[k]) begin
+      for (int i = 0; i < 16; i++) begin
+        if (quads[k].be[i]) begin
+          be[16*quads[k].row + i] = 1'b1;
+          data[128*quads[k].row + 8*i +: 8] = quads[k].data[8*i +: 8];
+        end
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      lanes[8*i +: 8] = {8{be[i]}};
+    end
+    if (index < 0) begin
+      env.fail($sformatf("%s: block %0d of address %h never left", what, which + 1, addr));
+    end else if (env.model.departures[index].be != be || (env.model.departures[index].data & lanes) != data) begin
+      env.fail($sformatf("%s: block %0d of address %h has be %h, expected %h (or other data)", what, which + 1, addr,
+                         env.model.departures[index].be, be));
+    end
+  endfunction
+
   // Waiting
 
   task automatic wait_cycles(int cycles);
@@ -570,6 +630,10 @@ module rop_write_tb;
       end
     end
   endtask
+
+  function automatic int fill_reads(bit [35:0] addr);
+    return env.fill_reads_at.exists(addr) ? env.fill_reads_at[addr] : 0;
+  endfunction
 
   // Registers
 
@@ -750,7 +814,10 @@ module rop_write_tb;
     env.sink_stop[1] = 0;
     env.sink_ready_percent[0] = 100;
     env.sink_ready_percent[1] = 100;
+    env.sink_pattern[0] = "";
+    env.sink_pattern[1] = "";
     env.fill_hold = 0;
+    env.fill_hold_addr.delete();
 
     // every quad in a combine buffer first, since quads still queued at a fence go on after it
     wait_settled(10);
@@ -926,10 +993,82 @@ module rop_write_tb;
     if (env.model.merge_latency_count == 0 || env.model.evict_latency_count == 0) begin
       env.fail("latency run measured nothing");
     end
+    section("room_close_order");
+    room_close_order(hit);
     $display("latency: %0d merges and %0d evictions measured, drop by cycle %0d",
              env.model.merge_latency_count, env.model.evict_latency_count, env.model.drop_latency_max);
     $display("FIGURE merge_latency_max %0d", env.model.merge_latency_max);
     $display("FIGURE evict_latency_max %0d", env.model.evict_latency_max);
+  endtask
+
+  // Partial blocks on every slice from empty buffers, one at a time until the buffers are
+  // crowded and then two at a time. Allocations alternate between the banks, so allocation n
+  // goes to bank n % 2 counted from the first one, and take the lowest free entry of their
+  // bank. A bank whose open entries reach BANK_ENTRIES - 1 closes its oldest, so blocks leave
+  // in allocation order. Once the buffers are crowded every step also completes a random open
+  // block that is not the oldest of its bank, so the age order of each bank loses entries of
+  // every number at every position.
+  task automatic room_close_order(int tiles[4]);
+    localparam int FILL_STEPS = COMBINE_ENTRIES - 4;
+    localparam int STEPS = FILL_STEPS + 70;
+    rop_quad   opened[4][$];
+    int        bank_open[4][2][$];
+    int        expected[4][$];
+    bit        reported[4];
+    int        mark;
+
+    fence();
+    wait_settled(10);
+    mark = env.model.departures.size();
+
+    for (int step = 0; step < STEPS; step++) begin
+      for (int s = 0; s < 4; s++) begin
+        // one or two allocations and the room close that each may cause
+        for (int k = 0; k < (step < FILL_STEPS ? 1 : 2); k++) begin
+          int      n = opened[s].size();
+          int      bank = n % 2;
+          rop_quad q = quad(0, tiles[s], 400 + n, n % 4, dwords(4'(1 << (n % 4))));
+          opened[s].push_back(q);
+          bank_open[s][bank].push_back(n);
+          env.push(s, q);
+          if (bank_open[s][bank].size() >= BANK_ENTRIES - 1) begin
+            expected[s].push_back(bank_open[s][bank].pop_front());
+          end
+        end
+
+        // then a block in the middle of one bank's age order is completed
+        if (step >= FILL_STEPS) begin
+          int bank = env.random.range(0, 1);
+          int position = env.random.range(1, bank_open[s][bank].size() - 1);
+          int victim = bank_open[s][bank][position];
+          bank_open[s][bank].delete(position);
+          expected[s].push_back(victim);
+          for (int r = 0; r < 4; r++) begin
+            env.push(s, quad(0, tiles[s], 400 + victim, r, 16'hFFFF));
+          end
+        end
+      end
+      wait_settled(12);
+
+      for (int s = 0; s < 4; s++) begin
+        bit [29:0] seen[$];
+        bit [29:0] due[$];
+        for (int i = mark; i < env.model.departures.size(); i++) begin
+          if (env.model.departures[i].slice == s) begin
+            seen.push_back(env.model.departures[i].addr);
+          end
+        end
+        foreach (expected[s][i]) begin
+          due.push_back(opened[s][expected[s][i]].block);
+        end
+        if (!reported[s] && seen != due) begin
+          reported[s] = 1;
+          env.fail($sformatf("room close order, slice %0d: after %0d allocations, %0d blocks left where %0d were expected, the last %h where %h was expected",
+                             s, opened[s].size(), seen.size(), due.size(), seen.size() ? seen[$] : 30'h0,
+                             due.size() ? due[$] : 30'h0));
+        end
+      end
+    end
   endtask
 
   // Every combine buffer full of partial blocks, then a fence without back-pressure
@@ -984,6 +1123,34 @@ module rop_write_tb;
       env.fail($sformatf("fence still busy %0d cycles after its W transfer", fence_busy_ar_cycle - fence_w_cycle));
     end
     wait_settled(20);
+
+    section("fence_close_all");
+    fence_close_all(tiles);
+  endtask
+
+  // Six partial blocks a slice, allocated in a row and so in both banks, must all leave before
+  // the fence completes
+  task automatic fence_close_all(int tiles[4]);
+    rop_quad opened[$];
+    longint  done_cycle;
+
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 6; k++) begin
+        rop_quad q = quad(1, tiles[s], 300 + k, k % 4, dwords(4'(1 << (k % 4))));
+        opened.push_back(q);
+        env.push(s, q);
+      end
+    end
+    wait_settled(10);
+    fence_start();
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    foreach (opened[i]) begin
+      if (env.model.blocks_out_of(opened[i].block) != 1) begin
+        env.fail($sformatf("fence completed with the open block %h of slice %0d not sent", opened[i].block, opened[i].slice));
+      end
+    end
+    wait_settled(10);
   endtask
 
   // Partial quads, write-through and dword-pair conflicts
@@ -1212,6 +1379,205 @@ module rop_write_tb;
       end
     end
     wait_settled(30);
+
+    merge_model_cases(tiles, crowd);
+  endtask
+
+  // Directed cases of the pipeline model, on every slice at once, each slice from its own port
+
+  task automatic overdraw_after_write_through(int tiles[4], int first_block);
+    rop_quad cases[4][$];
+    int      mark = env.model.departures.size();
+
+    for (int s = 0; s < 4; s++) begin
+      int row = (s + first_block) % 4;
+      cases[s].push_back(quad(1, tiles[s], first_block + s, row, 16'hFFFF));
+      cases[s].push_back(quad(1, tiles[s], first_block + s, row, 16'h00F3));
+      cases[s].push_back(quad(1, tiles[s], first_block + s, row, 16'hFFFF));
+      foreach (cases[s][i]) begin
+        env.push(s, cases[s][i]);
+      end
+    end
+    wait_settled(20);
+    fence();
+    wait_settled(10);
+
+    for (int s = 0; s < 4; s++) begin
+      bit [29:0] addr = cases[s][0].block;
+      if (departure_count(addr, mark) != 3) begin
+        env.fail($sformatf("overdraw after write-through on slice %0d gave %0d blocks, expected 3", s,
+                           departure_count(addr, mark)));
+      end
+      for (int i = 0; i < 3; i++) begin
+        check_block($sformatf("overdraw after write-through, slice %0d", s), addr, i, mark, cases[s][i:i]);
+      end
+    end
+  endtask
+
+  task automatic overdraw_after_full(int tiles[4], int first_block);
+    rop_quad full[4][$];
+    rop_quad overdraw[4];
+    int      mark = env.model.departures.size();
+
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 4; r++) begin
+        full[s].push_back(quad(1, tiles[s], first_block + s, r, 16'hFFFF));
+        env.push(s, full[s][r]);
+      end
+      overdraw[s] = quad(1, tiles[s], first_block + s, 0, 16'hFFFF);
+      env.push(s, overdraw[s]);
+    end
+    wait_settled(20);
+    fence();
+    wait_settled(10);
+
+    for (int s = 0; s < 4; s++) begin
+      bit [29:0] addr = overdraw[s].block;
+      if (departure_count(addr, mark) != 2) begin
+        env.fail($sformatf("overdraw after a full block on slice %0d gave %0d blocks, expected 2", s,
+                           departure_count(addr, mark)));
+      end
+      check_block($sformatf("full block before its overdraw, slice %0d", s), addr, 0, mark, full[s]);
+      check_block($sformatf("overdraw after a full block, slice %0d", s), addr, 1, mark, '{overdraw[s]});
+    end
+  endtask
+
+  task automatic dword_pair_conflict(int tiles[4], int first_block);
+    rop_quad first[8];
+    rop_quad second[8];
+    int      mark = env.model.departures.size();
+
+    // the low pair on even cases, the high pair on odd ones
+    for (int i = 0; i < 8; i++) begin
+      int s = i % 4;
+      int row = i / 2;
+      first[i] = quad(1, tiles[s], first_block + i, row, dwords(i % 2 ? 4'h8 : 4'h2));
+      second[i] = quad(1, tiles[s], first_block + i, row, dwords(i % 2 ? 4'h4 : 4'h1));
+      env.push(s, first[i]);
+      env.push(s, second[i]);
+    end
+    wait_settled(20);
+    fence();
+    wait_settled(10);
+
+    for (int i = 0; i < 8; i++) begin
+      bit [29:0] addr = first[i].block;
+      if (departure_count(addr, mark) != 2) begin
+        env.fail($sformatf("dword pair conflict %0d gave %0d blocks, expected 2", i, departure_count(addr, mark)));
+      end
+      check_block($sformatf("dword pair conflict %0d, first block", i), addr, 0, mark, '{first[i]});
+      check_block($sformatf("dword pair conflict %0d, second block", i), addr, 1, mark, '{second[i]});
+    end
+  endtask
+
+  // X and Y close in opposite banks one cycle apart while Z, in X's bank, keeps that bank
+  // written. Y is read first, but X closed first and must leave first.
+  task automatic two_bank_close_order(int tiles[4], int first_block);
+    rop_quad x[4][$];
+    rop_quad y[4][$];
+    int      mark = env.model.departures.size();
+
+    for (int s = 0; s < 4; s++) begin
+      int x_block = first_block + 3 * s;
+      int y_block = x_block + 1;
+      int z_block = x_block + 2;
+      for (int r = 0; r < 4; r++) begin
+        x[s].push_back(quad(1, tiles[s], x_block, r, 16'hFFFF));
+        y[s].push_back(quad(1, tiles[s], y_block, r, 16'hFFFF));
+      end
+      env.push(s, x[s][0]);
+      env.push(s, y[s][0]);
+      env.push(s, quad(1, tiles[s], z_block, 0, 16'hFFFF));
+      for (int r = 1; r < 4; r++) begin
+        env.push(s, x[s][r]);
+        env.push(s, y[s][r]);
+      end
+      for (int i = 0; i < 10; i++) begin
+        env.push(s, quad(1, tiles[s], z_block, i % 3, 16'hFFFF));
+      end
+    end
+    wait_settled(20);
+    fence();
+    wait_settled(10);
+
+    for (int s = 0; s < 4; s++) begin
+      int x_index = departure_index(x[s][0].block, 0, mark);
+      int y_index = departure_index(y[s][0].block, 0, mark);
+      check_block($sformatf("two bank close order, slice %0d, first block", s), x[s][0].block, 0, mark, x[s]);
+      check_block($sformatf("two bank close order, slice %0d, second block", s), y[s][0].block, 0, mark, y[s]);
+      if (x_index >= 0 && y_index >= 0 && x_index > y_index) begin
+        env.fail($sformatf("two bank close order, slice %0d: block %h closed first but left after block %h",
+                           s, x[s][0].block, y[s][0].block));
+      end
+    end
+  endtask
+
+  // Write-through quads back to back from one port use entries faster than the eviction frees
+  // them, so the slice must stall its input rather than lose or reorder a block
+  task automatic burst_new_blocks(int tiles[4], int first_block);
+    rop_quad burst[$];
+    int      mark = env.model.departures.size();
+    int      previous = -1;
+    bit      stalled = 0;
+
+    for (int k = 0; k < 120; k++) begin
+      burst.push_back(quad(1, tiles[1], first_block + k, k % 4, 16'h0FF1));
+      env.push(0, burst[k]);
+    end
+    while (!env.ports_idle()) begin
+      @(negedge core_clk);
+      stalled |= quad_valid[0] && !quad_ready[0];
+    end
+    wait_settled(20);
+
+    if (!stalled) begin
+      env.fail("burst of write-through quads: quad0_ready never fell, so no allocation waited");
+    end
+    foreach (burst[k]) begin
+      int index = departure_index(burst[k].block, 0, mark);
+      if (departure_count(burst[k].block, mark) != 1) begin
+        env.fail($sformatf("burst quad %0d gave %0d blocks", k, departure_count(burst[k].block, mark)));
+      end else if (index < previous) begin
+        env.fail($sformatf("burst quad %0d left before the quad ahead of it", k));
+      end else begin
+        check_block($sformatf("burst quad %0d", k), burst[k].block, 0, mark, burst[k:k]);
+      end
+      previous = index;
+    end
+  endtask
+
+  task automatic merge_model_cases(int tiles[4], int crowd[4]);
+    fence();
+    wait_settled(10);
+
+    section("overdraw_after_write_through");
+    overdraw_after_write_through(tiles, 600);
+    section("overdraw_after_full");
+    overdraw_after_full(tiles, 610);
+    section("dword_pair_conflict");
+    dword_pair_conflict(tiles, 620);
+    section("two_bank_close_order");
+    two_bank_close_order(tiles, 630);
+    section("burst_new_blocks");
+    burst_new_blocks(tiles, 700);
+
+    // the overdraw cases again with every combine buffer full of partial blocks
+    section("overdraw_after_full, buffer full");
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 72; k++) begin
+        env.push(s, quad(1, crowd[s], 400 + k, k % 4, dwords(4'h3)));
+      end
+    end
+    wait_settled(30);
+    overdraw_after_full(tiles, 650);
+    section("overdraw_after_write_through, buffer full");
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 72; k++) begin
+        env.push(s, quad(1, crowd[s], 400 + k, k % 4, dwords(4'h3)));
+      end
+    end
+    wait_settled(30);
+    overdraw_after_write_through(tiles, 660);
   endtask
 
   // Misses at every level, out-of-order and failing fill responses
@@ -1356,6 +1722,143 @@ module rop_write_tb;
     env.fill_hold = 0;
     wait_settled(20);
     env.fill_reverse = 0;
+
+    section("fill_error_during_fence");
+    fill_error_during_fence();
+    section("translation_lru");
+    translation_lru();
+  endtask
+
+  // A residency fill and a table fill answered SLVERR, in normal traffic and then with a fence
+  // started while both are outstanding. Nothing is installed, so the next quad on each tile
+  // reads its line again.
+  task automatic fill_error_during_fence();
+    for (int during = 0; during < 2; during++) begin
+      int        resident_slice = 2 * during;
+      int        table_slice = 2 * during + 1;
+      int        absent_line = find_tile(4, resident_slice, KIND_MAPPED, during ? 192 : 64, during ? 256 : 128);
+      int        missing = find_tile(4, table_slice, KIND_MAPPED, during ? 0 : 128, during ? 64 : 192);
+      int        neighbour = -1;
+      bit [35:0] bitmap_line = bitmap_line_addr(4, absent_line);
+      bit [35:0] table_line = table_line_addr(4, missing);
+      int        bitmap_reads;
+      int        table_reads;
+      rop_quad   q;
+      longint    done_cycle;
+
+      // the residency line of the second tile is cached, its table line is not
+      for (int tile = missing & ~63; tile < (missing & ~63) + 64 && neighbour < 0; tile++) begin
+        if (env.model.slice_of(4, 18'(tile)) == table_slice && kind_of(4, tile) == KIND_MAPPED && tile >> 2 != missing >> 2) begin
+          neighbour = tile;
+        end
+      end
+      env.push(table_slice, quad(4, neighbour, 0, 0, 16'hFFFF));
+      wait_settled(10);
+
+      bitmap_reads = fill_reads(bitmap_line);
+      table_reads = fill_reads(table_line);
+      env.fill_fail_addr.push_back(bitmap_line);
+      env.fill_fail_resp.push_back(RESP_SLVERR);
+      env.fill_fail_last_low.push_back(0);
+      env.fill_fail_addr.push_back(table_line);
+      env.fill_fail_resp.push_back(RESP_SLVERR);
+      env.fill_fail_last_low.push_back(0);
+      env.fill_hold = during;
+      q = quad(4, absent_line, 1, 0, 16'hFFFF);
+      q.expect_fill_error = 1;
+      env.push(resident_slice, q);
+      q = quad(4, missing, 1, 0, 16'hFFFF);
+      q.expect_fill_error = 1;
+      env.push(table_slice, q);
+
+      if (during) begin
+        while (fill_reads(bitmap_line) == bitmap_reads || fill_reads(table_line) == table_reads) begin
+          @(negedge core_clk);
+        end
+        fence_start();
+        wait_cycles(300);
+        check_status(5'h02, 5'h02, "FENCE_BUSY with two failing fills outstanding");
+        env.fill_hold = 0;
+        wait_fence_idle(done_cycle);
+        env.model.fence_count++;
+      end
+      wait_settled(10);
+      check_status(5'h10, 5'h10, "FILL_ERROR");
+      csr_check(REG_FILL_ERROR_DROPS);
+      csr_check(REG_FILL_ERROR_ADDR);
+      csr_check(REG_FENCE_COUNT);
+
+      env.push(resident_slice, quad(4, absent_line, 2, 0, 16'hFFFF));
+      env.push(table_slice, quad(4, missing, 2, 0, 16'hFFFF));
+      wait_settled(10);
+      if (fill_reads(bitmap_line) != bitmap_reads + 2 || fill_reads(table_line) != table_reads + 2) begin
+        env.fail($sformatf("after failing fills%s, the bitmap line was read %0d times and the table line %0d times, expected 2 each",
+                           during ? " during a fence" : "", fill_reads(bitmap_line) - bitmap_reads,
+                           fill_reads(table_line) - table_reads));
+      end
+    end
+  endtask
+
+  // Tile k << 10 | set << 2 | b of surface 3, with b chosen for the slice
+  function automatic int lru_tile(int slice, int k, int set);
+    for (int b = 0; b < 4; b++) begin
+      int tile = k << 10 | set << 2 | b;
+      if (env.model.slice_of(3, 18'(tile)) == slice) begin
+        return tile;
+      end
+    end
+    return 0;
+  endfunction
+
+  // One quad on tile k of every slice's set, then the table-line fills that each slice caused
+  task automatic lru_step(int tiles[4][4], int k, bit miss, string what);
+    int reads[4];
+
+    for (int s = 0; s < 4; s++) begin
+      reads[s] = env.fill_reads_by_id[4 + s];
+      env.push(s, quad(3, tiles[s][k], env.random.range(0, 1023), env.random.range(0, 3), 16'hFFFF));
+    end
+    wait_settled(10);
+    for (int s = 0; s < 4; s++) begin
+      if (env.fill_reads_by_id[4 + s] - reads[s] != int'(miss)) begin
+        env.fail($sformatf("translation replacement, slice %0d: %s caused %0d table fills, expected %0d", s, what,
+                           env.fill_reads_by_id[4 + s] - reads[s], miss));
+      end
+    end
+  endtask
+
+  // Translation cache replacement, seen at the fill port. Tiles 1 to 3 of a set share the
+  // slice's set and one L2 line, so a tile that the slice replaced is read from memory again.
+  // Each tested set follows a partner set whose index differs in bit 4 and whose least
+  // recently used way is the other one.
+  task automatic translation_lru();
+    for (int round = 0; round < 2; round++) begin
+      int tested[4][4];
+      int partner[4][4];
+
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 1; k < 4; k++) begin
+          tested[s][k] = lru_tile(s, k, (round ? 'hD1 : 'hA1) + 2 * s);
+          partner[s][k] = lru_tile(s, k, (round ? 'hC1 : 'hB1) + 2 * s);
+          set_tile(3, tested[s][k], KIND_MAPPED);
+          set_tile(3, partner[s][k], KIND_MAPPED);
+        end
+      end
+
+      lru_step(partner, 1, 1, "partner tile 1 into an empty set");
+      lru_step(partner, 2, 1, "partner tile 2 into the other way");
+      lru_step(partner, 1, 0, "partner tile 1 again");
+
+      lru_step(tested, 1, 1, "tile 1 into an empty set");
+      lru_step(tested, 2, 1, "tile 2 into the other way");
+      lru_step(tested, 3, 1, "tile 3, replacing tile 1");
+      lru_step(tested, 2, 0, "tile 2, kept");
+      lru_step(tested, 1, 1, "tile 1, replacing tile 3");
+      lru_step(tested, 2, 0, "tile 2, now least recently used but kept");
+      lru_step(tested, 3, 1, "tile 3, replacing tile 1 after the hit on tile 2");
+      lru_step(tested, 2, 0, "tile 2 once more");
+      lru_step(tested, 1, 1, "tile 1, replacing tile 3 again");
+    end
   endtask
 
   // Range and unmapped drops, counters, register access, and a fence that unmaps cached tiles
@@ -1647,22 +2150,8 @@ module rop_write_tb;
     fence();
     wait_cycles(50);
 
-    // R3: a quad waits on a held fill when the fence starts. The fill is held past the
-    // fence's own clearing walk, so only the outstanding fill can keep it busy.
-    env.fill_hold = 1;
-    env.push(3, quad(2, 200, 0, 0, 16'hFFFF));
-    env.push(3, quad(2, 201, 0, 0, 16'hFFFF));
-    while (env.fill_outstanding == 0) begin
-      @(negedge core_clk);
-    end
-    fence_start();
-    wait_cycles(350);
-    check_status(5'h02, 5'h02, "FENCE_BUSY with a fill outstanding");
-    csr_check(REG_FENCE_COUNT);
-    env.fill_hold = 0;
-    wait_fence_idle(done_cycle);
-    env.model.fence_count++;
-    wait_cycles(50);
+    section("fence_waiting_miss");
+    fence_waiting_miss();
 
     // back to back: the second START is queued behind the first
     env.sink_stop[0] = 1;
@@ -1731,6 +2220,146 @@ module rop_write_tb;
     check_status(5'h0E, 5'h00, "no fence state after a stray RELEASE");
     csr_check(REG_FENCE_COUNT);
     wait_cycles(50);
+
+    section("fence_queued_start");
+    fence_queued_start();
+    section("fence_l2_fill_after_walk");
+    fence_l2_fill_after_walk();
+  endtask
+
+  // R3: a quad waits for a held residency fill when the fence starts. The fill is held past the
+  // fence's own clearing walk, so only the outstanding fill can keep the fence busy.
+  task automatic fence_waiting_miss();
+    int        tile = find_tile(2, 3, KIND_MAPPED, 200, 256);
+    bit [35:0] line = bitmap_line_addr(2, tile);
+    int        reads = fill_reads(line);
+    rop_quad   waiting = quad(2, tile, 0, 0, 16'hFFFF);
+    longint    done_cycle;
+
+    env.fill_hold_addr.push_back(line);
+    env.push(3, waiting);
+    while (fill_reads(line) == reads) begin
+      @(negedge core_clk);
+    end
+    fence_start();
+    wait_cycles(350);
+    check_status(5'h02, 5'h02, "FENCE_BUSY with a fill outstanding");
+    csr_check(REG_FENCE_COUNT);
+    env.fill_hold_addr.delete();
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    if (env.model.blocks_out_of(waiting.block) != 1) begin
+      env.fail($sformatf("the fence completed before the block of the quad that waited for its fill (%h) left", waiting.block));
+    end
+    wait_cycles(50);
+  endtask
+
+  // START with HOLD, then a second START while the first runs. Both run, and the west ports stay
+  // closed from the queued fence until RELEASE.
+  task automatic fence_queued_start();
+    bit [31:0] status;
+    longint    accepted;
+
+    env.sink_stop[0] = 1;
+    env.sink_stop[1] = 1;
+    wait_cycles(30);
+    fence_start(1);
+    wait_cycles(10);
+    fence_start();
+    check_status(5'h0E, 5'h0A, "FENCE_BUSY and FENCE_QUEUED, not yet held");
+    accepted = env.model.quads_accepted;
+    env.sink_stop[0] = 0;
+    env.sink_stop[1] = 0;
+    do begin
+      csr_read(REG_STATUS, status);
+    end while (status[STATUS_FENCE_BUSY]);
+    env.model.fence_count += 2;
+    csr_check(REG_FENCE_COUNT);
+    if (!status[STATUS_FENCE_HELD] || status[STATUS_FENCE_QUEUED]) begin
+      env.fail($sformatf("STATUS %h after a held fence and a queued one completed", status));
+    end
+
+    wait_cycles(60);
+    if (env.model.quads_accepted != accepted) begin
+      env.fail($sformatf("%0d quads accepted between the queued START and RELEASE", env.model.quads_accepted - accepted));
+    end
+    csr_write(REG_FENCE, FENCE_RELEASE);
+    env.model.fence_complete(cycle_count);
+    check_status(5'h0E, 5'h00, "no fence state after RELEASE");
+    wait_cycles(60);
+    if (env.model.quads_accepted == accepted) begin
+      env.fail("no quad accepted after RELEASE");
+    end
+  endtask
+
+  // A table fill for one slice is held past the L2 walk while software remaps two other tiles of
+  // that table line. After the fence, those tiles must be translated from memory again.
+  task automatic fence_l2_fill_after_walk();
+    int        first = -1;
+    int        neighbour = -1;
+    int        waiting_slice;
+    bit [35:0] line;
+    int        reads;
+    rop_quad   waiting;
+    rop_quad   moved;
+    longint    done_cycle;
+
+    stop_background();
+    wait_settled(10);
+
+    // a table line of surface 1 whose four tiles are mapped, and a tile of the first one's
+    // residency line in another table line
+    for (int tile = 256; tile < 448 && first < 0; tile += 4) begin
+      if (kind_of(1, tile) == KIND_MAPPED && kind_of(1, tile + 1) == KIND_MAPPED && kind_of(1, tile + 2) == KIND_MAPPED) begin
+        first = tile;
+      end
+    end
+    waiting_slice = env.model.slice_of(1, 18'(first));
+    for (int tile = first & ~63; tile < (first & ~63) + 64 && neighbour < 0; tile++) begin
+      if (env.model.slice_of(1, 18'(tile)) == waiting_slice && kind_of(1, tile) == KIND_MAPPED && tile >> 2 != first >> 2) begin
+        neighbour = tile;
+      end
+    end
+    if (first < 0 || neighbour < 0) begin
+      env.fail("bench: no table line for the L2 fence case");
+      return;
+    end
+    env.push(0, quad(1, neighbour, 0, 0, 16'hFFFF));
+    wait_settled(10);
+
+    line = table_line_addr(1, first);
+    reads = fill_reads(line);
+    env.fill_hold_addr.push_back(line);
+    waiting = quad(1, first, 1, 0, 16'hFFFF);
+    env.push(0, waiting);
+    while (fill_reads(line) == reads) begin
+      @(negedge core_clk);
+    end
+
+    env.model.begin_remap(1, 18'(first + 1));
+    env.model.begin_remap(1, 18'(first + 2));
+    set_tile(1, first + 1, KIND_MAPPED);
+    set_tile(1, first + 2, KIND_UNMAPPED);
+    fence_start();
+    wait_cycles(300);
+    check_status(5'h02, 5'h02, "FENCE_BUSY with a table fill held past the L2 walk");
+    env.fill_hold_addr.delete();
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    env.model.fence_complete(done_cycle);
+    if (env.model.blocks_out_of(waiting.block) != 1) begin
+      env.fail($sformatf("the fence completed before the block of the quad that waited for its table fill (%h) left", waiting.block));
+    end
+
+    reads = fill_reads(line);
+    moved = quad(1, first + 1, 2, 0, 16'hFFFF);
+    env.push(1, moved);
+    env.push(2, quad(1, first + 2, 2, 0, 16'hFFFF));
+    wait_settled(10);
+    if (fill_reads(line) == reads) begin
+      env.fail("after the fence, the remapped table line was not read again, so the L2 kept the line fetched before the remap");
+    end
+    check_counters();
   endtask
 
   // Core reset alone in mid-traffic, then a quad in the first cycle after it (R5, and R4 for the
@@ -1743,6 +2372,9 @@ module rop_write_tb;
     longint    programmed;
     longint    reset_end = 1 << 40;
     bit        reset_access_done = 0;
+    int        bitmap_reads;
+    int        moved_reads;
+    int        gone_reads;
 
     for (int tile = 0; tile < 32; tile++) begin
       warm_tiles.push_back(tile);
@@ -1767,6 +2399,10 @@ module rop_write_tb;
     wait_cycles(3);
     stop_background();
 
+    section("reset_first_access");
+    bitmap_reads = fill_reads(bitmap_line_addr(0, moved));
+    moved_reads = fill_reads(table_line_addr(0, moved));
+    gone_reads = fill_reads(table_line_addr(0, gone));
     core_rst_n = 1'b0;
     @(negedge core_clk);
     env.fill_hold = 0;
@@ -1821,6 +2457,12 @@ module rop_write_tb;
     end
     wait_settled(20);
     check_status(5'h01, 5'h00, "INIT_BUSY clear");
+
+    // both tiles were cached before the reset, so the first quads must miss and read their lines
+    if (fill_reads(bitmap_line_addr(0, moved)) < bitmap_reads + 2 || fill_reads(table_line_addr(0, moved)) <= moved_reads
+        || fill_reads(table_line_addr(0, gone)) <= gone_reads) begin
+      env.fail("a quad in the first cycles after the core reset hit a line cached before it");
+    end
     $display("core reset: west ports open at cycle %0d, descriptors programmed by cycle %0d",
              first_ready_cycle, programmed);
 
@@ -1942,6 +2584,105 @@ module rop_write_tb;
       wait_cycles(100);
     end
     wait_settled(20);
+    env.sink_ready_percent[0] = 100;
+    env.sink_ready_percent[1] = 100;
+    env.sink_stop[0] = 0;
+
+    section("evict_ready_patterns");
+    evict_ready_patterns();
+  endtask
+
+  // Closed blocks queued in one slice of each port while the ports are stopped, then sent
+  // against a ready pattern. Allocations alternate between the banks, so completing only the
+  // odd or only the even blocks puts every closed block in one bank.
+  task automatic evict_backlog(int slices[2], int tiles[4], int first_block, string pattern, int completed);
+    rop_quad opened[2][$];
+    int      mark;
+
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 16; k++) begin
+        opened[i].push_back(quad(0, tiles[slices[i]], first_block + k, 0, dwords(4'h1)));
+        env.push(i, opened[i][k]);
+      end
+    end
+    wait_settled(10);
+    env.sink_stop[0] = 1;
+    env.sink_stop[1] = 1;
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (completed == 0 || k % 2 == completed % 2) begin
+          for (int r = 0; r < 4; r++) begin
+            env.push(i, quad(0, tiles[slices[i]], first_block + k, r, 16'hFFFF));
+          end
+        end
+      end
+    end
+    wait_ports_idle();
+    while (env.model.slice_events_due() != 0) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(20);
+
+    mark = env.model.departures.size();
+    env.sink_pattern[0] = pattern;
+    env.sink_pattern[1] = pattern;
+    env.sink_stop[0] = 0;
+    env.sink_stop[1] = 0;
+    wait_settled(20);
+    env.sink_pattern[0] = "";
+    env.sink_pattern[1] = "";
+
+    // With ready held high a bank reads a row every cycle, both banks can read in the same
+    // cycle and the port takes a beat every cycle. Once the blocks that were already in the
+    // buffers have gone, a slice sends a block every 4 cycles from one bank, every 2 from two.
+    if (pattern == "1") begin
+      int limit = completed == 0 ? 2 : 4;
+      for (int i = 0; i < 2; i++) begin
+        longint previous = -1;
+        int     count = 0;
+        for (int d = mark; d < env.model.departures.size(); d++) begin
+          if (env.model.departures[d].slice == slices[i]) begin
+            if (count >= 6 && env.model.departures[d].cycle - previous > limit) begin
+              env.fail($sformatf("slice %0d sent block %0d of a %s backlog %0d cycles after the one before, expected at most %0d",
+                                 slices[i], count + 1, completed == 0 ? "two-bank" : "one-bank",
+                                 env.model.departures[d].cycle - previous, limit));
+            end
+            previous = env.model.departures[d].cycle;
+            count++;
+          end
+        end
+      end
+    end
+
+    // the blocks left open
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (completed != 0 && k % 2 != completed % 2) begin
+          for (int r = 0; r < 4; r++) begin
+            env.push(i, quad(0, tiles[slices[i]], first_block + k, r, 16'hFFFF));
+          end
+        end
+      end
+    end
+    wait_settled(10);
+  endtask
+
+  task automatic evict_ready_patterns();
+    int    tiles[4];
+    int    warm_tiles[$];
+    string patterns[4] = '{"1", "10", "110", "1100"};
+
+    for (int s = 0; s < 4; s++) begin
+      tiles[s] = find_tile(0, s, KIND_MAPPED, 0, 64);
+      warm_tiles.push_back(tiles[s]);
+    end
+    warm(0, warm_tiles);
+    foreach (patterns[i]) begin
+      for (int completed = 0; completed < 3; completed++) begin
+        evict_backlog('{0, 1}, tiles, 600 + 16 * completed, patterns[i], completed);
+        evict_backlog('{2, 3}, tiles, 700 + 16 * completed, patterns[i], completed);
+      end
+    end
   endtask
 
   // Test selection
