@@ -1,6 +1,8 @@
 // Quad crossbar from the four check registers to the four slices. Each slice has a
 // round-robin arbiter over the ports, a credit counter and an output register that
 // drives the slice's quad input. The drain controller stops every arbiter at once.
+// The stop and the credits decide only the valid bit and the grant, so the output
+// register loads whichever quad the pointer picks while any port asks for the slice.
 module rop_crossbar
   import rop_pkg::*;
 #(
@@ -47,7 +49,11 @@ module rop_crossbar
     logic [QUAD_PORTS-1:0]   request;
     logic [POINTER_BITS-1:0] pointer;
     logic [POINTER_BITS-1:0] granted_port;
+    logic [QUAD_PORTS-1:0]   pick;
+    logic                    asked;
     logic [CREDIT_BITS-1:0]  credits;
+    logic [CREDIT_BITS-1:0]  credits_next;
+    logic                    has_credit;
     logic                    credit_return;
     logic                    allowed;
     logic                    send;
@@ -60,35 +66,38 @@ module rop_crossbar
       assign request[p] = check_valid[p] & (check_slice[p] == 2'(s));
     end
 
-    assign allowed = !stop & (credits != '0);
+    assign allowed = !stop & has_credit;
 
     // round robin from the port after the last grant
     always_comb begin
-      grant[s] = '0;
+      pick = '0;
       granted_port = pointer;
       for (int k = QUAD_PORTS - 1; k >= 0; k--) begin
         if (request[POINTER_BITS'(pointer + POINTER_BITS'(k))]) begin
           granted_port = POINTER_BITS'(pointer + POINTER_BITS'(k));
         end
       end
-      if (allowed && request != '0) begin
-        grant[s][granted_port] = 1'b1;
-      end
+      pick[granted_port] = 1'b1;
     end
 
-    assign send = |grant[s];
+    assign asked = request != '0;
+    assign credits_next = credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_return);
+    assign send = allowed & asked;
+    assign grant[s] = pick & {QUAD_PORTS{send}};
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         pointer <= '0;
         credits <= CREDIT_BITS'(SLICE_CREDITS);
+        has_credit <= 1'b1;
         credit_return <= 1'b0;
         out_valid <= 1'b0;
       end else begin
         if (send) begin
           pointer <= POINTER_BITS'(granted_port + 1'b1);
         end
-        credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_return);
+        credits <= credits_next;
+        has_credit <= credits_next != '0;
         credit_return <= in_credit[s];
         out_valid <= send;
       end
@@ -98,13 +107,13 @@ module rop_crossbar
     always_comb begin
       selected = '0;
       for (int p = 0; p < QUAD_PORTS; p++) begin
-        selected = selected | ({WORD_BITS{grant[s][p]}} & port_word[p]);
+        selected = selected | ({WORD_BITS{pick[p]}} & port_word[p]);
       end
     end
 
     rop_clock_gate u_out_gate (
       .clk(core_clk),
-      .enable(send),
+      .enable(asked),
       .scan_en(scan_en),
       .gated_clk(out_clk)
     );

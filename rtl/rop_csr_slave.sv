@@ -1,8 +1,8 @@
 // AXI4-Lite slave on ctrl_clk. It serves one access at a time by raising a strobe for
-// one ctrl_clk cycle with the address and data held, and the core-domain register file
-// acts on the strobe's rising edge. The read data is taken at the end of the strobe
-// cycle, so every access takes one ctrl_clk cycle after it is issued and never waits
-// on the core domain.
+// one ctrl_clk cycle with the address and data held. The core-domain register file
+// captures the access at the first core edge and acts on it at the next one. A write
+// ends with the strobe, and a read takes its data one ctrl_clk cycle after the strobe,
+// so the slave never waits on the core domain.
 module rop_csr_slave (
   input  logic        ctrl_clk,
   input  logic        reset_n,
@@ -53,6 +53,7 @@ module rop_csr_slave (
   logic        issue_read;
   logic        end_write;
   logic        end_read;
+  logic        read_wait;
   logic        last_was_write;
 
   assign aw_fire = csr_awvalid & csr_awready;
@@ -64,10 +65,10 @@ module rop_csr_slave (
   assign write_wanted = (aw_held | aw_fire) & (w_held | w_fire) & !csr_bvalid;
   assign read_wanted = (ar_held | ar_fire) & !csr_rvalid;
   // Nothing is accepted or issued while the core domain is in reset.
-  assign issue_write = core_active & !access_strobe & write_wanted & (!read_wanted | !last_was_write);
-  assign issue_read = core_active & !access_strobe & read_wanted & !issue_write;
+  assign issue_write = core_active & !access_strobe & !read_wait & write_wanted & (!read_wanted | !last_was_write);
+  assign issue_read = core_active & !access_strobe & !read_wait & read_wanted & !issue_write;
   assign end_write = access_strobe & access_write;
-  assign end_read = access_strobe & !access_write;
+  assign end_read = read_wait;
 
   assign aw_held_next = (aw_held & !end_write) | aw_fire;
   assign w_held_next = (w_held & !end_write) | w_fire;
@@ -82,6 +83,7 @@ module rop_csr_slave (
       csr_wready <= 1'b0;
       csr_arready <= 1'b0;
       access_strobe <= 1'b0;
+      read_wait <= 1'b0;
       access_write <= 1'b0;
       last_was_write <= 1'b0;
       csr_bvalid <= 1'b0;
@@ -94,6 +96,7 @@ module rop_csr_slave (
       csr_wready <= core_active & !w_held_next;
       csr_arready <= core_active & !ar_held_next;
       access_strobe <= issue_write | issue_read;
+      read_wait <= access_strobe & !access_write;
       if (issue_write | issue_read) begin
         access_write <= issue_write;
         last_was_write <= issue_write;

@@ -1,8 +1,10 @@
 // Egress arbiter for one east write port and its two slices. Each slice has a one-beat
-// hold register behind its registered blk_ready, the egress register takes one beat a
-// cycle from the slice that owns the current block, and ownership passes round robin
-// at block boundaries, so a block's two beats stay together. The east output register
-// has a one-beat skid, so wr_ready only reaches the output and skid enables.
+// hold register behind its registered blk_ready, and the egress stage takes one beat a
+// cycle from the slice that owns the current block. Ownership passes round robin at
+// block boundaries, so a block's two beats stay together. The egress stage has one
+// register for each slice, so the arbiter only picks which one loads, and the east
+// output register selects between them by the registered owner. The output register has
+// a one-beat skid, so wr_ready only reaches the output and skid enables.
 module rop_egress
   import rop_pkg::*;
 (
@@ -35,7 +37,8 @@ module rop_egress
   logic [1:0][BEAT_WORD-1:0] live_beat;
   logic [1:0][BEAT_WORD-1:0] hold_beat;
   logic [1:0][BEAT_WORD-1:0] offer_beat;
-  logic [BEAT_WORD-1:0]      selected_beat;
+  logic                      selected_last;
+  logic [1:0]                offer_last;
   logic [1:0]                hold_valid;
   logic [1:0]                hold_valid_next;
   logic [1:0]                arrive;
@@ -48,8 +51,9 @@ module rop_egress
   logic                      take;
   logic                      egress_valid;
   logic                      egress_load;
-  logic [BEAT_WORD-1:0]      egress_beat;
-  logic                      egress_clk;
+  logic [1:0][BEAT_WORD-1:0] egress_beat;
+  logic [1:0]                egress_owner;
+  logic [BEAT_WORD-1:0]      egress_selected;
   logic                      out_ready;
   logic                      out_fire;
   logic                      out_load;
@@ -72,6 +76,7 @@ module rop_egress
     assign arrive[x] = blk_valid[x] & blk_ready[x];
     assign offer[x] = hold_valid[x] | arrive[x];
     assign offer_beat[x] = hold_valid[x] ? hold_beat[x] : live_beat[x];
+    assign offer_last[x] = offer_beat[x][0];
     assign consumed[x] = take & (select == 1'(x));
     assign hold_load[x] = arrive[x] & !consumed[x];
     assign hold_valid_next[x] = hold_valid[x] ? !consumed[x] : hold_load[x];
@@ -101,9 +106,26 @@ module rop_egress
     end
 
     assign hold_beat[x] = hold_value;
+
+    // egress register of this slice, its input chosen by the hold flag alone
+    logic                 egress_clk;
+    logic [BEAT_WORD-1:0] egress_value;
+
+    rop_clock_gate u_egress_gate (
+      .clk(core_clk),
+      .enable(consumed[x]),
+      .scan_en(scan_en),
+      .gated_clk(egress_clk)
+    );
+
+    always_ff @(posedge egress_clk) begin
+      egress_value <= offer_beat[x];
+    end
+
+    assign egress_beat[x] = egress_value;
   end
 
-  assign selected_beat = offer_beat[select];
+  assign selected_last = offer_last[select];
 
   // Between blocks the slice that did not send last goes first.
   always_comb begin
@@ -124,26 +146,22 @@ module rop_egress
     if (!reset_n) begin
       in_block <= 1'b0;
       owner <= 1'b0;
+      egress_owner <= 2'b01;
       egress_valid <= 1'b0;
     end else begin
       if (take) begin
-        in_block <= !selected_beat[0];
+        in_block <= !selected_last;
         owner <= select;
+        egress_owner <= select ? 2'b10 : 2'b01;
       end
       egress_valid <= take | (egress_valid & !out_ready);
     end
   end
 
-  rop_clock_gate u_egress_gate (
-    .clk(core_clk),
-    .enable(take),
-    .scan_en(scan_en),
-    .gated_clk(egress_clk)
-  );
-
-  always_ff @(posedge egress_clk) begin
-    egress_beat <= selected_beat;
-  end
+  // A separate one-hot copy of the owner drives the wide beat select, so the
+  // arbitration flop keeps a small load.
+  assign egress_selected = ({BEAT_WORD{egress_owner[0]}} & egress_beat[0])
+                         | ({BEAT_WORD{egress_owner[1]}} & egress_beat[1]);
 
   // east output register and skid
   assign out_fire = wr_valid & wr_ready;
@@ -175,7 +193,7 @@ module rop_egress
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_beat <= egress_beat;
+    skid_beat <= egress_selected;
   end
 
   rop_clock_gate u_out_gate (
@@ -186,7 +204,7 @@ module rop_egress
   );
 
   always_ff @(posedge out_clk) begin
-    out_beat <= skid_valid ? skid_beat : egress_beat;
+    out_beat <= skid_valid ? skid_beat : egress_selected;
   end
 
   assign {wr_addr, wr_data, wr_be, wr_last} = out_beat;

@@ -1,7 +1,9 @@
 // Fill unit, the AXI4 read master on the east fill port. Fill requests from the miss
-// ports are taken round robin, their address is formed from the surface's table or
-// bitmap base and the read goes out with ID s (residency line of slice s) or 4+s
-// (table line for slice s). Responses are taken in any order and passed on by ID. A
+// ports are taken round robin into a select register. The next stage looks up the
+// surface's table or bitmap base and registers it with the low byte of the sum already
+// added, so the last stage only carries into the upper base bits. The read goes out with ID s (residency line of slice s) or 4+s (table line
+// for slice s) through an AR output register with a one-entry skid, so fill_arready
+// only reaches a few enables. Responses are taken in any order and passed on by ID. A
 // response whose ID has no read outstanding is ignored.
 module rop_fill
   import rop_pkg::*;
@@ -52,18 +54,33 @@ module rop_fill
   logic                         select_valid;
   logic [1:0]                   select_slice;
   logic                         select_kind;
+  logic [SURFACE_BITS-1:0]      select_surface;
+  logic [REL_TILE_BITS-1:2]     select_tile;
   logic                         select_move;
   logic                         select_load;
+  logic                         operand_valid;
+  logic                         operand_move;
+  logic [1:0]                   operand_slice;
+  logic                         operand_kind;
+  logic [8:0]                   operand_low;
+  logic [BASE_BITS-1:8]         operand_high;
+  logic [7:0]                   operand_line;
   logic [1:0]                   pointer;
   logic [1:0]                   picked;
-  logic [SURFACE_BITS-1:0]      surface;
-  logic [REL_TILE_BITS-1:2]     tile;
-  logic [REL_TILE_BITS-1:0]     selected_tile;
+  logic [REL_TILE_BITS-1:0]     picked_tile;
   logic [BASE_BITS-1:0]         base;
   logic [7:0]                   base_offset;
   logic [7:0]                   line_offset;
   logic [PA_BITS-1:0]           address;
   logic [3:0]                   read_id;
+  logic                         ar_space;
+  logic                         ar_fire;
+  logic                         ar_load;
+  logic                         skid_valid;
+  logic                         skid_valid_next;
+  logic                         skid_load;
+  logic [PA_BITS-1:0]           skid_address;
+  logic [3:0]                   skid_id;
   logic [IDS-1:0]               outstanding;
   logic [IDS-1:0]               issued;
   logic [IDS-1:0]               answered;
@@ -76,7 +93,8 @@ module rop_fill
   logic                         expected;
 
   // request selection, round robin
-  assign select_move = select_valid & (!fill_arvalid | fill_arready);
+  assign operand_move = operand_valid & ar_space;
+  assign select_move = select_valid & (!operand_valid | operand_move);
   assign select_load = !select_valid | select_move;
 
   always_comb begin
@@ -106,48 +124,87 @@ module rop_fill
     end
   end
 
+  assign picked_tile = request_tile[picked];
+
   always_ff @(posedge core_clk) begin
     if (fill_taken != '0) begin
       select_slice <= picked;
       select_kind <= fill_kind[picked];
+      select_surface <= request_surface[picked];
+      select_tile <= picked_tile[REL_TILE_BITS-1:2];
     end
   end
 
-  // Read address. A table line is base + 16 * (tile >> 2) and a bitmap line
+  // Base and offsets. A table line is base + 16 * (tile >> 2) and a bitmap line
   // base + 16 * (tile >> 7), so only the bits above 11 need an adder.
-  assign surface = request_surface[select_slice];
-  assign selected_tile = request_tile[select_slice];
-  assign tile = selected_tile[REL_TILE_BITS-1:2];
-
   always_comb begin
     if (select_kind == MISS_RESIDENCY) begin
-      base = bitmap_base[surface];
-      base_offset = {5'b0, tile[17:15]};
-      line_offset = tile[14:7];
+      base = bitmap_base[select_surface];
+      base_offset = {5'b0, select_tile[17:15]};
+      line_offset = select_tile[14:7];
     end else begin
-      base = table_base[surface];
-      base_offset = tile[17:10];
-      line_offset = tile[9:2];
+      base = table_base[select_surface];
+      base_offset = select_tile[17:10];
+      line_offset = select_tile[9:2];
     end
   end
 
-  assign address = {base + BASE_BITS'(base_offset), line_offset, 4'b0};
-  assign read_id = {1'b0, select_kind == MISS_TRANSLATION, select_slice};
-
-  // read address channel
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      fill_arvalid <= 1'b0;
-    end else begin
-      fill_arvalid <= select_move | (fill_arvalid & !fill_arready);
+      operand_valid <= 1'b0;
+    end else if (!operand_valid | operand_move) begin
+      operand_valid <= select_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (select_move) begin
-      fill_araddr <= address;
-      fill_arid <= read_id;
-      read_address[select_slice] <= address[PA_BITS-1:4];
+      operand_slice <= select_slice;
+      operand_kind <= select_kind;
+      operand_low <= {1'b0, base[7:0]} + {1'b0, base_offset};
+      operand_high <= base[BASE_BITS-1:8];
+      operand_line <= line_offset;
+    end
+  end
+
+  // read address
+  assign address = {operand_high + (BASE_BITS-8)'(operand_low[8]), operand_low[7:0], operand_line, 4'b0};
+  assign read_id = {1'b0, operand_kind == MISS_TRANSLATION, operand_slice};
+
+  always_ff @(posedge core_clk) begin
+    if (operand_move) begin
+      read_address[operand_slice] <= address[PA_BITS-1:4];
+    end
+  end
+
+  // AR output register and skid
+  assign ar_fire = fill_arvalid & fill_arready;
+  assign ar_load = !fill_arvalid | ar_fire;
+  assign skid_load = operand_move & !ar_load;
+  assign skid_valid_next = skid_valid ? !ar_load : skid_load;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      fill_arvalid <= 1'b0;
+      skid_valid <= 1'b0;
+      ar_space <= 1'b0;
+    end else begin
+      if (ar_load) begin
+        fill_arvalid <= skid_valid | operand_move;
+      end
+      skid_valid <= skid_valid_next;
+      ar_space <= !skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (skid_load) begin
+      skid_address <= address;
+      skid_id <= read_id;
+    end
+    if (ar_load & (skid_valid | operand_move)) begin
+      fill_araddr <= skid_valid ? skid_address : address;
+      fill_arid <= skid_valid ? skid_id : read_id;
     end
   end
 
@@ -188,7 +245,7 @@ module rop_fill
   always_comb begin
     issued = '0;
     answered = '0;
-    if (select_move) begin
+    if (operand_move) begin
       issued[read_id[2:0]] = 1'b1;
     end
     if (expected) begin
@@ -222,6 +279,6 @@ module rop_fill
     end
   end
 
-  assign idle = (fill_request == '0) & !select_valid & !fill_arvalid & (outstanding == '0) & !beat_valid;
+  assign idle = (fill_request == '0) & !select_valid & !operand_valid & !fill_arvalid & !skid_valid & (outstanding == '0) & !beat_valid;
 
 endmodule

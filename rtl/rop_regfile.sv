@@ -1,7 +1,9 @@
-// Core-domain register file. It acts on the rising edge of the slave's access strobe,
-// seen through its own copy of the strobe, and loads the read data in the same edge.
-// Writes are ignored while the core is in reset, and reads then return reset values.
-// The descriptors are in the range and base tables, which decode their own writes.
+// Core-domain register file. The first core edge that sees the slave's strobe rise
+// captures the access (strobe, write flag, address, data and strobes) into core
+// registers, and the next core edge applies the write or loads the read data, so no
+// decode sits on a path between the clocks. Writes are ignored while the core is in
+// reset, and reads then return reset values. The descriptors are in the range and base
+// tables, which decode their own writes from the captured access.
 module rop_regfile
   import rop_pkg::*;
 (
@@ -13,7 +15,13 @@ module rop_regfile
   input  logic                      access_write,
   input  logic [11:2]               access_addr,
   input  logic [3:0]                access_strb,
+  input  logic [31:0]               access_wdata,
   output logic [31:0]               access_rdata,
+
+  // captured access, for the descriptor tables and the fence
+  output logic [7:2]                register_addr,
+  output logic [31:0]               register_wdata,
+  output logic [3:0]                register_strb,
 
   // descriptor tables
   output logic                      desc_write,
@@ -56,7 +64,10 @@ module rop_regfile
   localparam logic [9:0] ADDR_BLOCKS_WRITTEN = 10'h00b;
 
   logic        strobe_seen;
+  logic        strobe_rise;
   logic        act;
+  logic        captured_write;
+  logic [11:2] captured_addr;
   logic        write_act;
   logic        read_act;
   logic        any_strobe;
@@ -69,30 +80,43 @@ module rop_regfile
   logic [31:0] blocks_written;
   logic [2:0]  unmapped_total;
   logic [2:0]  fill_error_total;
+  logic [2:0]  unmapped_count;
+  logic [2:0]  fill_error_count;
+  logic [1:0]  blocks_count;
 
-  // access on the strobe's rising edge
+  // Capture on the strobe's rising edge. The slave holds address and data for the
+  // whole strobe cycle, so they are taken every core cycle without an enable.
+  assign strobe_rise = access_strobe & !strobe_seen;
+
   always_ff @(posedge core_clk) begin
     strobe_seen <= access_strobe;
+    act <= strobe_rise;
+    captured_write <= access_write & reset_n;
+    captured_addr <= access_addr;
+    register_wdata <= access_wdata;
+    register_strb <= access_strb;
   end
 
-  assign act = access_strobe & !strobe_seen;
-  assign write_act = act & access_write & reset_n;
-  assign read_act = act & !access_write;
-  assign any_strobe = access_strb != '0;
-  assign descriptor = access_addr[11:8] == 4'h1;
+  assign register_addr = captured_addr[7:2];
+
+  // apply in the cycle after the capture
+  assign write_act = act & captured_write & reset_n;
+  assign read_act = act & !captured_write;
+  assign any_strobe = register_strb != '0;
+  assign descriptor = captured_addr[11:8] == 4'h1;
 
   // write decode
   assign desc_write = write_act & descriptor;
-  assign fence_write = write_act & any_strobe & (access_addr == ADDR_FENCE);
-  assign fill_error_clear = write_act & any_strobe & (access_addr == ADDR_FILL_ERROR_CLEAR);
+  assign fence_write = write_act & any_strobe & (captured_addr == ADDR_FENCE);
+  assign fill_error_clear = write_act & any_strobe & (captured_addr == ADDR_FILL_ERROR_CLEAR);
 
   // read mux
   always_comb begin
     read_value = '0;
     if (descriptor) begin
-      read_value = access_addr[3] ? base_rdata : range_rdata;
+      read_value = captured_addr[3] ? base_rdata : range_rdata;
     end else begin
-      case (access_addr)
+      case (captured_addr)
         ADDR_VERSION: read_value = VERSION;
         ADDR_STATUS: read_value = {27'b0, fill_error, fence_queued, fence_held, fence_busy, init_busy};
         ADDR_FILL_ERROR_ADDR: read_value = fill_error_addr;
@@ -122,6 +146,20 @@ module rop_regfile
     end
   end
 
+  // Event totals are registered before the 32-bit adds. A count still lands within
+  // a few cycles of its event.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      unmapped_count <= '0;
+      fill_error_count <= '0;
+      blocks_count <= '0;
+    end else begin
+      unmapped_count <= unmapped_total;
+      fill_error_count <= fill_error_total;
+      blocks_count <= 2'(block_sent[0]) + 2'(block_sent[1]);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       fence_count <= '0;
@@ -132,28 +170,28 @@ module rop_regfile
     end else begin
       fence_count <= fence_count + 32'(fence_completed);
 
-      if (write_act & any_strobe & (access_addr == ADDR_RANGE_DROPS)) begin
+      if (write_act & any_strobe & (captured_addr == ADDR_RANGE_DROPS)) begin
         range_drops <= '0;
       end else begin
         range_drops <= range_drops + 32'(range_drop_count);
       end
 
-      if (write_act & any_strobe & (access_addr == ADDR_UNMAPPED_DROPS)) begin
+      if (write_act & any_strobe & (captured_addr == ADDR_UNMAPPED_DROPS)) begin
         unmapped_drops <= '0;
       end else begin
-        unmapped_drops <= unmapped_drops + 32'(unmapped_total);
+        unmapped_drops <= unmapped_drops + 32'(unmapped_count);
       end
 
-      if (write_act & any_strobe & (access_addr == ADDR_FILL_ERROR_DROPS)) begin
+      if (write_act & any_strobe & (captured_addr == ADDR_FILL_ERROR_DROPS)) begin
         fill_error_drops <= '0;
       end else begin
-        fill_error_drops <= fill_error_drops + 32'(fill_error_total);
+        fill_error_drops <= fill_error_drops + 32'(fill_error_count);
       end
 
-      if (write_act & any_strobe & (access_addr == ADDR_BLOCKS_WRITTEN)) begin
+      if (write_act & any_strobe & (captured_addr == ADDR_BLOCKS_WRITTEN)) begin
         blocks_written <= '0;
       end else begin
-        blocks_written <= blocks_written + 32'(block_sent[0]) + 32'(block_sent[1]);
+        blocks_written <= blocks_written + 32'(blocks_count);
       end
     end
   end

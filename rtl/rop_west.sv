@@ -1,8 +1,9 @@
 // West input stage of the four quad ports. Each port has an input register with a
 // one-quad skid behind its registered ready, so a port takes a quad every cycle while
-// the quads move on. The next register holds the quad after the surface range check,
-// with its relative tile and slice number. Quads out of range or without byte enables
-// are dropped on the way in, and out-of-range drops are counted.
+// the quads move on. The surface check takes two cycles: the input register selects the
+// surface's descriptor fields into a stage register beside the quad, and the stage
+// register feeds the range compare, relative tile and slice hash into the check
+// register. Quads out of range or without byte enables are dropped on the way in.
 module rop_west
   import rop_pkg::*;
 #(
@@ -57,20 +58,31 @@ module rop_west
     logic [WORD_BITS-1:0]      skid_word;
     logic                      take;
     logic                      check_load;
+    logic                      stage_load;
+    logic                      stage_move;
     logic                      head_move;
     logic                      head_load;
     logic                      skid_load;
     logic                      head_clk;
     logic                      skid_clk;
+    logic                      stage_clk;
     logic                      check_clk;
 
-    logic [QUAD_BITS-1:0]      head_data;
-    logic [QUAD_BE_BITS-1:0]   head_be;
-    logic [ADDR_KEPT-1:0]      head_addr;
     logic [SURFACE_BITS-1:0]   head_surface;
-    logic [TILE_BITS-1:0]      head_tile;
-    logic [TILE_BITS:0]        difference;
-    logic [TILE_BITS-1:0]      relative;
+    logic                      stage_valid;
+    logic [WORD_BITS-1:0]      stage_word;
+    logic                      stage_enabled;
+    logic [TILE_BITS-1:0]      stage_first;
+    logic [TILE_BITS-1:0]      stage_last;
+    logic [TILE_BITS:0]        stage_limit;
+    logic                      stage_drop;
+    logic                      drop_pulse;
+    logic [QUAD_BITS-1:0]      stage_data;
+    logic [QUAD_BE_BITS-1:0]   stage_be;
+    logic [ADDR_KEPT-1:0]      stage_addr;
+    logic [SURFACE_BITS-1:0]   stage_surface;
+    logic [TILE_BITS-1:0]      stage_tile;
+    logic [REL_TILE_BITS-1:0]  relative;
     logic [KEY_BITS-1:0]       key;
     logic                      in_range;
     logic                      has_bytes;
@@ -88,7 +100,9 @@ module rop_west
     assign port_word = {quad_surface[p], quad_addr[p][VA_BITS-1:4], quad_be[p], quad_data[p]};
     assign take = quad_valid[p] & ready;
     assign check_load = !check_valid[p] | check_taken[p];
-    assign head_move = head_valid & check_load;
+    assign stage_move = stage_valid & check_load;
+    assign stage_load = !stage_valid | check_load;
+    assign head_move = head_valid & stage_load;
     assign head_load = (!head_valid | head_move) & (skid_valid | take);
     assign skid_load = take & head_valid & !head_move;
     assign skid_valid_next = skid_valid ? !head_move : skid_load;
@@ -129,21 +143,46 @@ module rop_west
       skid_word <= port_word;
     end
 
-    // surface range check
-    assign {head_surface, head_addr, head_be, head_data} = head_word;
-    assign head_tile = head_addr[ADDR_KEPT-1:12];
-    assign difference = {1'b0, head_tile} - {1'b0, range_first[head_surface]};
-    assign relative = difference[TILE_BITS-1:0];
-    assign in_range = range_valid[head_surface]
-                    & !difference[TILE_BITS]
-                    & (head_tile <= range_last[head_surface])
-                    & (relative[TILE_BITS-1:REL_TILE_BITS] == '0);
-    assign has_bytes = |head_be;
-    assign keep = in_range & has_bytes;
-    assign range_drop[p] = head_move & has_bytes & !in_range;
+    // descriptor select, cycle 0
+    assign head_surface = head_word[WORD_BITS-1 -: SURFACE_BITS];
 
-    // slice hash, even key bits to bit 0 and odd bits to bit 1
-    assign key = {head_surface, relative[REL_TILE_BITS-1:0]};
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        stage_valid <= 1'b0;
+      end else if (stage_load) begin
+        stage_valid <= head_valid;
+      end
+    end
+
+    rop_clock_gate u_stage_gate (
+      .clk(core_clk),
+      .enable(head_move),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_word <= head_word;
+      stage_enabled <= range_valid[head_surface];
+      stage_first <= range_first[head_surface];
+      stage_last <= range_last[head_surface];
+      stage_limit <= {1'b0, range_first[head_surface]} + (TILE_BITS+1)'(1 << REL_TILE_BITS);
+    end
+
+    // Range check, relative tile and slice hash, cycle 1. The three compares run side by
+    // side: the relative tile is below 2^18 exactly when the tile is below first + 2^18.
+    assign {stage_surface, stage_addr, stage_be, stage_data} = stage_word;
+    assign stage_tile = stage_addr[ADDR_KEPT-1:12];
+    assign relative = stage_tile[REL_TILE_BITS-1:0] - stage_first[REL_TILE_BITS-1:0];
+    assign in_range = stage_enabled
+                    & (stage_tile >= stage_first)
+                    & (stage_tile <= stage_last)
+                    & ({1'b0, stage_tile} < stage_limit);
+    assign has_bytes = |stage_be;
+    assign keep = in_range & has_bytes;
+    assign stage_drop = stage_move & has_bytes & !in_range;
+
+    assign key = {stage_surface, relative};
     assign slice[0] = ^(key & {(KEY_BITS/2){2'b01}});
     assign slice[1] = ^(key & {(KEY_BITS/2){2'b10}});
 
@@ -151,25 +190,33 @@ module rop_west
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         held_valid <= 1'b0;
-      end else if (check_load) begin
-        held_valid <= head_valid & keep;
+        drop_pulse <= 1'b0;
+      end else begin
+        if (check_load) begin
+          held_valid <= stage_valid & keep;
+        end
+        drop_pulse <= stage_drop;
       end
     end
 
+    assign range_drop[p] = drop_pulse;
+
+    // The check register loads on every move, kept or not, so the compare stays off
+    // the gate enable. held_valid alone decides whether the quad goes on.
     rop_clock_gate u_check_gate (
       .clk(core_clk),
-      .enable(head_move & keep),
+      .enable(stage_move),
       .scan_en(scan_en),
       .gated_clk(check_clk)
     );
 
     always_ff @(posedge check_clk) begin
       held_slice <= slice;
-      held_data <= head_data;
-      held_be <= head_be;
-      held_surface <= head_surface;
-      held_tile <= relative[REL_TILE_BITS-1:0];
-      held_offset <= head_addr[OFFSET_BITS-1:0];
+      held_data <= stage_data;
+      held_be <= stage_be;
+      held_surface <= stage_surface;
+      held_tile <= relative;
+      held_offset <= stage_addr[OFFSET_BITS-1:0];
     end
 
     assign check_valid[p] = held_valid;
@@ -181,7 +228,7 @@ module rop_west
     assign check_offset[p] = held_offset;
   end
 
-  // range drops this cycle
+  // range drops, counted a cycle after their registered pulses
   logic [2:0] drop_total;
 
   always_comb begin

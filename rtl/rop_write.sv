@@ -190,6 +190,9 @@ module rop_write
   logic [31:0]                              access_wdata;
   logic [3:0]                               access_strb;
   logic [31:0]                              access_rdata;
+  logic [7:2]                               register_addr;
+  logic [31:0]                              register_wdata;
+  logic [3:0]                               register_strb;
   logic                                     desc_write;
   logic                                     fence_write;
   logic [SLICES-1:0]                        unmapped_event;
@@ -252,10 +255,10 @@ module rop_write
     .reset_n(core_reset_n),
     .scan_en(scan_en),
     .write(desc_write),
-    .surface(access_addr[7:4]),
-    .field(access_addr[3:2]),
-    .strb(access_strb),
-    .wdata(access_wdata),
+    .surface(register_addr[7:4]),
+    .field(register_addr[3:2]),
+    .strb(register_strb),
+    .wdata(register_wdata),
     .read_data(range_rdata),
     .range_valid(range_valid),
     .range_first(range_first),
@@ -490,10 +493,10 @@ module rop_write
     .reset_n(core_reset_n),
     .scan_en(scan_en),
     .write(desc_write),
-    .surface(access_addr[7:4]),
-    .field(access_addr[3:2]),
-    .strb(access_strb[2:0]),
-    .wdata(access_wdata[BASE_BITS-1:0]),
+    .surface(register_addr[7:4]),
+    .field(register_addr[3:2]),
+    .strb(register_strb[2:0]),
+    .wdata(register_wdata[BASE_BITS-1:0]),
     .read_data(base_rdata),
     .table_base(table_base),
     .bitmap_base(bitmap_base)
@@ -545,9 +548,9 @@ module rop_write
     .core_clk(core_clk),
     .reset_n(core_reset_n),
     .fence_write(fence_write),
-    .fence_start(access_wdata[0]),
-    .fence_hold(access_wdata[1]),
-    .fence_release(access_wdata[2]),
+    .fence_start(register_wdata[0]),
+    .fence_hold(register_wdata[1]),
+    .fence_release(register_wdata[2]),
     .fence_done(fence_done),
     .egress_empty(&egress_empty),
     .fill_idle(fill_idle),
@@ -598,7 +601,11 @@ module rop_write
     .access_write(access_write),
     .access_addr(access_addr),
     .access_strb(access_strb),
+    .access_wdata(access_wdata),
     .access_rdata(access_rdata),
+    .register_addr(register_addr),
+    .register_wdata(register_wdata),
+    .register_strb(register_strb),
     .desc_write(desc_write),
     .range_rdata(range_rdata),
     .base_rdata(base_rdata),
