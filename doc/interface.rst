@@ -381,7 +381,7 @@ Remap fence
 -----------
 
 Software updates tile tables and bitmaps in memory and then writes FENCE.START. The
-fence starts within 4 cycles of the W transfer. The unit stops passing quads to the
+fence starts within 4 cycles of the W transfer (two in this implementation). The unit stops passing quads to the
 slices, lets every quad already past a slice's input queue finish under the cached
 mapping (a quad waiting for a fill uses it), closes and sends every open block,
 clears all lookup caches and waits for every outstanding fill. Quads held in the
@@ -442,8 +442,9 @@ Latency
 
 Cycle 0 of a quad is the cycle after its transfer, when it is in the west input
 register. Without contention, a hit quad is written into the combine SRAM in cycle
-7, so ``perf_merge`` rises in cycle 9, and a dropped quad by cycle 5 of its slice
-(``perf_drop`` in cycle 7). The bound is cycle 11 for the write. Cycle 0 of an
+8, so ``perf_merge`` rises in cycle 10, and a quad on a tile that is not resident or
+not mapped is dropped in cycle 6 (``perf_drop`` in cycle 8). The bound is cycle 11
+for the write. Cycle 0 of an
 eviction is its selection cycle; without contention the first beat is at the east
 port in cycle 7 and the last in cycle 8. The bound is cycle 9.
 

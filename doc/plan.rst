@@ -49,11 +49,15 @@ edge, and a path from ``core_clk`` launched at the edge between two ``ctrl_clk``
 edges is captured at the next ``ctrl_clk`` edge.
 
 The slave raises its strobe for one ``ctrl_clk`` cycle and holds address and data
-with it. The register file sees the strobe at two core edges and acts at the first,
-where the strobe is high and its registered copy is low. It loads the read data
-register at that same edge, and the slave takes the read data at the end of the
-strobe cycle, so an access always takes two core cycles and the slave never waits on
-the core domain. The slave keeps the strobe low for at least one ``ctrl_clk`` cycle
+with it. At the first core edge that sees the strobe high and its registered copy
+low, the register file captures the access (write flag, address, data and strobes)
+into core-domain registers. It decodes and applies a write, or forms the read data,
+from those registers in the next core cycle, so no path between the clocks has more
+than a few gates (the first placement had up to 19 levels there, see
+runs/top_place_timing.rst). A write therefore takes effect at the core edge that
+coincides with the ``ctrl_clk`` edge raising ``csr_bvalid``. The slave takes the
+read data one ``ctrl_clk`` cycle after the strobe cycle and issues no access
+meanwhile. The slave keeps the strobe low for at least one ``ctrl_clk`` cycle
 between accesses, because an access right behind another would otherwise not be
 seen. We use a level strobe rather than a toggle because a control reset alone would
 leave a toggle out of step with the core's copy and make up an access. While the
@@ -82,38 +86,43 @@ contention.
      - Work
    * - 0
      - top, west strip
-     - West input register. Range check against the surface's descriptor, relative
-       tile, tile key and slice hash, all from this register. Quads out of range or
-       without byte enables are dropped here.
+     - West input register. The surface's descriptor fields (valid, first and last
+       tile) are selected by the surface ID into a stage register beside the quad.
    * - 1
      - top, west strip
-     - Check register. Crossbar arbitration (round robin for each slice, one credit
-       spent).
+     - Range check, relative tile, tile key and slice hash into the check register.
+       Quads out of range or without byte enables are dropped here.
    * - 2
      - top, west strip
-     - Crossbar output register, which drives the slice's ``in_valid``.
+     - Crossbar arbitration (round robin for each slice, one credit spent).
    * - 3
+     - top, west strip
+     - Crossbar output register, which drives the slice's ``in_valid``.
+   * - 4
      - slice
      - Slice input register. The input queue is bypassed when it is empty. The quad
        is issued to the lookup and its macro address latched at the end of the
        cycle.
-   * - 4
+   * - 5
      - slice
      - Translation and residency macros read, tag compare and way select.
-   * - 5
+   * - 6
      - slice
      - Physical block address and the match against all combine entries in one
        stage. Quads on a tile that is not resident or not mapped are dropped.
-   * - 6
+   * - 7
      - slice
      - Merge or allocate decision, dword-valid update, bank and row, closes.
-   * - 7
+   * - 8
      - slice
      - Combine SRAM write.
 
-The range check uses the descriptor as it stands at the end of cycle 0. Behind its
-registered ``ready`` each west port has a one-quad skid, so a port takes a quad every
-cycle while the quads ahead move on.
+The surface check first had one cycle (cycle 1 of the plan), and placement showed
+its descriptor multiplexer, compares, subtract and hash at 24 to 26 logic levels
+(runs/top_place_timing.rst). It now has two, which moves the slice's stages one
+cycle later than the plan's first numbering. Behind its registered ``ready`` each
+west port has a one-quad skid, so a port takes a quad every cycle while the quads
+ahead move on.
 
 The eviction path is counted from the cycle in which the slice selects a closed block.
 
@@ -149,7 +158,7 @@ every combine buffer full of partial blocks.
    * - Hit quad
      - West input register (cycle 0)
      - Combine SRAM write
-     - cycle 7 (``perf_merge`` in cycle 9)
+     - cycle 8 (``perf_merge`` in cycle 10)
      - 11
    * - Eviction
      - Block selected (cycle 0)
@@ -159,7 +168,7 @@ every combine buffer full of partial blocks.
    * - Quad into a slice
      - West input register (cycle 0)
      - ``in_valid`` at the slice
-     - cycle 2
+     - cycle 3
      -
    * - Block out of a slice
      - Beat on ``blk_*`` in cycle N
@@ -174,7 +183,7 @@ every combine buffer full of partial blocks.
    * - Fence start
      - W transfer of FENCE.START
      - ``fence_req``
-     - one cycle later
+     - two cycles later
      -
    * - L2 hit
      - ``miss_valid`` rises
@@ -187,8 +196,8 @@ every combine buffer full of partial blocks.
      - one cycle later
      -
 
-The hit path leaves four cycles of its bound spare, for a transit register or a
-longer lookup if the floorplan needs one. The eviction path has one spare cycle.
+The hit path leaves three cycles of its bound spare after the second surface-check
+cycle, for a transit register or a longer lookup if the floorplan needs one. The eviction path has one spare cycle.
 
 "Without contention" is defined in the interface specification, section Latency. In
 terms of this pipeline it means that the quad finds its slice's input queue empty and
@@ -199,13 +208,13 @@ these conditions.
 
 Flow control. The crossbar holds ``SLICE_CREDITS`` (8) credits for each slice, one
 for the slice's input register and seven for its queue. A credit comes back about
-five cycles after it is spent (sent in cycle 2, returned by the slice the cycle after
+five cycles after it is spent (sent in cycle 3, returned by the slice the cycle after
 the quad is issued to the lookup, registered in the top), so eight credits keep one
 quad a clock flowing into each slice.
 
 Issue rule. The head of a slice's queue is issued to the lookup only when the free
-combine entries outnumber the quads in cycles 4 to 6, because each of those quads
-may still allocate an entry in cycle 6. A quad therefore never stalls in cycle 6, and
+combine entries outnumber the quads in cycles 5 to 7, because each of those quads
+may still allocate an entry in cycle 7. A quad therefore never stalls in cycle 7, and
 under back-pressure quads wait in the queue. The head also waits while ``fence_req``
 is high, before ``init_done``, and in cycles in which the walk, an install or a
 replay read uses the lookup macros.
@@ -249,7 +258,7 @@ folds the key into two bits, the even key bits into bit 0 and the odd bits into
 bit 1. Relative tile bits 0 and 1 are key bits 0 and 1, so tiles 4k to 4k+3 of one
 surface go to four different slices. The slice receives the surface, the relative
 tile and address bits 15:4 (``in_offset``), and forms the 30-bit physical block
-address ``{PFN, addr[15:6]}`` in cycle 5.
+address ``{PFN, addr[15:6]}`` in cycle 6.
 
 Translation cache. Two ways of 256 sets, one fakeram7_256x34 for each way, indexed by
 relative tile bits 9:2.
@@ -410,7 +419,7 @@ estimates.
 Each bank's two macros feed the block buffer of that bank, so the read route has no
 bank multiplexer and the read lands in a flop in the cycle after the read. The bank
 is chosen at the output of the block buffers, a cycle later. In the lookup the 670 ps
-cover the tag compare and way select of cycle 4.
+cover the tag compare and way select of cycle 5.
 
 Write-combine buffer and eviction
 ---------------------------------
@@ -451,13 +460,13 @@ order for this. At most one room or fence close happens a cycle. It is chosen on
 cycle before it takes effect, from registers, and the banks take turns when both
 want one. The close is dropped if a quad has closed that entry in the meantime, and
 a bank with a close pending is not chosen again. No close is chosen for a cycle in
-which a write-through quad is in cycle 6, which keeps the closes of one cycle to two.
+which a write-through quad is in cycle 7, which keeps the closes of one cycle to two.
 
 Hazards between neighbouring quads:
 
-- A quad in cycle 5 whose block the quad ahead is allocating in cycle 6 merges into
+- A quad in cycle 6 whose block the quad ahead is allocating in cycle 7 merges into
   that new entry by bypass. A write-through entry is never a bypass target.
-- An entry that the quad ahead closes in cycle 6, or that a room or fence close takes
+- An entry that the quad ahead closes in cycle 7, or that a room or fence close takes
   in this cycle, is removed from the match of the quad behind, which then allocates a
   new entry. That entry closes later, so it leaves later.
 - An entry can be selected for eviction no earlier than the cycle after its last SRAM
@@ -563,7 +572,7 @@ The clock is ``core_clk`` and the reset ``core_rst_n``, which the top drives fro
 own reset register. The slice registers it once more.
 
 Timing across the boundary, without contention. The top's crossbar output register
-holds a quad in cycle 2, the slice's input register in cycle 3. For an eviction
+holds a quad in cycle 3, the slice's input register in cycle 4. For an eviction
 selected in slice cycle 0, the slice presents the first beat in cycle 5 and the last
 in cycle 6. The top's egress register and the east output register add one cycle
 each, so the last beat is at the east port in cycle 8.
