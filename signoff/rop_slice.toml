@@ -7,6 +7,24 @@ synth = "build/rop_slice/results/asap7/rop_slice/base/1_2_yosys.v"
 odb = "build/rop_slice/results/asap7/rop_slice/base/6_final.odb"
 gds = "build/rop_slice/results/asap7/rop_slice/base/6_final.gds"
 
+# Port budgets of the partition, the project's own (doc/plan.rst, Slice boundary):
+# every port is a top flop's, up to 300 ps outside the slice.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_slice.func.sdc"]

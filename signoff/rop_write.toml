@@ -15,12 +15,10 @@ sdc = ["constraints/rop_write.func.sdc"]
 name = "shift"
 sdc = ["constraints/rop_write.shift.sdc"]
 
-# the slice, from the views written by its own flow
+# The slice is a hardened block. Its views join here once the routed slice has
+# them for every corner, so the top is judged on the slice's RTL ports until then.
 [[macro]]
 name = "rop_slice"
-lef = "build/rop_slice/views/rop_slice.lef"
-gds = "build/rop_slice/results/asap7/rop_slice/base/6_final.gds"
-lib = { slow = "build/rop_slice/views/rop_slice_slow.lib", fast = "build/rop_slice/views/rop_slice_fast.lib" }
 
 # SRAMs, in the slices and in the L2
 [[macro]]
