@@ -117,8 +117,9 @@ top-level testbench on the 48-entry RTL.
      - The range fields sit in the west strip beside the surface check and the table
        bases in the east strip beside the fill unit. Only the AXI4-Lite slave, the
        counters and the drain controller stay at the head of the channel.
-     - Floorplan check in CI (range fields in the west strip, bases in the east
-       strip) and the placement run of ``rop_write``
+     - Placement of ``rop_write`` (runs/top_place_rtl2.rst). The floorplan check in
+       CI holds the strips and channels but not yet the descriptor groups to their
+       strips (open).
    * - R11
      - moderate
      - With the buffer full when a fence starts, each quad past the crossbar can open

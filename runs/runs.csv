@@ -4,3 +4,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 3,rop_write,global place (diverged),-,-,-,-,-,-,top_place_density.rst
 4,rop_slice,place,12.6,0,-10.1,-,-,8623,slice_place_timing.rst
 5,rop_write,place,-248.7,-75816,0.9,-,-,79612,top_place_timing.rst
+6,rop_slice,place,8.4,0,-9.3,-,-,8623,slice_place_timing.rst
+7,rop_slice,synthesis (mapping settings),-,-,-,-,-,7697 to 7874,slice_synth_mapping.rst
+8,rop_write,place,-31.3,-261,-10.8,-,-,79912,top_place_rtl2.rst

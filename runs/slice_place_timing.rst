@@ -118,7 +118,10 @@ the 469 ps input budget of ``scan_en`` into 7,808 SE pins.
      - 993 s
      - 60 s
 
-The slice now meets the placement target with 60 ps to spare. The worst path left
+The slice now meets the placement target with 60 ps to spare. When the flow later
+moved its setup repair from before detailed placement to after it (see the top's
+placement record), the slice placed again at +8.4 ps functional and -9.3 ps hold,
+with every endpoint met and ``scan_en`` no longer the worst start. The worst path left
 runs 16 levels from ``u_combine.stage6_same_ahead`` into the age slots of bank 1.
 Hold is left to the clock tree stage. Global placement still ends at a weighted
 routing congestion of 1.16 without reaching its target, which has to be measured
