@@ -38,3 +38,27 @@ the input queue and four lookup stages, and the two block buffers with the beat
 queue. The rough mapping had left the buffers out. We keep the flow's setting, which
 placed with 12.6 ps of setup slack (run 4), and list the count as a miss against the
 estimate in signoff/pending. Placement timing was not run for the two ABC variants.
+
+Cell counts of the unit after ORFS synthesis, with the flow's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Commit
+   * - ``rop_slice`` at 64 combine entries (first synthesis)
+     - 40,332
+     - ade2b2e
+   * - ``rop_slice`` at 48 combine entries
+     - 34,126
+     - d8b19df
+   * - ``rop_write``'s own logic
+     - 43,219
+     - 1567f29
+   * - The unit, four slices and the top
+     - 179,723
+     - 
+
+The first synthesis at 64 entries set ``COMBINE_ENTRIES`` to 48, the end of the
+accepted range nearest to 25,000 cells a slice.
