@@ -330,57 +330,70 @@ Slice pipeline:
 Testbench cases
 ---------------
 
-Each counterexample seen while the models were developed becomes a directed case in
-the testbench:
+Each counterexample seen while the models were developed became a directed section
+of a testbench run, which prints the section's name when it starts. All of them
+pass.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
+     - Run
      - Stimulus
      - Must show
    * - ``fence_l2_fill_after_walk``
+     - ``test=fence``
      - Hold a tile-table fill for one slice beyond the L2 walk, remap that table line,
        start a fence, then release the fill. After completion, write through
        another slice to a tile in the same table line.
      - The second write uses the new entry (or is dropped if the tile is now unmapped).
    * - ``fence_waiting_miss``
+     - ``test=fence``
      - Start a fence while a quad waits for a residency fill, and delay the response.
      - The fill is installed and used, the quad's block leaves before completion,
        and the fence completes.
    * - ``fill_error_during_fence``
+     - ``test=miss``
      - Answer a residency fill and a tile-table fill with SLVERR, once in normal
        traffic and once during a fence.
      - Nothing is installed, and each quad is dropped and counted in
        FILL_ERROR_DROPS. The fence completes.
    * - ``fence_queued_start``
+     - ``test=fence``
      - Write START twice, the second while the first runs, with HOLD on the first.
      - Both fences run one after the other. FENCE_COUNT rises by two, and the west
        ports stay closed until RELEASE.
    * - ``reset_first_access``
+     - ``test=core_reset``
      - Apply a core reset with lookup SRAMs holding valid-looking bits, then offer a
        quad in the first cycle after reset.
      - The quad waits for ready and then misses (no stale hit).
    * - ``overdraw_after_write_through``
+     - ``test=merge``
      - Open a block with a whole quad, then send a write-through quad and, in the
        next cycle, a whole quad on the same row and block.
      - Three blocks leave in order: the open block, the write-through block, then a
        new block holding the last quad.
    * - ``overdraw_after_full``
+     - ``test=merge``
      - Fill a block with four whole quads and overdraw row 0 in the next cycle, once
        with free entries and once with the buffer full.
      - Two blocks leave, the full one first. The overdraw is in the second.
    * - ``dword_pair_conflict``
+     - ``test=merge``
      - Write dword 1 of a row with a whole quad, then dword 0 alone.
      - The first block leaves with dword 1, and a second block carries dword 0.
    * - ``fence_close_all``
+     - ``test=drain``
      - Start a fence with open partial blocks in both banks.
      - Every open block leaves and the fence completes.
    * - ``two_bank_close_order``
+     - ``test=merge``
      - Close a block in each bank in quick succession while the first bank is
        written, so the later block's buffer fills first.
      - Blocks leave in close order.
    * - ``burst_new_blocks``
+     - ``test=merge``
      - Send back-to-back write-through quads to one slice.
-     - Quads wait in cycle 6 and the input stalls. No quad is lost, and blocks
+     - Quads wait (in the input queue, by the issue rule) and the input stalls. No quad is lost, and blocks
        leave in order.
