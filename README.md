@@ -46,6 +46,11 @@ logic: the flip-flops of the pipeline, queues and skids account for most of it, 
 the mapping settings move the count by 4% at most (runs/slice_synth_mapping.rst).
 The whole unit comes to about 180,000 cells against about 115,000.
 
+The one surviving mutant (rtl/rop_evict_bank.sv line 167) loads row 1 of a block
+buffer with row 0's data when row 0 lands. Row 1 is always written again before it
+is used, and no test has shown a difference at the ports. Its proof did not finish
+within the sign-off command's limit, so it counts as a survivor.
+
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
@@ -96,8 +101,3 @@ signed off.
 | doc/ | specification, interface, review table, model-check record |
 | runs/ | run table and records |
 | tests/ | four-state reset check and the test inputs of the project's checks |
-
-The one surviving mutant (rtl/rop_evict_bank.sv line 167) loads row 1 of a block
-buffer with row 0's data when row 0 lands; row 1 is always written again before it
-is used, and no test has shown a difference at the ports. Its proof did not finish
-within the sign-off command's limit, so it counts as a survivor.
