@@ -72,7 +72,11 @@ set_output_delay {*}$core -max $outside $control_out
 set_output_delay {*}$core -min 0 $control_out
 
 # scan ports, half the period as at the top
-set_input_delay {*}$core -max 469 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max 469 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+# scan_en changes only between modes, and each mode holds it constant. The flow,
+# which leaves it free, gives it the whole period, so that repair does not chase
+# paths that neither mode times.
+set_input_delay {*}$core -max [expr {[info exists ::env(ROP_FLOW_SCAN_FREE)] ? 0 : 469}] [get_ports scan_en]
 set_output_delay {*}$core -max 469 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

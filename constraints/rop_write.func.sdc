@@ -79,17 +79,21 @@ set_output_delay {*}$core -max 469 $perf_out
 set_output_delay {*}$core -min 0 $perf_out
 
 # scan ports: chains 0 to 14 are in the core domain, chain 15 in the control domain
-set core_scan_in {scan_en}
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core -max 469 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max 469 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ctrl -max 938 [get_ports {scan_in[15]}]
 set_input_delay {*}$ctrl -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ctrl -max 938 [get_ports {scan_out[15]}]
 set_output_delay {*}$ctrl -min 0 [get_ports {scan_out[15]}]
+# scan_en changes only between modes, and each mode holds it constant. The flow,
+# which leaves it free, gives it the whole period, so that repair does not chase
+# paths that neither mode times.
+set_input_delay {*}$core -max [expr {[info exists ::env(ROP_FLOW_SCAN_FREE)] ? 0 : 469}] [get_ports scan_en]

@@ -1,7 +1,6 @@
 # Physical flow of rop_slice and rop_write through placement, on ORFS
 ROP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ROP_BUILD ?= $(ROP_ROOT)/build
-ROP_RTL ?= $(ROP_ROOT)/rtl
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
@@ -10,7 +9,7 @@ NUM_CORES ?= 8
 ROP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ROP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(NUM_CORES) ROP_BUILD=$(ROP_BUILD) ROP_RTL=$(ROP_RTL) DONT_USE_CELLS="$(ROP_DONT_USE)"
+  NUM_CORES=$(NUM_CORES) ROP_BUILD=$(ROP_BUILD) DONT_USE_CELLS="$(ROP_DONT_USE)"
 SLICE_ORFS = $(ROP_ORFS) DESIGN_CONFIG=$(ROP_ROOT)/flow/rop_slice/config.mk WORK_HOME=$(ROP_BUILD)/rop_slice
 TOP_ORFS = $(ROP_ORFS) DESIGN_CONFIG=$(ROP_ROOT)/flow/rop_write/config.mk WORK_HOME=$(ROP_BUILD)/rop_write
 SLICE_RESULTS = $(ROP_BUILD)/rop_slice/results/asap7/rop_slice/base
@@ -41,15 +40,17 @@ macros: $(MACRO_LIST)
 $(MACRO_LIST): rop-flow-force
 	tclsh $(ROP_ROOT)/scripts/macro_list.tcl $(FLOW_HOME)/platforms/asap7 $@
 
-# inputs of each stage
-ROP_RTL_FILES = $(sort $(wildcard $(ROP_RTL)/*.sv))
+# inputs of each stage, the sources as each level's design description lists them
+rop_sources = $(addprefix $(ROP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROP_ROOT)/designs/$(1).json))
+SLICE_RTL_FILES := $(call rop_sources,rop_slice)
+TOP_RTL_FILES := $(filter-out %/rop_slice.sv,$(call rop_sources,rop_write))
 SLICE_CONFIG = $(ROP_ROOT)/flow/rop_slice/config.mk $(ROP_ROOT)/constraints/rop_slice.func.sdc
 TOP_CONFIG = $(ROP_ROOT)/flow/rop_write/config.mk $(ROP_ROOT)/constraints/rop_write.func.sdc
 FLOORPLAN_HOOKS = $(addprefix $(ROP_ROOT)/flow/scripts/,scan_swap.tcl)
 PLACE_HOOKS = $(addprefix $(ROP_ROOT)/flow/scripts/,place_repair.tcl global_connect.tcl)
 
 # slice
-$(ROP_BUILD)/rop_slice/stamps/synth: $(ROP_RTL_FILES) $(ROP_ROOT)/constraints/rop_slice.func.sdc $(MACRO_LIST) rop-flow-force
+$(ROP_BUILD)/rop_slice/stamps/synth: $(SLICE_RTL_FILES) $(ROP_ROOT)/constraints/rop_slice.func.sdc $(MACRO_LIST) rop-flow-force
 	$(call content_stamp,$(ROP_ROOT)/flow/rop_slice/config.mk)
 
 $(ROP_BUILD)/rop_slice/stamps/floorplan: $(SLICE_CONFIG) $(FLOORPLAN_HOOKS) \
@@ -103,7 +104,7 @@ ci-place: $(SLICE_RESULTS)/3_3_place_gp.odb
 	  ROP_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
 
 # top, with the slice as a hardened block from its views
-$(ROP_BUILD)/rop_write/stamps/synth: $(ROP_RTL_FILES) $(ROP_ROOT)/constraints/rop_write.func.sdc $(MACRO_LIST) rop-flow-force
+$(ROP_BUILD)/rop_write/stamps/synth: $(TOP_RTL_FILES) $(ROP_ROOT)/constraints/rop_write.func.sdc $(MACRO_LIST) rop-flow-force
 	$(call content_stamp,$(ROP_ROOT)/flow/rop_write/config.mk)
 
 $(ROP_BUILD)/rop_write/stamps/floorplan: $(TOP_CONFIG) $(FLOORPLAN_HOOKS) \

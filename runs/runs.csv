@@ -7,3 +7,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 6,rop_slice,place,8.4,0,-9.3,-,-,8623,slice_place_timing.rst
 7,rop_slice,synthesis (mapping settings),-,-,-,-,-,7697 to 7874,slice_synth_mapping.rst
 8,rop_write,place,-31.3,-261,-10.8,-,-,79912,top_place_rtl2.rst
+9,rop_slice,place,14.0,0,-9.1,-,-,8611,scan_en_flow_budget.rst
+10,rop_write,place,3.8,0,-10.5,-,-,79932,scan_en_flow_budget.rst

@@ -1,14 +1,14 @@
 # rop_slice, hardened once and placed four times in rop_write
 ROP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ROP_BUILD ?= $(ROP_ROOT)/build
-ROP_RTL ?= $(ROP_ROOT)/rtl
 
 export PLATFORM = asap7
 export DESIGN_NAME = rop_slice
 export DESIGN_NICKNAME = rop_slice
 
-# sources and constraints
-export VERILOG_FILES = $(ROP_RTL)/rop_pkg.sv $(filter-out %/rop_pkg.sv,$(sort $(wildcard $(ROP_RTL)/*.sv)))
+# sources as the design description lists them, and constraints
+ROP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROP_ROOT)/designs/rop_slice.json)
+export VERILOG_FILES = $(addprefix $(ROP_ROOT)/,$(ROP_SOURCES))
 export SDC_FILE = $(ROP_ROOT)/constraints/rop_slice.func.sdc
 export ROP_SDC = $(SDC_FILE)
 export ROP_FLOW_SCAN_FREE = 1

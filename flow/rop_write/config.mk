@@ -1,16 +1,15 @@
 # rop_write, the top, with four rop_slice copies as a hardened block
 ROP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ROP_BUILD ?= $(ROP_ROOT)/build
-ROP_RTL ?= $(ROP_ROOT)/rtl
 
 export PLATFORM = asap7
 export DESIGN_NAME = rop_write
 export DESIGN_NICKNAME = rop_write
 
-# sources and constraints
-# rop_slice.sv is left out, so that the slice's Liberty view is the only definition
-# the top sees.
-export VERILOG_FILES = $(ROP_RTL)/rop_pkg.sv $(filter-out %/rop_pkg.sv %/rop_slice.sv,$(sort $(wildcard $(ROP_RTL)/*.sv)))
+# Sources as the design description lists them, and constraints. rop_slice.sv is
+# left out, so that the slice's Liberty view is the only definition the top sees.
+ROP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROP_ROOT)/designs/rop_write.json)
+export VERILOG_FILES = $(addprefix $(ROP_ROOT)/,$(filter-out rtl/rop_slice.sv,$(ROP_SOURCES)))
 export SDC_FILE = $(ROP_ROOT)/constraints/rop_write.func.sdc
 export ROP_SDC = $(SDC_FILE)
 export ROP_FLOW_SCAN_FREE = 1
