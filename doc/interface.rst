@@ -53,7 +53,8 @@ The AXI4-Lite slave takes no new address while the core domain is in reset, so
 latest from the third rising edge of ``core_clk`` that samples ``core_rst_n`` low.
 An access that the slave had taken before the core reset is passed to the register
 file after the reset ends. A write that reached the register file during the reset
-is lost.
+is lost, and so is a descriptor write that waits for a fence with HOLD when the
+reset comes. Both get their B response.
 
 Control reset. The control reset affects only the AXI4-Lite slave. The register
 file, descriptors, fence state and counters belong to the core domain and keep
@@ -110,8 +111,10 @@ counted in RANGE_DROPS. A quad with no byte enable set is dropped at the same po
 without being counted, even when it is also out of range. The check and the
 relative tile use the descriptor in force when the quad is checked, in the cycle
 after its transfer or later while its port is held. Software changes a descriptor
-only while a fence holds the unit and no quad of that surface waits in the unit, or
-during the walk after a core reset.
+only while a fence with HOLD holds the unit (STATUS.FENCE_HELD set) or during the
+walk after a core reset. No quad is in the unit at those times. A descriptor write
+that arrives while a fence with HOLD is queued or running waits for the fence to
+complete (section Remap fence).
 
 Translation. The tile key is the surface and the relative tile. The quad is written
 only when its tile's bit in the surface's residency bitmap is 1 and its tile-table
@@ -122,6 +125,16 @@ Slice. The quad goes to slice ``s`` with ``s[0]`` the XOR of the even bits and
 ``s[1]`` the XOR of the odd bits of the 22-bit key ``{surface, relative tile}``.
 Four consecutive tiles from a multiple of four go to four different slices. All
 quads of one block go to one slice.
+
+Aliases. Two tile keys may map to the same physical tile (the same PFN in mapped
+tile-table entries) only if they go to the same slice. The rule applies to the
+mappings in force between two fences, so a physical tile can move to a key of
+another slice at a fence. For example, surface 0 tile 5 and surface 1 tile 4 both go
+to slice 0 and may share a PFN, while surface 1 tile 5 goes to slice 1 and may not
+share it with either. Quads written through two keys of one slice meet in that
+slice's combine buffer, which matches on the physical block address, so they merge
+and leave in slice order. Quads through keys of two slices are merged and sent
+independently, so blocks of one address can then leave in either order.
 
 Merging. A quad is whole when each of its four dwords has all four byte enables set
 or none. A whole quad merges into the open block of its physical block address,
@@ -134,12 +147,13 @@ closes when all 16 dwords are valid, when its slice needs room, or at a fence.
 Closed blocks of one slice leave in the order in which they closed.
 
 Order. Each slice applies its quads in the order in which the crossbar passes them
-to it, which we call slice order. Quads from one port keep their port order. Quads
-from different ports are passed in order of transfer only while neither port is held
-up. A port whose head quad waits for a busy slice holds its later quads too, so a
-later quad from another port can reach a slice first. A source that needs its quad
-to land after another port's quad of the same block must wait for that quad's
-``perf_merge`` before offering its own.
+to it, which we call slice order. A quad that a fence holds back keeps its place
+ahead of the quads behind it, so slice order holds across a fence. Quads from one
+port keep their port order. Quads from different ports are passed in order of
+transfer only while neither port is held up. A port whose head quad waits for a
+busy slice holds its later quads too, so a later quad from another port can reach a
+slice first. A source that needs its quad to land after another port's quad of the
+same block must wait for that quad's ``perf_merge`` before offering its own.
 
 Outcome where writes meet:
 
@@ -158,6 +172,9 @@ Outcome where writes meet:
      - The quad opens a new block, which leaves after the first.
    * - A write-through quad behind a whole quad of its block in slice order
      - The open block leaves first, then the write-through block.
+   * - Two quads on one physical block through two tile keys that share a PFN
+     - As for two quads on one block, provided the keys go to the same slice
+       (see Aliases above). Otherwise the order of their blocks is free.
 
 Delivery. Every quad written lands in exactly one block that leaves on the east
 ports, and memory that applies the blocks in the order they leave holds the same
@@ -267,14 +284,16 @@ tile ``t`` of the surface is resident. A bitmap read fetches the 16 bytes at
 ``bitmap_base + 16 * (t >> 7)`` and uses the half that holds tile ``t``.
 
 Error responses. A response with an error installs nothing. The quad that waited for
-it is dropped and counted in FILL_ERROR_DROPS, STATUS.FILL_ERROR is set and, if it
-was clear, FILL_ERROR_ADDR keeps bits 35:4 of the failing read's address. An error
+it is dropped (unless a fence holds it, section Remap fence) and counted in
+FILL_ERROR_DROPS, STATUS.FILL_ERROR is set and, if it was clear, FILL_ERROR_ADDR
+keeps bits 35:4 of the failing read's address. An error
 response in the same core cycle as a write to FILL_ERROR_CLEAR is kept.
 STATUS.FILL_ERROR stays set and FILL_ERROR_ADDR takes the new address.
 
 Misses. A slice's pipeline is in order and stops on a miss. It asks for the
 residency line first when it misses both. A quad is translated again after every
-install, so a line replaced in between is fetched again.
+install and after a fence that held it, so a line replaced in between is fetched
+again.
 
 North AXI4-Lite port
 --------------------
@@ -285,7 +304,8 @@ accepted in either order. Byte strobes apply to register fields byte by byte, ex
 that FENCE, FILL_ERROR_CLEAR and the counters act on any write with a strobe set and
 ignore a write with none. Every response is OKAY.
 Addresses that hold no register read as zero and ignore writes. A write is in effect
-in the core domain before its B response. A read returns the value at a core cycle
+in the core domain before its B response, and a descriptor write can wait there for
+a fence with HOLD (section Remap fence). A read returns the value at a core cycle
 after the AR transfer and before the R response.
 
 Registers
@@ -381,38 +401,62 @@ Remap fence
 -----------
 
 Software updates tile tables and bitmaps in memory and then writes FENCE.START. The
-fence starts within 4 cycles of the W transfer (two in this implementation). The unit stops passing quads to the
-slices, lets every quad already past a slice's input queue finish under the cached
-mapping (a quad waiting for a fill uses it), closes and sends every open block,
-clears all lookup caches and waits for every outstanding fill. Quads held in the
-input queues and at the west ports then go on under the new mapping. After a fence
-completes, no block holds a quad translated under the old mapping and no such block
-is still to leave.
+fence starts within 4 cycles of the W transfer (two in this implementation). The unit
+stops passing quads to the slices and lets every quad already past a slice's input
+queue finish under the cached mapping. It then closes and sends every open block,
+clears all lookup caches and waits until no fill is outstanding. Quads held in the
+input queues and at the west ports go on under the new mapping once the fence has
+completed. After a fence completes, no block holds a quad translated under the old
+mapping and no such block is still to leave.
 
 West ports keep accepting quads until the queues and west registers are full, so
-``quadN_ready`` may stay high for a few cycles after the fence starts. With HOLD set
-the west ports stay closed after the completion, and FENCE_HELD stays set, until
-software writes RELEASE. A START written while a fence runs is queued and runs after
-it (at most one is queued). RELEASE with no held fence has no effect.
+``quadN_ready`` may stay high for a few cycles after the fence starts. A START
+written while a fence runs is queued and runs after it (at most one is queued).
+
+A quad that waits for a fill when the fence starts does not finish. Its slice holds
+it as if it were still queued, ahead of the quads queued behind it, and translates it
+again after the fence under the new mapping. It will usually miss then and fetch its
+line once more. The same holds for a quad that misses while the fence runs, and such
+a quad raises no fill. The response to a fill that was outstanding at the start
+installs nothing. If it is an error, no quad is dropped or counted in
+FILL_ERROR_DROPS, but STATUS.FILL_ERROR and FILL_ERROR_ADDR record it as for any
+other error.
+
+Fence with HOLD. A START with HOLD first closes the west ports. Every
+``quadN_ready`` is low after the fifth rising edge of ``core_clk`` that follows the W
+transfer (after the third in this implementation), and the fence waits until every
+quad accepted before that has been written into a combine buffer or dropped. That
+includes quads in the west registers, the crossbar, the input queues and the slices,
+and a quad that waits for a fill. They are handled under the descriptors and cached
+mappings in force, exactly as if no fence were running. Only
+then does the fence go on as above. When it completes, STATUS.FENCE_HELD is set and
+the west ports stay closed until software writes RELEASE. No quad is in the unit
+during the hold, and this is when software changes tables, bitmaps and descriptors.
+
+A descriptor write (SURF_FIRST, SURF_LAST, SURF_TABLE or SURF_BITMAP) that reaches
+the unit while a fence with HOLD is queued or running, from the START's W transfer
+to the fence's completion, is applied only when that fence completes, and its B
+response follows the write. The
+slave serves no other access while the write waits, so a read of STATUS issued
+behind it waits too. Writes to other registers, and every write while no fence with
+HOLD runs, are applied at once.
 
 A second START written while one is queued merges with it, and their HOLD bits are
 ORed. A fence begins only once the previous one has fully ended, so a START written
 just as a fence completes can show FENCE_QUEUED for a few cycles. A START written
 while a completed fence is held begins a new fence at once. The hold still ends only
 with RELEASE, so the west ports stay closed through the new fence. A write with both
-START and RELEASE releases the held fence first and then starts the new one. A START
-written during the walk after a core reset begins a fence that completes after the
-walk, and the west ports can then open up to 256 cycles later than the 300-cycle
-limit of a plain reset.
+START and RELEASE releases the held fence first and then starts the new one. RELEASE
+with no held fence has no effect. A START written during the walk after a core reset
+begins a fence that completes after the walk, and the west ports can then open up to
+256 cycles later than the 300-cycle limit of a plain reset.
 
-A quad that waits for a fill when the fence starts finishes under the cached
-mapping, but the line that it fetches then already holds the new tables, so the quad
-can combine a new residency bit with an old tile-table entry or the reverse.
-Software must therefore not reuse a physical tile released by the remap until the
-fence has completed.
-
-Without back-pressure on the east ports, a fence completes, and the last beat of its
-drain leaves, within 300 cycles of its start with every slice's combine buffer full.
+Without back-pressure on the east ports, a fence without HOLD completes, and the last
+beat of its drain leaves, within 300 cycles of its start with every slice's combine
+buffer full. A fill outstanding at the start does not lengthen the drain, but the
+fence waits for its response, so the bound needs every such response to arrive within
+290 cycles of the start. For a fence with HOLD the bound counts from the cycle in
+which the last quad accepted before the west ports closed is written or dropped.
 
 Performance events
 ------------------

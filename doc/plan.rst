@@ -42,11 +42,11 @@ no synchronizers, and the slices see ``core_clk`` only.
 
 The register file is in the core domain, so the only paths between the clocks are
 the slave's access strobe, address and write data into the register file, the read
-data coming back, and the registered core reset that the slave uses to stay idle.
-With coincident edges the timer gives each of them one core period without any
-exception in the SDC. A path from ``ctrl_clk`` is captured at the next ``core_clk``
-edge, and a path from ``core_clk`` launched at the edge between two ``ctrl_clk``
-edges is captured at the next ``ctrl_clk`` edge.
+data and the wait request (``access_wait``) coming back, and the registered core
+reset that the slave uses to stay idle. With coincident edges the timer gives each
+of them one core period without any exception in the SDC. A path from ``ctrl_clk``
+is captured at the next ``core_clk`` edge, and a path from ``core_clk`` launched at
+the edge between two ``ctrl_clk`` edges is captured at the next ``ctrl_clk`` edge.
 
 The slave raises its strobe for one ``ctrl_clk`` cycle and holds address and data
 with it. At the first core edge that sees the strobe high and its registered copy
@@ -55,7 +55,9 @@ into core-domain registers. It decodes and applies a write, or forms the read da
 from those registers in the next core cycle, so no path between the clocks has more
 than a few gates (the first placement had up to 19 levels there, see
 runs/top_place_timing.rst). A write therefore takes effect at the core edge that
-coincides with the ``ctrl_clk`` edge raising ``csr_bvalid``. The slave takes the
+coincides with the ``ctrl_clk`` edge raising ``csr_bvalid``. The one exception is a
+descriptor write during a fence with HOLD, for which the register file asks the
+slave to keep the strobe high and wait (section Remap fence). The slave takes the
 read data one ``ctrl_clk`` cycle after the strobe cycle and issues no access
 meanwhile. The slave keeps the strobe low for at least one ``ctrl_clk`` cycle
 between accesses, because an access right behind another would otherwise not be
@@ -246,7 +248,8 @@ outcome. When both caches miss the residency line is asked for first. Translatio
 misses go to the L2, which misses to the fill port. Residency misses go to the fill
 unit directly. The slice registers the response before it installs it, so that the
 top's response wires get a whole cycle, and a miss costs the response time plus 3
-cycles.
+cycles. At a fence the waiting quad is parked instead, and its response is thrown
+away (section Remap fence).
 
 Address mapping and lookup tables
 ---------------------------------
@@ -312,8 +315,9 @@ state machine, and lookups from the four slices take the macros round robin.
 
 While a fence runs, and during every walk, the L2 is neither read nor written.
 Translation requests go straight to the fill port, and a table line that returns
-meanwhile is passed to the waiting slice only and not installed. The protocol model
-check showed why. A line read from memory before software's remap but returning
+meanwhile is passed to the waiting slice only and not installed. The slice, whose
+quad is parked by then, does not install it either. The protocol model check showed
+why. A line read from memory before software's remap but returning
 during the fence would otherwise be installed and still be in the L2 after the
 fence. The L2 walk starts in the same cycle as the fence, while each slice starts
 its own walk once its pipeline is empty.
@@ -548,13 +552,14 @@ than a few gates, so that the wires across the die get most of a cycle.
    * - Fence
      - ``fence_req``, ``fence_done``
      - While ``fence_req`` is high the slice takes no quad from its queue. Once its
-       pipeline is empty it closes every open entry, sends every block and walks its
-       lookup macros to clear their valid bits, all once for each rise of
-       ``fence_req``. ``fence_done`` rises when all of that is finished and falls in
-       the cycle after ``fence_req`` falls. If ``fence_req`` falls before
-       ``fence_done`` rises, the slice finishes the work and goes back to idle
-       without raising ``fence_done``. A ``fence_req`` during the reset walk waits
-       for ``init_done``.
+       pipeline is empty, apart from a quad parked in cycle 4, it closes every open
+       entry, sends every block and walks its lookup macros to clear their valid
+       bits, all once for each rise of ``fence_req``. ``fence_done`` rises when all
+       of that is finished and falls in the cycle after ``fence_req`` falls. If
+       ``fence_req`` falls before ``fence_done`` rises, the slice finishes the work
+       and goes back to idle without raising ``fence_done``. A ``fence_req`` during
+       the reset walk waits for ``init_done``. A miss outstanding when ``fence_req``
+       rises is not waited for, and its response is taken and discarded.
    * - Status
      - ``init_done``
      - Low during the 256-cycle walk after reset, high afterwards.
@@ -586,25 +591,67 @@ A fence runs in this order:
    raises ``fence_req`` to the four slices and stops the crossbar, which stalls the
    input of all slices in the same cycle, and the L2 starts its walk. Each slice
    stops taking quads out of its input queue.
-2. Quads past the queues (at most five, in slice cycles 3 to 7) finish under the
-   cached mapping. A quad that waits for a fill gets it, installs it and uses it.
-3. When its pipeline is empty a slice closes all open entries and evicts them, and
-   at the same time walks its translation and residency macros to clear their valid
-   bits.
+2. Quads past the queues (at most five, in slice cycles 4 to 8) finish under the
+   cached mapping. A quad that waits for a fill in cycle 4 is parked there instead,
+   as described below.
+3. When the stages behind cycle 4 are empty, and cycle 4 is empty or parked, a slice
+   closes all open entries and evicts them, and at the same time walks its
+   translation and residency macros to clear their valid bits.
 4. The fence completes when all four slices have raised ``fence_done``, the egress is
-   empty, no fill is outstanding and the L2 walk has ended. ``fence_req`` then falls
-   and the quads held in the queues go on under the new mapping. With HOLD set, only
-   the west ports stay not ready until RELEASE, and the logic behind them runs on.
+   empty, no fill is outstanding and the L2 walk has ended. ``fence_req`` then falls,
+   a parked quad is looked up again, and the quads held in the queues go on behind
+   it under the new mapping.
 
 Quads in the input queues wait for the fence because they have not been translated
 yet, and translating them afterwards under the new mapping is correct. Letting them
 through would also break the drain bound. Each of the eight queued quads could open
 one more block, adding four cycles each.
 
-A quad that waits for a fill when the fence starts can combine a line that software
-has already changed with a cached answer from before the remap (a new residency line
-with an old tile-table entry, for example). Software must therefore not reuse a
-released physical tile until the fence has completed.
+Parked quad. A slice does not wait for a fill at a fence. The lookup sets
+``stage4_parked`` when ``fence_req`` is high and the cycle-4 register holds a quad
+that is neither being compared nor about to be read again. While the bit is set, or
+``fence_req`` is high, a response installs nothing and drops nothing. An error
+response still sets the fill unit's sticky error but is not counted as a drop. A
+quad that misses then raises no request, so a quad that was past the queue and
+misses during the fence is parked a cycle later.
+The parked quad keeps its register, and the queue head cannot be issued past it.
+Once ``fence_req`` is low, no miss is outstanding, no response is waiting to be
+installed and no walk runs, the lookup clears the bit and starts the replay read
+that normally follows an install. The quad is then compared under the new mapping
+and usually misses again. We keep the bit set until the last response has passed
+because the fill unit is idle again a cycle before the L2's answer register hands
+the response to the slice, so the fence can complete while the response is still on
+its way, and ``fence_req`` alone would let the slice install it.
+
+A waiting quad therefore never joins a residency line read after software's remap
+with a cached tile-table entry from before it. Every quad is translated entirely
+under the old cached mapping or entirely after the walks.
+
+Fence with HOLD. The drain controller first closes the west ports and lets the
+crossbar and the slices run on, with ``fence_req`` low, so every quad already
+accepted is handled as if no fence were running, including one that waits for a
+fill. It counts, for each slice, the quads that the crossbar has sent and that the
+slice has not yet merged or dropped. Every quad ends in exactly one of
+``ev_merge``, ``ev_unmapped`` and ``ev_fill_error``, so the count returns to zero
+exactly when the slice is empty. A slice holds at most 13 quads (eight credits and
+five stages behind the queue), so four bits are enough. When the west strip is empty
+with every ready low, no crossbar output is valid and the four counts are zero, the
+controller goes on with step 1. That test is registered, which is safe because
+nothing can enter once the ports are closed. The ports then stay closed through the
+fence and the hold, until RELEASE.
+
+Descriptor writes during a fence with HOLD. From the START's W transfer to the
+fence's completion, while the START is queued behind another fence too, the drain
+controller raises ``descriptor_blocked``. A descriptor write
+that the register file captures then is not applied. The register file raises
+``access_wait`` to the slave from its own flops, the slave keeps the strobe high and
+holds back the B response, and the register file applies the write from its captured
+registers in the cycle after the completion. The held strobe keeps the captured
+registers loading the same access. A control reset drops the strobe and so abandons
+the write, and a core reset clears it. For example, software that writes START with
+HOLD and then SURF_TABLE[2] sees the B response of the second write only after the
+fence has completed, and a quad still waiting for its table fill at the START reads
+the old table.
 
 Fence requests. The drain controller keeps one running fence, one queued START and
 the held state.
@@ -613,9 +660,11 @@ the held state.
   of the previous fence has fallen. Until then it counts as queued.
 - A START while a fence runs is queued. A second START merges with the queued one,
   and their HOLD bits are ORed. STATUS.FENCE_QUEUED is set exactly while a START
-  waits to launch.
+  waits to launch. STATUS.FENCE_BUSY is set from the launch, so it covers the time a
+  fence with HOLD waits for the accepted quads.
 - A START while a completed fence is held launches at once. The hold ends only with
-  RELEASE, so the west ports stay closed through the new fence.
+  RELEASE, so the west ports stay closed through the new fence. With HOLD, that
+  fence finds the unit empty and goes on to step 1 in the next cycle.
 - START and RELEASE in one write release first, then start.
 - A START during the reset walk launches, and the slices begin their part when their
   walk has ended. It restarts the L2 walk, so the west ports can open up to 256
@@ -651,8 +700,24 @@ set the completion time at 48 entries. In the same run the completion was seen 2
 cycles after the W transfer, and between 258 and 274 cycles with quads still
 arriving during the fence. These are read from STATUS over AXI4-Lite, so they
 include some polling time. At 64 entries the eviction would have set the time, at
-about 290 cycles. The bound assumes that no miss is waiting when the fence starts.
-A fill outstanding at the start delays the fence by the fill's latency.
+about 290 cycles.
+
+A fill outstanding at the start does not delay the closes, the eviction or the
+walks, because its quad is parked at once. The fence still waits for the response,
+which reaches the fill unit's response register a cycle after its R transfer and
+clears the outstanding bit a cycle later. The completion is therefore the later of
+about 262 cycles and the R transfer plus about 3 cycles. With a fill latency of 60 to
+250 cycles the estimate stays at about 226 cycles to the last beat and about 262 to
+completion. Waiting for the fill instead would add its latency, and that of a
+second fill when the quad then missed in the translation cache too, before the
+slice's walk could begin. The testbench run ``test=drain`` repeats the full drain
+with a fill of 120 cycles outstanding in every slice at the start. It measured 176
+blocks with the last beat 192 cycles after the W transfer, and saw the completion
+between 256 and 272 cycles. A directed simulation outside the testbench, with an
+80-cycle fill outstanding, gave 263 cycles to completion, against 377 for the RTL
+that still waited for the fill. For a fence with HOLD the same figures count from
+the end of its wait for the accepted quads, which is set by their fills and by any
+back-pressure.
 
 Resets
 ------
@@ -749,8 +814,8 @@ Sizes and margins
 
 Cells. The plan's estimates were set before any RTL. The slice figures come from the
 ORFS synthesis of the slice (standard cells only, before scan insertion and taps).
-The top's figure comes from a quick synthesis of its own logic to ASAP7 cells,
-without the slices, and is an estimate until the top goes through the flow.
+The top's figure comes from the ORFS synthesis of the top, in which the four slices
+are black boxes, so it counts the top's own logic only.
 
 .. list-table::
    :header-rows: 1
@@ -766,10 +831,10 @@ without the slices, and is an estimate until the top goes through the flow.
      - 34,126
    * - Top's own logic
      - about 15,000
-     - about 30,500 (8,945 flops, 255 clock gates)
+     - 43,499 (10,788 flops, 261 clock gates)
    * - Total, four slices at 48 entries and the top
      - about 115,000
-     - about 167,000
+     - about 180,000
 
 The combine entries move the slice's size most, because each one carries an address
 comparator, its mask and its age in flops. Going from 64 to 48 entries saved 6,206
@@ -778,12 +843,12 @@ value the specification accepts (48 to 64). The slice is still about 37% over it
 estimate at 48 entries. The rates and latencies do not depend on the entry count,
 and the drain gets shorter.
 
-The top's own logic is about twice its estimate, mostly in flops that the estimate
-did not count. The west input skids and check registers hold about 4 x 3 x 200 bits,
-the egress hold and skid registers about 2 x 2 x 319 bits plus the output registers,
-and the descriptors 1,680 bits. All of them are needed for the 375 ps and 470 ps
+The top's own logic is about three times its estimate, mostly in flops that the
+estimate did not count. The west input skids and check registers hold about
+4 x 3 x 200 bits, the egress hold and skid registers about 2 x 2 x 319 bits plus the
+output registers, and the descriptors 1,680 bits. All of them are needed for the 375 ps and 470 ps
 port budgets and for placing the descriptors beside the logic that reads them, so we
-keep the logic and correct the estimate. The total of about 167,000 cells is well
+keep the logic and correct the estimate. The total of about 180,000 cells is well
 over the 115,000 of the requirements. The slice outline is derived from the
 synthesized slice in the run record "Slice outline from the first full synthesis",
 while the die and strip figures below still rest on the first estimate.
@@ -940,8 +1005,8 @@ Budgets
      - 240 ps clock to output (estimate from the typical view), 50 ps setup
    * - Cells
      - about 25,000 a slice and 15,000 in the top's own logic (first estimate),
-       34,126 a slice at 48 entries (ORFS synthesis of the slice) and about 30,500
-       in the top's own logic (quick synthesis, estimate)
+       34,126 a slice at 48 entries and 43,499 in the top's own logic (ORFS
+       synthesis of each level)
    * - SLVT
      - at most 35% of cells at each level
    * - Static IR drop

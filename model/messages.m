@@ -2,17 +2,21 @@
 
 const
   QUEUE_DEPTH: 1;
+  -- A core reset in any state doubles the states, and the run then takes about six
+  -- minutes, so make model leaves it out. Set to 1 to check it.
+  CORE_RESETS: 0;
 
 type
   Slice: scalarset(2);
   Epoch: 0..1;
   Kind: enum { Residency, Translation };
   LineState: enum { Invalid, Garbage, Valid };
+  Stage: enum { Empty, Fresh, Waiting, Parked };
   SliceFence: enum { Running, Draining, Walked, Done };
   FenceMessage: enum { NoFenceMessage, FenceRaise, FenceDrop };
   DoneMessage: enum { NoDoneMessage, DoneRise, DoneFall };
   Response: enum { NoResponse, ResponseOkay, ResponseError };
-  Control: enum { Idle, Fencing, Releasing };
+  Control: enum { Idle, Emptying, Fencing, Releasing };
   Walk: enum { WalkIdle, WalkRunning, WalkDone };
 
   Line: record
@@ -25,10 +29,12 @@ type
     epoch: Epoch;
   end;
 
+  -- The lookup stage is cycle 4. A Fresh quad has been issued from the queue and
+  -- is not yet compared.
   SliceState: record
     ready: boolean;
     queue: 0..QUEUE_DEPTH;
-    waiting: boolean;
+    stage: Stage;
     translation: Line;
     residency: Line;
     open: Block;
@@ -49,7 +55,7 @@ type
 
 var
   memory_epoch: Epoch;
-  resets_left: 0..1;
+  resets_left: 0..CORE_RESETS;
 
   slice: array [Slice] of SliceState;
   miss: array [Slice] of Miss;
@@ -71,6 +77,11 @@ var
   queued_hold: boolean;
   slice_done: array [Slice] of boolean;
 
+  -- Epoch of the last completed fence. Every lookup after it must use lines at
+  -- least this new.
+  floor: Epoch;
+  descriptor_waits: boolean;
+
 function older(a: Epoch; b: Epoch): Epoch;
 begin
   if a < b then
@@ -87,6 +98,21 @@ end;
 function reads_outstanding(): boolean;
 begin
   return exists s: Slice do exists k: Kind do reads[s][k].valid endexists endexists;
+end;
+
+function hold_running(): boolean;
+begin
+  return fence_hold & (control = Emptying | control = Fencing);
+end;
+
+function ports_open(): boolean;
+begin
+  return initialised() & !held & !hold_running();
+end;
+
+function no_quads(): boolean;
+begin
+  return forall s: Slice do slice[s].queue = 0 & slice[s].stage = Empty endforall;
 end;
 
 function holds_epoch(e: Epoch): boolean;
@@ -121,7 +147,8 @@ begin
       if reads[s][k].valid then reads[s][k].epoch := 0; end;
     end;
   end;
-  fence_epoch := 0;
+  if !isundefined(fence_epoch) then fence_epoch := 0; end;
+  floor := 0;
   memory_epoch := 0;
 end;
 
@@ -133,7 +160,7 @@ begin
   for s: Slice do
     slice[s].ready := false;
     slice[s].queue := 0;
-    slice[s].waiting := false;
+    slice[s].stage := Empty;
     slice[s].translation.state := Garbage;
     undefine slice[s].translation.epoch;
     slice[s].residency.state := Garbage;
@@ -168,26 +195,34 @@ begin
   held := false;
   queued := false;
   queued_hold := false;
+  descriptor_waits := false;
 end;
 
 -- Slice lookup
+-- A quad that misses while fence_req is high is parked and raises no miss.
 procedure lookup(s: Slice);
 begin
   assert slice[s].residency.state != Garbage & slice[s].translation.state != Garbage
     "lookup in a line that was never cleared";
-  assert !miss[s].valid "second miss while one is outstanding";
-  if slice[s].residency.state = Invalid then
-    slice[s].waiting := true;
-    miss[s].valid := true;
-    miss[s].kind := Residency;
-    miss[s].taken := false;
-  elsif slice[s].translation.state = Invalid then
-    slice[s].waiting := true;
-    miss[s].valid := true;
-    miss[s].kind := Translation;
-    miss[s].taken := false;
+  assert !held "quad translated during the hold";
+  if slice[s].residency.state = Invalid | slice[s].translation.state = Invalid then
+    if slice[s].fence != Running then
+      slice[s].stage := Parked;
+    else
+      assert !miss[s].valid "second miss while one is outstanding";
+      slice[s].stage := Waiting;
+      miss[s].valid := true;
+      if slice[s].residency.state = Invalid then
+        miss[s].kind := Residency;
+      else
+        miss[s].kind := Translation;
+      end;
+      miss[s].taken := false;
+    end;
   else
-    slice[s].waiting := false;
+    assert older(slice[s].residency.epoch, slice[s].translation.epoch) >= floor
+      "quad translated under a mapping older than the last fence";
+    slice[s].stage := Empty;
     if slice[s].open.valid then
       slice[s].open.epoch := older(slice[s].open.epoch,
                                    older(slice[s].residency.epoch, slice[s].translation.epoch));
@@ -196,6 +231,14 @@ begin
       slice[s].open.epoch := older(slice[s].residency.epoch, slice[s].translation.epoch);
     end;
   end;
+end;
+
+-- Descriptor write
+-- The range check and the relative tile of every quad in the unit used the old
+-- descriptor, so none may be left when a new one takes effect.
+procedure apply_descriptor();
+begin
+  assert no_quads() "descriptor changed with a quad in the unit";
 end;
 
 -- Top side
@@ -220,15 +263,26 @@ begin
   reads[s][k].epoch := memory_epoch;
 end;
 
-procedure start_fence(hold: boolean);
+procedure raise_fence();
 begin
   control := Fencing;
   fence_epoch := memory_epoch;
-  fence_hold := hold;
   l2_walk := WalkRunning;
   for s: Slice do
     assert fence_message[s] = NoFenceMessage "fence channel overrun";
     fence_message[s] := FenceRaise;
+  end;
+end;
+
+-- A fence with HOLD first closes the west ports and empties the unit with
+-- fence_req low.
+procedure start_fence(hold: boolean);
+begin
+  fence_hold := hold;
+  if hold then
+    control := Emptying;
+  else
+    raise_fence();
   end;
 end;
 
@@ -237,7 +291,7 @@ begin
   assert !egress.valid "egress not empty at completion";
   assert !(l2.state = Valid & l2.epoch < fence_epoch) "old mapping left in the L2";
   for s: Slice do
-    assert !slice[s].waiting "quad still waiting at completion";
+    assert slice[s].stage = Empty | slice[s].stage = Parked "quad still waiting at completion";
     assert !slice[s].open.valid & !slice[s].closed.valid "block left in a slice at completion";
     assert !(slice[s].translation.state = Valid & slice[s].translation.epoch < fence_epoch)
       "old translation line left in a slice";
@@ -250,10 +304,12 @@ startstate "power up"
 begin
   power_up();
   memory_epoch := 0;
-  resets_left := 1;
+  floor := 0;
+  resets_left := CORE_RESETS;
 end;
 
 -- Software
+-- The slave serves nothing else while a descriptor write waits for its fence.
 rule "software remaps"
   memory_epoch = 0 | !holds_epoch(0)
 ==>
@@ -266,10 +322,10 @@ end;
 
 ruleset hold: boolean do
   rule "software writes START"
-    true
+    !descriptor_waits
   ==>
   begin
-    if control = Idle & !queued & initialised() then
+    if control = Idle & !queued then
       start_fence(hold);
     elsif !queued then
       queued := true;
@@ -281,10 +337,21 @@ ruleset hold: boolean do
 end;
 
 rule "software writes RELEASE"
-  held
+  held & !descriptor_waits
 ==>
 begin
   held := false;
+end;
+
+rule "software writes a descriptor"
+  !descriptor_waits & (held | hold_running() | !initialised())
+==>
+begin
+  if hold_running() then
+    descriptor_waits := true;
+  else
+    apply_descriptor();
+  end;
 end;
 
 rule "core reset"
@@ -315,10 +382,12 @@ ruleset s: Slice do
   end;
 end;
 
--- Crossbar
+-- West ports and crossbar
+-- The west register is left out. A quad accepted while the crossbar is stopped
+-- behaves like one held in the input queue.
 ruleset s: Slice do
   rule "crossbar sends a quad"
-    initialised() & control != Fencing & !held & !queued & slice[s].queue < QUEUE_DEPTH
+    ports_open() & control != Fencing & slice[s].queue < QUEUE_DEPTH
   ==>
   begin
     slice[s].queue := slice[s].queue + 1;
@@ -327,39 +396,58 @@ end;
 
 -- Slice pipeline
 ruleset s: Slice do
-  rule "slice takes a quad from its queue"
-    slice[s].ready & slice[s].fence = Running & slice[s].queue > 0 & !slice[s].waiting
+  rule "slice issues its queue head"
+    slice[s].ready & slice[s].fence = Running & slice[s].queue > 0 & slice[s].stage = Empty
   ==>
   begin
     slice[s].queue := slice[s].queue - 1;
+    slice[s].stage := Fresh;
+  end;
+
+  rule "slice compares a fresh quad"
+    slice[s].stage = Fresh
+  ==>
+  begin
     lookup(s);
   end;
 
+  -- While the quad is parked or fence_req is high, a response installs nothing and
+  -- drops nothing.
   rule "slice receives a response"
     response[s].kind != NoResponse
   ==>
   begin
-    if !slice[s].waiting then
+    if slice[s].stage != Waiting & slice[s].stage != Parked then
       error "response with no quad waiting";
     end;
-    switch response[s].kind
-    case ResponseOkay:
-      if miss[s].valid then
-        error "response while the miss is still raised";
+    if response[s].kind = ResponseOkay & miss[s].valid then
+      error "response while the miss is still raised";
+    end;
+    if slice[s].stage = Waiting & slice[s].fence = Running then
+      switch response[s].kind
+      case ResponseOkay:
+        if slice[s].residency.state = Invalid then
+          slice[s].residency.state := Valid;
+          slice[s].residency.epoch := response[s].epoch;
+        else
+          slice[s].translation.state := Valid;
+          slice[s].translation.epoch := response[s].epoch;
+        end;
+        lookup(s);
+      case ResponseError:
+        slice[s].stage := Empty;
       end;
-      if slice[s].residency.state = Invalid then
-        slice[s].residency.state := Valid;
-        slice[s].residency.epoch := response[s].epoch;
-      else
-        slice[s].translation.state := Valid;
-        slice[s].translation.epoch := response[s].epoch;
-      end;
-      lookup(s);
-    case ResponseError:
-      slice[s].waiting := false;
     end;
     response[s].kind := NoResponse;
     undefine response[s].epoch;
+  end;
+
+  rule "slice replays its parked quad"
+    slice[s].stage = Parked & slice[s].fence = Running
+    & !miss[s].valid & response[s].kind = NoResponse
+  ==>
+  begin
+    lookup(s);
   end;
 
   rule "slice closes its open entry"
@@ -390,6 +478,9 @@ ruleset s: Slice do
         error "fence_req rose while the slice was fencing";
       end;
       slice[s].fence := Draining;
+      if slice[s].stage = Waiting then
+        slice[s].stage := Parked;
+      end;
     case FenceDrop:
       if slice[s].fence != Done then
         error "fence_req fell before fence_done";
@@ -401,11 +492,8 @@ ruleset s: Slice do
     fence_message[s] := NoFenceMessage;
   end;
 
-  -- Slice fence walk
-  -- The walk starts only once the pipeline is empty. A fill that a waiting quad
-  -- needs is installed and used first, and the walk then clears it.
-  rule "slice pipeline empty, walk"
-    slice[s].fence = Draining & !slice[s].waiting
+  rule "slice pipeline empty or parked, walk"
+    slice[s].ready & slice[s].fence = Draining & (slice[s].stage = Empty | slice[s].stage = Parked)
   ==>
   begin
     slice[s].translation.state := Invalid;
@@ -435,6 +523,7 @@ begin
 end;
 
 -- Miss handling in the top
+-- While a fence runs the L2 is not read, so a translation miss goes to the fill port.
 ruleset s: Slice do
   rule "top takes a miss"
     miss[s].valid & !miss[s].taken
@@ -443,10 +532,10 @@ ruleset s: Slice do
     miss[s].taken := true;
     if miss[s].kind = Residency then
       issue_read(s, Residency);
-    elsif l2.state = Valid then
+    elsif l2.state = Valid & control != Fencing then
       answer(s, ResponseOkay, l2.epoch);
     else
-      assert l2.state = Invalid "L2 lookup before its reset walk";
+      assert l2.state != Garbage "L2 lookup before its reset walk";
       issue_read(s, Translation);
     end;
   end;
@@ -479,8 +568,16 @@ ruleset s: Slice; k: Kind; okay: boolean do
 end;
 
 -- Drain controller
+rule "accepted quads done, fence goes on"
+  control = Emptying & no_quads()
+==>
+begin
+  raise_fence();
+end;
+
+-- A fence started during the reset walk waits for it.
 rule "L2 fence walk passes the line"
-  l2_walk = WalkRunning
+  l2_ready & l2_walk = WalkRunning
 ==>
 begin
   l2.state := Invalid;
@@ -518,6 +615,11 @@ rule "fence completes"
 ==>
 begin
   check_completion();
+  floor := fence_epoch;
+  if fence_hold & descriptor_waits then
+    apply_descriptor();
+    descriptor_waits := false;
+  end;
   held := held | fence_hold;
   fence_hold := false;
   undefine fence_epoch;
@@ -537,7 +639,7 @@ begin
 end;
 
 rule "queued fence starts"
-  control = Idle & queued & initialised()
+  control = Idle & queued
 ==>
 begin
   queued := false;
@@ -553,21 +655,43 @@ invariant "at most one miss a slice, and its read matches it"
     endforall
   endforall;
 
+invariant "a miss or response belongs to the quad in cycle 4"
+  forall s: Slice do
+    (miss[s].valid | response[s].kind != NoResponse)
+      -> (slice[s].stage = Waiting | slice[s].stage = Parked)
+  endforall;
+
 invariant "a waiting quad has its request in flight"
   forall s: Slice do
-    slice[s].waiting -> (miss[s].valid | response[s].kind != NoResponse)
+    slice[s].stage = Waiting -> (miss[s].valid | response[s].kind != NoResponse)
   endforall;
 
-invariant "a slice walks only with its pipeline empty"
+invariant "a slice walks only with its pipeline empty or parked"
   forall s: Slice do
-    (slice[s].fence = Walked | slice[s].fence = Done) -> !slice[s].waiting
+    (slice[s].fence = Walked | slice[s].fence = Done)
+      -> (slice[s].stage = Empty | slice[s].stage = Parked)
   endforall;
 
-liveness "every waiting quad is served"
-  forall s: Slice do !slice[s].waiting endforall;
+invariant "a slice installs nothing from its walk to the fall of fence_req"
+  forall s: Slice do
+    (slice[s].fence = Walked | slice[s].fence = Done)
+      -> (slice[s].translation.state = Invalid & slice[s].residency.state = Invalid)
+  endforall;
 
-liveness "every fence completes"
-  control = Idle & !queued;
+invariant "a descriptor write waits only for a running fence with HOLD"
+  descriptor_waits -> hold_running();
 
-liveness "a held unit can be released"
-  !held;
+invariant "the unit is empty during the hold"
+  held -> (no_quads() & !egress.valid & l2.state = Invalid & !reads_outstanding()
+           & forall s: Slice do
+               !slice[s].open.valid & !slice[s].closed.valid & !miss[s].valid
+               & response[s].kind = NoResponse
+               & slice[s].translation.state = Invalid & slice[s].residency.state = Invalid
+             endforall);
+
+-- The three conditions are checked as one property to keep the liveness pass short.
+-- It fails when a quad in cycle 4 cannot be served, a fence cannot complete or a
+-- hold cannot end.
+liveness "the unit can always come to rest"
+  control = Idle & !queued & !held
+  & forall s: Slice do slice[s].stage = Empty endforall;

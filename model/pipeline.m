@@ -3,7 +3,7 @@
 const
   RESERVE: 1;
   QUEUE_LENGTH: 6;
-  BURST: 6;
+  BURST: 5;
 
 type
   Address: scalarset(2);
@@ -63,6 +63,8 @@ var
   last_bank: Bank;
 
   fence_req: boolean;
+  lookup_hit: boolean;
+  closed_all: boolean;
   waited: boolean;
   burst_left: 0..BURST;
 
@@ -303,6 +305,8 @@ begin
   end;
   last_bank := 1;
   fence_req := false;
+  lookup_hit := false;
+  closed_all := false;
   waited := false;
   burst_left := BURST;
   for a: Address do
@@ -315,10 +319,14 @@ end;
 -- One core clock cycle
 -- The offer is the quad that leaves the lookup stage this cycle, if any.
 -- fence_toggle raises fence_req when it is low and drops it once the slice has
--- drained.
-ruleset offer: Offer; address: Address; row: Row; fence_toggle: boolean do
+-- drained. With behind set, the raise finds a quad in cycle 4 that hits and goes
+-- on while fence_req is high. A quad there that misses is parked and only leaves
+-- after the fence, like any later offer.
+ruleset offer: Offer; address: Address; row: Row; fence_toggle: boolean; behind: boolean do
   rule "cycle"
-    !((fence_req | burst_left = 0) & offer != NoQuad)
+    !(((fence_req & !lookup_hit) | burst_left = 0) & offer != NoQuad)
+    & !(fence_req & lookup_hit & offer = NoQuad)
+    & !(behind & (fence_req | !fence_toggle))
     & !(row = 1 & (offer = OfferLow | offer = OfferThrough))
   ==>
   var prior: array [Entry] of EntryRecord;
@@ -513,11 +521,14 @@ ruleset offer: Offer; address: Address; row: Row; fence_toggle: boolean do
       end;
     end;
 
-    -- fence close-all once the pipeline is empty
-    if fence_req & pipeline_empty() then
+    -- fence close-all, once a fence
+    -- It waits for cycles 5 to 7 and for a quad in cycle 4 that still goes on, but
+    -- not for a parked one.
+    if fence_req & !closed_all & pipeline_empty() & !lookup_hit then
       while open_count > 0 do
         close(open_order[0]);
       end;
+      closed_all := true;
     end;
 
     -- advance the stages
@@ -540,6 +551,7 @@ ruleset offer: Offer; address: Address; row: Row; fence_toggle: boolean do
       clear_quad(match_stage);
 
       if offer != NoQuad then
+        lookup_hit := false;
         burst_left := burst_left - 1;
         match_stage.valid := true;
         match_stage.address := address;
@@ -575,8 +587,10 @@ ruleset offer: Offer; address: Address; row: Row; fence_toggle: boolean do
     if fence_toggle then
       if !fence_req then
         fence_req := true;
+        lookup_hit := behind & burst_left > 0;
       elsif drained() then
         fence_req := false;
+        closed_all := false;
       end;
     end;
   end;

@@ -1,8 +1,8 @@
 // AXI4-Lite slave on ctrl_clk. It serves one access at a time by raising a strobe for
 // one ctrl_clk cycle with the address and data held. The core-domain register file
 // captures the access at the first core edge and acts on it at the next one. A write
-// ends with the strobe, and a read takes its data one ctrl_clk cycle after the strobe,
-// so the slave never waits on the core domain.
+// ends with the strobe unless the register file asks it to wait, and a read takes its
+// data one ctrl_clk cycle after the strobe.
 module rop_csr_slave (
   input  logic        ctrl_clk,
   input  logic        reset_n,
@@ -33,7 +33,8 @@ module rop_csr_slave (
   output logic [11:2] access_addr,
   output logic [31:0] access_wdata,
   output logic [3:0]  access_strb,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  input  logic        access_wait
 );
 
   logic        aw_fire;
@@ -67,7 +68,7 @@ module rop_csr_slave (
   // Nothing is accepted or issued while the core domain is in reset.
   assign issue_write = core_active & !access_strobe & !read_wait & write_wanted & (!read_wanted | !last_was_write);
   assign issue_read = core_active & !access_strobe & !read_wait & read_wanted & !issue_write;
-  assign end_write = access_strobe & access_write;
+  assign end_write = access_strobe & access_write & !access_wait;
   assign end_read = read_wait;
 
   assign aw_held_next = (aw_held & !end_write) | aw_fire;
@@ -95,7 +96,7 @@ module rop_csr_slave (
       csr_awready <= core_active & !aw_held_next;
       csr_wready <= core_active & !w_held_next;
       csr_arready <= core_active & !ar_held_next;
-      access_strobe <= issue_write | issue_read;
+      access_strobe <= issue_write | issue_read | (access_strobe & access_write & access_wait);
       read_wait <= access_strobe & !access_write;
       if (issue_write | issue_read) begin
         access_write <= issue_write;

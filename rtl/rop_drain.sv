@@ -1,8 +1,7 @@
-// Remap drain controller. A fence stops the crossbar, raises fence_req to every slice
-// and starts the L2 walk in the same edge, and completes when every slice reports
-// fence_done, the egress is empty, no fill is outstanding and the walk has ended. One
-// more START can wait behind a running fence. HOLD keeps the west ports closed after
-// completion until RELEASE.
+// Remap drain controller. A fence stops the crossbar, raises fence_req and starts the
+// L2 walk in one edge, and completes once the slices, the egress, the fills and the
+// walk are all done. A fence with HOLD first closes the west ports and lets every
+// accepted quad be merged or dropped, and the ports stay closed after it until RELEASE.
 module rop_drain
   import rop_pkg::*;
 (
@@ -15,6 +14,13 @@ module rop_drain
   input  logic              fence_hold,
   input  logic              fence_release,
 
+  // quads in the unit
+  input  logic              west_empty,
+  input  logic [SLICES-1:0] slice_in_valid,
+  input  logic [SLICES-1:0] slice_merge,
+  input  logic [SLICES-1:0] slice_unmapped,
+  input  logic [SLICES-1:0] slice_fill_error,
+
   // completion conditions
   input  logic [SLICES-1:0] fence_done,
   input  logic              egress_empty,
@@ -24,19 +30,25 @@ module rop_drain
   output logic              fence_req,
   output logic              crossbar_stop,
   output logic              walk_start,
-  output logic              west_held,
+  output logic              west_closed,
+  output logic              descriptor_blocked,
   output logic              fence_completed,
 
   // status
   output logic              fence_busy,
+  output logic              fence_held,
   output logic              fence_queued
 );
 
+  localparam int COUNT_BITS = 4;
+
   logic running;
   logic run_hold;
+  logic emptying;
   logic queued;
   logic queued_hold;
   logic held;
+  logic drained;
   logic start_written;
   logic hold_written;
   logic release_written;
@@ -44,7 +56,43 @@ module rop_drain
   logic request_hold;
   logic complete;
   logic launch;
+  logic proceed;
+  logic slices_empty;
 
+  // Quads that the crossbar has sent to each slice and that have not yet been merged or
+  // dropped there. Every quad ends in exactly one of the three slice events.
+  logic [SLICES-1:0][COUNT_BITS-1:0] in_slice;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_in_slice
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        in_slice[s] <= '0;
+      end else begin
+        in_slice[s] <= in_slice[s] + COUNT_BITS'(slice_in_valid[s])
+                     - COUNT_BITS'(slice_merge[s]) - COUNT_BITS'(slice_unmapped[s])
+                     - COUNT_BITS'(slice_fill_error[s]);
+      end
+    end
+  end
+
+  always_comb begin
+    slices_empty = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      slices_empty = slices_empty & (in_slice[s] == '0);
+    end
+  end
+
+  // Once the west ports are closed nothing can enter, so a registered copy of the
+  // empty state is never too early.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= west_empty & (slice_in_valid == '0) & slices_empty;
+    end
+  end
+
+  // requests
   assign start_written = fence_write & fence_start;
   assign hold_written = start_written & fence_hold;
   assign release_written = fence_write & fence_release;
@@ -54,12 +102,14 @@ module rop_drain
 
   // A new fence waits until every fence_done of the last one has fallen.
   assign launch = request & !running & (fence_done == '0);
-  assign complete = running & (&fence_done) & egress_empty & fill_idle & !walk_active;
+  assign proceed = emptying & drained;
+  assign complete = running & !emptying & (&fence_done) & egress_empty & fill_idle & !walk_active;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       running <= 1'b0;
       run_hold <= 1'b0;
+      emptying <= 1'b0;
       queued <= 1'b0;
       queued_hold <= 1'b0;
       held <= 1'b0;
@@ -68,11 +118,15 @@ module rop_drain
       if (launch) begin
         running <= 1'b1;
         run_hold <= request_hold;
+        emptying <= request_hold;
         queued <= 1'b0;
         queued_hold <= 1'b0;
       end else begin
         if (complete) begin
           running <= 1'b0;
+        end
+        if (proceed) begin
+          emptying <= 1'b0;
         end
         if (request) begin
           queued <= 1'b1;
@@ -84,11 +138,25 @@ module rop_drain
     end
   end
 
-  assign fence_req = running;
-  assign crossbar_stop = running;
-  assign walk_start = launch;
-  assign west_held = held;
+  assign fence_req = running & !emptying;
+  assign crossbar_stop = fence_req;
+  assign walk_start = (launch & !request_hold) | proceed;
+  assign west_closed = held | (running & run_hold);
+  // A HOLD START that waits behind another fence blocks descriptor writes too, so
+  // none can land while quads accepted before it are still in the unit.
+  assign descriptor_blocked = (running & run_hold) | (queued & queued_hold);
   assign fence_busy = running | queued;
+  assign fence_held = held;
   assign fence_queued = queued;
+
+  // checks
+  always_ff @(posedge core_clk) begin
+    if (reset_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        assert (!(slice_in_valid[s] && in_slice[s] == '1));
+        assert (in_slice[s] != '0 || !(slice_merge[s] || slice_unmapped[s] || slice_fill_error[s]));
+      end
+    end
+  end
 
 endmodule

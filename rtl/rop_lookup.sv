@@ -2,7 +2,9 @@
 // and residency macros at the end of cycle 3, and in cycle 4 we compare the tags and
 // pass the quad on, translated or marked for a drop. On a miss the quad is held in
 // the cycle-4 register while the top fills the line, and it is looked up again after
-// every install, so the pipeline behind it stops until it is resolved.
+// every install, so the pipeline behind it stops until it is resolved. A fence parks
+// a quad that waits there, so its fill installs nothing and it is looked up again
+// once the fence is over.
 module rop_lookup
   import rop_pkg::*;
 (
@@ -44,6 +46,7 @@ module rop_lookup
 
   // occupancy and events
   output logic                      stage4_valid,
+  output logic                      stage4_parked,
   output logic                      stage5_valid,
   output logic                      ev_unmapped,
   output logic                      ev_fill_error
@@ -69,6 +72,8 @@ module rop_lookup
   logic                      install_write;
   logic                      replay;
   logic                      error_drop;
+  logic                      response_unused;
+  logic                      retry;
 
   // macro access
   logic                      port_free;
@@ -104,8 +109,9 @@ module rop_lookup
   // macro port use
   // The walk has the port first, then an install, then the replay read of a held
   // quad. The queue head is read only when it could be issued.
-  assign install_write = install_valid && !install_error;
-  assign error_drop = install_valid && install_error;
+  assign response_unused = fence_req || stage4_parked;
+  assign install_write = install_valid && !install_error && !response_unused;
+  assign error_drop = install_valid && install_error && !response_unused;
   assign port_free = !walk_active && !install_write && !replay;
   assign read_candidate = head_valid && port_free && init_done && !fence_req && room_ok
                           && (!stage4_valid || stage4_fresh || error_drop);
@@ -190,6 +196,20 @@ module rop_lookup
     end
   end
 
+  // Parking. A quad that waits in cycle 4 while fence_req is high is parked, and so is
+  // one that misses then, which raises no request. After the fence the parked quad is
+  // read again once its last response has passed, ahead of the queue.
+  assign retry = stage4_parked && !fence_req && !miss_valid && !install_valid && !walk_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage4_parked <= 1'b0;
+    end else begin
+      stage4_parked <= (stage4_parked && !retry)
+                       || (fence_req && stage4_valid && !stage4_fresh && !replay);
+    end
+  end
+
   // miss request
   always_ff @(posedge clk) begin
     if (miss) begin
@@ -208,9 +228,9 @@ module rop_lookup
       install_valid <= 1'b0;
       replay <= 1'b0;
     end else begin
-      miss_valid <= miss || (miss_valid && !rsp_valid);
+      miss_valid <= (miss && !fence_req) || (miss_valid && !rsp_valid);
       install_valid <= miss_valid && rsp_valid;
-      replay <= install_write;
+      replay <= install_write || retry;
     end
   end
 

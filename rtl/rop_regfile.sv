@@ -1,9 +1,8 @@
 // Core-domain register file. The first core edge that sees the slave's strobe rise
-// captures the access (strobe, write flag, address, data and strobes) into core
-// registers, and the next core edge applies the write or loads the read data, so no
-// decode sits on a path between the clocks. Writes are ignored while the core is in
-// reset, and reads then return reset values. The descriptors are in the range and base
-// tables, which decode their own writes from the captured access.
+// captures the access into core registers, and the next core edge applies the write or
+// loads the read data, so no decode sits on a path between the clocks. A descriptor
+// write that meets a fence with HOLD waits, with the slave's strobe held, until the
+// fence completes. The descriptors are in the range and base tables.
 module rop_regfile
   import rop_pkg::*;
 (
@@ -17,6 +16,7 @@ module rop_regfile
   input  logic [3:0]                access_strb,
   input  logic [31:0]               access_wdata,
   output logic [31:0]               access_rdata,
+  output logic                      access_wait,
 
   // captured access, for the descriptor tables and the fence
   output logic [7:2]                register_addr,
@@ -25,6 +25,7 @@ module rop_regfile
 
   // descriptor tables
   output logic                      desc_write,
+  input  logic                      descriptor_blocked,
   input  logic [31:0]               range_rdata,
   input  logic [31:0]               base_rdata,
 
@@ -72,6 +73,9 @@ module rop_regfile
   logic        read_act;
   logic        any_strobe;
   logic        descriptor;
+  logic        desc_arrived;
+  logic        desc_waiting;
+  logic        desc_pending;
   logic [31:0] read_value;
   logic [31:0] fence_count;
   logic [31:0] range_drops;
@@ -105,8 +109,24 @@ module rop_regfile
   assign any_strobe = register_strb != '0;
   assign descriptor = captured_addr[11:8] == 4'h1;
 
+  // Descriptor writes. One that arrives while a fence with HOLD runs is kept pending and
+  // applied in the cycle after the fence completes, from the captured registers that
+  // the held strobe keeps loading with the same access. A control reset drops the
+  // strobe and with it the pending write.
+  assign desc_arrived = write_act & descriptor;
+  assign desc_waiting = desc_arrived | (desc_pending & strobe_seen);
+  assign desc_write = desc_waiting & !descriptor_blocked;
+  assign access_wait = desc_waiting & descriptor_blocked;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      desc_pending <= 1'b0;
+    end else begin
+      desc_pending <= access_wait;
+    end
+  end
+
   // write decode
-  assign desc_write = write_act & descriptor;
   assign fence_write = write_act & any_strobe & (captured_addr == ADDR_FENCE);
   assign fill_error_clear = write_act & any_strobe & (captured_addr == ADDR_FILL_ERROR_CLEAR);
 

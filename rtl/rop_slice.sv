@@ -74,6 +74,7 @@ module rop_slice
   logic [PFN_BITS-1:0]              quad_pfn;
   logic [OFFSET_BITS-1:0]           quad_offset;
   logic                             stage4_valid;
+  logic                             stage4_parked;
   logic                             stage5_valid;
   logic                             stage6_valid;
   logic                             stage7_valid;
@@ -170,6 +171,7 @@ module rop_slice
     .quad_pfn(quad_pfn),
     .quad_offset(quad_offset),
     .stage4_valid(stage4_valid),
+    .stage4_parked(stage4_parked),
     .stage5_valid(stage5_valid),
     .ev_unmapped(ev_unmapped),
     .ev_fill_error(ev_fill_error)
@@ -251,8 +253,9 @@ module rop_slice
     .empty(evict_empty)
   );
 
-  // fence and walks
-  assign pipeline_empty = !stage4_valid && !stage5_valid && !stage6_valid && !stage7_valid;
+  // A quad parked in cycle 4 counts as queued, so the fence does not wait for its fill.
+  assign pipeline_empty = !(stage4_valid && !stage4_parked) && !stage5_valid && !stage6_valid
+                          && !stage7_valid;
 
   rop_slice_fence u_fence (
     .clk(core_clk),

@@ -38,7 +38,8 @@ module rop_west
   output logic [QUAD_PORTS-1:0][OFFSET_BITS-1:0]      check_offset,
   input  logic [QUAD_PORTS-1:0]                       check_taken,
 
-  output logic [2:0]                                  range_drop_count
+  output logic [2:0]                                  range_drop_count,
+  output logic                                        empty
 );
 
   // address bits 3:0 are not stored
@@ -47,6 +48,7 @@ module rop_west
   localparam int KEY_BITS = SURFACE_BITS + REL_TILE_BITS;
 
   logic [QUAD_PORTS-1:0] range_drop;
+  logic [QUAD_PORTS-1:0] port_empty;
 
   for (genvar p = 0; p < QUAD_PORTS; p++) begin : g_port
     logic                      ready;
@@ -120,6 +122,7 @@ module rop_west
     end
 
     assign quad_ready[p] = ready;
+    assign port_empty[p] = !ready & !head_valid & !skid_valid & !stage_valid & !held_valid;
 
     rop_clock_gate u_head_gate (
       .clk(core_clk),
@@ -227,6 +230,9 @@ module rop_west
     assign check_tile[p] = held_tile;
     assign check_offset[p] = held_offset;
   end
+
+  // A port with ready low and nothing inside can take no quad at the next edge.
+  assign empty = &port_empty;
 
   // range drops, counted a cycle after their registered pulses
   logic [2:0] drop_total;

@@ -114,6 +114,7 @@ module rop_write
   logic [QUAD_PORTS-1:0]                    check_taken;
   logic [2:0]                               range_drop_count;
   logic                                     west_open;
+  logic                                     west_empty;
 
   // slice boundary
   logic [SLICES-1:0]                        in_valid;
@@ -178,7 +179,9 @@ module rop_write
 
   // fence
   logic                                     crossbar_stop;
-  logic                                     west_held;
+  logic                                     west_closed;
+  logic                                     fence_held;
+  logic                                     descriptor_blocked;
   logic                                     fence_completed;
   logic                                     fence_busy;
   logic                                     fence_queued;
@@ -190,6 +193,7 @@ module rop_write
   logic [31:0]                              access_wdata;
   logic [3:0]                               access_strb;
   logic [31:0]                              access_rdata;
+  logic                                     access_wait;
   logic [7:2]                               register_addr;
   logic [31:0]                              register_wdata;
   logic [3:0]                               register_strb;
@@ -219,9 +223,9 @@ module rop_write
   assign quad_surface = {quad3_surface, quad2_surface, quad1_surface, quad0_surface};
   assign {quad3_ready, quad2_ready, quad1_ready, quad0_ready} = quad_ready;
 
-  // West ports open once every walk after reset has ended, and close while a held
-  // fence waits for RELEASE.
-  assign west_open = (&init_done) & l2_init_done & !west_held;
+  // West ports open once every walk after reset has ended. A fence with HOLD closes
+  // them from its start until RELEASE.
+  assign west_open = (&init_done) & l2_init_done & !west_closed;
 
   rop_west #(
     .QUAD_PORTS(QUAD_PORTS)
@@ -247,7 +251,8 @@ module rop_write
     .check_tile(check_tile),
     .check_offset(check_offset),
     .check_taken(check_taken),
-    .range_drop_count(range_drop_count)
+    .range_drop_count(range_drop_count),
+    .empty(west_empty)
   );
 
   rop_range_table u_range_table (
@@ -551,6 +556,11 @@ module rop_write
     .fence_start(register_wdata[0]),
     .fence_hold(register_wdata[1]),
     .fence_release(register_wdata[2]),
+    .west_empty(west_empty),
+    .slice_in_valid(in_valid),
+    .slice_merge(ev_merge),
+    .slice_unmapped(ev_unmapped),
+    .slice_fill_error(ev_fill_error),
     .fence_done(fence_done),
     .egress_empty(&egress_empty),
     .fill_idle(fill_idle),
@@ -558,9 +568,11 @@ module rop_write
     .fence_req(fence_req),
     .crossbar_stop(crossbar_stop),
     .walk_start(walk_start),
-    .west_held(west_held),
+    .west_closed(west_closed),
+    .descriptor_blocked(descriptor_blocked),
     .fence_completed(fence_completed),
     .fence_busy(fence_busy),
+    .fence_held(fence_held),
     .fence_queued(fence_queued)
   );
 
@@ -591,7 +603,8 @@ module rop_write
     .access_addr(access_addr),
     .access_wdata(access_wdata),
     .access_strb(access_strb),
-    .access_rdata(access_rdata)
+    .access_rdata(access_rdata),
+    .access_wait(access_wait)
   );
 
   rop_regfile u_regfile (
@@ -603,15 +616,17 @@ module rop_write
     .access_strb(access_strb),
     .access_wdata(access_wdata),
     .access_rdata(access_rdata),
+    .access_wait(access_wait),
     .register_addr(register_addr),
     .register_wdata(register_wdata),
     .register_strb(register_strb),
     .desc_write(desc_write),
+    .descriptor_blocked(descriptor_blocked),
     .range_rdata(range_rdata),
     .base_rdata(base_rdata),
     .fence_write(fence_write),
     .fence_busy(fence_busy),
-    .fence_held(west_held),
+    .fence_held(fence_held),
     .fence_queued(fence_queued),
     .fence_completed(fence_completed),
     .fill_error_clear(fill_error_clear),

@@ -8,7 +8,8 @@ package rop_model_pkg;
     OUTCOME_UNMAPPED,
     OUTCOME_FILL_ERROR,
     OUTCOME_RANGE,
-    OUTCOME_EMPTY
+    OUTCOME_EMPTY,
+    OUTCOME_HELD
   } outcome_e;
 
   // register offsets
@@ -57,10 +58,15 @@ package rop_model_pkg;
     bit         measure;
     bit         expect_fill_error;
 
+    // A quad that waits for a fill when a fence starts is looked up again after the fence, so
+    // the model translates it at its merge or drop event instead of at the transfer.
+    bit         lookup_after_fence;
+
     // filled in when the quad is first offered, from the model's caught_up
     longint      offered_after[SLICES];
 
     // filled in at the transfer
+    bit          accepted;
     int unsigned serial;
     int          port;
     longint      cycle;
@@ -75,6 +81,9 @@ package rop_model_pkg;
 
     // set when a block may or may not have held this quad, its dwords being overwritten
     bit          optional;
+
+    // cycle of its merge or drop event
+    longint      event_cycle;
   endclass
 
   class rop_block_state;
@@ -191,6 +200,13 @@ package rop_model_pkg;
     bit [19:0]      flux_old_pfn[bit [21:0]];
     longint         retired_pfn[bit [19:0]];
 
+    // The first tile key translated to each physical tile since the last fence. Keys of two
+    // slices on one PFN are an error of the stimulus, because their blocks may leave in
+    // either order. The run +test=alias_illegal, kept out of the regular list, gives
+    //   BENCH FAIL cycle 714, section alias_illegal: bench: tile 5 of surface 0 (slice 0) and
+    //   tile 5 of surface 1 (slice 1) map to PFN 668f0 in one fence epoch
+    bit [21:0]      alias_key[bit [19:0]];
+
     // a block whose quads and beats are printed, for triage
     bit        trace_on;
     bit [29:0] trace_block;
@@ -246,6 +262,7 @@ package rop_model_pkg;
       history.delete();
       flux.delete();
       flux_old_pfn.delete();
+      alias_key.delete();
       image.line.delete();
     endfunction
 
@@ -380,10 +397,7 @@ package rop_model_pkg;
     endfunction
 
     function void accept(rop_quad q, int port, longint handshake_cycle);
-      bit [19:0] pfn;
-      rop_block_state entry;
-      bit        window = handshake_cycle >= trace_from && handshake_cycle <= trace_to;
-
+      q.accepted = 1;
       q.serial = serial++;
       q.port = port;
       q.cycle = handshake_cycle;
@@ -418,6 +432,20 @@ package rop_model_pkg;
         fail($sformatf("bench: quad %0d goes to tile %0d of surface %0d while its mapping changes",
                        q.serial, q.rel_tile, q.surface));
       end
+      slice_queue[q.slice].push_back(q);
+
+      if (q.lookup_after_fence) begin
+        q.outcome = OUTCOME_HELD;
+        return;
+      end
+      look_up(q);
+    endfunction
+
+    // Translation of an accepted quad, and its place among the quads of its block
+    function void look_up(rop_quad q);
+      bit [19:0] pfn;
+      rop_block_state entry;
+      bit        window = q.cycle >= trace_from && q.cycle <= trace_to;
 
       if (q.expect_fill_error) begin
         q.outcome = OUTCOME_FILL_ERROR;
@@ -425,15 +453,15 @@ package rop_model_pkg;
       end else if (translate(q.surface, q.rel_tile, pfn)) begin
         q.outcome = OUTCOME_MERGE;
         q.block = {pfn, q.addr[15:6]};
+        check_alias(q, pfn);
       end else begin
         q.outcome = OUTCOME_UNMAPPED;
         unmapped_drops++;
       end
-      slice_queue[q.slice].push_back(q);
 
       if (window) begin
         note($sformatf("trace: quad %0d from port %0d, handshake cycle %0d, surface %0d, addr %h, slice %0d, %s block %h row %0d be %h",
-                       q.serial, port, q.cycle, q.surface, q.addr, q.slice, q.outcome.name(), q.block, q.row, q.be));
+                       q.serial, q.port, q.cycle, q.surface, q.addr, q.slice, q.outcome.name(), q.block, q.row, q.be));
       end
       if (q.outcome != OUTCOME_MERGE) begin
         return;
@@ -451,7 +479,21 @@ package rop_model_pkg;
       entry.pending.push_back(q);
       if (trace_on && q.block == trace_block) begin
         note($sformatf("trace: quad %0d from port %0d, handshake cycle %0d, surface %0d, addr %h, slice %0d, row %0d, be %h, data %h",
-                       q.serial, port, q.cycle, q.surface, q.addr, q.slice, q.row, q.be, q.data));
+                       q.serial, q.port, q.cycle, q.surface, q.addr, q.slice, q.row, q.be, q.data));
+      end
+    endfunction
+
+    function void check_alias(rop_quad q, bit [19:0] pfn);
+      bit [21:0] key = tile_key(q.surface, q.rel_tile);
+      bit [21:0] first;
+      if (!alias_key.exists(pfn)) begin
+        alias_key[pfn] = key;
+        return;
+      end
+      first = alias_key[pfn];
+      if (slice_of(first[21:18], first[17:0]) != q.slice) begin
+        fail($sformatf("bench: tile %0d of surface %0d (slice %0d) and tile %0d of surface %0d (slice %0d) map to PFN %h in one fence epoch",
+                       first[17:0], first[21:18], slice_of(first[21:18], first[17:0]), q.rel_tile, q.surface, q.slice, pfn));
       end
     endfunction
 
@@ -466,8 +508,12 @@ package rop_model_pkg;
     function void perf_merge(int s, longint event_cycle);
       foreach (slice_queue[s][i]) begin
         rop_quad q = slice_queue[s][i];
+        if (q.outcome == OUTCOME_HELD) begin
+          look_up(q);
+        end
         if (q.outcome == OUTCOME_MERGE) begin
           int latency = int'(event_cycle - q.cycle) - 3;
+          q.event_cycle = event_cycle;
           if (q.measure) begin
             merge_latency_count++;
             if (latency > merge_latency_max) begin
@@ -484,8 +530,12 @@ package rop_model_pkg;
     function void perf_drop(int s, longint event_cycle);
       foreach (slice_queue[s][i]) begin
         rop_quad q = slice_queue[s][i];
+        if (q.outcome == OUTCOME_HELD) begin
+          look_up(q);
+        end
         if (q.outcome == OUTCOME_UNMAPPED || q.outcome == OUTCOME_FILL_ERROR) begin
           int latency = int'(event_cycle - q.cycle) - 3;
+          q.event_cycle = event_cycle;
           if (q.measure && latency > drop_latency_max) begin
             drop_latency_max = latency;
           end
@@ -872,6 +922,7 @@ package rop_model_pkg;
       end
       flux.delete();
       flux_old_pfn.delete();
+      alias_key.delete();
     endfunction
 
     // End of a run: every accepted quad has landed and memory holds what the quads say

@@ -41,7 +41,9 @@ module rop_tb_csr
   rop_random random;
 
   // core cycles of the last transfers, for the tests' timing
+  longint aw_cycle;
   longint w_cycle;
+  longint b_cycle;
   longint ar_cycle;
   longint r_cycle;
 
@@ -64,7 +66,9 @@ module rop_tb_csr
     wstrb = '0;
     araddr = '0;
     random = null;
+    aw_cycle = 0;
     w_cycle = 0;
+    b_cycle = 0;
     ar_cycle = 0;
     r_cycle = 0;
     previous_bvalid = 0;
@@ -180,6 +184,67 @@ module rop_tb_csr
     end
   endtask
 
+  // A write and a read offered in the same cycle, each channel going on by itself
+  task automatic write_read(input bit [11:0] write_addr, input bit [31:0] data, input bit [3:0] strb,
+                            input bit [11:0] read_addr, output bit [31:0] read_data, output bit ok);
+    bit aw_done = 0;
+    bit w_done = 0;
+    bit b_done = 0;
+    bit ar_done = 0;
+    bit r_done = 0;
+    ok = 0;
+    read_data = '0;
+    tick();
+    awaddr = write_addr;
+    wdata = data;
+    wstrb = strb;
+    araddr = read_addr;
+    forever begin
+      bit aw_fire;
+      bit w_fire;
+      bit b_fire;
+      bit ar_fire;
+      bit r_fire;
+      if (!ctrl_rst_n) begin
+        idle_outputs();
+        return;
+      end
+      awvalid_q = !aw_done;
+      wvalid_q = !w_done;
+      bready_q = aw_done && w_done && !b_done;
+      arvalid_q = !ar_done;
+      rready_q = ar_done && !r_done;
+      if (bvalid && !(aw_done && w_done)) begin
+        env.fail("csr_bvalid before the write's address and data were both taken");
+      end
+      aw_fire = awvalid_q && awready;
+      w_fire = wvalid_q && wready;
+      b_fire = bready_q && bvalid;
+      ar_fire = arvalid_q && arready;
+      r_fire = rready_q && rvalid;
+      if (b_fire && bresp != 2'b00) begin
+        env.fail($sformatf("csr write to %h answered %0d", write_addr, bresp));
+      end
+      if (r_fire) begin
+        read_data = rdata;
+        if (rresp != 2'b00) begin
+          env.fail($sformatf("csr read of %h answered %0d", read_addr, rresp));
+        end
+      end
+      tick();
+      aw_done |= aw_fire;
+      w_done |= w_fire;
+      b_done |= b_fire;
+      ar_done |= ar_fire;
+      r_done |= r_fire;
+      if (b_done && r_done) begin
+        idle_outputs();
+        ok = ctrl_rst_n;
+        return;
+      end
+    end
+  endtask
+
   // Timing and protocol, at each ctrl_clk edge
   always @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
@@ -195,8 +260,14 @@ module rop_tb_csr
       if (previous_rvalid && !previous_rready && (!rvalid || rdata != previous_rdata || rresp != previous_rresp)) begin
         env.fail("csr_rvalid, csr_rdata or csr_rresp changed before the response was taken");
       end
+      if (awvalid && awready) begin
+        aw_cycle = env.cycle;
+      end
       if (wvalid && wready) begin
         w_cycle = env.cycle;
+      end
+      if (bvalid && bready) begin
+        b_cycle = env.cycle;
       end
       if (arvalid && arready) begin
         ar_cycle = env.cycle;

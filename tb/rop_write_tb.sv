@@ -264,6 +264,10 @@ module rop_write_tb;
   bit  fence_since_reset = 0;
   longint first_ready_cycle = 0;
 
+  // first cycle in which a fence with HOLD must have every quadN_ready low, or -1
+  longint west_closed_from = -1;
+  longint fill_response_cycle [16];
+
   always @(posedge core_clk) begin
     logic [3:0] ready_now;
     for (int p = 0; p < 4; p++) begin
@@ -287,6 +291,14 @@ module rop_write_tb;
       end
       if (core_high_run >= 4 && fill_rready !== 1'b1) begin
         env.fail("fill_rready low while the core is out of reset");
+      end
+      if (west_closed_from >= 0 && env.cycle >= west_closed_from && ready_now != 0) begin
+        env.fail($sformatf("quad ready %b while a fence with HOLD keeps the west ports closed (from cycle %0d)",
+                           ready_now, west_closed_from));
+        west_closed_from = -1;
+      end
+      if (fill_rvalid && fill_rready) begin
+        fill_response_cycle[fill_rid] = env.cycle;
       end
       for (int p = 0; p < 4; p++) begin
         if (ready_now[p] && !ready_seen[p]) begin
@@ -324,6 +336,7 @@ module rop_write_tb;
         env.model.reset();
         core_reset_seen = 1;
         fence_since_reset = 0;
+        west_closed_from = -1;
         foreach (ready_seen[p]) begin
           ready_seen[p] = 0;
         end
@@ -419,6 +432,12 @@ module rop_write_tb;
     env.memory.write_word(entry, word);
     env.memory.write_bit(bitmap, tile % 8, kind != KIND_ABSENT);
     tile_kind[{4'(s), 18'(tile)}] = kind;
+  endfunction
+
+  function automatic void set_tile_pfn(int s, int tile, bit [19:0] pfn);
+    env.memory.write_word({surface_table[s], 12'h000} + 36'(4 * tile), {1'b1, 11'h0, pfn});
+    env.memory.write_bit({surface_bitmap[s], 12'h000} + 36'(tile >> 3), tile % 8, 1'b1);
+    tile_kind[{4'(s), 18'(tile)}] = KIND_MAPPED;
   endfunction
 
   function automatic int kind_of(int s, int tile);
@@ -631,6 +650,21 @@ module rop_write_tb;
     end
   endtask
 
+  // Each quad has had its merge or drop event, with other traffic still running
+  task automatic wait_events(rop_quad quads[$]);
+    for (int waited = 0; waited < SETTLE_LIMIT; waited++) begin
+      bit done = 1;
+      foreach (quads[i]) begin
+        done &= quads[i].event_cycle > 0;
+      end
+      if (done) begin
+        return;
+      end
+      @(negedge core_clk);
+    end
+    env.fail($sformatf("%0d watched quads still without a merge or drop event after %0d cycles", quads.size(), SETTLE_LIMIT));
+  endtask
+
   function automatic int fill_reads(bit [35:0] addr);
     return env.fill_reads_at.exists(addr) ? env.fill_reads_at[addr] : 0;
   endfunction
@@ -712,10 +746,25 @@ module rop_write_tb;
   longint fence_w_cycle;
   longint fence_busy_ar_cycle;
 
+  // A fence starts within 4 cycles of the W transfer, and with HOLD every quadN_ready is low
+  // from the second cycle after that.
+  localparam int HOLD_CLOSE_CYCLES = 6;
+
   task automatic fence_start(bit hold = 0);
     csr_write(REG_FENCE, hold ? (FENCE_START | FENCE_HOLD) : FENCE_START);
     fence_w_cycle = u_csr.w_cycle;
     fence_since_reset = 1;
+    if (hold && west_closed_from < 0) begin
+      west_closed_from = fence_w_cycle + HOLD_CLOSE_CYCLES;
+    end
+  endtask
+
+  // The remap ends before the ports open, so that a quad taken right after the RELEASE is
+  // translated under the new mapping
+  task automatic fence_release();
+    west_closed_from = -1;
+    env.model.fence_complete(cycle_count);
+    csr_write(REG_FENCE, FENCE_RELEASE);
   endtask
 
   // Poll STATUS until FENCE_BUSY clears; done_cycle is the cycle of that read's response
@@ -1126,6 +1175,80 @@ module rop_write_tb;
 
     section("fence_close_all");
     fence_close_all(tiles);
+    section("drain_fill_pending");
+    drain_fill_pending(tiles);
+  endtask
+
+  // Every combine buffer full and a residency fill outstanding on every slice when the fence
+  // starts. The slices must close and send their blocks without waiting for the responses.
+  // The fill latency of 120 cycles would take the drain well past 300 cycles if a slice
+  // waited, and it still leaves the walks to set the completion.
+  task automatic drain_fill_pending(int tiles[4]);
+    localparam int LATENCY = 120;
+    int      missing[4];
+    int      reads[4];
+    longint  answered[4];
+    int      mark;
+    longint  blocks_before;
+    longint  done_cycle;
+    longint  last_beat;
+    int      drain;
+
+    fill_buffers(tiles, 400, 80);
+    wait_settled(40);
+    mark = env.model.departures.size();
+    blocks_before = env.model.blocks_seen;
+    env.fill_latency_min = LATENCY;
+    env.fill_latency_max = LATENCY;
+    for (int s = 0; s < 4; s++) begin
+      rop_quad q;
+      missing[s] = find_tile(1, s, KIND_MAPPED, 384, 448);
+      reads[s] = env.fill_reads_by_id[s];
+      q = quad(1, missing[s], 0, 0, 16'hFFFF);
+      q.lookup_after_fence = 1;
+      env.push(s, q);
+    end
+    for (int s = 0; s < 4; s++) begin
+      while (env.fill_reads_by_id[s] == reads[s]) begin
+        @(negedge core_clk);
+      end
+    end
+
+    fence_start();
+    if (env.fill_outstanding != 4) begin
+      env.fail($sformatf("bench: %0d residency fills outstanding when the fence started, expected 4", env.fill_outstanding));
+    end
+    wait_fence_idle(done_cycle);
+    env.model.fence_count++;
+    last_beat = env.last_beat_cycle;
+    for (int s = 0; s < 4; s++) begin
+      answered[s] = fill_response_cycle[s];
+    end
+    env.fill_latency_min = 4;
+    env.fill_latency_max = 12;
+    wait_settled(20);
+
+    drain = int'(last_beat - fence_w_cycle);
+    $display("drain with a fill outstanding on every slice: %0d blocks, last beat %0d cycles and completion between %0d and %0d cycles after the W transfer",
+             env.model.blocks_seen - blocks_before, drain, fence_busy_ar_cycle - fence_w_cycle, done_cycle - fence_w_cycle);
+    if (drain > 300 || fence_busy_ar_cycle - fence_w_cycle >= 300) begin
+      env.fail($sformatf("drain with fills outstanding: last beat after %0d cycles, fence busy after %0d, the limit is 300",
+                         drain, fence_busy_ar_cycle - fence_w_cycle));
+    end
+    for (int s = 0; s < 4; s++) begin
+      int sent = 0;
+      for (int i = mark; i < env.model.departures.size(); i++) begin
+        sent += int'(env.model.departures[i].slice == s && env.model.departures[i].cycle < answered[s]);
+      end
+      if (sent == 0) begin
+        env.fail($sformatf("slice %0d sent no block before its fill response at cycle %0d, so it waited for the fill", s,
+                           answered[s]));
+      end
+      if (env.fill_reads_by_id[s] != reads[s] + 2) begin
+        env.fail($sformatf("slice %0d read %0d residency lines for its held quad, expected 2 (looked up again after the fence)",
+                           s, env.fill_reads_by_id[s] - reads[s]));
+      end
+    end
   endtask
 
   // Six partial blocks a slice, allocated in a row and so in both banks, must all leave before
@@ -1381,6 +1504,63 @@ module rop_write_tb;
     wait_settled(30);
 
     merge_model_cases(tiles, crowd);
+    section("one_quad_blocks");
+    one_quad_blocks_both();
+  endtask
+
+  // Whole quads that each open a block, from all four ports into one slice, so that every quad
+  // the slice takes needs a new entry. With the east ports stopped the buffer fills and the
+  // ports back up, and once they run again every quad must leave exactly once.
+  task automatic one_quad_blocks(int tile, int first_block, int count, int stop_cycles);
+    rop_quad sent[$];
+    int      mark = env.model.departures.size();
+    bit      backed_up = 0;
+
+    if (stop_cycles > 0) begin
+      env.sink_stop[0] = 1;
+      env.sink_stop[1] = 1;
+    end
+    for (int k = 0; k < count; k++) begin
+      sent.push_back(quad(1, tile, first_block + k, k % 4, 16'hFFFF));
+      env.push(k % 4, sent[k]);
+    end
+    for (int c = 0; c < stop_cycles; c++) begin
+      @(negedge core_clk);
+      for (int p = 0; p < 4; p++) begin
+        backed_up |= quad_valid[p] && !quad_ready[p];
+      end
+    end
+    if (stop_cycles > 0) begin
+      if (!backed_up || env.ports_idle()) begin
+        env.fail("bench: with the east ports stopped the west ports never backed up");
+      end
+      env.sink_stop[0] = 0;
+      env.sink_stop[1] = 0;
+    end
+    wait_settled(20);
+    fence();
+    wait_settled(10);
+
+    foreach (sent[k]) begin
+      int copies = departure_count(sent[k].block, mark);
+      if (copies != 1) begin
+        env.fail($sformatf("one-quad block %0d of %0d (%h)%s left %0d times", k, count, sent[k].block,
+                           stop_cycles > 0 ? " sent with the east ports stopped" : "", copies));
+      end else begin
+        check_block($sformatf("one-quad block %0d", k), sent[k].block, 0, mark, sent[k:k]);
+      end
+    end
+  endtask
+
+  task automatic one_quad_blocks_both();
+    int tiles[$];
+
+    for (int s = 0; s < 2; s++) begin
+      tiles.push_back(find_tile(1, s + 1, KIND_MAPPED, 160, 224));
+    end
+    warm(1, tiles);
+    one_quad_blocks(tiles[0], 800, 200, 0);
+    one_quad_blocks(tiles[1], 800, 200, 600);
   endtask
 
   // Directed cases of the pipeline model, on every slice at once, each slice from its own port
@@ -1730,8 +1910,9 @@ module rop_write_tb;
   endtask
 
   // A residency fill and a table fill answered SLVERR, in normal traffic and then with a fence
-  // started while both are outstanding. Nothing is installed, so the next quad on each tile
-  // reads its line again.
+  // started while both are outstanding. Nothing is installed. In normal traffic each quad is
+  // dropped, so the next quad on its tile reads the line again. At the fence the error is
+  // recorded in STATUS but drops nothing, and the held quad reads its line again itself.
   task automatic fill_error_during_fence();
     for (int during = 0; during < 2; during++) begin
       int        resident_slice = 2 * during;
@@ -1765,10 +1946,12 @@ module rop_write_tb;
       env.fill_fail_last_low.push_back(0);
       env.fill_hold = during;
       q = quad(4, absent_line, 1, 0, 16'hFFFF);
-      q.expect_fill_error = 1;
+      q.expect_fill_error = !during;
+      q.lookup_after_fence = during;
       env.push(resident_slice, q);
       q = quad(4, missing, 1, 0, 16'hFFFF);
-      q.expect_fill_error = 1;
+      q.expect_fill_error = !during;
+      q.lookup_after_fence = during;
       env.push(table_slice, q);
 
       if (during) begin
@@ -1961,6 +2144,79 @@ module rop_write_tb;
     end
     wait_settled(20);
     check_counters();
+
+    section("stale_residency_bit");
+    stale_residency_bit();
+  endtask
+
+  // Software zeroes tile-table entries in memory without a fence while each slice holds the
+  // tiles' residency line with their bits at 1. The entry fetched on the translation miss is
+  // not mapped, so each quad is dropped and counted even though the cached bit says resident.
+  // On slices 0 and 2 the bitmap bit is cleared in memory too, and the cached bit is stale.
+  task automatic stale_residency_bit();
+    int        neighbour[4];
+    int        stale[4];
+    int        bitmap_reads[4];
+    int        table_reads[4];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+
+    fence();
+    wait_settled(10);
+
+    // a stale tile and a neighbour on each slice in one residency line, with the stale tiles'
+    // table lines apart from every neighbour's
+    for (int s = 0; s < 4; s++) begin
+      neighbour[s] = find_tile(0, s, KIND_MAPPED, 384, 448);
+    end
+    for (int s = 0; s < 4; s++) begin
+      stale[s] = -1;
+      for (int tile = 384; tile < 448 && stale[s] < 0; tile++) begin
+        bit apart = 1;
+        foreach (neighbour[n]) begin
+          apart &= tile >> 2 != neighbour[n] >> 2;
+        end
+        if (apart && env.model.slice_of(0, 18'(tile)) == s && kind_of(0, tile) == KIND_MAPPED) begin
+          stale[s] = tile;
+        end
+      end
+      if (stale[s] < 0) begin
+        env.fail($sformatf("bench: no tile for the stale residency case on slice %0d", s));
+        return;
+      end
+      env.push(s, quad(0, neighbour[s], 0, 0, 16'hFFFF));
+    end
+    wait_settled(10);
+
+    for (int s = 0; s < 4; s++) begin
+      bitmap_reads[s] = env.fill_reads_by_id[s];
+      table_reads[s] = env.fill_reads_by_id[4 + s];
+      env.memory.write_word({surface_table[0], 12'h000} + 36'(4 * stale[s]), 32'h0);
+      if (s % 2 == 0) begin
+        env.memory.write_bit({surface_bitmap[0], 12'h000} + 36'(stale[s] >> 3), stale[s] % 8, 1'b0);
+      end
+      tile_kind[{4'h0, 18'(stale[s])}] = s % 2 == 0 ? KIND_ABSENT : KIND_UNMAPPED;
+    end
+    csr_read(REG_UNMAPPED_DROPS, drops_before);
+    for (int s = 0; s < 4; s++) begin
+      env.push(s, quad(0, stale[s], 1, s, 16'hFFFF));
+    end
+    wait_settled(10);
+    csr_read(REG_UNMAPPED_DROPS, drops_after);
+
+    if (drops_after != drops_before + 4) begin
+      env.fail($sformatf("UNMAPPED_DROPS went from %0d to %0d for four quads on zeroed entries", drops_before, drops_after));
+    end
+    csr_check(REG_UNMAPPED_DROPS);
+    for (int s = 0; s < 4; s++) begin
+      if (env.fill_reads_by_id[s] != bitmap_reads[s]) begin
+        env.fail($sformatf("bench: slice %0d read its residency line again, so the cached bit was not used", s));
+      end
+      if (env.fill_reads_by_id[4 + s] != table_reads[s] + 1) begin
+        env.fail($sformatf("slice %0d read %0d table lines for a tile whose entry was not cached, expected 1",
+                           s, env.fill_reads_by_id[4 + s] - table_reads[s]));
+      end
+    end
   endtask
 
   // Writes to one block from several ports
@@ -2101,6 +2357,9 @@ module rop_write_tb;
     end
     check_delivered("a quad offered after the slice reported the earlier one");
 
+    section("alias_same_slice");
+    alias_same_slice();
+
     // a few blocks shared by every port, whole and write-through quads, with and without gaps
     for (int i = 0; i < 6; i++) begin
       shared_tile[i] = tiles[i < 2 ? 0 : i < 4 ? 1 : i - 2];
@@ -2117,6 +2376,79 @@ module rop_write_tb;
       end
       wait_settled(10);
     end
+  endtask
+
+  // Two tile keys of one slice share a PFN (surface 1 tile a and surface 2 tile b), set up
+  // under a fence. Quads through both keys on one block from one port merge and leave in port
+  // order. Then every port writes the shared blocks through either key.
+  task automatic alias_same_slice();
+    int        a = find_tile(1, 0, KIND_MAPPED, 448, 512);
+    int        slice = env.model.slice_of(1, 18'(a));
+    int        b = find_tile(2, slice, KIND_MAPPED, 192, 256);
+    bit [19:0] pfn = new_pfn();
+    rop_quad   q[$];
+    bit [29:0] block;
+    int        mark;
+
+    env.model.begin_remap(1, 18'(a));
+    env.model.begin_remap(2, 18'(b));
+    set_tile_pfn(1, a, pfn);
+    set_tile_pfn(2, b, pfn);
+    fence();
+    wait_settled(10);
+
+    // a, b on one row; a write-through through b; then a and b on two other rows
+    mark = env.model.departures.size();
+    q.push_back(quad(1, a, 7, 0, 16'hFFFF));
+    q.push_back(quad(2, b, 7, 0, 16'hFFFF));
+    q.push_back(quad(2, b, 7, 1, 16'h0FF1));
+    q.push_back(quad(1, a, 7, 2, 16'hFFFF));
+    q.push_back(quad(2, b, 7, 3, dwords(4'h5)));
+    foreach (q[i]) begin
+      env.push(0, q[i]);
+    end
+    wait_settled(10);
+    block = q[0].block;
+    if (q[1].block != block || q[3].block != block) begin
+      env.fail($sformatf("bench: the two keys give blocks %h and %h", block, q[1].block));
+    end
+    fence();
+    wait_settled(10);
+    if (departure_count(block, mark) != 3) begin
+      env.fail($sformatf("quads through two aliases on block %h gave %0d blocks, expected 3", block, departure_count(block, mark)));
+    end
+    check_block("aliases, merged row", block, 0, mark, q[0:1]);
+    check_block("aliases, write-through", block, 1, mark, q[2:2]);
+    check_block("aliases, two rows", block, 2, mark, q[3:4]);
+
+    // all ports on four blocks, either key, whole and partial quads
+    for (int k = 0; k < 40; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        bit [15:0] be = env.random.chance(75) ? 16'hFFFF : random_be();
+        if (env.random.chance(50)) begin
+          env.push(p, quad(1, a, 8 + env.random.range(0, 3), env.random.range(0, 3), be, env.random.range(0, 2)));
+        end else begin
+          env.push(p, quad(2, b, 8 + env.random.range(0, 3), env.random.range(0, 3), be, env.random.range(0, 2)));
+        end
+      end
+    end
+    wait_settled(10);
+    check_delivered("quads through two aliases from every port");
+  endtask
+
+  // Deliberately breaks the alias rule, to see the stimulus check fail: surface 0 tile 5 goes to
+  // slice 0 and surface 1 tile 5 to slice 1, and both are given one PFN. Expected to end in
+  // BENCH FAIL, which is why this run is not in the regular list.
+  task automatic test_alias_illegal();
+    bit [19:0] pfn = new_pfn();
+
+    section("alias_illegal");
+    set_tile_pfn(0, 5, pfn);
+    set_tile_pfn(1, 5, pfn);
+    env.push(0, quad(0, 5, 3, 0, 16'hFFFF));
+    wait_settled(10);
+    env.push(1, quad(1, 5, 3, 1, 16'hFFFF));
+    wait_settled(10);
   endtask
 
   // Fences in mid-traffic: outstanding fills, queued, HOLD and RELEASE, remapping
@@ -2191,8 +2523,7 @@ module rop_write_tb;
     end
     csr_write(REG_SURFACE + 12'h44, {4'h0, surface_last[4]});
     csr_write(REG_SURFACE + 12'h48, {8'h00, surface_table[4]});
-    csr_write(REG_FENCE, FENCE_RELEASE);
-    env.model.fence_complete(cycle_count);
+    fence_release();
     check_status(5'h04, 5'h00, "FENCE_HELD clear after RELEASE");
     for (int k = 0; k < 24; k++) begin
       env.push(k % 4, quad(4, 4 * k, 0, k % 4, 16'hFFFF));
@@ -2225,31 +2556,83 @@ module rop_write_tb;
     fence_queued_start();
     section("fence_l2_fill_after_walk");
     fence_l2_fill_after_walk();
+    section("hold_fence_drains_first");
+    hold_fence_drains_first();
   endtask
 
-  // R3: a quad waits for a held residency fill when the fence starts. The fill is held past the
-  // fence's own clearing walk, so only the outstanding fill can keep the fence busy.
+  // R3 and the held quad. When the fence starts, a quad on slice 1 waits for a residency fill
+  // and a quad on slice 2 for a table fill, and software has made the first tile non-resident
+  // and moved the second. Both fills are held past the fence's own walk, so only they keep the
+  // fence busy. Each quad is looked up again after the fence under the new mapping, which
+  // reads its line a second time.
   task automatic fence_waiting_miss();
-    int        tile = find_tile(2, 3, KIND_MAPPED, 200, 256);
-    bit [35:0] line = bitmap_line_addr(2, tile);
-    int        reads = fill_reads(line);
-    rop_quad   waiting = quad(2, tile, 0, 0, 16'hFFFF);
+    int        absent = find_tile(2, 1, KIND_MAPPED, 200, 256);
+    int        absent_next = find_tile(2, 1, KIND_MAPPED, absent + 1, 256);
+    int        neighbour = find_tile(2, 2, KIND_MAPPED, 64, 128);
+    int        moved = -1;
+    bit [35:0] bitmap_line = bitmap_line_addr(2, absent);
+    bit [35:0] table_line;
+    int        bitmap_reads;
+    int        table_reads;
+    rop_quad   waiting[2];
+    rop_quad   watched[$];
     longint    done_cycle;
 
-    env.fill_hold_addr.push_back(line);
-    env.push(3, waiting);
-    while (fill_reads(line) == reads) begin
+    // The moved tile's residency line is cached and its table line is not. Its bitmap is read
+    // at another address than the first tile's, so that each count below sees one quad.
+    for (int tile = 64; tile < 128 && moved < 0; tile++) begin
+      if (env.model.slice_of(2, 18'(tile)) == 2 && kind_of(2, tile) == KIND_MAPPED && tile >> 2 != neighbour >> 2) begin
+        moved = tile;
+      end
+    end
+    table_line = table_line_addr(2, moved);
+    watched.push_back(quad(2, neighbour, 0, 0, 16'hFFFF));
+    env.push(2, watched[0]);
+    wait_events(watched);
+
+    bitmap_reads = fill_reads(bitmap_line);
+    table_reads = fill_reads(table_line);
+    env.fill_hold_addr.push_back(bitmap_line);
+    env.fill_hold_addr.push_back(table_line);
+    waiting[0] = quad(2, absent, 0, 0, 16'hFFFF);
+    waiting[1] = quad(2, moved, 0, 0, 16'hFFFF);
+    foreach (waiting[i]) begin
+      waiting[i].lookup_after_fence = 1;
+      env.push(i + 1, waiting[i]);
+    end
+
+    // quads queued behind the waiting ones, on tiles that keep their mapping
+    watched.push_back(quad(2, absent_next, 1, 1, 16'hFFFF));
+    env.push(1, watched[$]);
+    watched.push_back(quad(2, neighbour, 1, 1, 16'hFFFF));
+    env.push(2, watched[$]);
+    watched.push_back(waiting[0]);
+    watched.push_back(waiting[1]);
+    while (fill_reads(bitmap_line) == bitmap_reads || fill_reads(table_line) == table_reads) begin
       @(negedge core_clk);
     end
+
+    env.model.begin_remap(2, 18'(absent));
+    env.model.begin_remap(2, 18'(moved));
+    set_tile(2, absent, KIND_ABSENT);
+    set_tile(2, moved, KIND_MAPPED);
     fence_start();
     wait_cycles(350);
-    check_status(5'h02, 5'h02, "FENCE_BUSY with a fill outstanding");
+    check_status(5'h02, 5'h02, "FENCE_BUSY with fills outstanding");
     csr_check(REG_FENCE_COUNT);
     env.fill_hold_addr.delete();
     wait_fence_idle(done_cycle);
     env.model.fence_count++;
-    if (env.model.blocks_out_of(waiting.block) != 1) begin
-      env.fail($sformatf("the fence completed before the block of the quad that waited for its fill (%h) left", waiting.block));
+    env.model.fence_complete(done_cycle);
+    wait_events(watched);
+
+    if (fill_reads(bitmap_line) != bitmap_reads + 2 || fill_reads(table_line) != table_reads + 2) begin
+      env.fail($sformatf("the quads that waited for fills at the fence read their lines %0d and %0d times, expected 2 each (looked up again after the fence)",
+                         fill_reads(bitmap_line) - bitmap_reads, fill_reads(table_line) - table_reads));
+    end
+    if (waiting[0].outcome != OUTCOME_UNMAPPED || waiting[1].outcome != OUTCOME_MERGE) begin
+      env.fail($sformatf("the quads held at the fence ended %s and %s, expected a drop and a merge",
+                         waiting[0].outcome.name(), waiting[1].outcome.name()));
     end
     wait_cycles(50);
   endtask
@@ -2283,8 +2666,7 @@ module rop_write_tb;
     if (env.model.quads_accepted != accepted) begin
       env.fail($sformatf("%0d quads accepted between the queued START and RELEASE", env.model.quads_accepted - accepted));
     end
-    csr_write(REG_FENCE, FENCE_RELEASE);
-    env.model.fence_complete(cycle_count);
+    fence_release();
     check_status(5'h0E, 5'h00, "no fence state after RELEASE");
     wait_cycles(60);
     if (env.model.quads_accepted == accepted) begin
@@ -2331,6 +2713,7 @@ module rop_write_tb;
     reads = fill_reads(line);
     env.fill_hold_addr.push_back(line);
     waiting = quad(1, first, 1, 0, 16'hFFFF);
+    waiting.lookup_after_fence = 1;
     env.push(0, waiting);
     while (fill_reads(line) == reads) begin
       @(negedge core_clk);
@@ -2347,19 +2730,123 @@ module rop_write_tb;
     wait_fence_idle(done_cycle);
     env.model.fence_count++;
     env.model.fence_complete(done_cycle);
-    if (env.model.blocks_out_of(waiting.block) != 1) begin
-      env.fail($sformatf("the fence completed before the block of the quad that waited for its table fill (%h) left", waiting.block));
-    end
 
-    reads = fill_reads(line);
+    // the held read and at least one after the fence, by the waiting quad or the moved ones
     moved = quad(1, first + 1, 2, 0, 16'hFFFF);
     env.push(1, moved);
     env.push(2, quad(1, first + 2, 2, 0, 16'hFFFF));
     wait_settled(10);
-    if (fill_reads(line) == reads) begin
+    if (fill_reads(line) < reads + 2) begin
       env.fail("after the fence, the remapped table line was not read again, so the L2 kept the line fetched before the remap");
     end
     check_counters();
+  endtask
+
+  // START with HOLD while quads wait at the west ports, in a full input queue and behind a
+  // held residency fill. Every quad accepted before the ports close must be written under the
+  // old table before the fence goes on, and a descriptor write issued while the fence runs
+  // must wait for its completion. Software then moves surface 0 to a new table in the hold.
+  task automatic hold_fence_drains_first();
+    int        flood[$];
+    int        waiting_tile = find_tile(2, 3, KIND_MAPPED, 64, 128);
+    int        behind_tile = find_tile(2, 3, KIND_MAPPED, waiting_tile + 1, 128);
+    bit [35:0] line = bitmap_line_addr(2, waiting_tile);
+    int        reads = fill_reads(line);
+    rop_quad   sent[$];
+    bit [23:0] new_table = 24'h160C07;
+    bit        write_done = 0;
+    bit [31:0] status;
+    longint    accepted;
+    int        waited = 0;
+
+    stop_background();
+    wait_settled(10);
+    for (int i = 0; i < 3; i++) begin
+      flood.push_back(find_tile(0, 0, KIND_MAPPED, i == 0 ? 192 : flood[i - 1] + 1, 256));
+    end
+    warm(0, flood);
+
+    // a quad waiting for its fill on slice 3, three queued behind it, and three ports on slice 0
+    env.fill_hold_addr.push_back(line);
+    sent.push_back(quad(2, waiting_tile, 0, 0, 16'hFFFF));
+    env.push(3, sent[0]);
+    while (fill_reads(line) == reads) begin
+      @(negedge core_clk);
+    end
+    for (int k = 0; k < 3; k++) begin
+      sent.push_back(quad(2, behind_tile, k, k, 16'hFFFF));
+      env.push(3, sent[$]);
+    end
+    for (int p = 0; p < 3; p++) begin
+      for (int k = 0; k < 40; k++) begin
+        sent.push_back(quad(0, flood[p], 40 * p + k, k % 4, 16'hFFFF));
+        env.push(p, sent[$]);
+      end
+    end
+    wait_cycles(20);
+
+    fence_start(1);
+    wait_cycles(HOLD_CLOSE_CYCLES);
+    accepted = env.model.quads_accepted;
+
+    // the new table is written now but read only once the descriptor write has been applied
+    for (int tile = 0; tile < 512; tile++) begin
+      env.model.begin_remap(0, 18'(tile));
+    end
+    surface_table[0] = new_table;
+    for (int tile = 0; tile < 512; tile++) begin
+      set_tile(0, tile, kind_of(0, tile));
+    end
+    fork
+      begin
+        csr_write(REG_SURFACE + 12'h008, {8'h00, new_table});
+        write_done = 1;
+      end
+    join_none
+
+    wait_cycles(400);
+    if (write_done) begin
+      env.fail($sformatf("SURF_TABLE[0] write answered at cycle %0d while the fence with HOLD still waited for a quad", u_csr.b_cycle));
+    end
+    env.fill_hold_addr.delete();
+    while (!write_done && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!write_done) begin
+      env.fail("SURF_TABLE[0] write not answered 2000 cycles after the held fill was released");
+      end_run();
+    end
+    env.model.fence_count++;
+
+    // B follows the completion, and nothing is left in the unit during the hold
+    csr_read(REG_STATUS, status);
+    if (!status[STATUS_FENCE_HELD] || status[STATUS_FENCE_BUSY]) begin
+      env.fail($sformatf("STATUS %h right after the held descriptor write was answered, expected FENCE_HELD and not FENCE_BUSY", status));
+    end
+    if (env.model.slice_events_due() != 0 || env.model.pending_quads() != 0) begin
+      env.fail($sformatf("in the hold, %0d quads still owe a merge or drop event and %0d have not left",
+                         env.model.slice_events_due(), env.model.pending_quads()));
+      env.model.report_pending(4);
+    end
+    foreach (sent[i]) begin
+      if (sent[i].accepted && sent[i].event_cycle >= u_csr.b_cycle) begin
+        env.fail($sformatf("quad %0d, accepted at cycle %0d, was written at cycle %0d, after the descriptor write's B response",
+                           sent[i].serial, sent[i].cycle, sent[i].event_cycle));
+      end
+    end
+    if (env.model.quads_accepted != accepted) begin
+      env.fail($sformatf("%0d quads accepted after the west ports closed", env.model.quads_accepted - accepted));
+    end
+    csr_check(REG_SURFACE + 12'h008);
+    csr_check(REG_FENCE_COUNT);
+
+    // the quads still at the ports go on under the new table
+    fence_release();
+    wait_settled(20);
+    if (env.model.quads_accepted == accepted) begin
+      env.fail("no quad accepted after RELEASE");
+    end
   endtask
 
   // Core reset alone in mid-traffic, then a quad in the first cycle after it (R5, and R4 for the
@@ -2471,6 +2958,153 @@ module rop_write_tb;
     env.push(3, quad(2, find_tile(2, 3, KIND_MAPPED, 100, 140), 0, 1, 16'hFFFF));
     start_background(0, 0, 32);
     wait_cycles(400);
+
+    section("core_reset_csr_access");
+    core_reset_csr_access();
+  endtask
+
+  // A write and a STATUS read offered together, checked once both are done: no address or data
+  // taken before the reset ended, the write in effect, and STATUS read during the walk
+  longint csr_reset_end;
+
+  task automatic reset_access(bit [11:0] addr, bit [31:0] data, string what);
+    bit [31:0] status;
+    bit        ok;
+
+    u_csr.write_read(addr, data, 4'hF, REG_STATUS, status, ok);
+    if (!ok) begin
+      env.fail($sformatf("%s: the accesses did not complete", what));
+      return;
+    end
+    env.model.write_register(addr, data, 4'hF);
+    if (u_csr.aw_cycle < csr_reset_end || u_csr.w_cycle < csr_reset_end || u_csr.ar_cycle < csr_reset_end) begin
+      env.fail($sformatf("%s: AW, W and AR taken at cycles %0d, %0d and %0d, the core reset ending at %0d",
+                         what, u_csr.aw_cycle, u_csr.w_cycle, u_csr.ar_cycle, csr_reset_end));
+    end
+    if (!status[STATUS_INIT_BUSY]) begin
+      env.fail($sformatf("%s: STATUS read %h, expected INIT_BUSY from the walk after the reset", what, status));
+    end
+    csr_check(addr);
+  endtask
+
+  // Core reset alone with the control domain running. Accesses offered in the reset wait for its
+  // end, and so do accesses offered in the first ctrl_clk cycle after it. A descriptor write
+  // that waits for a fence with HOLD when the reset comes is lost but answered.
+  task automatic core_reset_csr_access();
+    bit        done = 0;
+    bit        ok;
+    int        waited = 0;
+    int        tile = find_tile(2, 0, KIND_MAPPED, 140, 192);
+    bit [35:0] line = bitmap_line_addr(2, tile);
+    int        reads = fill_reads(line);
+
+    stop_background();
+    wait_settled(10);
+
+    // offered in the reset
+    u_csr.tick();
+    core_rst_n = 1'b0;
+    csr_reset_end = 1 << 40;
+    wait_cycles(4);
+    fork
+      begin
+        reset_access(REG_SURFACE + 12'h028, {8'h00, surface_table[2]}, "accesses offered in the core reset");
+        done = 1;
+      end
+    join_none
+    wait_cycles(30);
+    if (done) begin
+      env.fail("accesses offered in the core reset completed before its end");
+    end
+    csr_reset_end = cycle_count;
+    core_rst_n = 1'b1;
+    while (!done) begin
+      @(negedge core_clk);
+    end
+    for (int s = 0; s < 5; s++) begin
+      program_surface(s);
+    end
+    wait_ready();
+
+    // offered in the first cycle after the reset: valid is raised at the negedge at which the
+    // reset is released, just before a ctrl_clk edge
+    u_csr.tick();
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    u_csr.tick();
+    done = 0;
+    csr_reset_end = 1 << 40;
+    fork
+      begin
+        reset_access(REG_SURFACE + 12'h014, {4'h0, surface_last[1]}, "accesses offered in the first cycle after the core reset");
+        done = 1;
+      end
+    join_none
+    wait_cycles(2);
+    csr_reset_end = cycle_count;
+    core_rst_n = 1'b1;
+    @(posedge ctrl_clk);
+    if (!csr_awvalid || !csr_wvalid || !csr_arvalid) begin
+      env.fail("bench: the accesses were not offered in the first cycle after the core reset");
+    end
+    while (!done) begin
+      @(negedge core_clk);
+    end
+    for (int s = 0; s < 5; s++) begin
+      program_surface(s);
+    end
+    wait_ready();
+
+    // a descriptor write held by a running fence with HOLD when the core reset comes
+    env.fill_hold_addr.push_back(line);
+    env.push(0, quad(2, tile, 0, 0, 16'hFFFF));
+    while (fill_reads(line) == reads) begin
+      @(negedge core_clk);
+    end
+    fence_start(1);
+    done = 0;
+    fork
+      begin
+        u_csr.write(REG_SURFACE + 12'h0E8, 32'h00E0_E0E0, 4'hF, ok);
+        done = 1;
+      end
+    join_none
+    wait_cycles(40);
+    if (done) begin
+      env.fail("descriptor write answered while a fence with HOLD was running");
+    end
+    u_csr.tick();
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    env.fill_hold_addr.delete();
+    for (int p = 0; p < 4; p++) begin
+      env.port_queue[p].delete();
+    end
+    g_quad[0].u_quad.withdraw();
+    g_quad[1].u_quad.withdraw();
+    g_quad[2].u_quad.withdraw();
+    g_quad[3].u_quad.withdraw();
+    core_rst_n = 1'b1;
+    while (!done && waited < 1000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!done || !ok) begin
+      env.fail("descriptor write held by the fence got no B response after the core reset");
+      end_run();
+    end
+    csr_check(REG_SURFACE + 12'h0E8);
+    check_status(5'h06, 5'h00, "no fence state after the core reset");
+    for (int s = 0; s < 5; s++) begin
+      program_surface(s);
+    end
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    while (quad_ready[0] !== 1'b1) begin
+      @(negedge core_clk);
+    end
   endtask
 
   // Control reset alone in mid-traffic and mid-fence, then an access in the first cycle after it (R6)
@@ -2685,13 +3319,40 @@ module rop_write_tb;
     end
   endtask
 
+  // One directed section of a regular run, by itself, for triage
+
+  task automatic single_section(string name);
+    int tiles[4];
+    int warm_tiles[$];
+
+    section(name);
+    case (name)
+      "hold_fence": hold_fence_drains_first();
+      "fence_fill": fence_waiting_miss();
+      "drain_fill": begin
+        for (int s = 0; s < 4; s++) begin
+          tiles[s] = find_tile(1, s, KIND_MAPPED, 0);
+          warm_tiles.push_back(tiles[s]);
+        end
+        warm(1, warm_tiles);
+        drain_fill_pending(tiles);
+      end
+      "stale_residency": stale_residency_bit();
+      "alias": alias_same_slice();
+      "one_quad_blocks": one_quad_blocks_both();
+      "reset_csr": core_reset_csr_access();
+      default: ;
+    endcase
+  endtask
+
   // Test selection
 
   initial begin
     @(negedge core_clk);
     case (test)
       "workload", "latency", "drain", "merge", "miss", "drops", "order", "fence", "core_reset",
-      "ctrl_reset", "backpressure": ;
+      "ctrl_reset", "backpressure", "hold_fence", "fence_fill", "drain_fill", "stale_residency",
+      "alias", "alias_illegal", "one_quad_blocks", "reset_csr": ;
       default: begin
         env.fail($sformatf("unknown test %s", test));
         end_run();
@@ -2710,7 +3371,8 @@ module rop_write_tb;
       "core_reset": test_core_reset();
       "ctrl_reset": test_ctrl_reset();
       "backpressure": test_backpressure();
-      default: ;
+      "alias_illegal": test_alias_illegal();
+      default: single_section(test);
     endcase
     finish_run();
   end
