@@ -44,11 +44,12 @@ top-level testbench on the 48-entry RTL.
      - A quad in slice 1 waits for a residency fill when a fence starts. If fills
        issued before the fence are dropped, the slice hangs, and the fence still
        completes with blocks of the old mapping in that slice.
-     - Quads past the input queues finish, and a waiting quad uses its fill as
-       usual. The fence completes only when the pipelines, entries, block buffers and
-       walks of all slices are done, the egress is empty and no fill is outstanding.
-     - Bench run ``test=fence`` (a quad waits on a fill held past the fence's own
-       walk) and the model check messages.m. Both pass.
+     - The fence completes only when the pipelines, entries, block buffers and walks
+       of all slices are done, the egress is empty and no fill is outstanding. The
+       waiting quad is parked (finding S6 below): its fill installs nothing and the
+       quad is looked up again after the fence.
+     - Bench run ``test=fence`` (section ``fence_waiting_miss``, fills held past the
+       walks) and the model check messages.m. Both pass.
    * - R4
      - serious
      - The valid bits held in the lookup SRAMs survive reset and power up random, and
@@ -147,3 +148,83 @@ top-level testbench on the 48-entry RTL.
        pair's other slice is not sending.
      - The interface specification's definition of "without contention" (section
        Latency). The latency run prints its conditions with its figures.
+
+Second review
+-------------
+
+A second review of the plan worked six more cases through it. Each held for the plan
+as written. Findings S2, S4 and S5 were already handled by the specification, and
+the testbench now has a directed section for each. The sections run inside the
+twelve regular bench runs and can also be run alone with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Software starts a fence with HOLD while slice 0's input queue holds a quad
+       for surface 3. The quad waits out the fence and then runs during the hold,
+       so it installs the old translation in the slice and the L2 just before
+       software writes the new base. A quad already range-checked against the old
+       descriptor can also be translated with a new, smaller table and read past
+       its end.
+     - A START with HOLD first closes the west ports and lets every accepted quad
+       finish under the old descriptors and mappings. Only then does the ordinary
+       fence run, so the unit is empty during the hold. Descriptor writes wait
+       while a HOLD fence is queued or running.
+     - Bench run ``test=fence``, section ``hold_fence_drains_first``, and the model
+       check messages.m. Both pass. The queued case is
+       ``hold_descriptor_behind_queued_start``.
+   * - S2
+     - serious
+     - A stale residency bit of 1 is cached while software zeroes the tile's table
+       entry. The translation misses and reads 0, and with the residency bit as the
+       only drop test the quad is written to physical tile 0.
+     - Already handled. Bit 31 of a table entry is its mapped bit, and a quad is
+       written only when both the residency bit and the mapped bit are 1.
+     - Bench run ``test=drops``, section ``stale_residency_bit``. Passes.
+   * - S3
+     - serious
+     - Two tile keys that hash to slices 0 and 1 map to one physical tile. A partial
+       quad of block B waits in slice 0 while a full block B through the other key
+       leaves from slice 1, and the older partial block overwrites it later.
+     - The interface specification gives the slice hash and requires that all keys
+       mapped to one physical tile between two fences have the same hash.
+     - Bench run ``test=order``, section ``alias_same_slice`` (a legal alias). The
+       testbench's alias check fails on an illegal alias (``+test=alias_illegal``,
+       run by hand).
+   * - S4
+     - moderate
+     - One-quad blocks at full rate take entries faster than eviction frees them,
+       and with the east ports stalled no entry is freed at all. Without a stall
+       the next allocation overwrites a live entry.
+     - Already handled. A queue head is issued only while free entries outnumber
+       the quads that may still allocate, so new blocks wait in the queue.
+     - Bench run ``test=merge``, section ``one_quad_blocks``, also with both east
+       ports stopped for 600 cycles. Passes.
+   * - S5
+     - serious
+     - ``core_rst_n`` is asserted alone. The AXI4-Lite slave, reset only by
+       ``ctrl_rst_n``, accepts a descriptor write and returns OKAY while the
+       register file is in reset, and the write is lost.
+     - Already handled. The slave sees the registered core reset and accepts no
+       address and issues no strobe until the reset has ended.
+     - Bench run ``test=core_reset``, section ``core_reset_csr_access``. Passes.
+   * - S6
+     - moderate
+     - A quad waits 60 cycles for a table read when the fence starts. Closes and
+       walks start only after it, so the drain ends near cycle 321, and further
+       misses behind it add their fill times in series.
+     - The waiting quad is parked at ``fence_req``. The slice closes, evicts and
+       walks at once, the response installs nothing, and the quad is looked up
+       again after the fence.
+     - Bench run ``test=drain``, section ``drain_fill_pending`` (a 120-cycle fill
+       in every slice, last beat at 192 cycles, 444 before the fix), and
+       ``test=fence``, section ``fence_waiting_miss``. Both pass.
+

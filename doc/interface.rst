@@ -401,7 +401,8 @@ Remap fence
 -----------
 
 Software updates tile tables and bitmaps in memory and then writes FENCE.START. The
-fence starts within 4 cycles of the W transfer (two in this implementation). The unit
+fence starts within 4 cycles of the later of the START write's AW and W transfers (two
+in this implementation). The unit
 stops passing quads to the slices and lets every quad already past a slice's input
 queue finish under the cached mapping. It then closes and sends every open block,
 clears all lookup caches and waits until no fill is outstanding. Quads held in the

@@ -410,9 +410,9 @@ and the fence can still use old cached lines, so without HOLD their blocks can r
 the old physical tile until the fence completes. Software must therefore still not
 reuse a released physical tile until then, or it must use HOLD and remap in the hold.
 
-Descriptor write behind a queued START with HOLD. The deferral covers only a running
-fence with HOLD. A copy of the model in which software writes a descriptor right
-after its START with HOLD, whether that START runs or is queued, fails with
+Descriptor write behind a queued START with HOLD. The deferral first covered only a
+running fence with HOLD. A copy of the model in which software writes a descriptor
+right after its START with HOLD, whether that START runs or is queued, failed with
 "descriptor changed with a quad in the unit":
 
 #. After the reset walks, a quad enters the input queue of slice 1.
@@ -424,13 +424,11 @@ after its START with HOLD, whether that START runs or is queued, fails with
    checked under the old descriptor is still in the queue. It will be translated
    after the fence, against the new table.
 
-The specification allows descriptor writes only while STATUS.FENCE_HELD is set, so
-this is software breaking the rule, and the model keeps to the rule. The plan's
-example of START with HOLD followed at once by a descriptor write holds only when no
-other fence runs or is queued at the START. That includes the few cycles after a
-completion in which the ``fence_done`` signals are still falling. The specification should say that software
-must see FENCE_HELD set before it writes a descriptor, or the deferral should also
-cover a queued START with HOLD.
+The deferral now covers a queued START with HOLD too, from the START's W transfer to
+the completion of its fence, and the testbench section
+``hold_descriptor_behind_queued_start`` checks it. The checked model still keeps to
+the software rule (descriptors change only while STATUS.FENCE_HELD is set), so it
+does not itself exercise the wider deferral.
 
 Allocation waits. The architecture plan first said that the bank reserve means an
 allocation never waits for an eviction. That holds for the case in R12, where a
@@ -534,7 +532,7 @@ waits for, so the table response can reach its slice just after completion.
      - Every slice sends blocks before its response arrives (no wait for the fill),
        the drain stays within 300 cycles and each parked quad reads its line twice.
    * - ``fence_miss_during_fence``
-     - none
+     - ``test=fence``
      - Issue a quad whose lines are not cached in the cycle before ``fence_req``
        reaches its slice.
      - No fill is read during the fence. After the fence the quad misses, reads its
@@ -554,12 +552,12 @@ waits for, so the table response can reach its slice just after completion.
        The descriptor write is answered only after completion, and nothing is in the
        unit in the hold.
    * - ``hold_descriptor_behind_queued_start``
-     - none
+     - ``test=fence``
      - Start a fence without HOLD, write START with HOLD while it runs (queued), then
        write SURF_TABLE at once, with traffic on the surface.
-     - Records what the unit does when software breaks the FENCE_HELD rule. The
-       descriptor write is applied at once, while quads of the surface are still
-       in the unit.
+     - The descriptor write waits for the queued fence with HOLD to complete. Every
+       quad accepted before that fence is written under the old table, and nothing
+       reads the new table before RELEASE.
    * - ``fence_queued_start``
      - ``test=fence``
      - Write START twice, the second while the first runs, with HOLD on the first.
@@ -590,11 +588,14 @@ waits for, so the table response can reach its slice just after completion.
      - Start a fence with open partial blocks in both banks.
      - Every open block leaves and the fence completes.
    * - ``fence_close_after_cycle4``
-     - none
+     - ``test=fence``
      - Start a fence in the cycle in which a quad that hits is in cycle 4 and the
        stages behind it are empty, with a partial block open.
      - The quad merges before the close-all, its block leaves before completion and
-       no entry is open after the fence.
+       no entry is open after the fence. Note that the section still passes on two
+       RTL copies whose close-all starts a stage too early, because the close of a
+       block keeps taking a merging quad in the same cycle, so a premature close-all
+       is not seen at the ports with this stimulus.
    * - ``two_bank_close_order``
      - ``test=merge``
      - Close a block in each bank in quick succession while the first bank is

@@ -9,3 +9,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 8,rop_write,place,-31.3,-261,-10.8,-,-,79912,top_place_rtl2.rst
 9,rop_slice,place,14.0,0,-9.1,-,-,8611,scan_en_flow_budget.rst
 10,rop_write,place,3.8,0,-10.5,-,-,79932,scan_en_flow_budget.rst
+11,rop_slice,global route (detailed route stopped at 9548 violations),-21.0,-105,10.0,0,17076,9123,slice_route_first.rst

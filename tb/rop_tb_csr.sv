@@ -40,6 +40,9 @@ module rop_tb_csr
 
   rop_random random;
 
+  // a channel order for the next writes (0 both, 1 AW first, 2 W first), or -1 for random
+  int order_override = -1;
+
   // core cycles of the last transfers, for the tests' timing
   longint aw_cycle;
   longint w_cycle;
@@ -108,6 +111,9 @@ module rop_tb_csr
     ok = 0;
     tick();
     order = random.range(0, 2);
+    if (order_override >= 0) begin
+      order = order_override;
+    end
     b_delay = random.chance(30) ? random.range(1, 3) : 0;
     awaddr = addr;
     wdata = data;

@@ -2558,6 +2558,12 @@ module rop_write_tb;
     fence_l2_fill_after_walk();
     section("hold_fence_drains_first");
     hold_fence_drains_first();
+    section("fence_miss_during_fence");
+    fence_miss_during_fence();
+    section("fence_close_after_cycle4");
+    fence_close_after_cycle4();
+    section("hold_descriptor_behind_queued_start");
+    hold_descriptor_behind_queued_start();
   endtask
 
   // R3 and the held quad. When the fence starts, a quad on slice 1 waits for a residency fill
@@ -2847,6 +2853,336 @@ module rop_write_tb;
     if (env.model.quads_accepted == accepted) begin
       env.fail("no quad accepted after RELEASE");
     end
+  endtask
+
+  // Fill reads logged for the fence sections
+
+  typedef struct {
+    bit [35:0] addr;
+    longint    cycle;
+  } fill_read_t;
+
+  bit         fill_log_on = 0;
+  fill_read_t fill_log[$];
+
+  always @(posedge core_clk) begin
+    if (fill_log_on && core_rst_n && fill_arvalid && fill_arready) begin
+      fill_log.push_back('{addr: fill_araddr, cycle: env.cycle});
+    end
+  end
+
+  function automatic int logged_reads(bit [35:0] addr, longint from, longint to);
+    int count = 0;
+    foreach (fill_log[i]) begin
+      count += int'(fill_log[i].addr == addr && fill_log[i].cycle >= from && fill_log[i].cycle <= to);
+    end
+    return count;
+  endfunction
+
+  // Offsets of a quad's transfer from the FENCE.START write. The write counts from the later
+  // of its AW and W transfers, because the register file sees it only then. The fence starts
+  // two cycles later, so a quad taken at offset -3 is issued to the lookup in the cycle before
+  // fence_req reaches its slice, one at -4 is looked up before the start and one at -2 stays
+  // in the input queue.
+  localparam int OFFSET_FIRST = -4;
+  localparam int OFFSET_LAST = -2;
+  localparam int OFFSET_LOOKUP_AT_START = -3;
+  localparam int OFFSET_ROUNDS = 8;
+
+  // Pushes the quad and writes FENCE.START so that the transfer falls at the wanted offset. The
+  // write starts on a ctrl_clk edge with both channels at once, and the push is moved by whole
+  // ctrl_clk cycles to keep that phase, so lag carries the last round's distance from the push
+  // to the write.
+  task automatic fence_at_offset(int port, rop_quad q, int wanted, inout int lag, output int offset);
+    int     lead = lag + wanted;
+    int     delay = lead < 0 ? 2 * ((1 - lead) / 2) : 0;
+    longint start_cycle;
+
+    wait_settled(5);
+    u_csr.order_override = 0;
+    u_csr.tick();
+    q.gap = lead + delay;
+    env.push(port, q);
+    wait_cycles(delay);
+    fence_start();
+    u_csr.order_override = -1;
+    while (!q.accepted) begin
+      @(negedge core_clk);
+    end
+    start_cycle = u_csr.aw_cycle > fence_w_cycle ? u_csr.aw_cycle : fence_w_cycle;
+    offset = int'(q.cycle - start_cycle);
+    lag = lead - offset;
+  endtask
+
+  // A quad whose lines are not cached reaches the lookup around the start of a fence. Each
+  // round has a fence of its own, which also clears the lines of the round before. A quad
+  // looked up after the fence started must raise no fill until the fence has completed, and
+  // then reads each line once and ends under the new table entry. A last round at offset -3
+  // unmaps the tile, so that quad must be dropped.
+  task automatic fence_miss_during_fence();
+    bit seen[int];
+    bit dropped_seen = 0;
+    int wanted = OFFSET_FIRST;
+    int lag = 2;
+
+    stop_background();
+    wait_settled(10);
+    fence();
+    env.fill_latency_min = 30;
+    env.fill_latency_max = 30;
+    fill_log_on = 1;
+
+    for (int round = 0; round < OFFSET_ROUNDS && !dropped_seen; round++) begin
+      int        slice = round % 4;
+      int        tile = find_tile(1, slice, KIND_MAPPED, 64 * (round % 8), 64 * (round % 8) + 64);
+      bit        last = wanted > OFFSET_LAST;
+      int        kind = last ? KIND_UNMAPPED : KIND_MAPPED;
+      bit [35:0] bitmap_line = bitmap_line_addr(1, tile);
+      bit [35:0] table_line = table_line_addr(1, tile);
+      rop_quad   q = quad(1, tile, 7, round % 4, 16'hFFFF);
+      longint    done_cycle;
+      longint    busy_cycle;
+      int        offset;
+      int        during;
+
+      // software changes the entry before it writes START
+      set_tile(1, tile, kind);
+      q.lookup_after_fence = 1;
+      fill_log.delete();
+      fence_at_offset(slice, q, last ? OFFSET_LOOKUP_AT_START : wanted, lag, offset);
+      wait_fence_idle(done_cycle);
+      busy_cycle = fence_busy_ar_cycle;
+      env.model.fence_count++;
+      env.model.fence_complete(done_cycle);
+      wait_events('{q});
+      wait_settled(10);
+      dropped_seen = last && offset == OFFSET_LOOKUP_AT_START;
+      seen[offset] = 1;
+      while (seen.exists(wanted)) begin
+        wanted++;
+      end
+
+      during = logged_reads(bitmap_line, q.cycle, busy_cycle) + logged_reads(table_line, q.cycle, busy_cycle);
+      $display("fence_miss_during_fence: offset %0d, %0d line reads during the fence, quad %s after it",
+               offset, during, q.outcome.name());
+      if (offset >= OFFSET_LOOKUP_AT_START && during != 0) begin
+        env.fail($sformatf("quad %0d taken %0d cycles from the START write raised a fill while the fence ran (W at %0d, still busy at %0d)",
+                           q.serial, offset, fence_w_cycle, busy_cycle));
+      end
+      if (logged_reads(bitmap_line, busy_cycle + 1, cycle_count) != 1 || logged_reads(table_line, busy_cycle + 1, cycle_count) != 1) begin
+        env.fail($sformatf("quad %0d at offset %0d read its residency line %0d times and its table line %0d times after the fence, expected once each",
+                           q.serial, offset, logged_reads(bitmap_line, busy_cycle + 1, cycle_count),
+                           logged_reads(table_line, busy_cycle + 1, cycle_count)));
+      end
+      if (q.event_cycle <= busy_cycle) begin
+        env.fail($sformatf("quad %0d at offset %0d ended at cycle %0d, while the fence still ran", q.serial, offset, q.event_cycle));
+      end
+      if (q.outcome != (kind == KIND_MAPPED ? OUTCOME_MERGE : OUTCOME_UNMAPPED)) begin
+        env.fail($sformatf("quad %0d at offset %0d ended %s under the new entry", q.serial, offset, q.outcome.name()));
+      end
+    end
+
+    if (!seen.exists(OFFSET_LOOKUP_AT_START) || !dropped_seen) begin
+      env.fail($sformatf("bench: fence_miss_during_fence did not take both its quads at offset %0d", OFFSET_LOOKUP_AT_START));
+    end
+    fill_log_on = 0;
+    fill_log.delete();
+    env.fill_latency_min = 4;
+    env.fill_latency_max = 12;
+  endtask
+
+  // A partial block is open when a quad on the same block, with its lines cached, reaches the
+  // lookup around the start of a fence. A quad past the input queue at the start merges under
+  // the cached mapping, and the fence closes the block and sends it before it completes. A
+  // later quad on that block must open a new one, so no entry stays open over the fence.
+  task automatic fence_close_after_cycle4();
+    bit seen[int];
+    int wanted = OFFSET_FIRST;
+    int lag = 2;
+
+    stop_background();
+    wait_settled(10);
+
+    for (int round = 0; round < OFFSET_ROUNDS - 2 && wanted <= OFFSET_LAST; round++) begin
+      int      slice = round % 4;
+      int      tile = find_tile(0, slice, KIND_MAPPED, 256 + 8 * round, 512);
+      int      block = 700 + round;
+      rop_quad opener = quad(0, tile, block, 0, dwords(4'h1));
+      rop_quad late = quad(0, tile, block, 1, 16'hFFFF);
+      rop_quad after = quad(0, tile, block, 2, 16'hFFFF);
+      rop_quad first_block[$];
+      rop_quad second_block[$];
+      longint  done_cycle;
+      longint  busy_cycle;
+      int      mark;
+      int      index;
+      int      offset;
+      bit      merged;
+
+      env.push(slice, opener);
+      wait_events('{opener});
+      mark = env.model.departures.size();
+      fence_at_offset(slice, late, wanted, lag, offset);
+      wait_fence_idle(done_cycle);
+      busy_cycle = fence_busy_ar_cycle;
+      env.model.fence_count++;
+      env.model.fence_complete(done_cycle);
+      wait_events('{late});
+      seen[offset] = 1;
+      while (seen.exists(wanted)) begin
+        wanted++;
+      end
+
+      // the block as it left in the fence, before the completion was seen
+      merged = late.event_cycle <= busy_cycle;
+      index = departure_index(opener.block, 0, mark);
+      $display("fence_close_after_cycle4: offset %0d, quad %s the fence", offset, merged ? "merged in" : "held over");
+      first_block.push_back(opener);
+      if (merged) begin
+        first_block.push_back(late);
+      end else begin
+        second_block.push_back(late);
+      end
+      check_block($sformatf("fence_close_after_cycle4 offset %0d, block sent by the fence", offset), opener.block, 0, mark,
+                  first_block);
+      if (index >= 0 && env.model.departures[index].cycle >= done_cycle) begin
+        env.fail($sformatf("block %h left at cycle %0d, after STATUS showed the fence complete at %0d", opener.block,
+                           env.model.departures[index].cycle, done_cycle));
+      end
+      if (offset <= OFFSET_LOOKUP_AT_START && !merged) begin
+        env.fail($sformatf("quad %0d taken %0d cycles from the START write, past the input queue at the start, was held over the fence",
+                           late.serial, offset));
+      end
+      if (offset > OFFSET_LOOKUP_AT_START && merged) begin
+        env.fail($sformatf("quad %0d taken %0d cycles from the START write, in the input queue at the start, merged before completion",
+                           late.serial, offset));
+      end
+
+      // nothing of the old entry is open after the fence
+      env.push(slice, after);
+      second_block.push_back(after);
+      wait_events('{after});
+      fence();
+      check_block($sformatf("fence_close_after_cycle4 offset %0d, block after the fence", offset), opener.block, 1, mark,
+                  second_block);
+      if (departure_count(opener.block, mark) != 2) begin
+        env.fail($sformatf("block %h left %0d times over two fences, expected twice", opener.block,
+                           departure_count(opener.block, mark)));
+      end
+    end
+
+    if (!seen.exists(OFFSET_LOOKUP_AT_START)) begin
+      env.fail($sformatf("bench: no round of fence_close_after_cycle4 took its quad at offset %0d", OFFSET_LOOKUP_AT_START));
+    end
+  endtask
+
+  // A START without HOLD runs, held up by stopped east ports, when software writes START with
+  // HOLD and then SURF_TABLE[2] while quads of surface 2 keep coming. The queued fence with
+  // HOLD must hold the descriptor write until it completes, so every quad accepted before the
+  // west ports close is translated through the old table.
+  task automatic hold_descriptor_behind_queued_start();
+    bit [23:0] new_table = 24'h1A0E03;
+    bit        write_done = 0;
+    bit [31:0] status;
+    longint    accepted;
+    longint    answered;
+    int        waited = 0;
+    int        new_reads = 0;
+    rop_quad   watched[$];
+
+    stop_background();
+    wait_settled(10);
+    start_background(2, 0, 64);
+    wait_cycles(100);
+
+    env.sink_stop[0] = 1;
+    env.sink_stop[1] = 1;
+    wait_cycles(20);
+    fence_start();
+    check_status(5'h0E, 5'h02, "FENCE_BUSY alone for the first fence");
+
+    // queued START with HOLD, which closes the west ports only when it begins
+    csr_write(REG_FENCE, FENCE_START | FENCE_HOLD);
+    check_status(5'h0E, 5'h0A, "FENCE_BUSY and FENCE_QUEUED behind the running fence");
+
+    surface_table[2] = new_table;
+    for (int tile = 0; tile < 256; tile++) begin
+      set_tile(2, tile, kind_of(2, tile));
+    end
+    fill_log.delete();
+    fill_log_on = 1;
+    fork
+      begin
+        csr_write(REG_SURFACE + 12'h028, {8'h00, new_table});
+        write_done = 1;
+      end
+    join_none
+
+    wait_cycles(80);
+    if (write_done) begin
+      env.fail($sformatf("SURF_TABLE[2] answered at cycle %0d while the first fence still ran and the START with HOLD was queued",
+                         u_csr.b_cycle));
+    end
+    env.sink_stop[0] = 0;
+    env.sink_stop[1] = 0;
+    while (!write_done && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!write_done) begin
+      env.fail("SURF_TABLE[2] write not answered 3000 cycles after the east ports were released");
+      end_run();
+    end
+    answered = u_csr.b_cycle;
+    accepted = env.model.quads_accepted;
+    env.model.fence_count += 2;
+
+    // both fences complete, the unit empty and the old table the only one read
+    csr_read(REG_STATUS, status);
+    if ((status & 32'h0E) != 32'h04) begin
+      env.fail($sformatf("STATUS %h right after the held SURF_TABLE[2] write was answered, expected FENCE_HELD alone", status));
+    end
+    if (env.model.slice_events_due() != 0 || env.model.pending_quads() != 0) begin
+      env.fail($sformatf("at the SURF_TABLE[2] response, %0d quads still owe a merge or drop event and %0d have not left",
+                         env.model.slice_events_due(), env.model.pending_quads()));
+      env.model.report_pending(4);
+    end
+    foreach (fill_log[i]) begin
+      if (fill_log[i].addr >> 12 == 36'(new_table) && fill_log[i].cycle <= answered) begin
+        new_reads++;
+      end
+    end
+    if (new_reads != 0) begin
+      env.fail($sformatf("%0d tile-table reads at the new SURF_TABLE[2] base before the write was answered", new_reads));
+    end
+    csr_check(REG_FENCE_COUNT);
+    csr_check(REG_SURFACE + 12'h028);
+    wait_cycles(40);
+    if (env.model.quads_accepted != accepted) begin
+      env.fail($sformatf("%0d quads accepted in the hold", env.model.quads_accepted - accepted));
+    end
+
+    // after RELEASE the quads of surface 2 read the new table
+    stop_background();
+    fence_release();
+    for (int s = 0; s < 4; s++) begin
+      watched.push_back(quad(2, find_tile(2, s, KIND_MAPPED, 64, 128), 3, 0, 16'hFFFF));
+      env.push(s, watched[$]);
+    end
+    wait_events(watched);
+    wait_settled(10);
+    foreach (watched[i]) begin
+      bit [31:0] entry = env.memory.read_word({new_table, 12'h000} + 36'(4 * watched[i].rel_tile));
+      if (watched[i].outcome != OUTCOME_MERGE || watched[i].block[29:10] != entry[19:0]) begin
+        env.fail($sformatf("quad %0d after RELEASE ended %s in block %h, expected PFN %h from the new table",
+                           watched[i].serial, watched[i].outcome.name(), watched[i].block, entry[19:0]));
+      end
+      if (fill_reads(table_line_addr(2, int'(watched[i].rel_tile))) == 0) begin
+        env.fail($sformatf("quad %0d after RELEASE: no read of its line in the new table", watched[i].serial));
+      end
+    end
+    fill_log_on = 0;
+    fill_log.delete();
   endtask
 
   // Core reset alone in mid-traffic, then a quad in the first cycle after it (R5, and R4 for the
@@ -3341,6 +3677,9 @@ module rop_write_tb;
       "alias": alias_same_slice();
       "one_quad_blocks": one_quad_blocks_both();
       "reset_csr": core_reset_csr_access();
+      "fence_miss_during_fence": fence_miss_during_fence();
+      "fence_close_after_cycle4": fence_close_after_cycle4();
+      "hold_descriptor_behind_queued_start": hold_descriptor_behind_queued_start();
       default: ;
     endcase
   endtask
@@ -3352,7 +3691,8 @@ module rop_write_tb;
     case (test)
       "workload", "latency", "drain", "merge", "miss", "drops", "order", "fence", "core_reset",
       "ctrl_reset", "backpressure", "hold_fence", "fence_fill", "drain_fill", "stale_residency",
-      "alias", "alias_illegal", "one_quad_blocks", "reset_csr": ;
+      "alias", "alias_illegal", "one_quad_blocks", "reset_csr", "fence_miss_during_fence",
+      "fence_close_after_cycle4", "hold_descriptor_behind_queued_start": ;
       default: begin
         env.fail($sformatf("unknown test %s", test));
         end_run();
