@@ -5,6 +5,7 @@ JOBS ?= 8
 CI_OUT = build/signoff/ci
 
 .PHONY: all ci ci-function ci-flow ci-xreset bench model xreset clean
+.PHONY: signoff signoff-level own-checks flat-timing
 
 all: ci
 
@@ -31,7 +32,7 @@ ci:
 	$(MAKE) -j 3 ci-function ci-flow ci-xreset
 
 ci-function:
-	$(SIGNOFF) run signoff/rop_write.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/rop_write
+	$(SIGNOFF) run signoff/rop_write.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/rop_write
 	$(SIGNOFF) run signoff/rop_slice.toml --only lock,design,bench -j 6 --out $(CI_OUT)/rop_slice
 
 ci-flow:
@@ -43,6 +44,108 @@ ci-flow:
 	$(SIGNOFF) run signoff/rop_write.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 8 --out $(CI_OUT)/rop_write.early
 
 ci-xreset: xreset
+
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command on the
+# slice and then on the top, and the project's own checks. Each level's verdict goes
+# to build/signoff/levels.txt and each own check's to build/signoff/own_checks.txt.
+# A failed level or check does not stop the later ones, and the target fails at the
+# end if any of them failed.
+SIGNOFF_OUT = build/signoff
+LEVELS = $(SIGNOFF_OUT)/levels.txt
+OWN_OUT = $(SIGNOFF_OUT)/own
+OWN_CHECKS = $(SIGNOFF_OUT)/own_checks.txt
+SLICE_SIGNOFF = $(SIGNOFF_OUT)/rop_slice
+TOP_SIGNOFF = $(SIGNOFF_OUT)/rop_write
+SLICE_REPORTS = $(ROP_BUILD)/rop_slice/reports/asap7/rop_slice/base
+TOP_REPORTS = $(ROP_BUILD)/rop_write/reports/asap7/rop_write/base
+FLAT_THREADS ?= 4
+
+signoff:
+	mkdir -p build
+	rm -f $(LEVELS) $(OWN_CHECKS)
+	$(MAKE) slice-final
+	$(MAKE) slice-views
+	$(MAKE) -j 2 signoff-slice-level signoff-top-final
+	$(MAKE) signoff-level LEVEL=rop_write
+	-$(MAKE) own-checks
+	@cat $(LEVELS) $(OWN_CHECKS)
+	@! grep -qv '^PASS \|^OPEN ' $(LEVELS)
+	@! grep -q '^FAIL ' $(OWN_CHECKS)
+
+# The slice's sign-off runs beside the top's flow, which needs only the slice's views.
+# The top's sign-off reads the slice's verdict, so it waits for both.
+.PHONY: signoff-slice-level signoff-top-final
+signoff-slice-level:
+	$(MAKE) signoff-level LEVEL=rop_slice
+
+signoff-top-final:
+	$(MAKE) top-final $(TOP_RESULTS)/6_final.gds
+
+# The level's verdict word (PASS, OPEN, PARTIAL, FAIL, ERROR) leads its line.
+signoff-level:
+	@mkdir -p $(SIGNOFF_OUT)
+	-$(SIGNOFF) run signoff/$(LEVEL).toml -j $(JOBS) --out $(SIGNOFF_OUT)/$(LEVEL) > $(SIGNOFF_OUT)/$(LEVEL).txt 2>&1
+	@verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/$(LEVEL).txt | tail -1); \
+	  word=$$(echo "$$verdict" | cut -d' ' -f2); \
+	  echo "$${word:-FAIL} $(LEVEL): $${verdict:-no verdict, see $(SIGNOFF_OUT)/$(LEVEL).txt}" | tee -a $(LEVELS)
+
+# An own check passes when its command ends with status 0 and has printed a PASS
+# line. Its line quotes the last PASS or FAIL line, or else the last message of the
+# check's own. A failure that signoff/pending lists under the check's name counts as
+# open.
+define own_result
+	if grep -q '^$(1)[[:space:]]' signoff/pending; then result=OPEN; else result=FAIL; fi
+endef
+
+define own_check
+	@status=0; { $(2); } > $(OWN_OUT)/$(1).log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '\b(PASS|FAIL)\b' $(OWN_OUT)/$(1).log | tail -1); \
+	  [ -n "$$verdict" ] || verdict=$$(grep -E '^[a-z_]+: ' $(OWN_OUT)/$(1).log | grep -v '^make' | tail -1); \
+	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -q PASS; then result=PASS; else $(own_result); fi; \
+	  echo "$$result $(1): $${verdict:-no verdict, status $$status}" | tee -a $(OWN_CHECKS)
+endef
+
+# a second verdict, printed as PREFIX: PASS or FAIL, in the log of an earlier check
+define own_verdict
+	@verdict=$$(grep -E '^$(3): ' $(OWN_OUT)/$(2).log | tail -1); \
+	  if echo "$$verdict" | grep -q '^$(3): PASS'; then result=PASS; else $(own_result); fi; \
+	  echo "$$result $(1): $${verdict:-no verdict in $(2).log}" | tee -a $(OWN_CHECKS)
+endef
+
+# Flat timing reads each level's netlist and parasitics from its sign-off run, which
+# writes both from the database that it judged, so the flat figures rest on the same
+# extraction as each level's own. The kit's libraries of each corner are taken as
+# the flow lists them.
+flow_list = $$($(SLICE_ORFS) print-$(1) | sed -n 's/^$(1): //p')
+FLAT_TIMING = ROP_FLAT_TOP=$(TOP_SIGNOFF) ROP_FLAT_SLICE=$(SLICE_SIGNOFF) ROP_FLAT_OUT=$(OWN_OUT)/flat_timing \
+  ROP_FLAT_LIBS_SS="$(call flow_list,WC_NLDM_LIB_FILES)" ROP_FLAT_LIBS_FF="$(call flow_list,BC_NLDM_LIB_FILES)" \
+  ROP_FLAT_MACRO_LIBS="$(call flow_list,ADDITIONAL_LIBS)" sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
+
+own-checks:
+	@mkdir -p $(OWN_OUT)
+	@rm -f $(OWN_CHECKS)
+	$(call own_check,scan_shift_slice,scripts/scan_shift.sh rop_slice $(SLICE_SIGNOFF)/layout/final.v \
+	  $(SLICE_REPORTS)/scan_stitch.rpt $(OWN_OUT)/scan_shift_slice)
+	$(call own_check,scan_shift_top,scripts/scan_shift.sh rop_write $(TOP_SIGNOFF)/layout/final.v \
+	  $(TOP_REPORTS)/scan_stitch.rpt $(SLICE_SIGNOFF)/layout/final.v $(SLICE_REPORTS)/scan_stitch.rpt \
+	  $(OWN_OUT)/scan_shift_top)
+	$(call own_check,xreset,FLOW_HOME=$(FLOW_HOME) tests/xreset/run.sh $(OWN_OUT)/xreset)
+	$(call own_check,flat_timing_func,ROP_FLAT_MODE=func $(FLAT_TIMING))
+	$(call own_verdict,clock_skew,flat_timing_func,clock_skew)
+	$(call own_check,flat_timing_shift,ROP_FLAT_MODE=shift $(FLAT_TIMING))
+	$(call own_check,vt_share,tclsh scripts/check_vt_share.tcl $(SLICE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v)
+	$(call own_check,floorplan_slice,$(SLICE_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan \
+	  ROP_CHECK_ODB=$(SLICE_RESULTS)/6_final.odb)
+	$(call own_check,floorplan_top,$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan \
+	  ROP_CHECK_ODB=$(TOP_RESULTS)/6_final.odb)
+	$(call own_check,withdrawn,tclsh scripts/check_withdrawn.tcl $(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v \
+	  $(SLICE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v)
+	@! grep -q '^FAIL ' $(OWN_CHECKS)
+
+# flat timing alone, on the sign-off runs already in build/signoff
+flat-timing:
+	ROP_FLAT_MODE=func $(FLAT_TIMING)
+	ROP_FLAT_MODE=shift $(FLAT_TIMING)
 
 clean:
 	rm -rf build/*

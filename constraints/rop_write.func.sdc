@@ -97,3 +97,10 @@ set_output_delay {*}$ctrl -min 0 [get_ports {scan_out[15]}]
 # which leaves it free, gives it the whole period, so that repair does not chase
 # paths that neither mode times.
 set_input_delay {*}$core -max [expr {[info exists ::env(ROP_FLOW_SCAN_FREE)] ? 0 : 469}] [get_ports scan_en]
+if {[info exists ::env(ROP_FLOW_SCAN_FREE)]} {
+  # After the clock tree the scan_en buffer tree (about 0.8 ns at SS to some 10,000
+  # SE pins) missed setup by up to 417 ps, worst at clock gates, which are clocked
+  # ahead of their flops. Setup from scan_en counts only in shift mode at 10 ns, so
+  # the flow repairs its hold alone.
+  set_false_path -setup -from [get_ports scan_en]
+}

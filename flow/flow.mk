@@ -47,7 +47,7 @@ TOP_RTL_FILES := $(filter-out %/rop_slice.sv,$(call rop_sources,rop_write))
 SLICE_CONFIG = $(ROP_ROOT)/flow/rop_slice/config.mk $(ROP_ROOT)/constraints/rop_slice.func.sdc
 TOP_CONFIG = $(ROP_ROOT)/flow/rop_write/config.mk $(ROP_ROOT)/constraints/rop_write.func.sdc
 FLOORPLAN_HOOKS = $(addprefix $(ROP_ROOT)/flow/scripts/,scan_swap.tcl)
-PLACE_HOOKS = $(addprefix $(ROP_ROOT)/flow/scripts/,place_repair.tcl global_connect.tcl)
+PLACE_HOOKS = $(addprefix $(ROP_ROOT)/flow/scripts/,scan_stitch.tcl place_repair.tcl global_connect.tcl)
 
 # no netlist of either level may use a withdrawn SRAM shape
 withdrawn-check: $(SLICE_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v

@@ -1,16 +1,40 @@
 # rop_write: synthesis to GDS, with the slice from its views
-.PHONY: top-synth top-place
+.PHONY: top-synth top-place top-cts top-route top-final top-gds
 
 # top, with the slice as a hardened block from its views
 $(ROP_BUILD)/rop_write/stamps/synth: $(TOP_RTL_FILES) $(ROP_ROOT)/constraints/rop_write.func.sdc $(MACRO_LIST) rop-flow-force
 	$(call content_stamp,$(ROP_ROOT)/flow/rop_write/config.mk)
 
+# A stage stamp holds config.mk only up to the heading of the first section that
+# the stage does not read, so that a setting of the clock tree or the final report
+# never redoes the placement. The headings "# Clock tree" and "# final report" in
+# config.mk are therefore part of these rules.
+TOP_CONFIG_MK = $(ROP_ROOT)/flow/rop_write/config.mk
+
+define top_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(ROP_DONT_USE)"; \
+	  $(if $(1),sed '/^# $(1)/$(comma)$$d',cat) $(TOP_CONFIG_MK) | sha256sum | sed 's/-$$/config.mk/'; \
+	  sha256sum $(sort $(filter-out rop-flow-force $(TOP_CONFIG_MK),$^)) | sed 's/ .*\// /'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
 $(ROP_BUILD)/rop_write/stamps/floorplan: $(TOP_CONFIG) $(FLOORPLAN_HOOKS) \
   $(addprefix $(ROP_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl) rop-flow-force
-	$(content_stamp)
+	$(call top_stamp,Clock tree)
 
 $(ROP_BUILD)/rop_write/stamps/place: $(TOP_CONFIG) $(PLACE_HOOKS) rop-flow-force
-	$(content_stamp)
+	$(call top_stamp,Clock tree)
+
+$(ROP_BUILD)/rop_write/stamps/cts: $(TOP_CONFIG) \
+  $(addprefix $(ROP_ROOT)/flow/scripts/,top_cts.tcl top_post_cts.tcl post_cts.tcl) rop-flow-force
+	$(call top_stamp,final report)
+
+$(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) rop-flow-force
+	$(call top_stamp,final report)
+
+$(ROP_BUILD)/rop_write/stamps/final: $(TOP_CONFIG) $(ROP_ROOT)/flow/scripts/top_final_report.tcl rop-flow-force
+	$(call top_stamp,)
 
 # Yosys reads the slice's Liberty only to see it as a black box, so new slice views
 # need no new top netlist. The database keeps the LEF it was made with, though, so
@@ -34,3 +58,25 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=3_check_floorplan ROP_CHECK_ODB=$<
 
+# clock tree to GDS
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(ROP_BUILD)/rop_write/stamps/cts
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(ROP_BUILD)/rop_write/stamps/route
+	$(TOP_ORFS) do-route
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ROP_BUILD)/rop_write/stamps/final
+	$(TOP_ORFS) do-final
+
+# The merge takes the routed slice's GDS, and fails on any other cell without a
+# layout than the fakeram macros.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+	$(TOP_ORFS) do-gds
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+top-final: $(TOP_RESULTS)/6_final.odb
+
+top-gds: $(TOP_RESULTS)/6_final.gds

@@ -83,7 +83,8 @@ if {[setting MAX_ROUTING_LAYER] ne $top_layer} {
   pass "routing up to $top_layer"
 }
 
-# macros, blocks and cells
+# Macros, blocks and cells. Fill and decap are left out, so that a routed database
+# gives the same utilisation as a placed one.
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
@@ -93,7 +94,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -346,6 +347,216 @@ if {!$scan_flops} {
   fail "no scan flops"
 } elseif {!$plain && !$loose} {
   pass "$scan_flops scan flops, none left plain, every SE on scan_en"
+}
+
+# scan chains of each level, by the clock port of their domain, and the chains that
+# pass through a hardened block as {master chains a copy}
+set chain_targets {
+  rop_slice {
+    domains {core_clk {0 1}}
+    blocks {}
+  }
+  rop_write {
+    domains {core_clk {8 9 10 11 12 13 14} ctrl_clk {15}}
+    blocks {rop_slice 2}
+  }
+}
+set chain_target [dict get $chain_targets $design]
+
+# clock port of a clock pin, through buffers and clock gates
+set clock_roots {}
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::clock_roots [$net getId]]} {
+      return [dict get $::clock_roots [$net getId]]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        dict set ::clock_roots [$net getId] [$bterm getName]
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan inputs fed by a net, through the buffers that repair puts on it: SI pins,
+# a block's scan_in pins and scan_out ports.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port $bterm]
+      }
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      set pin_name [[$pin getMTerm] getName]
+      if {[regexp {^SDFH} [$master getName]] && $pin_name eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[$master isBlock] && [string match scan_in* $pin_name]} {
+        lappend loads [list block $pin]
+      } elseif {[regexp {^(BUF|HB)} [$master getName]] && ![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc bit_of {name} {
+  if {![regexp {\[(\d+)\]$} $name -> bit]} {
+    return -1
+  }
+  return $bit
+}
+
+set chain_of {}
+set chain_lengths {}
+set broken_chains 0
+set mixed 0
+dict for {clock chains} [dict get $chain_target domains] {
+  foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+      fail "no port scan_in\[$chain\]"
+      incr broken_chains
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set end ""
+    while {$end eq ""} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        set end "[llength $loads] scan loads after $length flops"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      switch $kind {
+        port {
+          set end [expr {[bit_of [$object getName]] == $chain ? "done" : "on [$object getName]"}]
+        }
+        block {
+          set end "in [[$object getInst] getName]"
+        }
+        flop {
+          if {[dict exists $chain_of [$object getId]]} {
+            set end "at [$object getName], already on chain [dict get $chain_of [$object getId]]"
+            break
+          }
+          dict set chain_of [$object getId] $chain
+          incr length
+          set flop_clock [clock_root [$object findITerm CLK]]
+          if {$flop_clock ne $clock} {
+            incr mixed
+            if {$mixed <= 5} {
+              fail "[$object getName] on chain $chain of $clock is clocked from '$flop_clock'"
+            }
+          }
+          set net [[$object findITerm QN] getNet]
+        }
+      }
+    }
+    if {$end ne "done"} {
+      incr broken_chains
+      fail "chain $chain from scan_in\[$chain\] ends $end, not on scan_out\[$chain\]"
+    }
+    dict set chain_lengths $chain $length
+  }
+
+  # balance within the domain
+  set lengths [lmap chain $chains {dict get $chain_lengths $chain}]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest - $shortest > 1} {
+    fail "$clock chains from $shortest to $longest flops"
+  } elseif {!$broken_chains} {
+    pass "$clock chains [join $chains {, }] of $shortest to $longest flops"
+  }
+}
+
+# every scan flop on one chain
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getId]]} {
+    incr unchained
+    if {$unchained <= 5} {
+      fail "[$inst getName] is on no chain"
+    }
+  }
+}
+if {$unchained} {
+  fail "$unchained scan flops on no chain"
+} elseif {!$broken_chains && !$mixed} {
+  pass "[dict size $chain_of] scan flops, each on exactly one chain of its own clock domain"
+}
+
+# Chains through a hardened block: scan_in[n * s + k] enters copy s as its chain k
+# and leaves it for scan_out[n * s + k].
+set block_chains [dict get $chain_target blocks]
+if {[llength $block_chains]} {
+  lassign $block_chains block_master per_copy
+  set wrong_links 0
+  set links 0
+  foreach inst [macros_named $macros $block_master] {
+    if {![regexp {(\d+)} [$inst getName] -> copy]} {
+      fail "no copy number in [$inst getName]"
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set pin_name [[$pin getMTerm] getName]
+      set bit [bit_of $pin_name]
+      if {$bit < 0 || ![string match scan_* $pin_name] || [string match scan_en* $pin_name]} continue
+      set chain [expr {$per_copy * $copy + $bit}]
+      incr links
+      if {[string match scan_in* $pin_name]} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set ok [expr {$port ne "NULL" && [lsearch -exact [scan_loads [$port getNet]] [list block $pin]] >= 0}]
+      } else {
+        set loads [scan_loads [$pin getNet]]
+        set ok [expr {[llength $loads] == 1 && [lindex $loads 0 0] eq "port" &&
+                      [[lindex $loads 0 1] getName] eq "scan_out\[$chain\]"}]
+      }
+      if {!$ok} {
+        incr wrong_links
+        fail "[$inst getName]/$pin_name is not on chain $chain"
+      }
+    }
+  }
+  if {$links != 2 * $per_copy * [llength [macros_named $macros $block_master]]} {
+    fail "found $links scan pins on $block_master copies"
+  } elseif {!$wrong_links} {
+    pass "$links scan pins of the $block_master copies on their chains"
+  }
 }
 
 if {[llength $failures]} {

@@ -51,12 +51,25 @@ export MAX_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.60
+# scan chains stitched by location once the first global placement is done
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROP_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/place_repair.tcl
 
-# clock tree and later stages
+# clock tree
+# A BUFx12 tree with its wires estimated on M5, and the SRAM clock pins hung on the
+# register tree after it is built. Repair waits for the constraints of the built
+# tree. Hold inside a block reads a few ps worse in flat timing than alone, so the
+# slice keeps 10 ps of hold margin.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(ROP_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/post_cts.tcl
-# Hold inside a block reads a few ps worse in flat timing than alone, so the slice
-# keeps 10 ps of hold margin.
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
+
+# final report and views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export POST_FINAL_REPORT_TCL = $(ROP_ROOT)/flow/scripts/slice_final_report.tcl

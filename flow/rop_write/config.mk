@@ -38,8 +38,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ROP_KIT_LIBS) $(ROP_SLICE_VIEWS)/
 # Floorplan. Slices of 179.28 x 99.36 um in a 2x2 array with 10.8 um channels, a
 # 25.92 um west strip, a 32.4 um east strip that also holds the two L2 macros
 # (16.72 um wide), and 2.16 um between the slices and the north and south edges.
-# Every slice corner then lies on a multiple of 0.432 um in x and 2.16 um in y, so
-# mirrored copies keep their pins on the top's tracks and rows.
+# Every slice corner then lies on a multiple of 0.432 um in x and 2.16 um in y,
+# except that the mirrored south row sits 0.024 um higher, so that its M4 pins are
+# on the top's tracks (top_macros.tcl).
 export ROP_WEST_STRIP = 25.92
 export ROP_CHANNEL = 10.8
 export ROP_EDGE_GAP = 2.16
@@ -60,10 +61,27 @@ export MAX_ROUTING_LAYER = M7
 # density of 0.7 or less, global placement diverged while it pushed cells into the
 # narrow channels (HPWL from 0.6 to 14 m), and at 0.78 and 0.86 it converged.
 export PLACE_DENSITY = 0.80
+# scan chains stitched by location once the first global placement is done
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROP_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/place_repair.tcl
 
-# clock tree and later stages
+# Clock tree. A BUFx12 tree with its wires estimated on M5. The tree builder takes
+# the slices' insertion delay from their Liberty views and clocks each slice's pin
+# that much ahead of the top's flops, and it delays the ungated branches to match
+# the subtrees behind the clock gates. -no_insertion_delay would stop both.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(ROP_ROOT)/flow/scripts/top_cts.tcl
+export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# With the scan chains stitched, a 10 ps hold margin asked for more than 10,800
+# hold buffers after the tree and repair stopped (RSZ-0060). The margin is kept
+# inside the slices, where flat timing reads hold a few ps worse, and not here.
+export HOLD_SLACK_MARGIN = 0
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(ROP_ROOT)/flow/scripts/top_final_report.tcl
+
+# GDS. The kit has no layout for the fakeram macros, which stay empty cells.
+ROP_SLICE_GDS ?= $(ROP_BUILD)/rop_slice/results/asap7/rop_slice/base/6_final.gds
+export ADDITIONAL_GDS += $(ROP_SLICE_GDS)

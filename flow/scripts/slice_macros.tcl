@@ -41,9 +41,12 @@ if {[llength $ways] != 2 || [llength $tags] != 1 || [llength $bits] != 1 || [lle
 }
 
 # Lookup macros in a row along the north edge of the west half, pins east toward
-# the tag compare and the combine match. The 4.32 um between them is left without
-# rows by the halos and carries the pins south.
-set gap 4.32
+# the tag compare and the combine match. Each gap carries the pins of the macro on
+# its west side south to the logic. With 4.32 um gaps the first global route had
+# most of its overflow in them and at the east end of the row, and detailed routing
+# kept 17,000 violations after its first pass, so each gap is 12.96 um, with rows
+# between the halos.
+set gap 12.96
 set x $core_llx
 foreach name [concat $ways $tags $bits] master {fakeram7_256x34 fakeram7_256x34 fakeram7_256x32 fakeram_256x64} {
   place_at $name $x [expr {$core_ury - 42.0}] MY

@@ -19,8 +19,17 @@ set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 set west_x $west_strip
 set east_x [expr {$west_strip + $slice_width + $channel}]
-set south_y $edge_gap
 set north_y [expr {$edge_gap + $slice_height + $channel}]
+
+# Mirroring puts a pin that lies on one of the slice's M4 tracks half a pitch off
+# the top's, where the router found no access point (DRT-0073 on
+# u_slice1/blk_addr[0]). The south row therefore sits where its mirrored tracks
+# meet the top's, the next such place above the edge gap.
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set gap_dbu [expr {round($edge_gap * $dbu)}]
+set south_dbu [expr {$gap_dbu + (2 * $m4_origin - [$slice_master getHeight] - $gap_dbu) % $m4_pitch}]
+set south_y [expr {$south_dbu / double($dbu)}]
 
 # slices
 set places [dict create \
