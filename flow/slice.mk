@@ -32,7 +32,7 @@ $(SLICE_STAMPS)/place: $(SLICE_CONFIG) $(PLACE_HOOKS) rop-flow-force
 $(SLICE_STAMPS)/cts: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,pre_cts.tcl post_cts.tcl) rop-flow-force
 	$(call slice_stamp,routing)
 
-$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(SLICE_SCRIPTS)/global_connect.tcl rop-flow-force
+$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl) rop-flow-force
 	$(call slice_stamp,final report and views)
 
 $(SLICE_STAMPS)/final: $(SLICE_CONFIG) $(SLICE_SCRIPTS)/slice_final_report.tcl rop-flow-force

@@ -68,6 +68,7 @@ export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/slice_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 
 # final report and views

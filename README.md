@@ -20,28 +20,33 @@ north-west corner and its four combine macros as a 2x2 group east of the centre.
 
 ## Targets and results
 
-This is a trial netlist placed at full size. Nothing is routed yet, so nothing is
-signed off. Each figure names the run that made it; runs are recorded in
+The RTL is complete at full size and both levels have been through a first pass of
+the physical flow, which is not finished: the slice has a clock tree and a global
+route, the top a clock tree, and neither is routed to GDS yet. Nothing is signed
+off. Each figure names the run that made it; runs are recorded in
 [runs/](runs/runs.csv).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | testbench `test=workload` | c02d083 |
-| Blocks out per 1000 cycles | 1000 | 1000 | testbench `test=workload` | c02d083 |
-| Hit quad merged, cycles from the west input register | at most 11 | 8 | testbench `test=latency` | c02d083 |
-| Evicted block's last beat at the east port, cycles | at most 9 | 8 | testbench `test=latency` | c02d083 |
-| Full drain of all slices, cycles | at most 300 | 190 | testbench `test=drain` | c02d083 |
-| Cells per slice | about 25,000 | 34,126 synthesized (48 entries) | ORFS synthesis, runs/runs.csv run 4 | d8b19df |
-| Cells in the top's own logic | about 15,000 | 43,219 synthesized | ORFS synthesis, run 8 | 1567f29 |
-| Worst setup slack after placement, SS, OCV, uncertainty, scan, clock gates | at least -47 ps | slice +12.6 ps, top -31.3 ps | runs 4 and 8 | d8b19df, 1567f29 |
-| SLVT share | at most 35% | slice 6.0%, top 1.2% | floorplan check, runs 4 and 8 | d8b19df, 1567f29 |
-| Withdrawn fakeram_256x128 in any netlist | none | none | `scripts/check_withdrawn.tcl` on both synthesized netlists | c02d083 |
-| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus) | c02d083 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff mutants in CI | c02d083 |
+| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | testbench `test=workload` | 6ecbe5e |
+| Blocks out per 1000 cycles | 1000 | 1000 | testbench `test=workload` | 6ecbe5e |
+| Hit quad merged, cycles from the west input register | at most 11 | 8 | testbench `test=latency` | 6ecbe5e |
+| Evicted block's last beat at the east port, cycles | at most 9 | 8 | testbench `test=latency` | 6ecbe5e |
+| Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | testbench `test=drain` | 6ecbe5e |
+| RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% | signoff coverage in CI | 6ecbe5e |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff mutants in CI | 6ecbe5e |
+| Cells per slice | about 25,000 | 34,397 synthesized (48 entries) | ORFS synthesis, run 13 | 6ecbe5e |
+| Cells in the top's own logic | about 15,000 | 43,499 synthesized | ORFS synthesis | b9a2de6 |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice +0.3 ps after the tree; top -113 ps after the tree | runs 13 and 12 | 6ecbe5e |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 13.1 / 3.9 ps after the tree, placement parasitics | run 12 | 6ecbe5e |
+| SLVT share | at most 35% | slice 6.0%, top 1.6% | floorplan check and `scripts/check_vt_share.tcl` | 6ecbe5e |
+| Scan chains | full scan, chains by clock | slice 2 x 3,904 flops; top 7 core chains of 1,524 to 1,525 and one `ctrl_clk` chain of 97, shifted through in simulation | `scripts/scan_shift.sh` at both levels | 6ecbe5e |
+| Withdrawn fakeram_256x128 in any netlist | none | none | `scripts/check_withdrawn.tcl` on both synthesized netlists | 6ecbe5e |
+| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus) | 6ecbe5e |
 
-The top's slack is read in functional mode with `scan_en` held low, as sign-off
-times that mode (runs/top_place_rtl2.rst). Cell counts are over the specification's
-estimates at both levels, by 37% in a slice and almost three times in the top's own
+Slack at sign-off, hold, IR drop, DRC, LVS, flat timing across the levels and the
+die outline are not measured yet. Cell counts are over the specification's
+estimates at both levels, by 38% in a slice and almost three times in the top's own
 logic: the flip-flops of the pipeline, queues and skids account for most of it, and
 the mapping settings move the count by 4% at most (runs/slice_synth_mapping.rst).
 The whole unit comes to about 180,000 cells against about 115,000.
@@ -53,14 +58,28 @@ within the sign-off command's limit, so it counts as a survivor.
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
-(doc/design_review.rst), the protocol model checks (doc/model_check.rst), the RTL at
-full size with 48 combine entries, the testbench with its reference model, the
-constraints for both modes at both levels, and placement of both levels.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables of
+both reviews of the plan (doc/design_review.rst), the protocol model checks
+(doc/model_check.rst), the RTL at full size with 48 combine entries, the testbench
+with its reference model, the constraints for both modes at both levels, scan
+insertion and stitching at both levels, and the flow scripts from synthesis to GDS
+and the slice's views, with `make signoff` and the project's own sign-off scripts.
 
-Open: the cell counts against the estimates, and everything from the clock tree onwards (routing, GDS, abstracts for all
-corners, IR drop, DRC, LVS, flat timing, scan stitching and its shift simulation).
-Misses are listed in `signoff/pending`.
+Open, from the first pass of the physical flow (runs/slice_route_first.rst,
+runs/top_route_first.rst):
+
+- The slice has not yet been routed in detail. Its global route needs room at the
+  east end of the lookup macro row.
+- The top's global route overflows over the slices, where M6 is the only horizontal
+  layer left to it and its own M6 power straps take part of it.
+- Clock-gate enables limit setup at both levels, because the gates are clocked 150
+  to 230 ps ahead of their flops.
+- Hold repair at the top ran out of buffers at a 10 ps margin on a 620 ps tree.
+- `make signoff` has not yet run end to end, so no level has a sign-off verdict,
+  and the RTL is not yet frozen. The die outline follows from the routed slice at
+  the freeze.
+
+Misses that a sign-off run has shown are listed in `signoff/pending`.
 
 ## Use
 
@@ -68,18 +87,23 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on `rop_write` and
+It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` and
 `--only lock,design,bench` on `rop_slice`, takes the slice through placement with the
-project's own placement and floorplan checks, runs `signoff run --early` on the
-placed slice and on the top's synthesized netlist, and runs the four-state reset
-simulation. It took 33 minutes on 15 cores at commit c02d083. Other targets:
+project's own placement and floorplan checks, writes the placed slice's views, runs
+`signoff run --early` on the placed slice and on the top's synthesized netlist, and
+runs the four-state reset simulation. A clean-clone trial at commit 6ecbe5e passed in
+57 minutes on 15 cores shared with a slice run, most of it in the testbench's
+compilation and the mutants. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the slice and then the top, and the own checks; hours |
+| `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
 | `make bench` | lock, design and testbench at both levels |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
-| `make slice-place`, `make slice-abstract` | the slice through detailed placement, and its views |
-| `make top-place` | the top through placement, with four slices from their views |
+| `make slice-place`, `make slice-final` | the slice through detailed placement, or to GDS |
+| `make slice-abstract`, `make slice-views` | the slice's views for the top from the placed or the routed slice (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
+| `make top-place`, `make top-final` | the top through placement, or to its final database, with four slices from their views |
 | `make xreset` | the four-state reset simulation in Icarus |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
