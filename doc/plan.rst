@@ -809,6 +809,20 @@ run during shift.
 
 The 16 chains keep to their clock domain, so no lockup latch is needed.
 
+The flow swaps every flop for the scan flop of the same drive and Vt after the
+floorplan and strings the chains after the first global placement, along a curve
+through the flops of each domain, cut into pieces whose lengths differ by one flop at
+most. Chain ``k`` of slice ``s`` is top chain ``2s + k``. SDFH has only an inverted
+output, so each flop inverts the shifted bit, and a chain of odd length returns the
+pattern inverted. In the first slice run the two chains held 3,905 and 3,904 flops,
+and at the top chains 8 to 14 held 1,524 or 1,525 and chain 15 held 97.
+
+Most hold buffers of the first slice tree sat on scan-in pins between flops behind
+different clock gates, whose branches share no clock path (runs/slice_tree_analysis.rst).
+Ordering each chain by clock leaf once the tree is built cuts them from about 4,100
+to about 50 on a copy of that tree, so the chain order is expected to move to the
+post-tree step.
+
 Sizes and margins
 -----------------
 
@@ -966,6 +980,12 @@ The static IR drop limit of 3% a rail is shared between the levels because their
 add. A slice is allowed 1% and the top 2%. Each SRAM is taken at 2.5 mW, 20 mW for the
 eight macros of a slice. The top's grid carries the current of all 34 macros, 85 mW.
 
+A slice is fed over its M5 straps. The top's drop is judged from bumps on the M9
+straps, because a grid fed over all of its top straps shows almost no drop. No bump
+map is given, so we assume VDD and VSS bumps alternating along every M9 strap (21.6 um
+pitch) in rows 50 um apart, which gives each rail a bump about every 43 by 50 um. A
+16 um pad feeds its strap at three points 6 um apart.
+
 Clock structure
 ---------------
 
@@ -975,6 +995,25 @@ channel to the west and east strips. The branch also feeds the slices' clock pin
 which sit on the slice edge facing that channel. The top's tree is balanced against
 the insertion delay inside the slices. The ``ctrl_clk`` tree is small and sits at the
 north end of the channel, delayed to the core tree as described under Clocking.
+
+In the flow, the SRAMs' clock pins are taken off the net before the tree is built,
+because the tree builder would otherwise give them a branch of their own and clock
+them well ahead of their flops. After the tree each SRAM gets a BUFx12 of its own,
+fed from the level of the register tree nearest its leaf. At the top, each register
+group (the flops behind one gate, the flops of one ungated leaf, or a slice's clock
+pin with the insertion delay of the slice's view) is then delayed ahead of its gate
+or leaf to the latest group's mean, and ``ctrl_clk`` is delayed at its root until its
+crossing registers sit at the middle of the ``core_clk`` arrivals at theirs. Clock
+wires are estimated on M5 while the tree is built.
+
+The project's own sign-off scripts measure as follows. The skew between the clocks is
+taken for each register pair joined by a path between ``core_clk`` and ``ctrl_clk``,
+midway between the setup and hold views, and the worst absolute value at SS and FF
+counts (limit 30 ps). The SLVT share counts standard cells only, without taps, fill,
+decap and macros (limit 35%). Utilisation is standard cells with taps plus macros
+over the core, without fill and decap. The slice's views are written with
+``scan_en`` free and a clock source latency of 0, and "typical" is the platform's TT
+libraries.
 
 Budgets
 -------
