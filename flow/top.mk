@@ -7,8 +7,8 @@ $(ROP_BUILD)/rop_write/stamps/synth: $(TOP_RTL_FILES) $(ROP_ROOT)/constraints/ro
 
 # A stage stamp holds config.mk only up to the heading of the first section that
 # the stage does not read, so that a setting of the clock tree or the final report
-# never redoes the placement. The headings "# Clock tree" and "# final report" in
-# config.mk are therefore part of these rules.
+# never redoes the placement. The headings "# Clock tree", "# global route" and
+# "# final report" in config.mk are therefore part of these rules.
 TOP_CONFIG_MK = $(ROP_ROOT)/flow/rop_write/config.mk
 
 define top_stamp
@@ -28,9 +28,9 @@ $(ROP_BUILD)/rop_write/stamps/place: $(TOP_CONFIG) $(PLACE_HOOKS) rop-flow-force
 
 $(ROP_BUILD)/rop_write/stamps/cts: $(TOP_CONFIG) \
   $(addprefix $(ROP_ROOT)/flow/scripts/,top_cts.tcl top_post_cts.tcl post_cts.tcl) rop-flow-force
-	$(call top_stamp,final report)
+	$(call top_stamp,global route)
 
-$(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) rop-flow-force
+$(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) $(ROP_ROOT)/flow/scripts/top_pre_grt.tcl rop-flow-force
 	$(call top_stamp,final report)
 
 $(ROP_BUILD)/rop_write/stamps/final: $(TOP_CONFIG) $(ROP_ROOT)/flow/scripts/top_final_report.tcl rop-flow-force

@@ -98,3 +98,65 @@ flops a gate), or the enables registered in the RTL. Both are open.
      - 13.1 SS, 3.9 FF
    * - Global route overflow after 10 extra iterations
      - 5,255
+
+Second top run: M6 for the crossing buses
+-----------------------------------------
+
+Run 14 found the cause with short global routes on run 12's tree database, without
+pin access. Over a slice the router counts 4 of the 9 M6 tracks of a 0.57 um gcell as
+free even with no grid and no adjustment, the platform's 25% reserve made that 3, and
+the M6 strap pairs at a 5.4 um pitch left 36 of the 174 gcells across a slice with
+none. About 190 nets cross the middle of each west slice on M6 (the crossbar's buses
+to the east slices) and about 295 each east slice (the west slices' block buses
+after their repeaters).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, on run 12's tree
+     - Overflow in the first pass
+   * - as built
+     - 63,328
+   * - M6 and M7 adjustment 0
+     - 16,855
+   * - and M6 straps at 10.8 um
+     - 10,497
+   * - and M6 straps at 21.6 um
+     - 8,155
+   * - no grid at all
+     - 6,516
+
+The top now sets the M6 and M7 adjustment to 0 just before global routing
+(flow/scripts/top_pre_grt.tcl), since neither layer holds a pin, and runs its M6
+straps at 10.8 um. We kept 10.8 rather than 21.6 um for the IR drop, which is
+estimated, not analysed, at about 0.4% more a rail at an assumed 3 W/mm2. The top was
+then run again from the floorplan, in its own build folder with 6 threads:
+
+.. code-block:: text
+
+   place_repair worst slack -6.24 ps
+   after the tree: setup -88 ps (u_egress1 hold gate enable), TNS -26.8 ns, 7,154 hold buffers
+   skew between the clocks at the crossing registers 8.9 ps SS, 2.5 ps FF
+   pin access 666 s; overflow 3,215 after 5 extra iterations, 203 after 10, 7 after 15, 0 after 19
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 14
+   * - Overflow after 5 / 10 extra iterations
+     - 18,796 / 5,255
+     - 3,215 / 203
+   * - Final overflow
+     - stopped in the 11th iteration
+     - 0 after 19
+   * - Global route time
+     - over 40 minutes, unfinished
+     - 36 minutes
+
+The run was stopped in the repair that follows global routing, so there is no timing
+at global route, detailed route, GDS or IR figure from it. At the fifth iteration
+2,000 of the overflow came from one clock net (``clknet_0_u_l2.g_slice[0].rsp_clk``)
+under a strap pair over slice 3. It cleared by the tenth iteration but needs a look
+in detailed routing.

@@ -79,6 +79,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # inside the slices, where flat timing reads hold a few ps worse, and not here.
 export HOLD_SLACK_MARGIN = 0
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/top_pre_grt.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(ROP_ROOT)/flow/scripts/top_final_report.tcl
 
