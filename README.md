@@ -37,8 +37,8 @@ off. Each figure names the run that made it; runs are recorded in
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff mutants in CI | 6ecbe5e |
 | Cells per slice | about 25,000 | 34,397 synthesized (48 entries) | ORFS synthesis, run 13 | 6ecbe5e |
 | Cells in the top's own logic | about 15,000 | 43,499 synthesized | ORFS synthesis | b9a2de6 |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice +0.3 ps after the tree; top -113 ps after the tree | runs 13 and 12 | 6ecbe5e |
-| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 13.1 / 3.9 ps after the tree, placement parasitics | run 12 | 6ecbe5e |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice +0.3 ps after the tree and -410 ps at global route; top -88 ps after the tree | runs 13 and 14 | 06c3487, 7f984c9 |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 8.9 / 2.5 ps after the tree, placement parasitics | run 14 | 7f984c9 |
 | SLVT share | at most 35% | slice 6.0%, top 1.6% | floorplan check and `scripts/check_vt_share.tcl` | 6ecbe5e |
 | Scan chains | full scan, chains by clock | slice 2 x 3,904 flops; top 7 core chains of 1,524 to 1,525 and one `ctrl_clk` chain of 97, shifted through in simulation | `scripts/scan_shift.sh` at both levels | 6ecbe5e |
 | Withdrawn fakeram_256x128 in any netlist | none | none | `scripts/check_withdrawn.tcl` on both synthesized netlists | 6ecbe5e |
@@ -68,10 +68,19 @@ and the slice's views, with `make signoff` and the project's own sign-off script
 Open, from the first pass of the physical flow (runs/slice_route_first.rst,
 runs/top_route_first.rst):
 
-- The slice has not yet been routed in detail. Its global route needs room at the
-  east end of the lookup macro row.
-- The top's global route overflows over the slices, where M6 is the only horizontal
-  layer left to it and its own M6 power straps take part of it.
+- The slice has not yet been routed in detail. Its global route ends without
+  overflow at a 22% layer reserve (run 13), but detailed routing kept 21,633
+  violations after its first pass, most of them on M2, and had not converged when
+  the run ended.
+- At global route the slice's lookup stage misses setup by 410 ps: the translation
+  SRAM is clocked 235 ps after the stage-4 clock gate that its tag compare enables
+  (runs/slice_route_second.rst).
+- Hold buffers on scan-in pins (about 4,500 in the slice) and clock-gate enables
+  have fixes tried on a copy of the slice's tree (runs/slice_tree_analysis.rst) that
+  are not yet in the flow.
+- The top's global route now ends without overflow (run 14, M6 straps at 10.8 um
+  and no reserve on M6 and M7), but the top has not been routed in detail, and the
+  IR cost of the wider strap pitch is only estimated.
 - Clock-gate enables limit setup at both levels, because the gates are clocked 150
   to 230 ps ahead of their flops.
 - Hold repair at the top ran out of buffers at a 10 ps margin on a 620 ps tree.
