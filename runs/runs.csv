@@ -12,3 +12,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 11,rop_slice,global route (detailed route stopped at 9548 violations),-21.0,-105,10.0,0,17076,9123,slice_route_first.rst
 12,rop_write,global route (stopped with overflow),-113,-27601,0.0,5255,-,-,top_route_first.rst
 14,rop_write,global route (stopped in repair),-88,-26808,0.0,0,-,-,top_route_first.rst
+13,rop_slice,detailed route (stopped in the third pass at 4241 violations),-410.5,-72064,-19.6,0,4673,9006,slice_route_second.rst

@@ -76,3 +76,42 @@ This run was then completed with repair at global routing left out
 (``SKIP_INCREMENTAL_REPAIR=1`` on make's command line, not in the committed
 settings), so that the first pass reaches a routed slice and its sign-off. Its
 setup figures are therefore those of the tree's repair, and they fail.
+
+Detailed routing
+----------------
+
+Global routing without the repair ended with no overflow and 37.0% usage, and
+detailed routing started from it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21633.    (first pass, 34 min)
+   Viol/Layer   M2: eolKeepOut 5625, Recheck 2644, Short 2327, EOL 1170, Metal Spacing 568
+   [INFO DRT-0199]   Number of violations = 4673.     (second pass, 49 min)
+   Viol/Layer   M2: eolKeepOut 1272, EOL 325, Short 264, Recheck 234; M4: eolKeepOut 511
+   Completing 60% with 4241 violations.             (third pass, when the run ended)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 13
+   * - Global route usage / overflow
+     - 28.8% / 0 (25% reserve)
+     - 37.0% / 0 (22% reserve)
+   * - Violations after the first and second passes
+     - 17,076 / stopped at 9,548 (60%)
+     - 21,633 / 4,673
+   * - Hold buffers after the tree
+     - 2,027
+     - about 5,800
+
+The wider gaps between the lookup macros did not lower the first pass's
+violations. Most are M2 spacing and end-of-line rules around the cell pins, and
+this run carries about 3,800 more hold buffers than run 11, so the pin density
+rose. The routing did converge, by 78% in its second pass, but it had not ended
+when the run was stopped, so there is no routed database, GDS, view of the routed
+slice or sign-off verdict from it. The fixes in runs/slice_tree_analysis.rst remove
+most of those buffers and are the next step, together with the lookup stage's
+timing.
