@@ -69,9 +69,9 @@ Open, from the first pass of the physical flow (runs/slice_route_first.rst,
 runs/top_route_first.rst):
 
 - The slice has not yet been routed in detail. Its global route ends without
-  overflow at a 22% layer reserve (run 13), but detailed routing kept 21,633
-  violations after its first pass, most of them on M2, and had not converged when
-  the run ended.
+  overflow at a 22% layer reserve (run 13), and detailed routing went from
+  21,633 violations after its first pass to 4,673 after its second, most of them on
+  M2, but had not ended when the run was stopped.
 - At global route the slice's lookup stage misses setup by 410 ps: the translation
   SRAM is clocked 235 ps after the stage-4 clock gate that its tag compare enables
   (runs/slice_route_second.rst).
