@@ -11,5 +11,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 10,rop_write,place,3.8,0,-10.5,-,-,79932,scan_en_flow_budget.rst
 11,rop_slice,global route (detailed route stopped at 9548 violations),-21.0,-105,10.0,0,17076,9123,slice_route_first.rst
 12,rop_write,global route (stopped with overflow),-113,-27601,0.0,5255,-,-,top_route_first.rst
-14,rop_write,global route (stopped in repair),-88,-26808,0.0,0,-,-,top_route_first.rst
 13,rop_slice,detailed route (stopped in the third pass at 4241 violations),-410.5,-72064,-19.6,0,4673,9006,slice_route_second.rst
+14,rop_write,global route (stopped in repair),-88,-26808,0.0,0,-,-,top_route_first.rst
