@@ -46,10 +46,13 @@ ci-flow:
 ci-xreset: xreset
 
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on the
-# slice and then on the top, and the project's own checks. Each level's verdict goes
-# to build/signoff/levels.txt and each own check's to build/signoff/own_checks.txt.
-# A failed level or check does not stop the later ones, and the target fails at the
-# end if any of them failed.
+# slice and then on the top, and the project's own checks. The slice goes through
+# its clock tree first, and its views from there let the top's flow run beside the
+# slice's routing (8 threads for the slice, 6 for the top). The top's GDS takes the
+# routed slice's, and the top's sign-off reads the routed slice's views. Each
+# level's verdict goes to build/signoff/levels.txt and each own check's to
+# build/signoff/own_checks.txt. A failed level or check does not stop the later
+# ones, and the target fails at the end if any of them failed.
 SIGNOFF_OUT = build/signoff
 LEVELS = $(SIGNOFF_OUT)/levels.txt
 OWN_OUT = $(SIGNOFF_OUT)/own
@@ -59,27 +62,31 @@ TOP_SIGNOFF = $(SIGNOFF_OUT)/rop_write
 SLICE_REPORTS = $(ROP_BUILD)/rop_slice/reports/asap7/rop_slice/base
 TOP_REPORTS = $(ROP_BUILD)/rop_write/reports/asap7/rop_write/base
 FLAT_THREADS ?= 4
+SLICE_CORES = 8
+TOP_CORES = 6
 
 signoff:
 	mkdir -p build
 	rm -f $(LEVELS) $(OWN_CHECKS)
-	$(MAKE) slice-final
-	$(MAKE) slice-views
+	$(MAKE) slice-tree-views NUM_CORES=$(SLICE_CORES)
 	$(MAKE) -j 2 signoff-slice-level signoff-top-final
-	$(MAKE) signoff-level LEVEL=rop_write
+	$(MAKE) top-gds NUM_CORES=$(TOP_CORES)
+	$(MAKE) signoff-level LEVEL=rop_write JOBS=14
 	-$(MAKE) own-checks
 	@cat $(LEVELS) $(OWN_CHECKS)
 	@! grep -qv '^PASS \|^OPEN ' $(LEVELS)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)
 
-# The slice's sign-off runs beside the top's flow, which needs only the slice's views.
-# The top's sign-off reads the slice's verdict, so it waits for both.
+# The slice's routing, views and sign-off run beside the top's flow. The top's
+# sign-off reads the slice's verdict, so it waits for both.
 .PHONY: signoff-slice-level signoff-top-final
 signoff-slice-level:
-	$(MAKE) signoff-level LEVEL=rop_slice
+	$(MAKE) slice-final NUM_CORES=$(SLICE_CORES)
+	$(MAKE) slice-views NUM_CORES=$(SLICE_CORES)
+	$(MAKE) signoff-level LEVEL=rop_slice JOBS=$(SLICE_CORES)
 
 signoff-top-final:
-	$(MAKE) top-final $(TOP_RESULTS)/6_final.gds
+	$(MAKE) top-final NUM_CORES=$(TOP_CORES)
 
 # The level's verdict word (PASS, OPEN, PARTIAL, FAIL, ERROR) leads its line.
 signoff-level:

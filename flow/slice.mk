@@ -1,5 +1,5 @@
 # rop_slice: synthesis to GDS and the views for the top
-.PHONY: slice-synth slice-place slice-abstract slice-final slice-views ci-place
+.PHONY: slice-synth slice-place slice-cts slice-abstract slice-tree-views slice-final slice-views ci-place
 
 SLICE_CONFIG_MK = $(ROP_ROOT)/flow/rop_slice/config.mk
 SLICE_STAMPS = $(ROP_BUILD)/rop_slice/stamps
@@ -79,31 +79,48 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 	$(SLICE_ORFS) do-gds
 
-# Views for the top, one corner a session. slice-views writes them from the routed
-# slice with its extracted parasitics. slice-abstract writes the LEF and Liberty of
-# the placed slice, so that CI and the top can start before the slice is routed.
-# Either leaves its files in $(SLICE_VIEWS), so the newer run wins.
+# Views, one corner a session. slice-views writes the sign-off views from the routed
+# slice with its extracted parasitics, into $(SLICE_VIEWS). The top's flow reads its
+# own copy in $(SLICE_TOP_VIEWS): slice-tree-views fills it from the slice after its
+# clock tree, so that the top's flow can run beside the slice's routing, and
+# slice-abstract from the placed slice, which is enough for CI. A file is copied
+# there only when its content differs, so the top's stages are redone only on new
+# content. The slice's views of the routed slice then serve the top's sign-off and
+# the flat timing.
 SLICE_VIEW_CORNERS = slow typical fast
+SLICE_TOP_VIEWS = $(ROP_BUILD)/rop_slice/views_top
+SLICE_VIEW_FILES = rop_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),rop_slice_$(corner).lib)
 
 define slice_views
-	@mkdir -p $(SLICE_VIEWS)
+	@mkdir -p $(2)
 	$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=views_$(1)_$(corner) ROP_VIEW_STAGE=$(1) ROP_VIEW_CORNER=$(corner) ROP_VIEWS=$(SLICE_VIEWS)
+	  RUN_LOG_NAME_STEM=views_$(1)_$(corner) ROP_VIEW_STAGE=$(1) ROP_VIEW_CORNER=$(corner) ROP_VIEWS=$(2)
 	)
 	touch $@
 endef
 
+define slice_top_views
+	@mkdir -p $(SLICE_TOP_VIEWS)
+	@for file in $(SLICE_VIEW_FILES); do \
+	  cmp -s $(1)/$$file $(SLICE_TOP_VIEWS)/$$file || { cp $(1)/$$file $(SLICE_TOP_VIEWS)/$$file; echo "views_top: $$file from $(1)"; }; \
+	done
+endef
+
 $(SLICE_STAMPS)/views_3_place: $(SLICE_RESULTS)/3_place.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
   $(ROP_ROOT)/constraints/rop_slice.func.sdc
-	$(call slice_views,3_place)
+	$(call slice_views,3_place,$(ROP_BUILD)/rop_slice/views_3_place)
+
+$(SLICE_STAMPS)/views_4_cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
+  $(ROP_ROOT)/constraints/rop_slice.func.sdc
+	$(call slice_views,4_cts,$(ROP_BUILD)/rop_slice/views_4_cts)
 
 $(SLICE_STAMPS)/views_6_final: $(SLICE_RESULTS)/6_final.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
   $(ROP_ROOT)/constraints/rop_slice.func.sdc
-	$(call slice_views,6_final)
+	$(call slice_views,6_final,$(SLICE_VIEWS))
 
-# The top needs one of the two view sets before it can start.
-$(SLICE_VIEWS)/rop_slice.lef:
-	@echo "no slice views yet: run make slice-views (routed) or slice-abstract (placed)"
+# The top needs its copy of the views before it can start.
+$(SLICE_TOP_VIEWS)/rop_slice.lef:
+	@echo "no slice views for the top yet: run make slice-tree-views (clock tree) or slice-abstract (placed)"
 	@exit 1
 
 # targets
@@ -116,9 +133,15 @@ slice-place: $(SLICE_RESULTS)/3_place.odb
 
 slice-final: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
 
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+
 slice-views: $(SLICE_STAMPS)/views_6_final
 
+slice-tree-views: $(SLICE_STAMPS)/views_4_cts
+	$(call slice_top_views,$(ROP_BUILD)/rop_slice/views_4_cts)
+
 slice-abstract: $(SLICE_STAMPS)/views_3_place
+	$(call slice_top_views,$(ROP_BUILD)/rop_slice/views_3_place)
 
 # Slice through global placement for CI. The checks read the placed database and
 # fail on an unconstrained endpoint, a constraint that matches nothing, an illegal

@@ -19,8 +19,11 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# The slice's views that the top's flow reads (its copy, which changes only with
+# new content) count from the floorplan on.
 $(ROP_BUILD)/rop_write/stamps/floorplan: $(TOP_CONFIG) $(FLOORPLAN_HOOKS) \
-  $(addprefix $(ROP_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl) rop-flow-force
+  $(addprefix $(ROP_ROOT)/flow/scripts/,top_macros.tcl top_pins.tcl top_pdn.tcl) \
+  $(addprefix $(SLICE_TOP_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib) rop-flow-force
 	$(call top_stamp,Clock tree)
 
 $(ROP_BUILD)/rop_write/stamps/place: $(TOP_CONFIG) $(PLACE_HOOKS) rop-flow-force
@@ -39,12 +42,12 @@ $(ROP_BUILD)/rop_write/stamps/final: $(TOP_CONFIG) $(ROP_ROOT)/flow/scripts/top_
 # Yosys reads the slice's Liberty only to see it as a black box, so new slice views
 # need no new top netlist. The database keeps the LEF it was made with, though, so
 # it is made again from the same netlist.
-$(TOP_RESULTS)/1_2_yosys.v: $(ROP_BUILD)/rop_write/stamps/synth | $(SLICE_VIEWS)/rop_slice.lef
+$(TOP_RESULTS)/1_2_yosys.v: $(ROP_BUILD)/rop_write/stamps/synth | $(SLICE_TOP_VIEWS)/rop_slice.lef
 	$(TOP_ORFS) do-yosys-canonicalize
 	$(TOP_ORFS) do-yosys
 	tclsh $(ROP_ROOT)/scripts/check_withdrawn.tcl $@
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS)/rop_slice.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_TOP_VIEWS)/rop_slice.lef
 	$(TOP_ORFS) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(ROP_BUILD)/rop_write/stamps/floorplan

@@ -70,6 +70,14 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/slice_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
+# Repair at global route is left out while the lookup stage misses by hundreds of
+# ps: in run 13 it had not converged after 25 minutes at -305 ps
+# (runs/slice_route_second.rst). The routed slice's setup and hold are judged at
+# sign-off, and the misses are listed there.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after its tenth pass, whatever is left: run 13 took 34 and
+# 49 minutes for its first two passes, and sign-off counts what remains.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # final report and views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

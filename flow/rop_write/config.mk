@@ -15,9 +15,11 @@ export ROP_SDC = $(SDC_FILE)
 export ROP_FLOW_SCAN_FREE = 1
 include $(ROP_BUILD)/macros.mk
 
-# the slice, from the views of its placed database
+# The slice, from the flow's copy of its views: those of the slice after its clock
+# tree in make signoff, or of the placed slice in CI. The sign-off reads the views
+# of the routed slice.
 ROP_KIT_LIBS := $(ADDITIONAL_LIBS)
-ROP_SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views
+ROP_SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views_top
 export ADDITIONAL_LEFS += $(ROP_SLICE_VIEWS)/rop_slice.lef
 export ADDITIONAL_LIBS += $(ROP_SLICE_VIEWS)/rop_slice_slow.lib
 
@@ -81,6 +83,11 @@ export HOLD_SLACK_MARGIN = 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/top_pre_grt.tcl
+# Repair at global route is left out: in run 14 it ran on from -88 ps without an
+# end in sight (runs/top_route_first.rst). Sign-off judges the routed top.
+export SKIP_INCREMENTAL_REPAIR = 1
+# detailed routing, at most ten passes, as in the slice
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(ROP_ROOT)/flow/scripts/top_final_report.tcl
