@@ -193,6 +193,17 @@ while {$gap > $step / 2 && $added < 40} {
 puts "top_post_cts: $added buffers delay the ctrl_clk root, [format %.1f $gap] ps left to the middle"
 detailed_placement
 
+# Hold repair after the tree stopped at the resizer's buffer limit (RSZ-0060), with
+# 10,822 buffers in and the worst hold at -35.5 ps, on slice views from the slice's
+# tree. The run goes on with the buffers that are in, and sign-off counts the hold
+# misses that are left.
+rename repair_timing_helper flow_repair_timing_helper
+proc repair_timing_helper {args} {
+  if {[catch {flow_repair_timing_helper {*}$args} message]} {
+    utl::warn FLW 936 "top_post_cts: repair stopped early: $message"
+  }
+}
+
 # SRAM clocks, constraints of the built tree and repair, as at every level
 source [file join [file dirname [info script]] post_cts.tcl]
 
