@@ -32,7 +32,7 @@ $(SLICE_STAMPS)/place: $(SLICE_CONFIG) $(PLACE_HOOKS) rop-flow-force
 $(SLICE_STAMPS)/cts: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,pre_cts.tcl post_cts.tcl) rop-flow-force
 	$(call slice_stamp,routing)
 
-$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl) rop-flow-force
+$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl slice_grt.tcl) rop-flow-force
 	$(call slice_stamp,final report and views)
 
 $(SLICE_STAMPS)/final: $(SLICE_CONFIG) $(SLICE_SCRIPTS)/slice_final_report.tcl rop-flow-force
@@ -63,10 +63,10 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts
 	$(SLICE_ORFS) do-cts
 
-# Routing. Global routing stops on overflow, and its congestion report is printed
-# before the detailed route starts.
+# Routing. The global route is the project's own step (slice_grt.tcl), and its
+# congestion report is printed before the detailed route starts.
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route
-	$(SLICE_ORFS) do-5_1_grt
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/slice_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	grep -A9 'Final congestion report' $(ROP_BUILD)/rop_slice/logs/asap7/rop_slice/base/5_1_grt.log | tail -10
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb

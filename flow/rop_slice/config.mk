@@ -77,7 +77,7 @@ export POST_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # With 40% of M2 held back, the global route ended with an overflow of 10 (M4 9, M5
 # 1) out of 1.6 million resources, which the detailed router can settle, so the
-# global route goes on to it.
+# global route goes on to it (see slice_grt.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Detailed routing stops after its tenth pass, whatever is left: run 13 took 34 and
 # 49 minutes for its first two passes, and sign-off counts what remains.

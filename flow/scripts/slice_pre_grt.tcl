@@ -9,10 +9,3 @@ set_global_routing_layer_adjustment M3 0.22
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 
-# The flow's later incremental routes set -allow_congestion again on every call,
-# so they would stop on the small overflow that the first route leaves to the
-# detailed router. Every call here allows it.
-rename ::global_route ::flow_global_route
-proc ::global_route {args} {
-  ::flow_global_route -allow_congestion {*}$args
-}

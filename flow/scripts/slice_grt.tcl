@@ -1,0 +1,21 @@
+# Global route of the slice
+# This is the flow's global route step without its incremental routes. With repair
+# at global route skipped they change nothing, but each one routes again without
+# -allow_congestion and stops on the overflow that the first route leaves to the
+# detailed router.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source_step_tcl PRE GLOBAL_ROUTE
+
+log_cmd pin_access
+log_cmd global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -global_routing
+report_metrics 5 "global route"
+
+write_guides $::env(RESULTS_DIR)/route.guide
+source_step_tcl POST GLOBAL_ROUTE
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
