@@ -33,7 +33,8 @@ $(ROP_BUILD)/rop_write/stamps/cts: $(TOP_CONFIG) \
   $(addprefix $(ROP_ROOT)/flow/scripts/,top_cts.tcl top_post_cts.tcl post_cts.tcl) rop-flow-force
 	$(call top_stamp,global route)
 
-$(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) $(ROP_ROOT)/flow/scripts/top_pre_grt.tcl rop-flow-force
+$(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) \
+  $(addprefix $(ROP_ROOT)/flow/scripts/,top_pre_grt.tcl top_grt.tcl slice_grt.tcl) rop-flow-force
 	$(call top_stamp,final report)
 
 $(ROP_BUILD)/rop_write/stamps/final: $(TOP_CONFIG) $(ROP_ROOT)/flow/scripts/top_final_report.tcl rop-flow-force
@@ -65,8 +66,14 @@ top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(ROP_BUILD)/rop_write/stamps/cts
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(ROP_BUILD)/rop_write/stamps/route
-	$(TOP_ORFS) do-route
+# The global route is the project's own step, as in the slice, so that a small
+# overflow goes on to the detailed router.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(ROP_BUILD)/rop_write/stamps/route
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	grep -A12 'Final congestion report' $(ROP_BUILD)/rop_write/logs/asap7/rop_write/base/5_1_grt.log | tail -13
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ROP_BUILD)/rop_write/stamps/final
 	$(TOP_ORFS) do-final
