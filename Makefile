@@ -48,7 +48,7 @@ ci-xreset: xreset
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on the
 # slice and then on the top, and the project's own checks. The slice goes through
 # its clock tree first, and its views from there let the top's flow run beside the
-# slice's routing (8 threads for the slice, 6 for the top). The top's GDS takes the
+# slice's routing (8 threads for the slice, 10 for the top). The top's GDS takes the
 # routed slice's, and the top's sign-off reads the routed slice's views. Each
 # level's verdict goes to build/signoff/levels.txt and each own check's to
 # build/signoff/own_checks.txt. A failed level or check does not stop the later
@@ -62,8 +62,10 @@ TOP_SIGNOFF = $(SIGNOFF_OUT)/rop_write
 SLICE_REPORTS = $(ROP_BUILD)/rop_slice/reports/asap7/rop_slice/base
 TOP_REPORTS = $(ROP_BUILD)/rop_write/reports/asap7/rop_write/base
 FLAT_THREADS ?= 4
+# The top's detailed route is the longest step, and it overlaps the slice's only
+# for about an hour, so the top gets 10 threads against the slice's 8.
 SLICE_CORES = 8
-TOP_CORES = 6
+TOP_CORES = 10
 
 signoff:
 	mkdir -p build
