@@ -842,10 +842,10 @@ are black boxes, so it counts the top's own logic only.
      - 40,332
    * - ``rop_slice``, ``COMBINE_ENTRIES`` 48
      - about 25,000
-     - 34,126
+     - 34,397 (run 15)
    * - Top's own logic
      - about 15,000
-     - 43,499 (10,788 flops, 261 clock gates)
+     - 43,555 (10,788 flops, 261 clock gates, run 16)
    * - Total, four slices at 48 entries and the top
      - about 115,000
      - about 180,000
@@ -863,9 +863,8 @@ estimate did not count. The west input skids and check registers hold about
 output registers, and the descriptors 1,680 bits. All of them are needed for the 375 ps and 470 ps
 port budgets and for placing the descriptors beside the logic that reads them, so we
 keep the logic and correct the estimate. The total of about 180,000 cells is well
-over the 115,000 of the requirements. The slice outline is derived from the
-synthesized slice in the run record "Slice outline from the first full synthesis",
-while the die and strip figures below still rest on the first estimate.
+over the 115,000 of the requirements. The slice outline and the die below are
+derived from the first routed slice.
 
 Macro area of a slice, from the kit's abstracts:
 
@@ -897,20 +896,54 @@ Macro area of a slice, from the kit's abstracts:
      - 8
      - 3,248
 
-Slice outline. With a first estimate of about 3,500 um2 of cells and 3,250 um2 of
-macros at 53% utilisation, the slice needs about 12,750 um2, for example 150 x 85 um.
-Utilisation here is standard cells with taps plus macros over the slice's core area,
-measured on the routed slice. The outline is fixed at RTL freeze from that
-measurement. The synthesized slice is larger than this first estimate (see Cells
-above), so the outline now follows the run record named there.
+Slice outline. Utilisation here is standard cells with taps plus macros over the
+slice's core, without fill and decap, measured on the routed slice. The first
+estimate (about 3,500 um2 of cells and 3,250 um2 of macros) gave about 12,750 um2
+of core. The synthesized slice was larger (see Cells above), so the layouts so far
+used an outline derived from the synthesized slice in the run record "Slice
+outline from the first full synthesis", 179.28 x 99.36 um with a core of 178.2 x
+98.28 = 17,513 um2.
 
-Die. Two slices and a 12 um channel make the die 2 x 85 + 12 = 182 um tall. Taking
-the die about twice as wide as tall, 365 um, leaves 365 - (2 x 150 + 12) = 53 um for
-the west and east strips, about 26 um each in the first estimate. At the slice's cell
-density (3,500 um2 for 25,000 cells) the top's 15,000 cells need about 2,100 um2,
-again a first estimate.
-With the two L2 macros (1,404 um2) that is about 3,500 um2 in some 9,650 um2 of
-strips, which leaves room for the crossbar's wiring and the repeaters.
+The outline is fixed at RTL freeze from the first routed slice of the frozen RTL
+(run 15 in runs/runs.csv, record "First sign-off of both levels"). Its routed
+database holds 6,194 um2 of standard cells with taps and 3,248 um2 of macros, 53.9%
+of that core. For 53% the core must be 9,442 / 0.53 = 17,815 um2. We keep the
+slice's height, which sets the rows, the lookup macro column and the M4 grid that
+the top's mirrored copies share, and widen it. The outline stays on a multiple of
+0.432 um in x, with the core 0.54 um inside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Outline (um)
+     - Core (um)
+     - Core area (um2)
+     - Utilisation of run 15's cells
+   * - Layouts up to run 16
+     - 179.28 x 99.36
+     - 178.2 x 98.28
+     - 17,513
+     - 53.9%
+   * - From the freeze on
+     - 182.304 x 99.36
+     - 181.224 x 98.28
+     - 17,811
+     - 53.0%
+
+Die. The die holds the west strip (25.92 um), two slices, the vertical channel
+(10.8 um) and the east strip (32.4 um) from west to east, and two slices, the
+horizontal channel (10.8 um) and a 2.16 um gap at the north and south edges from
+south to north:
+
+- width 25.92 + 2 x 182.304 + 10.8 + 32.4 = 433.728 um
+- height 2.16 + 2 x 99.36 + 10.8 + 2.16 = 213.84 um
+- area 433.728 x 213.84 = 92,748 um2 (0.0927 mm2), 2.03 times as wide as tall
+
+Both channels stay under the 12 um limit. The strips keep their widths from the
+layouts so far, where the top's own cells filled 44% of the strips and channels at
+placement. The layouts up to run 16 use the earlier outline (427.68 x 213.84 um),
+and the next layout uses this one.
 
 Pins. The west edge carries four quad ports of 194 signals, 776 pins on 182 um. The
 east edge carries two write ports of 321 signals and the fill port of 179, 821 pins.
@@ -1044,7 +1077,7 @@ Budgets
      - 240 ps clock to output (estimate from the typical view), 50 ps setup
    * - Cells
      - about 25,000 a slice and 15,000 in the top's own logic (first estimate),
-       34,126 a slice at 48 entries and 43,499 in the top's own logic (ORFS
+       34,397 a slice at 48 entries and 43,555 in the top's own logic (ORFS
        synthesis of each level)
    * - SLVT
      - at most 35% of cells at each level

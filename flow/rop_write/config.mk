@@ -86,10 +86,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/top_pre_grt.tcl
 # Repair at global route is left out: in run 14 it ran on from -88 ps without an
 # end in sight (runs/top_route_first.rst). Sign-off judges the routed top.
 export SKIP_INCREMENTAL_REPAIR = 1
-# After 22 of its 30 extra iterations the global route still had about 150 gcells
-# over by one track, most of them over the slices (capacity 4) and in the
-# horizontal channel, so it goes on to the detailed router with them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Over 30 extra iterations the global route stayed at 145 to 183 gcells over by
+# one track, most of them over the slices (capacity 4) and in the horizontal
+# channel, so it stops after 10 and goes on to the detailed router with them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 # detailed routing, at most ten passes, as in the slice
 export DETAILED_ROUTE_END_ITERATION = 10
 
