@@ -29,7 +29,8 @@ $(SLICE_STAMPS)/floorplan: $(SLICE_CONFIG) $(FLOORPLAN_HOOKS) \
 $(SLICE_STAMPS)/place: $(SLICE_CONFIG) $(PLACE_HOOKS) rop-flow-force
 	$(call slice_stamp,clock tree)
 
-$(SLICE_STAMPS)/cts: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,pre_cts.tcl post_cts.tcl) rop-flow-force
+$(SLICE_STAMPS)/cts: $(SLICE_CONFIG) \
+  $(addprefix $(SLICE_SCRIPTS)/,pre_cts.tcl post_cts.tcl gate_retime.tcl scan_reorder.tcl) rop-flow-force
 	$(call slice_stamp,routing)
 
 $(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl slice_grt.tcl) rop-flow-force
