@@ -150,8 +150,15 @@ module rop_drain
   assign fence_queued = queued;
 
   // checks
+  // From an unknown start the registered reset can read as released before it has
+  // ever been low, so the checks wait until reset has acted once.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (!(slice_in_valid[s] && in_slice[s] == '1));
         assert (in_slice[s] != '0 || !(slice_merge[s] || slice_unmapped[s] || slice_fill_error[s]));
