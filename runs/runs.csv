@@ -13,3 +13,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 12,rop_write,global route (stopped with overflow),-113,-27601,0.0,5255,-,-,top_route_first.rst
 13,rop_slice,detailed route (stopped in the third pass at 4241 violations),-410.5,-72064,-19.6,0,4673,9006,slice_route_second.rst
 14,rop_write,global route (stopped in repair),-88,-26808,0.0,0,-,-,top_route_first.rst
+15,rop_slice,detailed route and sign-off (FAIL),-633.5,-126206,-87.6,10,4,9442,signoff_first.rst
+16,rop_write,detailed route (stopped in its second pass),-53.4,-33567,-35.5,72,41775,-,signoff_first.rst
+17,rop_slice,clock tree (gate retiming and scan reorder),0.03,0,9.4,-,-,9090,slice_tree_fixes.rst

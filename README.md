@@ -10,13 +10,14 @@ hardened partition with 8 SRAM macros placed four times, and `rop_write`, the to
 with the crossbar, the second-level translation cache (2 SRAM macros), the AXI4 fill
 port, the egress and the registers.
 
-![rop_write after placement](runs/pictures/rop_write_place.png)
+![rop_write after global routing](runs/pictures/rop_write_grt.png)
 
-`rop_write` after placement (427.68 x 213.84 um): the four slices in a 2x2 array with
-10.8 um channels, the west strip with the input registers, surface check and
-crossbar, and the east strip with the egress, the fill unit and the two L2 macros.
-[The slice](runs/pictures/rop_slice_place.png) has its four lookup macros in the
-north-west corner and its four combine macros as a 2x2 group east of the centre.
+`rop_write` after global routing (run 16, 427.68 x 213.84 um): the four slices in a
+2x2 array with 10.8 um channels, the west strip with the input registers, surface
+check and crossbar, and the east strip with the egress, the fill unit and the two L2
+macros. [The routed slice](runs/pictures/rop_slice_route.png) (run 15) has its four
+lookup macros in the north-west corner and its four combine macros as a 2x2 group
+east of the centre.
 
 ## Targets and results
 
