@@ -819,9 +819,11 @@ and at the top chains 8 to 14 held 1,524 or 1,525 and chain 15 held 97.
 
 Most hold buffers of the first slice tree sat on scan-in pins between flops behind
 different clock gates, whose branches share no clock path (runs/slice_tree_analysis.rst).
-Ordering each chain by clock leaf once the tree is built cuts them from about 4,100
-to about 50 on a copy of that tree, so the chain order is expected to move to the
-post-tree step.
+In the slice the chains are therefore put in order again once the tree is built,
+by clock leaf with the leaves in tree order. Each chain keeps its ports and its
+flops, and the stitch report is written again for the scan shift simulation. That
+took the hold buffers on scan-in paths from 4,401 to 69 (runs/slice_tree_fixes.rst).
+The top's chains pass through the slices and keep their order.
 
 Sizes and margins
 -----------------
@@ -1038,6 +1040,16 @@ pin with the insertion delay of the slice's view) is then delayed ahead of its g
 or leaf to the latest group's mean, and ``ctrl_clk`` is delayed at its root until its
 crossing registers sit at the middle of the ``core_clk`` arrivals at theirs. Clock
 wires are estimated on M5 while the tree is built.
+
+In the slice, the combine buffer's clock gates are rebuilt after the tree, because
+the tree builder clocks each gate about 90 ps ahead of its flops and its enable
+loses that time. The buffers under a gate are removed, a gate of up to 16 flops
+drives them itself as an ICGx4 SLVT, a larger one drives BUFx12 cells of up to 17
+flops as an ICGx5 SLVT, and BUFx12 cells above the gate bring its flops back to
+their old arrival. The top's flow reads the slice's views written after the
+slice's tree, so it can run beside the slice's routing. Its tree is therefore
+balanced to the slice's latency on placement parasitics, and the top's sign-off
+and the flat timing read the views of the routed slice.
 
 The project's own sign-off scripts measure as follows. The skew between the clocks is
 taken for each register pair joined by a path between ``core_clk`` and ``ctrl_clk``,
