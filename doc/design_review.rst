@@ -107,8 +107,10 @@ top-level testbench on the 48-entry RTL.
      - The register file moves into the core domain. The ``ctrl_clk`` tree is delayed
        at its root to the core tree's insertion at the register file, and the skew
        between the clocks stays within 30 ps at SS and FF.
-     - Flat timing run and its inter-clock skew figure (open: needs the routed
-       levels)
+     - After the top's tree, with placement parasitics, the skew between the clocks
+       at the crossing registers is 41.9 ps at SS and 17.5 ps at FF (run 16), over
+       the limit at SS (open). The flat timing run and its skew figure are open
+       until the top is routed.
    * - R10
      - serious
      - About 1,700 descriptor flops need about 620 um2 at the north end of the
