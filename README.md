@@ -24,9 +24,9 @@ east of the centre.
 The RTL is complete at full size and frozen (see Status). Both levels have been
 through a first full pass of the physical flow. The slice was routed to GDS and
 judged by `signoff run` (run 15), which fails it on setup, hold, slew and clock
-figures. The top was placed and given its clock tree, and its global route was
-still being rerun when the work stopped (run 16), so it has no GDS or sign-off
-verdict yet. Nothing is signed off. Each figure names the run that made it; runs are
+figures. The top was placed, given its clock tree and routed globally, and its
+detailed route was stopped in its second pass (run 16), so it has no GDS or
+sign-off verdict yet. Nothing is signed off. Each figure names the run that made it; runs are
 recorded in [runs/](runs/runs.csv).
 
 | Target | Specification | Measured | Run | Commit |
@@ -46,7 +46,7 @@ recorded in [runs/](runs/runs.csv).
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 53.9% | floorplan check, run 15 | 0e461bc |
 | Die area | | 433.728 x 213.84 um, 92,748 um2, derived for the next layout (doc/plan.rst) | from run 15 | |
 | SLVT share | at most 35% | slice 6.3% routed, top 1.6% | floorplan check and `scripts/check_vt_share.tcl` | 0e461bc, 6ecbe5e |
-| Scan chains | full scan, chains by clock | slice 2 x 3,904 flops; top 7 core chains of 1,524 to 1,525 and one `ctrl_clk` chain of 97, shifted through in simulation | `scripts/scan_shift.sh` at both levels | 6ecbe5e |
+| Scan chains | full scan, chains by clock | slice 2 x 3,904 flops, shifted through in simulation on the routed netlist (run 15); top 7 core chains of 1,524 to 1,525 and one `ctrl_clk` chain of 97, shifted through on the placed netlist | `scripts/scan_shift.sh` | 0e461bc, 6ecbe5e |
 | Withdrawn fakeram_256x128 in any netlist | none | none | `scripts/check_withdrawn.tcl` on both synthesized netlists | 6ecbe5e |
 | Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus) | 6ecbe5e |
 
@@ -57,8 +57,8 @@ hold (-87.6 ps at FF), slew (630 pins at SS), clock slew and port skew, routing 
 DRC (four M5 spacing errors at south-edge pins beside the straps), the gate-level
 simulation (an RTL check that judged before reset, mended since but not yet run
 again) and the record row. The causes and fixes are in runs/signoff_first.rst. The top's flow reached
-detailed routing, and the top has no sign-off verdict, flat timing or IR figure
-yet.
+detailed routing (41,775 violations after its first pass), and the top has no
+sign-off verdict, flat timing or IR figure yet.
 
 Cell counts are over the specification's estimates at both levels, by 38% in a
 slice and almost three times in the top's own logic: the flip-flops of the
