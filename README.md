@@ -36,8 +36,8 @@ recorded in [runs/](runs/runs.csv).
 | Hit quad merged, cycles from the west input register | at most 11 | 8 | testbench `test=latency` | 6ecbe5e |
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | testbench `test=latency` | 6ecbe5e |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | testbench `test=drain` | 6ecbe5e |
-| RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% | signoff coverage in CI | 6ecbe5e |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff mutants in CI | 6ecbe5e |
+| RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% | signoff coverage in CI | 6df26c4 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff mutants in CI | 6df26c4 |
 | Cells per slice | about 25,000 | 34,397 synthesized (48 entries) | ORFS synthesis, run 15 | 0e461bc |
 | Cells in the top's own logic | about 15,000 | 43,555 synthesized | ORFS synthesis, run 16 | 0e461bc |
 | Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -633.5 ps routed (1,146 endpoints); top -53.4 ps after the tree | runs 15 and 16 | 0e461bc |
@@ -55,8 +55,10 @@ FAIL` with 21 checks passed, among them LVS, equivalence, IR drop (0.82% against
 1%), power (55.4 mW), bench, coverage and mutants. It fails setup (-633.5 ps at SS),
 hold (-87.6 ps at FF), slew (630 pins at SS), clock slew and port skew, routing and
 DRC (four M5 spacing errors at south-edge pins beside the straps), the gate-level
-simulation (an RTL check that judged before reset, mended since but not yet run
-again) and the record row. The causes and fixes are in runs/signoff_first.rst. The top's flow reached
+simulation and the record row. The gate-level simulation failed on an RTL check
+that judged before reset had acted. With the check mended (commit 37e302e) it
+passes all 24 runs on the slice's synthesized and routed netlists, run again
+alone. The causes and fixes are in runs/signoff_first.rst. The top's flow reached
 detailed routing (41,775 violations after its first pass), and the top has no
 sign-off verdict, flat timing or IR figure yet.
 
