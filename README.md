@@ -143,9 +143,9 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` a
 `--only lock,design,bench` on `rop_slice`, takes the slice through placement with the
 project's own placement and floorplan checks, writes the placed slice's views, runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist, and
-runs the four-state reset simulation. A clean-clone trial at commit 6ecbe5e passed in
-57 minutes on 15 cores shared with a slice run, most of it in the testbench's
-compilation and the mutants. Other targets:
+runs the four-state reset simulation. A clean-clone trial at commit 6df26c4 passed in
+42 minutes on 15 cores shared with a gate-level simulation, most of it in the
+testbench's compilation and the mutants. Other targets:
 
 | Target | What it does |
 |---|---|
