@@ -944,8 +944,8 @@ south to north:
 
 Both channels stay under the 12 um limit. The strips keep their widths from the
 layouts so far, where the top's own cells filled 44% of the strips and channels at
-placement. The layouts up to run 16 use the earlier outline (427.68 x 213.84 um),
-and the next layout uses this one.
+placement. The layouts up to run 17 use the earlier outline (427.68 x 213.84 um);
+the flow settings and the floorplan check hold this one from run 18 on.
 
 Pins. The west edge carries four quad ports of 194 signals, 776 pins on 182 um. The
 east edge carries two write ports of 321 signals and the fill port of 179, 821 pins.

@@ -27,7 +27,7 @@ proc setting {name} {
 # targets of each level
 set targets {
   rop_slice {
-    outline {179.28 99.36}
+    outline {182.304 99.36}
     top_layer M5
     utilisation {45 62}
     pins {
@@ -37,7 +37,7 @@ set targets {
     }
   }
   rop_write {
-    outline {427.68 213.84}
+    outline {433.728 213.84}
     top_layer M7
     pins {
       west  M4 {quad*}

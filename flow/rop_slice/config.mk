@@ -28,16 +28,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan. With 48 combine entries the floorplan holds 5,369 um2 of cells after
-# the scan swap and taps, and 3,248 um2 of macros (2 x 375 + 702 + 351 + 4 x 361).
-# Placement, the clock tree and repair add about 12% to the cells, so the routed
-# slice needs (6,013 + 3,248) / 0.53 = 17,474 um2 of core for 53%. The outline is
-# a multiple of 0.432 um (site and M5 track) in x and of 2.16 um (row and M4
-# track) in y, so that the top can place mirrored copies on its own rows and
-# tracks: 179.28 x 99.36 um, with the core 0.54 um inside, 178.2 x 98.28 =
-# 17,513 um2 (49% at the floorplan).
-export DIE_AREA = 0 0 179.28 99.36
-export CORE_AREA = 0.54 0.54 178.74 98.82
+# Floorplan. The outline is a multiple of 0.432 um (site and M5 track) in x and of
+# 2.16 um (row and M4 track) in y, so that the top can place mirrored copies on its
+# own rows and tracks, with the core 0.54 um inside. It is derived from the routed
+# slice of the frozen RTL (run 15: 53.9% on a 178.2 x 98.28 um core), widened by
+# 3.024 um (seven M5 pitches) for the specification's 53% (the plan, "Sizes and
+# margins", slice outline): 182.304 x 99.36 um, core 181.224 x 98.28 = 17,811 um2.
+export DIE_AREA = 0 0 182.304 99.36
+export CORE_AREA = 0.54 0.54 181.764 98.82
 export MACRO_PLACEMENT_TCL = $(ROP_ROOT)/flow/scripts/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
@@ -75,6 +73,8 @@ export POST_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 # (runs/slice_route_second.rst). The routed slice's setup and hold are judged at
 # sign-off, and the misses are listed there.
 export SKIP_INCREMENTAL_REPAIR = 1
+# repair_design alone does run at global route, with its parasitics (slice_grt.tcl)
+export ROP_GRT_REPAIR_DESIGN = 1
 # With 40% of M2 held back, the global route ended with an overflow of 10 (M4 9, M5
 # 1) out of 1.6 million resources, which the detailed router can settle, so the
 # global route goes on to it (see slice_grt.tcl).

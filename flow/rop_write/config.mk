@@ -37,7 +37,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ROP_KIT_LIBS) $(ROP_SLICE_VIEWS)/rop_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ROP_KIT_LIBS) $(ROP_SLICE_VIEWS)/rop_slice_fast.lib
 
-# Floorplan. Slices of 179.28 x 99.36 um in a 2x2 array with 10.8 um channels, a
+# Floorplan. Slices of 182.304 x 99.36 um in a 2x2 array with 10.8 um channels, a
 # 25.92 um west strip, a 32.4 um east strip that also holds the two L2 macros
 # (16.72 um wide), and 2.16 um between the slices and the north and south edges.
 # Every slice corner then lies on a multiple of 0.432 um in x and 2.16 um in y,
@@ -46,8 +46,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ROP_KIT_LIBS) $(ROP_SLICE_VIEWS)/
 export ROP_WEST_STRIP = 25.92
 export ROP_CHANNEL = 10.8
 export ROP_EDGE_GAP = 2.16
-export DIE_AREA = 0 0 427.68 213.84
-export CORE_AREA = 1.08 1.08 426.6 212.76
+export DIE_AREA = 0 0 433.728 213.84
+export CORE_AREA = 1.08 1.08 432.648 212.76
 export MACRO_PLACEMENT_TCL = $(ROP_ROOT)/flow/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

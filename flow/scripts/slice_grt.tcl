@@ -13,6 +13,23 @@ log_cmd global_route -congestion_report_file $::global_route_congestion_report {
 
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
+
+# Repair of slew, capacitance and fanout with global-route parasitics. Without it
+# the routed slice broke the slew limit on 630 pins at SS (run 15, sign-off's
+# electrical check), since the last repair_design had run on placement estimates.
+# The moved and new cells are legalised and their nets routed again, with
+# congestion allowed as in the first route.
+if {[info exists ::env(ROP_GRT_REPAIR_DESIGN)] && $::env(ROP_GRT_REPAIR_DESIGN)} {
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  repair_design_helper
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  log_cmd estimate_parasitics -global_routing
+}
 report_metrics 5 "global route"
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -11,7 +11,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
+# The straps end at the core's edge. Extended to the die's edge they ran beside the
+# south edge's M5 pins, and four such pairs broke the M5 spacing rule (run 15,
+# sign-off's routing and drc checks).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
