@@ -509,8 +509,15 @@ module rop_combine
   assign write_half = stage7_half;
 
   // checks
+  // From an unknown start the registered reset can read as released before it has
+  // ever been low, so the checks wait until reset has acted once.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!allocate || candidate_valid[alloc_bank]);
       assert (!(close_now[1] && close_now_entry[0] == close_now_entry[1]));
     end

@@ -127,8 +127,15 @@ module rop_queue_input
   end
 
   // checks
+  // From an unknown start the registered reset can read as released before it has
+  // ever been low, so the checks wait until reset has acted once.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(in_valid && input_valid && queue_full && !take_queue));
     end
   end
