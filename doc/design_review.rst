@@ -108,9 +108,10 @@ top-level testbench on the 48-entry RTL.
        at its root to the core tree's insertion at the register file, and the skew
        between the clocks stays within 30 ps at SS and FF.
      - After the top's tree, with placement parasitics, the skew between the clocks
-       at the crossing registers is 41.9 ps at SS and 17.5 ps at FF (run 16), over
-       the limit at SS (open). The flat timing run and its skew figure are open
-       until the top is routed.
+       at the crossing registers was 41.9 ps at SS and 17.5 ps at FF in run 16, and
+       26.1 and 9.6 ps in run 20. The flat timing run on the routed top of run 20
+       reads 71.4 ps at SS and 53.9 ps at FF, over the limit (open): the root delay
+       is to be set again on the routed top.
    * - R10
      - serious
      - About 1,700 descriptor flops need about 620 um2 at the north end of the

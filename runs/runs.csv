@@ -16,3 +16,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 15,rop_slice,detailed route and sign-off (FAIL),-633.5,-126206,-87.6,10,4,9442,signoff_first.rst
 16,rop_write,detailed route (stopped in its second pass),-53.4,-33567,-35.5,72,41775,-,signoff_first.rst
 17,rop_slice,clock tree (gate retiming and scan reorder),0.03,0,9.4,-,-,9090,slice_tree_fixes.rst
+18,rop_slice,global route with repair_design (run 17's tree; earlier outline),-298.8,-81186,-84.6,10,-,9493,slice_grt_repair.rst
+19,rop_slice,make signoff from a clean checkout: routed and signed (FAIL),-522.9,-62450,-68.3,13,8,9110,full_pass.rst
+20,rop_write,make signoff from a clean checkout: routed and signed (FAIL),-347.9,-37470,-123.7,100,25,82625,full_pass.rst

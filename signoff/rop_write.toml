@@ -2,6 +2,11 @@
 include = "signoff/rop_write.limits.toml"
 design = "designs/rop_write.json"
 
+# ctrl_clk is core_clk divided by two in the clock generator, with each rising edge on
+# a rising edge of core_clk, and both are timed together in one SDC (the plan,
+# "Clocking"): the paths between them are timed, not synchronised.
+related_clocks = [["core_clk", "ctrl_clk"]]
+
 # a build folder other than the main one: -D build=build/NAME
 [vars]
 build = "build"
@@ -10,6 +15,46 @@ build = "build"
 synth = "$build/rop_write/results/asap7/rop_write/base/1_2_yosys.v"
 odb = "$build/rop_write/results/asap7/rop_write/base/6_final.odb"
 gds = "$build/rop_write/results/asap7/rop_write/base/6_final.gds"
+
+# Ports that the interface leaves unused or fixed (the interface, "West quad
+# ports", "Fill port", "North AXI4-Lite port" and "Registers")
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["fill_araddr[0]", "fill_araddr[1]", "fill_araddr[2]", "fill_araddr[3]"]
+reason = "fill reads are single 16-byte beats, 16-byte aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["fill_arid[3]"]
+reason = "fill IDs are 0 to 7 (slice, and residency or tile-table line); IDs 8 to 15 are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers are 32-bit words; the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]"]
+reason = "no register has a field in bits 30 to 28"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_rresp[0]"]
+reason = "OKAY and EXOKAY install and SLVERR and DECERR are errors, so only bit 1 decides"
+
+[[allow]]
+what = "unread_input"
+names = ["quad0_addr[0]", "quad0_addr[1]", "quad0_addr[2]", "quad0_addr[3]",
+         "quad1_addr[0]", "quad1_addr[1]", "quad1_addr[2]", "quad1_addr[3]",
+         "quad2_addr[0]", "quad2_addr[1]", "quad2_addr[2]", "quad2_addr[3]",
+         "quad3_addr[0]", "quad3_addr[1]", "quad3_addr[2]", "quad3_addr[3]"]
+reason = "a quad is 16 bytes at a 16-byte aligned address: bits 3:0 are ignored"
 
 [[mode]]
 name = "func"

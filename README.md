@@ -10,126 +10,132 @@ hardened partition with 8 SRAM macros placed four times, and `rop_write`, the to
 with the crossbar, the second-level translation cache (2 SRAM macros), the AXI4 fill
 port, the egress and the registers.
 
-![rop_write after global routing](runs/pictures/rop_write_grt.png)
+![rop_write routed](runs/pictures/rop_write_route.png)
 
-`rop_write` after global routing (run 16, 427.68 x 213.84 um): the four slices in a
-2x2 array with 10.8 um channels, the west strip with the input registers, surface
-check and crossbar, and the east strip with the egress, the fill unit and the two L2
-macros. [The routed slice](runs/pictures/rop_slice_route.png) (run 15) has its four
-lookup macros in the north-west corner and its four combine macros as a 2x2 group
-east of the centre.
+`rop_write` routed (run 20, 433.728 x 213.84 um, the routing view of the flow's final
+report): the four slices in a 2x2 array with 10.8 um channels, M6 and M7 over them,
+the west strip with the input registers, surface check and crossbar, and the east
+strip with the egress, the fill unit and the two L2 macros. [The routed
+slice](runs/pictures/rop_slice_route.png) (run 19, cell outlines) has its four lookup
+macros in the north-west corner and its four combine macros as a 2x2 group east of
+the centre.
 
 ## Targets and results
 
-The RTL is complete at full size and frozen (see Status). Both levels have been
-through a first full pass of the physical flow. The slice was routed to GDS and
-judged by `signoff run` (run 15), which fails it on setup, hold, slew and clock
-figures. The top was placed, given its clock tree and routed globally, and its
-detailed route was stopped in its second pass (run 16), so it has no GDS or
-sign-off verdict yet. Nothing is signed off. Each figure names the run that made it; runs are
-recorded in [runs/](runs/runs.csv).
+The RTL is complete at full size and frozen (see Status). `make signoff` has run end
+to end on a clean clone of commit f8014fe (runs 19 and 20, 5 h 6 min): both levels
+from synthesis to GDS, `signoff run` on the slice and then the top in both modes at
+SS, TT and FF, and the own checks. Both levels end in `SIGNOFF FAIL`, so nothing is
+signed off; runs/full_pass.rst has what failed and why. Each figure names the run
+that made it; runs are recorded in [runs/](runs/runs.csv).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | testbench `test=workload` | 6ecbe5e |
-| Blocks out per 1000 cycles | 1000 | 1000 | testbench `test=workload` | 6ecbe5e |
-| Hit quad merged, cycles from the west input register | at most 11 | 8 | testbench `test=latency` | 6ecbe5e |
-| Evicted block's last beat at the east port, cycles | at most 9 | 8 | testbench `test=latency` | 6ecbe5e |
-| Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | testbench `test=drain` | 6ecbe5e |
-| RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% | signoff coverage in CI | 6df26c4 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | signoff mutants in CI | 6df26c4 |
-| Cells per slice | about 25,000 | 34,397 synthesized (48 entries) | ORFS synthesis, run 15 | 0e461bc |
-| Cells in the top's own logic | about 15,000 | 43,555 synthesized | ORFS synthesis, run 16 | 0e461bc |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -633.5 ps routed (1,146 endpoints); top -53.4 ps after the tree | runs 15 and 16 | 0e461bc |
-| Worst hold slack | 0 at sign-off | slice -87.6 ps routed (FF); top -35.5 ps after the tree, repair stopped at its buffer limit | runs 15 and 16 | 0e461bc |
-| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 41.9 / 17.5 ps after the tree, placement parasitics | run 16 | 0e461bc |
-| Slice utilisation, routed (cells with taps and macros over the core) | 53% | 53.9% | floorplan check, run 15 | 0e461bc |
-| Die area | | 433.728 x 213.84 um, 92,748 um2, derived for the next layout (doc/plan.rst) | from run 15 | |
-| SLVT share | at most 35% | slice 6.3% routed, top 1.6% | floorplan check and `scripts/check_vt_share.tcl` | 0e461bc, 6ecbe5e |
-| Scan chains | full scan, chains by clock | slice 2 x 3,904 flops, shifted through in simulation on the routed netlist (run 15); top 7 core chains of 1,524 to 1,525 and one `ctrl_clk` chain of 97, shifted through on the placed netlist | `scripts/scan_shift.sh` | 0e461bc, 6ecbe5e |
-| Withdrawn fakeram_256x128 in any netlist | none | none | `scripts/check_withdrawn.tcl` on both synthesized netlists | 6ecbe5e |
-| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus) | 6ecbe5e |
+| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | signoff bench, run 20 | f8014fe |
+| Blocks out per 1000 cycles | 1000 | 1000 | signoff bench, run 20 | f8014fe |
+| Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, run 20 | f8014fe |
+| Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, run 20 | f8014fe |
+| Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 20; testbench `test=drain` | f8014fe, 6ecbe5e |
+| RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% (top's run); 98.2% / 97.0% (slice's run) | signoff coverage, runs 20 and 19 | f8014fe |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (top's draw); 28 of 30 / 19 of 20 (slice's draw) | signoff mutants, runs 20 and 19 | f8014fe |
+| Cells per slice | about 25,000 | 34,389 synthesized (48 entries) | ORFS synthesis, run 19 | f8014fe |
+| Cells in the top's own logic | about 15,000 | 43,555 synthesized; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -522.9 ps (854 endpoints); top -347.9 ps (583 endpoints); flat -518.1 ps | runs 19 and 20, flat timing | f8014fe |
+| Worst hold slack | 0 at sign-off | slice -68.3 ps (FF); top -123.7 ps (FF, 3,048 endpoints); flat -123.7 ps | runs 19 and 20, flat timing | f8014fe |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 71.4 / 53.9 ps routed (26.1 / 9.6 ps after the tree) | flat timing, run 20 | f8014fe |
+| IR drop, static | 1% slice, 2% top | slice 0.89%; top 8.64% | signoff ir, runs 19 and 20 | f8014fe |
+| Power, TT | | slice 56.5 mW; top 264.9 mW with the slices | signoff power, runs 19 and 20 | f8014fe |
+| Slice utilisation, routed (cells with taps and macros over the core) | 53% | 51.6% | floorplan check, run 19 | f8014fe |
+| Die area | | 433.728 x 213.84 um, 92,748 um2 | floorplan check, run 20 | f8014fe |
+| Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
+| SLVT share | at most 35% | slice 6.8%, top 1.6%, routed | `scripts/check_vt_share.tcl`, runs 19 and 20 | f8014fe |
+| Scan chains | full scan, chains by clock | slice 2 chains of 3,904 and 3,905; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; shifted through in simulation on the routed netlists of both levels | `scripts/scan_shift.sh`, runs 19 and 20 | f8014fe |
+| Withdrawn fakeram_256x128 in any netlist | none | none in the 4 synthesized and routed netlists | `scripts/check_withdrawn.tcl`, run 20 | f8014fe |
+| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), run 20 | f8014fe |
 
-The slice's sign-off (run 15, `make signoff` at commit 0e461bc) ends in `SIGNOFF
-FAIL` with 21 checks passed, among them LVS, equivalence, IR drop (0.82% against
-1%), power (55.4 mW), bench, coverage and mutants. It fails setup (-633.5 ps at SS),
-hold (-87.6 ps at FF), slew (630 pins at SS), clock slew and port skew, routing and
-DRC (four M5 spacing errors at south-edge pins beside the straps), the gate-level
-simulation and the record row. The gate-level simulation failed on an RTL check
-that judged before reset had acted. With the check mended (commit 37e302e) it
-passes all 24 runs on the slice's synthesized and routed netlists, run again
-alone. The causes and fixes are in runs/signoff_first.rst. The top's flow reached
-detailed routing (41,775 violations after its first pass), and the top has no
-sign-off verdict, flat timing or IR figure yet.
+The slice (run 19) passes 21 checks, among them equivalence, the RTL comparison,
+gate-level simulation (24 of 24), IR drop, power, DRC, bench, coverage and mutants.
+It fails setup, hold, slew, clock slew and port skew, routing (8 violations) and LVS
+(2 of those are shorts), all listed in `signoff/pending`, and one pending row
+(drc) that had nothing left to list, since the four M5 spacing errors of run 15 are
+gone. The top (run 20) passes 18 checks, among them equivalence, the RTL comparison,
+DRC, power and the bench goals. It fails setup, hold, pulse width, slew, clock slew,
+IR drop (8.64%), routing (25 violations) and LVS (8 shorts), the slice's LEF
+against the tree-stage LEF that the top was routed with, the slice's verdict and
+the record row; these are listed too. Three more top failures were the project's
+own: the gate-level simulation (slice checks that judged before reset, mended in
+71100fe), the structure check (ports that the interface leaves unused or fixed,
+now listed with reasons) and the crossings check (the clocks' fixed phase, now
+declared); runs/full_pass.rst records the partial runs that show them mended.
 
 Cell counts are over the specification's estimates at both levels, by 38% in a
 slice and almost three times in the top's own logic: the flip-flops of the
 pipeline, queues and skids account for most of it, and the mapping settings move
 the count by 4% at most (runs/slice_synth_mapping.rst). The whole unit comes to
-about 181,000 cells against about 115,000.
+167,633 cells at sign-off against about 115,000.
 
-The one surviving mutant (rtl/rop_evict_bank.sv line 167) loads row 1 of a block
-buffer with row 0's data when row 0 lands. Row 1 is always written again before it
-is used, and no test has shown a difference at the ports. Its proof did not finish
-within the sign-off command's limit, so it counts as a survivor.
+Mutants that survive, and have no better test yet: at the top's draw (run 20),
+rtl/rop_evict_bank.sv line 167 loads row 1 of a block buffer with row 0's data when
+row 0 lands; row 1 is always written again before it is used, and no test has shown
+a difference at the ports. At the slice's draw (run 19, as in run 15),
+rtl/rop_evict.sv line 199 (u_evict.order_tail[3] stuck at 0 in the compare with
+order_head_next), rtl/rop_lookup.sv line 138 (u_lookup.u_translation.lru_write stuck
+at 1) and, among the control mutants, rtl/rop_combine_age.sv line 87 (append_valid
+stuck at 1). Both draws pass their bars.
 
 ## Status
 
 The RTL is frozen at commit 37e302e. From here an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. The first pass
-called for one RTL change, in a simulation check of rtl/rop_drain.sv that the
-gate-level simulation showed judging before reset had acted (its commit names the
-report line). It changes no synthesized logic, and the slice's RTL is that of
-b9a2de6, which runs 15 to 17 used. The other misses come from the clock trees
-(gates and SRAMs clocked apart from their flops), from routing without repair, and
-from hold at the top. The one risk left in the RTL is the slice's lookup stage, whose tag compare
-drives the stage-4 clock gate in the cycle after the SRAM read
-(runs/slice_route_second.rst). If the flow cannot close it, registering the compare
-is the change, and it would need that report line.
+report, a review finding or a failing test, named in its commit. Since the freeze
+there has been one, 71100fe, which makes three slice checks wait until reset has
+acted once, as 37e302e did for rop_drain; it names the gate-level simulation report
+line of run 20. Neither changes synthesized logic. The one risk left in the RTL is
+the slice's lookup stage, whose tag compare drives the stage-4 clock gate in the
+cycle after the SRAM read (runs/slice_route_second.rst). If the flow cannot close
+it, registering the compare is the change, and it would need that report line.
 
 The slice outline for 53% and the die that follows from it are derived in
-doc/plan.rst (Sizes and margins) from the routed slice of run 15: slices of
-182.304 x 99.36 um and a die of 433.728 x 213.84 um (92,748 um2). The layouts so far
-use the earlier 179.28 x 99.36 um slice, and the next layout uses the new outline.
+doc/plan.rst (Sizes and margins) from the routed slice of run 15, and the flow
+settings and floorplan check hold them from run 19 on: slices of 182.304 x 99.36 um
+and a die of 433.728 x 213.84 um (92,748 um2). With fewer hold buffers the routed
+slice of run 19 comes to 51.6%.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables of
 both reviews of the plan (doc/design_review.rst), the protocol model checks
 (doc/model_check.rst), the RTL at full size with 48 combine entries, the testbench
 with its reference model, the constraints for both modes at both levels, scan
-insertion and stitching at both levels, and the flow scripts from synthesis to GDS
-and the slice's views, with `make signoff` and the project's own sign-off scripts.
+insertion and stitching at both levels, the flow scripts from synthesis to GDS at
+both levels and the slice's views, and `make signoff` with the project's own
+sign-off scripts, run end to end from a clean checkout.
 
-Open, from the first full pass (runs/signoff_first.rst):
+Open, from the full pass (runs/full_pass.rst):
 
-- The top has not been routed in detail or signed off. Its global route now ends
-  after 10 extra iterations with 72 gcells over, most of them on M6 over the slices
-  and on M4 (run 16), and `make signoff` has therefore not yet run end to end at the
-  top, nor the own checks that need the top (scan shift and flat timing across the
-  levels, the skew between the clocks, the top's floorplan check).
-- The routed slice misses setup by 633.5 ps and slew on 630 pins, because no repair
-  ran with routing parasitics. Repair at global route was skipped after it failed
-  to converge in run 13 (runs/slice_route_second.rst), and that skipped
-  `repair_design` too. The next run needs `repair_design` at global route, or an
-  ECO stage on the routed slice.
-- Hold misses of up to 87.6 ps and clock slews of up to 267 ps come from the routed
-  leaf nets under the clock gates, which the tree builder estimated on M5.
-- The slice's lookup stage still loses 132 ps to the clock tree (stage-4 gate at
-  181 ps against its flops at 313 ps at SS).
-- Four M5 spacing errors remain at south-edge pins that were placed beside an M5
-  strap; pin placement must keep clear of the straps.
-- At the top, hold repair stopped at the resizer's buffer limit (10,822 buffers,
-  -35.5 ps) on a tree of about 860 ps at SS, and the skew between `core_clk` and
-  `ctrl_clk` at the crossing registers is 41.9 ps at SS (limit 30), both after the
-  tree (run 16).
-- The combine gate retiming and the scan reorder of runs/slice_tree_fixes.rst are in
-  the slice's tree stage (run 17: 1,696 hold buffers against 5,816), but have not yet
-  been through routing or sign-off.
+- Setup at SS: the slice's lookup stage (-522.9 ps), whose launch clock crosses a
+  leaf net that the global router took on low metal while the tree was built for M5
+  wires, and which no timing repair after the tree has touched; at the top the paths
+  from the slices' outputs into the west strip (-347.9 ps).
+- Hold: the top's tree repair stopped at the resizer's buffer limit (11,000 buffers),
+  and the top misses hold by up to 123.7 ps at FF on 3,048 endpoints; the slice by
+  68.3 ps.
+- The skew between `core_clk` and `ctrl_clk` at the register file is 71.4 ps at SS
+  once routed (26.1 ps after the tree): the `ctrl_clk` root delay must be set again
+  on the routed top.
+- IR drop at the top is 8.64% against 2%: the top's grid between the bumps and the
+  slices' M5 straps needs more metal.
+- Slew: 136 pins in the slice after repair at global route, 1,146 at the top, which
+  has none; clock slew up to 222.6 ps in the slice and 551.9 ps at one crossbar flop
+  of the top, where the top's routing violations also gather.
+- Routing: 8 violations in the slice (shorts at the residency tag macro's pins) and
+  25 at the top, which are also the LVS shorts.
+- The top is routed with the slice's tree-stage LEF, whose obstructions differ from
+  the routed slice's.
+- Record rows in runs/signoff.csv, written with `--record` once the figures settle.
 - The scan shift simulation reads each chain's number, clock and length from the
   stitch report, so it checks the chains in the netlist for continuity, length and
   inversion, but not that their order matches the report.
-- The die outline for the next layout (doc/plan.rst) is derived but not yet in the
-  flow settings, which still give the 179.28 x 99.36 um slice and the 427.68 x
-  213.84 um die.
+- `set_routing_layers -clock M4-M5` ahead of the slice's global route left the clock
+  nets where they were (runs/slice_grt_repair.rst), so the clock leaves need another
+  way onto M4 and M5.
 
 Misses that a sign-off run has shown are listed in `signoff/pending`.
 
@@ -143,13 +149,12 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` a
 `--only lock,design,bench` on `rop_slice`, takes the slice through placement with the
 project's own placement and floorplan checks, writes the placed slice's views, runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist, and
-runs the four-state reset simulation. A clean-clone trial at commit 6df26c4 passed in
-42 minutes on 15 cores shared with a gate-level simulation, most of it in the
-testbench's compilation and the mutants. Other targets:
+runs the four-state reset simulation. A clean-clone trial at commit f8014fe passed
+in 48 minutes on 15 cores shared with a full `make signoff`. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the slice and then the top, and the own checks; the slice's routing and sign-off run beside the top's flow, which starts from the slice's views after its clock tree (8 and 10 threads); hours |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the slice and then the top, and the own checks; the slice's routing and sign-off run beside the top's flow, which starts from the slice's views after its clock tree (8 and 10 threads); 5 h 6 min at f8014fe |
 | `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
 | `make bench` | lock, design and testbench at both levels |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
