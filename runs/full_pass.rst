@@ -109,8 +109,7 @@ Three of these are the project's own doing, not the layout's:
   in a run from random or all-ones state can read as released before it was ever
   low. Three slice checks enabled by ``reset_n`` alone then judged at time 0, the
   same fault that rop_drain had (runs/signoff_first.rst). Commit 71100fe mends all
-  three (simulation only). ``signoff run --only gatesim`` on run 20's build with the
-  mended RTL is recorded below.
+  three (simulation only).
 - structure: the ports that the interface leaves unused or fixed (the bytes within
   a word of the AXI4-Lite addresses, bits 30 to 28 of its write data, bit 0 of the
   fill response, bits 3:0 of the quad addresses; both AXI4-Lite responses, the low
@@ -120,8 +119,16 @@ Three of these are the project's own doing, not the layout's:
   configuration now declares with ``related_clocks``, so the paths between them are
   left to timing.
 
-``signoff run --only structure,crossings`` on run 20's build with those entries
-passes both (SIGNOFF PARTIAL, 2 passed).
+Two partial runs on run 20's build, from a checkout of 71100fe with those
+entries, show the three mended:
+
+.. code-block:: text
+
+   signoff run signoff/rop_write.toml --only gatesim -D build=<run 20's build>
+   PASS  gatesim      24 of 24 items passed, 1394 s
+   signoff run signoff/rop_write.toml --only structure,crossings -D build=<run 20's build>
+   SIGNOFF PARTIAL rop_write (not signed off): 2 passed
+   note: declared related, and left to timing where the SDC times them together: core_clk, ctrl_clk
 
 The rest are the layout's. The macros check compares the slice's final LEF with
 the tree-stage LEF that the top was placed and routed with, and their obstructions
