@@ -89,7 +89,10 @@ The RTL is frozen at commit 37e302e. From here an RTL change needs a reason from
 report, a review finding or a failing test, named in its commit. Since the freeze
 there has been one, 71100fe, which makes three slice checks wait until reset has
 acted once, as 37e302e did for rop_drain; it names the gate-level simulation report
-line of run 20. Neither changes synthesized logic. The one risk left in the RTL is
+line of run 20. Both are simulation checks: no register of theirs is in a
+synthesized netlist. With 71100fe the slice synthesizes to 34,400 cells against
+34,397 before (the CI trial at c9eec38), so the next layout starts from a slightly
+different netlist. The one risk left in the RTL is
 the slice's lookup stage, whose tag compare drives the stage-4 clock gate in the
 cycle after the SRAM read (runs/slice_route_second.rst). If the flow cannot close
 it, registering the compare is the change, and it would need that report line.
