@@ -152,8 +152,9 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` a
 `--only lock,design,bench` on `rop_slice`, takes the slice through placement with the
 project's own placement and floorplan checks, writes the placed slice's views, runs
 `signoff run --early` on the placed slice and on the top's synthesized netlist, and
-runs the four-state reset simulation. A clean-clone trial at commit f8014fe passed
-in 48 minutes on 15 cores shared with a full `make signoff`. Other targets:
+runs the four-state reset simulation. Clean-clone trials passed at commit f8014fe
+in 48 minutes, on 15 cores shared with a full `make signoff`, and at c9eec38 (with
+the mended checks of 71100fe) in 44 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
