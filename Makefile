@@ -5,7 +5,7 @@ JOBS ?= 8
 CI_OUT = build/signoff/ci
 
 .PHONY: all ci ci-function ci-flow ci-xreset bench model xreset clean
-.PHONY: signoff signoff-level own-checks flat-timing
+.PHONY: signoff signoff-level own-checks flat-timing rebank-paths integration-tables
 
 all: ci
 
@@ -71,7 +71,7 @@ signoff:
 	mkdir -p build
 	rm -f $(LEVELS) $(OWN_CHECKS)
 	$(MAKE) slice-tree-views NUM_CORES=$(SLICE_CORES)
-	$(MAKE) -j 2 signoff-slice-level signoff-top-final
+	$(MAKE) -j 2 signoff-slice-level signoff-top-route
 	$(MAKE) top-gds NUM_CORES=$(TOP_CORES)
 	$(MAKE) signoff-level LEVEL=rop_write JOBS=14
 	-$(MAKE) own-checks
@@ -79,16 +79,17 @@ signoff:
 	@! grep -qv '^PASS \|^OPEN ' $(LEVELS)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)
 
-# The slice's routing, views and sign-off run beside the top's flow. The top's
-# sign-off reads the slice's verdict, so it waits for both.
-.PHONY: signoff-slice-level signoff-top-final
+# The slice's routing, views and sign-off run beside the top's flow up to its
+# detailed route. The top's post-route ECO reads the routed slice's views, and its
+# sign-off the slice's verdict, so both wait for the slice.
+.PHONY: signoff-slice-level signoff-top-route
 signoff-slice-level:
 	$(MAKE) slice-final NUM_CORES=$(SLICE_CORES)
 	$(MAKE) slice-views NUM_CORES=$(SLICE_CORES)
 	$(MAKE) signoff-level LEVEL=rop_slice JOBS=$(SLICE_CORES)
 
-signoff-top-final:
-	$(MAKE) top-final NUM_CORES=$(TOP_CORES)
+signoff-top-route:
+	$(MAKE) top-fill NUM_CORES=$(TOP_CORES)
 
 # The level's verdict word (PASS, OPEN, PARTIAL, FAIL, ERROR) leads its line.
 signoff-level:
@@ -155,6 +156,18 @@ own-checks:
 flat-timing:
 	ROP_FLAT_MODE=func $(FLAT_TIMING)
 	ROP_FLAT_MODE=shift $(FLAT_TIMING)
+
+# read cycle of the combine macros in the routed slice, from its sign-off run
+rebank-paths:
+	ROP_REBANK_SLICE=$(SLICE_SIGNOFF) ROP_REBANK_LIBS_SS="$(call flow_list,WC_NLDM_LIB_FILES)" \
+	  ROP_REBANK_MACRO_LIBS="$(call flow_list,ADDITIONAL_LIBS)" sta -no_splash -exit scripts/rebank_paths.tcl
+
+# pin and macro tables of doc/integration.rst, from the final databases
+integration-tables:
+	for level in rop_write rop_slice; do \
+	  ROP_TABLES_ODB=$(ROP_BUILD)/$$level/results/asap7/$$level/base/6_final.odb ROP_TABLES_OUT=doc/integration_$$level.inc \
+	    openroad -exit -no_splash -threads 1 scripts/integration_tables.tcl || exit 1; \
+	done
 
 clean:
 	rm -rf build/*

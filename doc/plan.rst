@@ -844,7 +844,7 @@ are black boxes, so it counts the top's own logic only.
      - 40,332
    * - ``rop_slice``, ``COMBINE_ENTRIES`` 48
      - about 25,000
-     - 34,397 (run 15)
+     - 34,397 (run 15), 34,400 with the RTL of the first full pass (run 21)
    * - Top's own logic
      - about 15,000
      - 43,555 (10,788 flops, 261 clock gates, run 16)
@@ -865,8 +865,13 @@ estimate did not count. The west input skids and check registers hold about
 output registers, and the descriptors 1,680 bits. All of them are needed for the 375 ps and 470 ps
 port budgets and for placing the descriptors beside the logic that reads them, so we
 keep the logic and correct the estimate. The total of about 180,000 cells is well
-over the 115,000 of the requirements. The slice outline and the die below are
-derived from the first routed slice.
+over the 115,000 of the requirements.
+
+Corrected planned size. The unit is planned from here on at 34,400 cells a slice and
+43,600 in the top's own logic, at 48 combine entries (the lowest setting), about
+181,000 in all. This is a deviation from the estimate of the requirements (about
+25,000 a slice, 15,000 in the top and 115,000 in all), and the README states it as
+one. The slice outline and the die below are derived from the first routed slice.
 
 Macro area of a slice, from the kit's abstracts:
 
@@ -1089,8 +1094,8 @@ Budgets
      - 240 ps clock to output (estimate from the typical view), 50 ps setup
    * - Cells
      - about 25,000 a slice and 15,000 in the top's own logic (first estimate),
-       34,397 a slice at 48 entries and 43,555 in the top's own logic (ORFS
-       synthesis of each level)
+       corrected to 34,400 a slice at 48 entries and 43,600 in the top's own logic
+       (ORFS synthesis of each level), a deviation from the estimate
    * - SLVT
      - at most 35% of cells at each level
    * - Static IR drop

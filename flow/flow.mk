@@ -55,3 +55,4 @@ withdrawn-check: $(SLICE_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v
 
 include $(ROP_ROOT)/flow/slice.mk
 include $(ROP_ROOT)/flow/top.mk
+include $(ROP_ROOT)/flow/handoff.mk

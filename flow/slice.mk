@@ -33,7 +33,7 @@ $(SLICE_STAMPS)/cts: $(SLICE_CONFIG) \
   $(addprefix $(SLICE_SCRIPTS)/,pre_cts.tcl post_cts.tcl gate_retime.tcl scan_reorder.tcl) rop-flow-force
 	$(call slice_stamp,routing)
 
-$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl slice_grt.tcl) rop-flow-force
+$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl slice_grt.tcl clock_arrivals.tcl) rop-flow-force
 	$(call slice_stamp,final report and views)
 
 $(SLICE_STAMPS)/final: $(SLICE_CONFIG) $(SLICE_SCRIPTS)/slice_final_report.tcl rop-flow-force
@@ -70,8 +70,17 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/slice_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	grep -A9 'Final congestion report' $(ROP_BUILD)/rop_slice/logs/asap7/rop_slice/base/5_1_grt.log | tail -10
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
+
+# post-route ECO on the routed database (route_eco.tcl)
+$(SLICE_STAMPS)/eco: $(SLICE_SCRIPTS)/route_eco.tcl rop-flow-force
+	$(call content_stamp,)
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_STAMPS)/eco
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(SLICE_RESULTS)/5_4_eco.odb $@
+	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc
 
 # fill, final report and GDS
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final

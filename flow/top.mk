@@ -1,5 +1,5 @@
 # rop_write: synthesis to GDS, with the slice from its views
-.PHONY: top-synth top-place top-cts top-route top-final top-gds
+.PHONY: top-synth top-place top-cts top-fill top-route top-final top-gds
 
 # top, with the slice as a hardened block from its views
 $(ROP_BUILD)/rop_write/stamps/synth: $(TOP_RTL_FILES) $(ROP_ROOT)/constraints/rop_write.func.sdc $(MACRO_LIST) rop-flow-force
@@ -34,7 +34,7 @@ $(ROP_BUILD)/rop_write/stamps/cts: $(TOP_CONFIG) \
 	$(call top_stamp,global route)
 
 $(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) \
-  $(addprefix $(ROP_ROOT)/flow/scripts/,top_pre_grt.tcl top_grt.tcl slice_grt.tcl) rop-flow-force
+  $(addprefix $(ROP_ROOT)/flow/scripts/,top_pre_grt.tcl top_grt.tcl slice_grt.tcl clock_arrivals.tcl) rop-flow-force
 	$(call top_stamp,final report)
 
 $(ROP_BUILD)/rop_write/stamps/final: $(TOP_CONFIG) $(ROP_ROOT)/flow/scripts/top_final_report.tcl rop-flow-force
@@ -72,8 +72,20 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(ROP_BUILD)/rop_write/stam
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	grep -A12 'Final congestion report' $(ROP_BUILD)/rop_write/logs/asap7/rop_write/base/5_1_grt.log | tail -13
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# Post-route ECO on the routed database (route_eco.tcl, with top_eco.tcl ahead of
+# the repair). It reads the routed slice's views, which sign-off judges, in place of
+# the tree-stage views that the flow ran on.
+$(ROP_BUILD)/rop_write/stamps/eco: $(addprefix $(ROP_ROOT)/flow/scripts/,route_eco.tcl top_eco.tcl) rop-flow-force
+	$(call content_stamp,)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROP_BUILD)/rop_write/stamps/eco $(SLICE_STAMPS)/views_6_final
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ROP_ECO_PRE_TCL=$(ROP_ROOT)/flow/scripts/top_eco.tcl ROP_SLICE_VIEWS=$(SLICE_VIEWS)
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ROP_BUILD)/rop_write/stamps/final
 	$(TOP_ORFS) do-final
@@ -84,6 +96,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.
 	$(TOP_ORFS) do-gds
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
+
+top-fill: $(TOP_RESULTS)/5_3_fillcell.odb
 
 top-route: $(TOP_RESULTS)/5_route.odb
 

@@ -69,3 +69,18 @@ The reset check also failed on its own first version, which began checking the
 AXI4-Lite outputs before the second ``ctrl_clk`` edge of the reset. It now starts
 after the fourth core edge. The protocol models' own failing runs are described in
 doc/model_check.rst.
+
+The hand-off check (``make handoff``, scripts/handoff.tcl) was run on a copy of the
+build of runs 19 and 20 from which tests/cases/handoff_missing_spef.sh had removed
+the top's FF parasitics. It stopped before any view was written:
+
+.. code-block:: text
+
+   handoff: missing .../signoff/rop_write/parasitics/FF.spef
+   handoff: FAIL, 1 problem(s), nothing copied
+   make: *** [flow/handoff.mk:20: handoff-check] Error 1
+
+Given this checkout's constraints, whose functional SDC of the top now leaves out
+the input drivers for abstract views, it also failed with ``rop_write.func.sdc
+differs from the file that rop_write's sign-off run read``, because run 20 read the
+earlier file. A commit name ending in ``-dirty`` failed it too.

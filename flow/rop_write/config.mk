@@ -83,9 +83,13 @@ export HOLD_SLACK_MARGIN = 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/top_pre_grt.tcl
-# Repair at global route is left out: in run 14 it ran on from -88 ps without an
-# end in sight (runs/top_route_first.rst). Sign-off judges the routed top.
+# The flow's own repair at global route is left out (in run 14 it ran on from
+# -88 ps without an end in sight, runs/top_route_first.rst). Our global route step
+# repairs slew and capacitance, then setup and hold, with global-route parasitics:
+# without it the routed top broke the slew limit on 1,146 pins (run 20).
 export SKIP_INCREMENTAL_REPAIR = 1
+export ROP_GRT_REPAIR_DESIGN = 1
+export ROP_GRT_REPAIR_TIMING = 1
 # Over 30 extra iterations the global route stayed at 145 to 183 gcells over by
 # one track, most of them over the slices (capacity 4) and in the horizontal
 # channel, so it stops after 10 and goes on to the detailed router with them.

@@ -7,12 +7,19 @@ utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+
+# clock arrivals of the tree stage, with its estimate of clock wires on M5
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set tree_arrivals [save_clock_arrivals]
 
 log_cmd pin_access
 log_cmd global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 
-set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
+compare_clock_arrivals $tree_arrivals "global route"
 
 # Repair of slew, capacitance and fanout with global-route parasitics. Without it
 # the routed slice broke the slew limit on 630 pins at SS (run 15, sign-off's
@@ -28,6 +35,18 @@ if {[info exists ::env(ROP_GRT_REPAIR_DESIGN)] && $::env(ROP_GRT_REPAIR_DESIGN)}
   log_cmd detailed_placement
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  log_cmd estimate_parasitics -global_routing
+}
+
+# Setup and hold repair with global-route parasitics. The placement estimate had
+# the routed lookup stage 600 ps too fast (run 19), so this is the first repair
+# that sees the wires the detailed router will build.
+if {[info exists ::env(ROP_GRT_REPAIR_TIMING)] && $::env(ROP_GRT_REPAIR_TIMING)} {
+  repair_timing_helper
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   log_cmd estimate_parasitics -global_routing
 }
 report_metrics 5 "global route"

@@ -40,41 +40,94 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name rop_slice_$corner $views/rop_slice_$corner.lib
 
 # abstract and netlist, once
-# Before routing no cell or grid shape lies on M3, so the bloated abstract would
-# leave M3 free over the slice, and the top's router would use it. Each routing
-# layer of the slice that the abstract leaves out gets the obstruction of M1,
-# which the rows cover whole.
-proc complete_obstructions {lef} {
+# The routing layers are obstructed over the whole slice with each pin cut out, so
+# that the abstract is the same before and after the slice is routed and the top is
+# placed and routed on what it will meet. The bloated abstract followed the slice's
+# own shapes, and its tree-stage and routed forms differed. A signal pin's cut
+# reaches 0.1 um past it, room for the top's via enclosure, and it is closed on the
+# inside, so the top's wires reach the pin but go no further. The supply straps are
+# cut exactly, since a margin there would leave a free M5 track beside each one.
+proc carve {box holes} {
+  lassign $box x0 y0 x1 y1
+  set edges [list $y0 $y1]
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    if {$hy0 > $y0 && $hy0 < $y1} { lappend edges $hy0 }
+    if {$hy1 > $y0 && $hy1 < $y1} { lappend edges $hy1 }
+  }
+  set edges [lsort -real -unique $edges]
+  set rects {}
+  for {set band 0} {$band < [llength $edges] - 1} {incr band} {
+    set bottom [lindex $edges $band]
+    set top [lindex $edges [expr {$band + 1}]]
+    set spans {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hy0 < $top && $hy1 > $bottom} { lappend spans [list $hx0 $hx1] }
+    }
+    set x $x0
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span sx0 sx1
+      if {$sx0 > $x} { lappend rects [list $x $bottom [expr {min($sx0, $x1)}] $top] }
+      set x [expr {max($x, $sx1)}]
+    }
+    if {$x < $x1} { lappend rects [list $x $bottom $x1 $top] }
+  }
+  return $rects
+}
+
+proc obstruct_routing_layers {lef} {
+  set routing {M1 M2 M3 M4 M5}
   set in [open $lef]
   set lines [split [read $in] "\n"]
   close $in
-  set start [lsearch -exact [lmap line $lines {string trim $line}] OBS]
-  if {$start < 0} {
-    utl::error FLW 931 "write_abstract: no OBS section in $lef"
-  }
+
+  # macro size and pin shapes
+  set width ""
+  set holes [dict create]
   set layer ""
-  set layers {}
-  set m1 {}
+  set start -1
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [string trim [lindex $lines $index]]
+    if {[regexp {^SIZE (\S+) BY (\S+)} $line -> width height]} continue
+    if {$line eq "OBS"} {
+      set start $index
+      break
+    }
+    if {[regexp {^PIN } $line]} { set margin 0.1 }
+    if {[regexp {^USE (POWER|GROUND)} $line]} { set margin 0 }
+    if {[regexp {^LAYER (\S+)} $line -> layer]} continue
+    if {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> rx0 ry0 rx1 ry1] && $layer in $routing} {
+      dict lappend holes $layer [list [expr {$rx0 - $margin}] [expr {$ry0 - $margin}] \
+        [expr {$rx1 + $margin}] [expr {$ry1 + $margin}]]
+    }
+  }
+  if {$width eq "" || $start < 0} {
+    utl::error FLW 932 "write_abstract: no SIZE or no OBS section in $lef"
+  }
+
+  # other obstructed layers (the threshold implants) cover the whole slice too
+  set kept {}
   for {set index [expr {$start + 1}]} {$index < [llength $lines]} {incr index} {
     set line [string trim [lindex $lines $index]]
     if {$line eq "END"} break
-    if {[regexp {^LAYER (\S+)} $line -> layer]} {
-      lappend layers $layer
-    } elseif {$layer eq "M1"} {
-      lappend m1 [lindex $lines $index]
+    if {[regexp {^LAYER (\S+)} $line -> layer] && $layer ni $routing} {
+      lappend kept "    LAYER $layer ;" [format "      RECT  0.000 0.000 %.3f %.3f ;" $width $height]
     }
   }
-  if {$m1 eq {}} {
-    utl::error FLW 932 "write_abstract: no M1 obstruction in $lef"
-  }
-  set added {}
-  foreach routing {M1 M2 M3 M4 M5} {
-    if {$routing ni $layers} {
-      lappend added "    LAYER $routing ;" {*}$m1
-      utl::info FLW 933 "write_abstract: $routing obstruction added from M1's"
+  set finish $index
+
+  set obstructions {}
+  foreach layer $routing {
+    set layer_holes [expr {[dict exists $holes $layer] ? [dict get $holes $layer] : {}}]
+    set rects [carve [list 0 0 $width $height] $layer_holes]
+    lappend obstructions "    LAYER $layer ;"
+    foreach rect $rects {
+      lappend obstructions [format "      RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
     }
+    utl::info FLW 933 "write_abstract: $layer obstructed in [llength $rects] rectangles around [llength $layer_holes] pin shapes"
   }
-  set lines [linsert $lines $index {*}$added]
+  set lines [lreplace $lines [expr {$start + 1}] [expr {$finish - 1}] {*}$kept {*}$obstructions]
   set out [open $lef w]
   puts -nonewline $out [join $lines "\n"]
   close $out
@@ -82,7 +135,7 @@ proc complete_obstructions {lef} {
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rop_slice.lef
-  complete_obstructions $views/rop_slice.lef
+  obstruct_routing_layers $views/rop_slice.lef
   if {$stage eq "6_final"} {
     set physical {}
     foreach lib [[ord::get_db] getLibs] {

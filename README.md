@@ -166,6 +166,9 @@ the mended checks of 71100fe) in 44 minutes. Other targets:
 | `make slice-abstract`, `make slice-tree-views`, `make slice-views` | the slice's views (LEF, Liberty at SS, TT and FF) from the placed slice or the slice after its tree, for the top's flow, or from the routed slice with its netlist and SPEF, for sign-off |
 | `make top-place`, `make top-final` | the top through placement, or to its final database, with four slices from their views |
 | `make xreset` | the four-state reset simulation in Icarus |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of each mode) in build/handoff, with build/handoff/MANIFEST.csv; it takes them from the sign-off runs in build/signoff and fails if any input is missing or differs from what sign-off read |
+| `make rebank-paths` | the combine SRAMs' read route and bank select paths in the routed slice at SS (doc/rebank.rst) |
+| `make integration-tables` | the pin and macro tables of doc/integration.rst, from the final databases |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, Yosys with its built-in slang front end, Verilator, Icarus Verilog,
@@ -183,6 +186,6 @@ signed off.
 | scripts/ | macro list, netlist and floorplan checks, layout pictures |
 | signoff/ | sign-off configuration and locked limits |
 | model/ | Murphi models of the protocol and the slice pipeline |
-| doc/ | specification, interface, review table, model-check record |
+| doc/ | specification, interface, review table, model-check record, integration notes, memory release and rebank record |
 | runs/ | run table and records |
 | tests/ | four-state reset check and the test inputs of the project's checks |
