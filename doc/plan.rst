@@ -1056,6 +1056,39 @@ slice's tree, so it can run beside the slice's routing. Its tree is therefore
 balanced to the slice's latency on placement parasitics, and the top's sign-off
 and the flat timing read the views of the routed slice.
 
+Insertion delay. Each register pair loses 5% of the launch clock's path and 5% of
+the capture clock's path beyond their common point to the derates, so the longer
+the uncommon part of the tree, the more of the period goes to on-chip variation.
+Between a slice and the top, or between two slices, the common part ends near the
+``core_clk`` port. With the top's register groups at about 850 ps at SS, a path
+there loses about 0.05 x 2 x 850 = 85 ps, 9% of the period. We budget 45 ps, which
+allows about 450 ps of uncommon insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the tree (SS, tree stage)
+     - Budget
+     - Measured
+   * - Slice tree, clock pin to flops (gate, three BUFx12 levels, leaf wire)
+     - 250 ps
+     - about 330 to 390 ps (run 23), with five delay buffers (125 ps) that match
+       the ungated leaves to the gated ones (run 19)
+   * - Top trunk, ``core_clk`` port to the slices' pins
+     - 200 ps
+     - 481 ps (run 20)
+   * - Top register groups
+     - 450 ps
+     - 850 ps (run 24, 343 groups)
+
+The trees of runs 20, 23 and 24 are up to twice the budget. The top's flops follow the
+slices' own insertion, so the slice tree is the first to shorten: its delay
+buffers go away if the gated branches are built to the ungated leaves' depth rather
+than the reverse. This has not been built yet. Note that at global route the
+trees came out later again than their estimates, by up to 135 ps at the top and up
+to 304 ps at the lookup SRAMs of the slice (run 24 and run 23, clock arrivals
+against the tree stage's).
+
 The project's own sign-off scripts measure as follows. The skew between the clocks is
 taken for each register pair joined by a path between ``core_clk`` and ``ctrl_clk``,
 midway between the setup and hold views, and the worst absolute value at SS and FF

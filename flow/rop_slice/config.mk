@@ -68,13 +68,15 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/slice_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
-# Repair at global route is left out while the lookup stage misses by hundreds of
-# ps: in run 13 it had not converged after 25 minutes at -305 ps
-# (runs/slice_route_second.rst). The routed slice's setup and hold are judged at
-# sign-off, and the misses are listed there.
+# The flow's own repair at global route is left out: each of its incremental routes
+# runs without -allow_congestion and stops on the overflow that the first route
+# leaves to the detailed router. Our global route step (slice_grt.tcl) repairs slew
+# and capacitance, then setup and hold, with global-route parasitics, since the
+# placement estimate had the routed lookup stage about 600 ps too fast (run 19).
 export SKIP_INCREMENTAL_REPAIR = 1
-# repair_design alone does run at global route, with its parasitics (slice_grt.tcl)
 export ROP_GRT_REPAIR_DESIGN = 1
+export ROP_GRT_REPAIR_TIMING = 1
+export ROP_GRT_SETUP_MOVES = 1000
 # With 40% of M2 held back, the global route ended with an overflow of 10 (M4 9, M5
 # 1) out of 1.6 million resources, which the detailed router can settle, so the
 # global route goes on to it (see slice_grt.tcl).

@@ -90,6 +90,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/top_pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROP_GRT_REPAIR_DESIGN = 1
 export ROP_GRT_REPAIR_TIMING = 1
+export ROP_GRT_SETUP_MOVES = 1000
 # Over 30 extra iterations the global route stayed at 145 to 183 gcells over by
 # one track, most of them over the slices (capacity 4) and in the horizontal
 # channel, so it stops after 10 and goes on to the detailed router with them.

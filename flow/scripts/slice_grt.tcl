@@ -40,9 +40,16 @@ if {[info exists ::env(ROP_GRT_REPAIR_DESIGN)] && $::env(ROP_GRT_REPAIR_DESIGN)}
 
 # Setup and hold repair with global-route parasitics. The placement estimate had
 # the routed lookup stage 600 ps too fast (run 19), so this is the first repair
-# that sees the wires the detailed router will build.
+# that sees the wires the detailed router will build. Setup repair has a cap on its
+# moves: in run 23 it swung between -384 and -456 ps on the stage-4 clock gate's
+# enable for 550 moves without a gain, and hold repair must still follow.
 if {[info exists ::env(ROP_GRT_REPAIR_TIMING)] && $::env(ROP_GRT_REPAIR_TIMING)} {
-  repair_timing_helper
+  set setup_cap {}
+  if {[env_var_exists_and_non_empty ROP_GRT_SETUP_MOVES]} {
+    set setup_cap [list -max_iterations $::env(ROP_GRT_SETUP_MOVES)]
+  }
+  repair_timing_helper -setup {*}$setup_cap
+  repair_timing_helper -hold
   log_cmd global_route -start_incremental
   log_cmd detailed_placement
   log_cmd global_route -end_incremental -allow_congestion \

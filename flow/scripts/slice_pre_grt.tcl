@@ -9,3 +9,16 @@ set_global_routing_layer_adjustment M3 0.22
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 
+
+# Clock nets without their non-default rule
+# Under the slice's congestion the global router dropped the tree's double-spaced
+# rule from one clock root at a time, each time after another 30 extra iterations
+# (three roots in 40 minutes in run 21), so the rule is taken off before the route.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "slice_pre_grt: non-default rule taken off $ruled nets"
