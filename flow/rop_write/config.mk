@@ -91,6 +91,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ROP_GRT_REPAIR_DESIGN = 1
 export ROP_GRT_REPAIR_TIMING = 1
 export ROP_GRT_SETUP_MOVES = 1000
+# In run 24 repair_design put repeaters on long nets over the slices, and the
+# legaliser, which searches 500 sites and 100 rows by default, found no row for them
+# (DPL-0036). The search now reaches the channels from a slice's centre.
+export ROP_GRT_DPL_ARGS = -max_displacement {120 60}
 # Over 30 extra iterations the global route stayed at 145 to 183 gcells over by
 # one track, most of them over the slices (capacity 4) and in the horizontal
 # channel, so it stops after 10 and goes on to the detailed router with them.

@@ -21,6 +21,13 @@ log_cmd global_route -congestion_report_file $::global_route_congestion_report {
 log_cmd estimate_parasitics -global_routing
 compare_clock_arrivals $tree_arrivals "global route"
 
+# Legalisation of the repair's cells. At the top the long nets run over the slices,
+# where there are no rows, so their repeaters need a wider search (ROP_GRT_DPL_ARGS).
+set dpl_args {}
+if {[env_var_exists_and_non_empty ROP_GRT_DPL_ARGS]} {
+  set dpl_args $::env(ROP_GRT_DPL_ARGS)
+}
+
 # Repair of slew, capacitance and fanout with global-route parasitics. Without it
 # the routed slice broke the slew limit on 630 pins at SS (run 15, sign-off's
 # electrical check), since the last repair_design had run on placement estimates.
@@ -32,7 +39,7 @@ if {[info exists ::env(ROP_GRT_REPAIR_DESIGN)] && $::env(ROP_GRT_REPAIR_DESIGN)}
   }
   repair_design_helper
   log_cmd global_route -start_incremental
-  log_cmd detailed_placement
+  log_cmd detailed_placement {*}$dpl_args
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   log_cmd estimate_parasitics -global_routing
@@ -51,7 +58,7 @@ if {[info exists ::env(ROP_GRT_REPAIR_TIMING)] && $::env(ROP_GRT_REPAIR_TIMING)}
   repair_timing_helper -setup {*}$setup_cap
   repair_timing_helper -hold
   log_cmd global_route -start_incremental
-  log_cmd detailed_placement
+  log_cmd detailed_placement {*}$dpl_args
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   log_cmd estimate_parasitics -global_routing
