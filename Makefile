@@ -24,24 +24,45 @@ xreset:
 model:
 	$(MAKE) -C model model
 
-# Continuous integration: the testbench with its mutants at both levels, the slice
-# through placement with the project's own checks, the early sign-off of every
-# level (the slice on its placed database, the top on its synthesized netlist) and
-# the four-state reset run. The three groups run side by side on 8 + 6 + 1 cores.
+# Continuous integration: the testbench with its mutants and coverage at the top,
+# the slice's testbench, the slice through global placement with the project's own
+# checks, the early sign-off of every level (the slice on its globally placed
+# database, the top on its synthesized netlist) and the four-state reset run. The
+# four groups run side by side, on 6 + 4 + 4 + 1 threads of a 15-core machine.
+CI_FUNCTION_JOBS ?= 6
+CI_SLICE_JOBS ?= 4
+CI_FLOW_CORES ?= 4
+CI_EARLY_JOBS ?= 4
+
+.PHONY: ci-slice-bench ci-slice-early ci-top
 ci:
-	$(MAKE) -j 3 ci-function ci-flow ci-xreset
+	$(MAKE) -j 4 ci-function ci-slice-bench ci-flow ci-xreset
 
 ci-function:
-	$(SIGNOFF) run signoff/rop_write.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/rop_write
-	$(SIGNOFF) run signoff/rop_slice.toml --only lock,design,bench -j 6 --out $(CI_OUT)/rop_slice
+	$(SIGNOFF) run signoff/rop_write.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_JOBS) \
+	  --out $(CI_OUT)/rop_write
+
+ci-slice-bench:
+	$(SIGNOFF) run signoff/rop_slice.toml --only lock,design,bench -j $(CI_SLICE_JOBS) --out $(CI_OUT)/rop_slice
+
+# The top's synthesis reads the slice's Liberty only as a black box, so in CI it
+# takes the views of the slice once its pins are placed, straight from their own
+# folder, and runs beside the slice's global placement. The flow's copy of the
+# views (views_top) is left as it was. The slice's two checks and its early
+# sign-off follow the global placement side by side.
+CI_SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views_3_2_place_iop
 
 ci-flow:
-	$(MAKE) ci-place NUM_CORES=8
-	$(MAKE) slice-place NUM_CORES=8
-	$(SIGNOFF) run signoff/rop_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 8 --out $(CI_OUT)/rop_slice.early
-	$(MAKE) slice-abstract NUM_CORES=8
-	$(MAKE) $(TOP_RESULTS)/1_2_yosys.v NUM_CORES=8
-	$(SIGNOFF) run signoff/rop_write.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 8 --out $(CI_OUT)/rop_write.early
+	$(MAKE) -j 4 ci-check-place ci-check-floorplan ci-slice-early ci-top NUM_CORES=$(CI_FLOW_CORES)
+
+ci-slice-early: ci-place
+	$(SIGNOFF) run signoff/rop_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(CI_EARLY_JOBS) \
+	  --out $(CI_OUT)/rop_slice.early
+
+ci-top: $(SLICE_STAMPS)/views_3_2_place_iop
+	$(MAKE) $(TOP_RESULTS)/1_2_yosys.v SLICE_TOP_VIEWS=$(CI_SLICE_VIEWS) ROP_SLICE_VIEWS=$(CI_SLICE_VIEWS)
+	$(SIGNOFF) run signoff/rop_write.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_EARLY_JOBS) \
+	  --out $(CI_OUT)/rop_write.early
 
 ci-xreset: xreset
 

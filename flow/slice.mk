@@ -50,9 +50,11 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_STAMPS)/f
 	$(SLICE_ORFS) do-floorplan
 
 # placement
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
+$(SLICE_RESULTS)/3_2_place_iop.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io
 	$(SLICE_ORFS) do-3_2_place_iop
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_2_place_iop.odb
 	$(SLICE_ORFS) do-3_3_place_gp
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -93,10 +95,11 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 # slice with its extracted parasitics, into $(SLICE_VIEWS). The top's flow reads its
 # own copy in $(SLICE_TOP_VIEWS): slice-tree-views fills it from the slice after its
 # clock tree, so that the top's flow can run beside the slice's routing, and
-# slice-abstract from the placed slice, which is enough for CI. A file is copied
-# there only when its content differs, so the top's stages are redone only on new
-# content. The slice's views of the routed slice then serve the top's sign-off and
-# the flat timing.
+# slice-abstract from the placed slice. A file is copied there only when its
+# content differs, so the top's stages are redone only on new content. The slice's
+# views of the routed slice then serve the top's sign-off and the flat timing.
+# CI synthesizes the top against the views of the slice once its pins are placed
+# (views_3_2_place_iop), which the top's flow never reads.
 SLICE_VIEW_CORNERS = slow typical fast
 SLICE_TOP_VIEWS = $(ROP_BUILD)/rop_slice/views_top
 SLICE_VIEW_FILES = rop_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),rop_slice_$(corner).lib)
@@ -115,6 +118,10 @@ define slice_top_views
 	  cmp -s $(1)/$$file $(SLICE_TOP_VIEWS)/$$file || { cp $(1)/$$file $(SLICE_TOP_VIEWS)/$$file; echo "views_top: $$file from $(1)"; }; \
 	done
 endef
+
+$(SLICE_STAMPS)/views_3_2_place_iop: $(SLICE_RESULTS)/3_2_place_iop.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
+  $(ROP_ROOT)/constraints/rop_slice.func.sdc
+	$(call slice_views,3_2_place_iop,$(ROP_BUILD)/rop_slice/views_3_2_place_iop)
 
 $(SLICE_STAMPS)/views_3_place: $(SLICE_RESULTS)/3_place.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
   $(ROP_ROOT)/constraints/rop_slice.func.sdc
@@ -153,11 +160,17 @@ slice-tree-views: $(SLICE_STAMPS)/views_4_cts
 slice-abstract: $(SLICE_STAMPS)/views_3_place
 	$(call slice_top_views,$(ROP_BUILD)/rop_slice/views_3_place)
 
-# Slice through global placement for CI. The checks read the placed database and
-# fail on an unconstrained endpoint, a constraint that matches nothing, an illegal
-# macro or an unconnected supply, then hold it to the floorplan and scan targets.
+# Slice through global placement for CI. The checks read the placed database.
+# check_place fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply, and the floorplan check holds the
+# database to the floorplan and scan targets. The two run side by side.
+.PHONY: ci-check-place ci-check-floorplan
 ci-place: $(SLICE_RESULTS)/3_3_place_gp.odb
+
+ci-check-place: ci-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=ci_check_place \
 	  ROP_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
+
+ci-check-floorplan: ci-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=ci_check_floorplan \
 	  ROP_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb

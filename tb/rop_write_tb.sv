@@ -3686,6 +3686,9 @@ module rop_write_tb;
 
   // Test selection
 
+  // Each test runs in a process of its own. Verilator inlines every task into its
+  // caller, and with all tests in this one process the coroutine came to 140,000
+  // lines of C++ that took over ten minutes to compile.
   initial begin
     @(negedge core_clk);
     case (test)
@@ -3700,19 +3703,19 @@ module rop_write_tb;
     endcase
     start_run();
     case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "drain": test_drain();
-      "merge": test_merge();
-      "miss": test_miss();
-      "drops": test_drops();
-      "order": test_order();
-      "fence": test_fence();
-      "core_reset": test_core_reset();
-      "ctrl_reset": test_ctrl_reset();
-      "backpressure": test_backpressure();
-      "alias_illegal": test_alias_illegal();
-      default: single_section(test);
+      "workload": fork test_workload(); join
+      "latency": fork test_latency(); join
+      "drain": fork test_drain(); join
+      "merge": fork test_merge(); join
+      "miss": fork test_miss(); join
+      "drops": fork test_drops(); join
+      "order": fork test_order(); join
+      "fence": fork test_fence(); join
+      "core_reset": fork test_core_reset(); join
+      "ctrl_reset": fork test_ctrl_reset(); join
+      "backpressure": fork test_backpressure(); join
+      "alias_illegal": fork test_alias_illegal(); join
+      default: fork single_section(test); join
     endcase
     finish_run();
   end

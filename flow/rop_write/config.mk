@@ -16,8 +16,9 @@ export ROP_FLOW_SCAN_FREE = 1
 include $(ROP_BUILD)/macros.mk
 
 # The slice, from the flow's copy of its views: those of the slice after its clock
-# tree in make signoff, or of the placed slice in CI. The sign-off reads the views
-# of the routed slice.
+# tree in make signoff, or of the placed slice. For the synthesis alone, CI points
+# ROP_SLICE_VIEWS at the views of the slice with its pins placed. The sign-off reads
+# the views of the routed slice.
 ROP_KIT_LIBS := $(ADDITIONAL_LIBS)
 ROP_SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views_top
 export ADDITIONAL_LEFS += $(ROP_SLICE_VIEWS)/rop_slice.lef

@@ -16,14 +16,14 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # The views are written without drivers, because write_timing_model counts the clock
 # port's driving cell into every arc.
 set ::abstract_view 1
-set ::clock_tree_built [expr {$stage ne "3_place"}]
+set ::clock_tree_built [expr {$stage ni {3_2_place_iop 3_place}}]
 read_sdc $::env(ROP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics
 # The kit's extraction rules have a single corner, so the three SPEF files hold the
 # same extraction. The top reads one a corner all the same.
-if {$stage in {3_place 4_cts}} {
+if {$stage in {3_2_place_iop 3_place 4_cts}} {
   estimate_parasitics -placement
 } else {
   define_process_corner -ext_model_index 0 X

@@ -149,12 +149,15 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` and
-`--only lock,design,bench` on `rop_slice`, takes the slice through placement with the
-project's own placement and floorplan checks, writes the placed slice's views, runs
-`signoff run --early` on the placed slice and on the top's synthesized netlist, and
-runs the four-state reset simulation. Clean-clone trials passed at commit f8014fe
-in 48 minutes, on 15 cores shared with a full `make signoff`, and at c9eec38 (with
-the mended checks of 71100fe) in 44 minutes. Other targets:
+`--only lock,design,bench` on `rop_slice`, takes the slice through global placement
+with the project's own placement and floorplan checks, runs `signoff run --early` on
+the globally placed slice and on the top's synthesized netlist, and runs the
+four-state reset simulation. The four groups run side by side, and the top is
+synthesized beside the slice's global placement. Clean-clone trials took 48 minutes
+at f8014fe and 44 at c9eec38. Once each test had a process of its own, which cut the
+testbench's compile from about 11 minutes to under 2, trials on 96f0861 and 5d0b318
+took 13 and 12 minutes while confined to 6 of the 15 cores (runs/ci_time.rst).
+Other targets:
 
 | Target | What it does |
 |---|---|
