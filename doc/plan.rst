@@ -967,9 +967,9 @@ sit in the west strip beside the surface check, and the table and bitmap bases
 
 Crossing buses. The crossbar's bus to slice 2 (180 wires) crosses slice 0, and slice
 0's block bus (321 wires) crosses slice 2. The south row is the same with slices 1
-and 3. An 85 um slice has about 1,330 M6 tracks at the 64 nm pitch, fewer where the
-top's M6 straps run, so the worst slice gives up about a quarter of them. Each
-crossing is about 150 um of unrepeated M6 (about 50 ps, an estimate) with its
+and 3. A slice has 1,553 M6 tracks at the 64 nm pitch, and the top's straps take
+about 150 of them (section Power grid), so the buses need about a third of the rest.
+Each crossing is about 150 um of unrepeated M6 (about 50 ps, an estimate) with its
 repeaters in the vertical channel.
 
 Floorplan
@@ -1013,8 +1013,64 @@ Power grid
 
 In a slice, M1 and M2 carry the follow-pins and M5 the straps, with M4 to M5
 connections over the M4 supply bars of each SRAM. The slice's supply pins are its M5
-straps. At the top, M8 and M9 carry power, with narrow M6 and M7 straps only where
-they are needed to reach the slices' M5 and the top's own rows.
+straps, 34 of each rail, 0.12 um wide and 5.4 um apart.
+
+At the top, M9 and M8 spread the current from the bumps over the die, and M7 and M6
+take it down to the slices' M5 straps and to the M5 straps of the top's own rows.
+M8 and M9 carry nothing else and can be wide and dense, while the M6 straps stay
+narrow and sparse because M6 carries the crossing buses. The grid is placed by
+query from the slices' positions and their LEF pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Spacing in a pair (um)
+     - Pitch (um)
+     - Placement
+   * - M9
+     - 2.0
+     - 0.4
+     - 10.8
+     - VDD straps over x = 5.08 um and VSS straps over x = 24.68 um, so that every
+       assumed bump column lands on a strap of its own rail
+   * - M8
+     - 2.0
+     - 0.4
+     - 5.5
+     - one pair centred on the horizontal channel, which puts a pair within 0.07 um
+       of the middle of both slice rows
+   * - M7 over a slice
+     - 0.544
+     - 0.072
+     - 5.4
+     - each pair centred over one of the slice's M5 strap pairs, 0.21 um from each
+       strap
+   * - M7 elsewhere
+     - 0.544
+     - 0.224
+     - 10.8
+     - one pair centred in the vertical channel
+   * - M6
+     - 0.288
+     - 0.072
+     - 10.8
+     - pairs set 5.4 um off the south row's middle, and two more pairs across every
+       slice row's middle (0.18 and 0.54 um from it)
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - top's rows only, cut over the slices
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - follow-pins
+
+The V6 cuts are placed at a pitch of 0.34 by 0.08 um and the V8 cuts at 0.114 um,
+because pdngen's own arrays break the kit's cut spacing there.
 
 The static IR drop limit of 3% a rail is shared between the levels because their drops
 add. A slice is allowed 1% and the top 2%. Each SRAM is taken at 2.5 mW, 20 mW for the
@@ -1022,9 +1078,145 @@ eight macros of a slice. The top's grid carries the current of all 34 macros, 85
 
 A slice is fed over its M5 straps. The top's drop is judged from bumps on the M9
 straps, because a grid fed over all of its top straps shows almost no drop. No bump
-map is given, so we assume VDD and VSS bumps alternating along every M9 strap (21.6 um
-pitch) in rows 50 um apart, which gives each rail a bump about every 43 by 50 um. A
+map is given, so we assume VDD and VSS bump columns alternating every 21.6 um along
+x, in rows 50 um apart, which gives each rail a bump about every 43 by 50 um. A
 16 um pad feeds its strap at three points 6 um apart.
+
+Sizing the top grid
+~~~~~~~~~~~~~~~~~~~
+
+The currents come from sign-off's power run on the routed top of run 20 (TT, 0.7 V).
+A slice takes 56.5 mW, so it draws 80.7 mA from each rail. Each L2 macro takes
+5.5 mW with its SRAM allowance and the top's own cells 27.9 mW, so the top's grid
+carries 378 mA a rail in all. The limit of 2% is 14 mV.
+
+The static solver draws a hardened block's current at the middle of each of its
+supply pins, and ties these points together inside the block. For a slice, that
+means 34 points a rail on the slice's middle row, about 2.4 mA each. Sign-off judges
+the top this way, so the top grid must deliver every slice's current at its middle
+row. In run 20 the nearest M6 pairs crossed the south slices 4.1 and 6.7 um from it.
+At 0.463 ohm a square, an M5 strap has 3.86 ohm per um, so each strap had 9.8 ohm
+of M5 in front of it, and the M5 alone cost about 23 mV.
+
+We found the drop of each segment by feeding the net over every strap of one layer
+in turn. The difference between two such runs is the drop in the layer above and
+its vias. The estimate uses OpenROAD's analyze_power_grid with sign-off's sheet and
+cut resistances, instance power and bump points, and gives exactly sign-off's 8.64%
+and 8.02% on the routed top of run 20. The new grid was built by pdngen on a copy of
+that database. The figures are for ``u_slice3``, the worst slice in run 20, in mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Run 20, VDD
+     - Run 20, VSS
+     - New, VDD
+     - New, VSS
+   * - M9 from the bump points
+     - 14.2
+     - 11.2
+     - 5.1
+     - 5.4
+   * - V8 and M8
+     - 0.4
+     - 0.2
+     - 0.3
+     - 0.5
+   * - V7 and M7 over the slice
+     - 8.1
+     - 6.9
+     - 0.4
+     - 0.5
+   * - V6 and M6 over the slice
+     - 13.6
+     - 14.2
+     - 1.7
+     - 1.8
+   * - V5 and the slice's M5 to the middle row
+     - 24.2
+     - 23.3
+     - 1.4
+     - 1.4
+   * - ``u_slice3`` from the bumps
+     - 60.5 (8.64%)
+     - 55.8 (7.97%)
+     - 8.9 (1.27%)
+     - 9.7 (1.39%)
+   * - Worst instance on the die
+     - 60.5 (8.64%), ``u_slice3``
+     - 56.1 (8.02%), ``u_slice1``
+     - 12.1 (1.72%), L2 macro ``u_line_high``
+     - 11.2 (1.59%), a clock buffer in the vertical channel
+
+Sign-off's own ir check on the same database read 1.65% on VDD (11.5 mV at the L2
+macro ``u_line_high``) and 1.51% on VSS (10.6 mV at the same clock buffer), with the
+slices at 1.30% and 1.34%.
+
+Each segment was sized as follows.
+
+- The two extra M6 pairs on a slice's middle row put a crossing of each rail 0.18 um
+  and another 0.54 um from every pin's middle. That is 0.7 and 2.1 ohm of M5, against
+  15.9 and 25.8 ohm in run 20.
+- The M7 pairs over the slices follow the slice's M5 pairs at 5.4 um, so a strap's
+  current climbs to M7 through a via stack and runs only 0.21 um along M6. On each
+  rail the two middle M6 straps cross 34 M7 straps, 68 crossings of 6 V6 cuts each
+  (1.37 ohm), about 0.02 ohm together, or 1.6 mV at 80.7 mA. Run 20 had one M7 pair
+  every 21.6 um, which made the current run up to 10.8 um along 0.288 um of M6.
+- An M8 pair crosses each middle row within 1.3 um, so M7 carries the current only
+  that far. In run 20 the nearest M8 of a rail was 3.6 to 7.7 um away.
+- From the bumps to the middle rows the current runs 14 um and 24 um in y and up to
+  22 um in x. M9 at 2.0 um every 10.8 um gives each rail 19% of the layer in y
+  (2.2 ohm a square), and M8 at 2.0 um every 5.5 um gives it 36% in x (1.1 ohm a
+  square), against 7.4% on both in run 20. The east strip has no VDD bump of its
+  own (the last VDD column is at x = 393.88 um), and its VDD comes in along M8, so
+  the M8 density sets the drop at the L2 macros.
+
+Neither level's analysis sees the drop along a slice's M5 straps between the top's
+M6 crossings, because the slice is fed over its whole straps and the top draws the
+slice's current at their middles. A strap carries about 24 uA per um, so with M6
+pairs every 10.8 um the drop midway between two crossings is about 1.4 mV
+(24 uA/um x 3.86 ohm/um x 10.8 um x 10.8 um / 8). This is why the M6 pitch over the
+slices is not widened.
+
+In earlier variants (run record "Top power grid sized from the drop of each
+segment"), M8 at 11 um left the L2 macros at 2.50%, and M9 at 5.4 um as well as M8
+at 5.5 um gave 1.64% on VDD and 1.44% on VSS. We keep M9 at 10.8 um, which
+leaves about 0.3% of margin on VDD.
+
+The straps leave the crossing buses room on M6. A slice is 99.36 um tall, so it has
+1,553 M6 tracks at 64 nm. A track is lost where a 32 nm wire would come within 72 nm
+of a strap. The counts below are over a slice's vertical middle line for M6 and its
+middle row for M7, taken from run 20's routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over a slice
+     - Tracks
+     - Taken by run 20's straps
+     - Taken by the new straps
+     - Nets of run 20 crossing the slice's middle
+   * - M6
+     - 1,553
+     - 119 to 121
+     - 140 to 151
+     - 156 to 215
+   * - M7
+     - 2,849
+     - 176 to 194
+     - 709 to 710
+     - 68 to 343
+
+The design review checked about 500 crossing wires against about 1,090 usable M6
+tracks over a slice. With the new straps a slice keeps 1,402 M6 tracks, or about
+1,050 with the platform's reserve of a quarter, which the top sets to zero on M6 and
+M7 at global route. M7 gives up a quarter of its tracks over the slices and keeps more
+than 2,100, six times the 343 nets that crossed the busiest slice in run 20.
+
+A global route of run 20's database after the clock tree, with the grid replaced
+and the flow's own settings, confirms this. It ended with 71 gcells over capacity
+(M6 26, M4 19, M5 10), against 100 (M6 57) for run 20's grid.
 
 Clock structure
 ---------------

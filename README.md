@@ -123,8 +123,10 @@ Open, from the full pass (runs/full_pass.rst):
 - The skew between `core_clk` and `ctrl_clk` at the register file is 71.4 ps at SS
   once routed (26.1 ps after the tree): the `ctrl_clk` root delay must be set again
   on the routed top.
-- IR drop at the top is 8.64% against 2%: the top's grid between the bumps and the
-  slices' M5 straps needs more metal.
+- IR drop at the top is 8.64% against 2% in run 20. The top's grid has been rebuilt
+  for it (the plan, "Power grid"). With the new grid on run 20's routed top,
+  sign-off's ir check reads 1.65% on VDD and 1.51% on VSS, but no layout has been
+  routed with it yet.
 - Slew: 136 pins in the slice after repair at global route, 1,146 at the top, which
   has none; clock slew up to 222.6 ps in the slice and 551.9 ps at one crossbar flop
   of the top, where the top's routing violations also gather.
