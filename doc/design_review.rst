@@ -121,9 +121,11 @@ top-level testbench on the 48-entry RTL.
      - The range fields sit in the west strip beside the surface check and the table
        bases in the east strip beside the fill unit. Only the AXI4-Lite slave, the
        counters and the drain controller stay at the head of the channel.
-     - Placement of ``rop_write`` (runs/top_place_rtl2.rst). The floorplan check in
-       CI holds the strips and channels but not yet the descriptor groups to their
-       strips (open).
+     - Placement of ``rop_write`` (runs/top_place_rtl2.rst). The floorplan check
+       holds every range flop to the west strip and every base flop to the east
+       strip. On the routed top of run 20 it finds 861 of the 912 range flops and all
+       768 base flops in the channels, because the placement has no region for them
+       (open).
    * - R11
      - moderate
      - With the buffer full when a fence starts, each quad past the crossbar can open

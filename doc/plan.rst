@@ -825,6 +825,11 @@ flops, and the stitch report is written again for the scan shift simulation. Tha
 took the hold buffers on scan-in paths from 4,401 to 69 (runs/slice_tree_fixes.rst).
 The top's chains pass through the slices and keep their order.
 
+The stitch report lists the flops of every chain in shift order. Before it simulates,
+the scan shift check traces each chain in the routed netlist from ``scan_in`` to
+``scan_out``, through the slice copies for top chains 0 to 7, and fails at the first
+flop that is not where the report puts it.
+
 Sizes and margins
 -----------------
 
@@ -963,7 +968,8 @@ Descriptors. The 16 descriptors need 16 x (56 range + 24 table base + 24 bitmap 
 that they do not fit at the north end of the vertical channel, which also holds
 repeaters and the clock trunk. The range fields and valid bits (912 flops) therefore
 sit in the west strip beside the surface check, and the table and bitmap bases
-(768 flops) in the east strip beside the fill unit.
+(768 flops) in the east strip beside the fill unit. The floorplan check fails the top
+when any of these flops lies outside its strip.
 
 Crossing buses. The crossbar's bus to slice 2 (180 wires) crosses slice 0, and slice
 0's block bus (321 wires) crosses slice 2. The south row is the same with slices 1

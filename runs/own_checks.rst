@@ -84,3 +84,112 @@ Given this checkout's constraints, whose functional SDC of the top now leaves ou
 the input drivers for abstract views, it also failed with ``rop_write.func.sdc
 differs from the file that rop_write's sign-off run read``, because run 20 read the
 earlier file. A commit name ending in ``-dirty`` failed it too.
+
+Scan order and descriptor strips
+--------------------------------
+
+The scan shift check now traces every chain in the netlist before it simulates. It
+starts at ``scan_in[n]``, follows each flop's QN to the next SI through buffers,
+inverters and lockup latches, enters a slice copy at its ``scan_in`` pin and leaves it
+at the matching ``scan_out`` pin, and must end on ``scan_out[n]``. The flops that it
+passes are compared one by one with the order in the stitch report, and the first
+difference stops the check. The stitch and the slice's reorder now list that order in
+scan_stitch.rpt below the chain lines, and a report without it fails the check. The
+reports of runs 19 and 20 were written before that, so they fail as they are. For the
+runs below we wrote the slice's report again with the new scan_reorder.tcl on run 19's
+4_1_cts.odb (it keeps the order it finds, 830 links between clock leaves before and
+after), and read the top's order from run 20's 3_1_place_gp_skip_io.odb, which the
+flow writes right after stitching, with a short Tcl trace through buffers. The new
+scan_stitch.tcl was also run on the 2_floorplan.odb of both levels (runs 19 and 20),
+and the check passed on the netlists and reports that it wrote, the top's with the
+routed slice.
+
+On the routed netlists of runs 19 and 20 every chain is in the order of its report,
+with no inverter or lockup latch on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Buffers on a chain
+     - Netlists read and traced
+     - Simulation
+   * - ``rop_slice``
+     - 2
+     - 3,905 and 3,904
+     - 58 and 78
+     - 0.9 s
+     - 70 s, 192 bits
+   * - ``rop_write``
+     - 8 through the slices, 7 ``core_clk``, 1 ``ctrl_clk``
+     - 3,905 or 3,904, 1,527 or 1,528, 97
+     - 61 to 82, 471 to 887, 7
+     - 2.2 s
+     - 398 s, 1,536 bits
+
+The buffers include the port buffers and the hold buffers on scan paths. The check
+was then run on bad copies of the routed slice's netlist and report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Simulation alone (c6a681a)
+     - Now
+   * - tests/cases/scan_swap_names.sed, two flops trade names and so places on chain 1
+     - ``scan_shift: rop_slice PASS``
+     - ``scan_shift: FAIL, chain 1, flop 173 of 3904: _58535_ in the netlist, _58534_ in
+       the report`` (exit 1)
+   * - tests/cases/scan_swap_flops.sed, the SI pins of the same two flops swapped,
+       which cuts 63 flops out of chain 1 into a loop
+     - ``scan_shift: FAIL``, 58 of 192 bits wrong
+     - the same line as above (exit 1)
+   * - tests/cases/scan_cut_chain.sed
+     -
+     - ``scan_shift: FAIL, chain 1: u_evict.g_bank[1].u_bank.queue[3][4]$_DFFE_PP_/QN
+       feeds no scan input after 172 flops`` (exit 1)
+   * - tests/cases/scan_short_chain.sed, on the report with its order
+     -
+     - ``scan_shift: FAIL, .../slice_short.rpt: chain 0 lists 3905 flops from
+       u_queue.input_valid$_SDFF_PN0_ to u_evict.g_slot[2].slot[291]$_DFF_P_, its chain
+       line 390 from`` the same two flops (exit 1)
+
+With the swapped slice netlist in the top's run the check stops on the slice first
+(``63 scan flops of rop_slice on no chain``).
+
+The floorplan check of the top now finds the flops of the range table and the base
+table by instance name (``u_range_table``, ``u_base_table``) and fails on any that is
+not wholly inside its strip, or on a count other than 912 and 768. The west strip
+runs from the core's west edge to ``ROP_WEST_STRIP`` (x 1.08 to 25.92 um). The east
+strip starts at the east slices' east edge, which follows from ``ROP_WEST_STRIP``,
+``ROP_CHANNEL`` and the slice's width as in top_macros.tcl, and ends at the core's
+east edge (x 401.33 to 432.65 um). On a copy of run 20's 6_final.odb, run as
+own-checks runs ``floorplan_top``, it fails in about 30 s:
+
+.. code-block:: text
+
+   FAIL: 861 of 912 u_range_table flops outside the west strip (x 1.08 to 25.92 um): 663 in the horizontal channel, 198 in the vertical channel
+   FAIL: 768 of 768 u_base_table flops outside the east strip (x 401.33 to 432.65 um): 403 in the vertical channel, 365 in the horizontal channel
+   check_floorplan: FAIL, 6 finding(s)
+
+Every other rule of the check passes on that database. The top's placement has no
+region or guide for either table, so nothing holds them to the strips, and 256 base
+flops sit in the north half of the vertical channel, where finding R10 of the design
+review found no room for them. The miss is listed in signoff/pending until the
+placement keeps the tables in their strips.
+
+tests/cases/top_range_in_channel.tcl packs every range and base flop into its strip
+and then moves one range flop to the north end of the vertical channel. On that copy
+the strip rule fails on that flop alone and passes the base table:
+
+.. code-block:: text
+
+   FAIL: u_range_table.g_surface\[0\].g_byte\[0\].first_value\[0\]$_DFF_P_ at 212.95, 211.68 um is in the vertical channel
+   FAIL: 1 of 912 u_range_table flops outside the west strip (x 1.08 to 25.92 um): 1 in the vertical channel
+   pass: 768 u_base_table flops in the east strip (x 401.33 to 432.65 um)
+
+The check was not run on a placed top that keeps the tables in their strips, since
+none exists yet. The new stitch and reorder have not yet run inside the flow, and the
+stitch reports of a build get the order only from its next placement and tree.

@@ -45,6 +45,10 @@ set targets {
       north M5 {csr_* core_clk ctrl_clk core_rst_n ctrl_rst_n}
       south M5 {perf_* scan_*}
     }
+    tables {
+      u_range_table {west 912}
+      u_base_table {east 768}
+    }
   }
 }
 
@@ -279,6 +283,54 @@ if {$design eq "rop_write"} {
         fail "L2 macro [$inst getName] is not in the east strip"
       }
       expect_orient $inst R0
+    }
+  }
+
+  # descriptor tables in their strips, as top_macros.tcl places the slices
+  set slice_master [[ord::get_db] findMaster rop_slice]
+  set west_x [setting ROP_WEST_STRIP]
+  set channel_low [expr {$west_x + [um [$slice_master getWidth]]}]
+  set channel_high [expr {$channel_low + [setting ROP_CHANNEL]}]
+  set east_x [expr {$channel_high + [um [$slice_master getWidth]]}]
+  set row_gap_low [expr {[setting ROP_EDGE_GAP] + [um [$slice_master getHeight]]}]
+  set row_gap_high [expr {$row_gap_low + [setting ROP_CHANNEL]}]
+  set strips [dict create west [list $core_llx $west_x] east [list $east_x $core_urx]]
+  dict for {prefix table} [dict get $target tables] {
+    lassign $table strip planned
+    lassign [dict get $strips $strip] low high
+    set flops 0
+    set places {}
+    foreach inst [$block getInsts] {
+      if {![string match "$prefix.*" [$inst getName]] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+      incr flops
+      lassign [box_um [$inst getBBox]] llx lly urx ury
+      if {$llx >= $low - 0.001 && $urx <= $high + 0.001} {
+        set place "its strip"
+      } elseif {$llx >= $channel_low - 0.001 && $urx <= $channel_high + 0.001} {
+        set place "the vertical channel"
+      } elseif {$urx <= $west_x + 0.001 || $llx >= $east_x - 0.001} {
+        set place "the other strip"
+      } elseif {($lly + $ury) / 2 > $row_gap_low && ($lly + $ury) / 2 < $row_gap_high} {
+        set place "the horizontal channel"
+      } else {
+        set place "an edge gap"
+      }
+      dict incr places $place
+      if {$place ne "its strip" && [dict get $places $place] == 1} {
+        fail [format "%s at %.2f, %.2f um is in %s" [$inst getName] $llx $lly $place]
+      }
+    }
+    set inside [expr {[dict exists $places "its strip"] ? [dict get $places "its strip"] : 0}]
+    set strip_text [format "the %s strip (x %.2f to %.2f um)" $strip $low $high]
+    if {$flops != $planned} {
+      fail "found $flops $prefix flops, planned $planned"
+    } elseif {$inside != $flops} {
+      set outside [lmap place [dict keys $places] {
+        expr {$place eq "its strip" ? [continue] : "[dict get $places $place] in $place"}
+      }]
+      fail "[expr {$flops - $inside}] of $flops $prefix flops outside $strip_text: [join $outside {, }]"
+    } else {
+      pass "$flops $prefix flops in $strip_text"
     }
   }
 }

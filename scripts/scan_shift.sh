@@ -70,10 +70,14 @@ done
 yosys -q -l "$outdir/cells.log" -p "${read_commands}write_verilog -noattr $outdir/cells.v" > /dev/null \
   || fail "yosys could not read the Liberty models"
 
-# testbench
-python3 "$root/scripts/scan_shift.py" --level "$level" --netlist "$netlist" --report "$report" "${slice_args[@]}" \
-  --cells "$outdir/cells.v" --memories "$root"/tb/models/*.sv --outdir "$outdir" > "$outdir/chains.log" \
-  || { cat "$outdir/chains.log"; fail "testbench not written"; }
+# chains traced and held to the report, then the testbench
+if ! python3 "$root/scripts/scan_shift.py" --level "$level" --netlist "$netlist" --report "$report" "${slice_args[@]}" \
+  --cells "$outdir/cells.v" --memories "$root"/tb/models/*.sv --outdir "$outdir" > "$outdir/chains.log" 2>&1; then
+  cat "$outdir/chains.log"
+  grep -q '^scan_shift: FAIL' "$outdir/chains.log" && exit 1
+  fail "scripts/scan_shift.py stopped, testbench not written"
+fi
+cat "$outdir/chains.log"
 
 # compile and run
 start=$(date +%s)

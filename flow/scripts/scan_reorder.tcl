@@ -346,6 +346,14 @@ foreach line $report_lines {
   puts $report $line
 }
 puts $report [format "flop to flop wire, Manhattan between cell centres: %.0f um" $total_length]
+
+# flops of each chain from scan_in
+dict for {chain ordered} $ordered_chains {
+  puts $report "order of chain $chain"
+  foreach inst $ordered {
+    puts $report "  [$inst getName]"
+  }
+}
 close $report
 foreach line $report_lines {
   puts "scan_reorder: $line"

@@ -132,6 +132,7 @@ set cell_along [expr {double($long_side) / ($squares * $side)}]
 set cell_across [expr {double($short_side) / $side}]
 
 set report_lines {}
+set chain_order {}
 set total_length 0.0
 set dbu [$block getDbUnitsPerMicron]
 dict for {clock chains} $chains_of_clock {
@@ -257,6 +258,7 @@ dict for {clock chains} $chains_of_clock {
     set total_length [expr {$total_length + $wire_um}]
     lappend report_lines [format "chain %2d  %-8s  %5d flops  %9.1f um  %s to %s" \
       $chain $clock $length $wire_um [[lindex $members 0] getName] [[lindex $members end] getName]]
+    dict set chain_order $chain [lmap inst $members {$inst getName}]
   }
 }
 
@@ -266,6 +268,14 @@ foreach line $report_lines {
   puts $report $line
 }
 puts $report [format "flop to flop wire, Manhattan between cell centres: %.0f um" $total_length]
+
+# flops of each chain from scan_in, which the scan shift check holds the netlist to
+dict for {chain names} $chain_order {
+  puts $report "order of chain $chain"
+  foreach name $names {
+    puts $report "  $name"
+  }
+}
 close $report
 foreach line $report_lines {
   puts "scan_stitch: $line"

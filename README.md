@@ -48,8 +48,9 @@ that made it; runs are recorded in [runs/](runs/runs.csv).
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 51.6% | floorplan check, run 19 | f8014fe |
 | Die area | | 433.728 x 213.84 um, 92,748 um2 | floorplan check, run 20 | f8014fe |
 | Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
+| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | 51 of 912 and 0 of 768 | floorplan check, run 20 | f8014fe |
 | SLVT share | at most 35% | slice 6.8%, top 1.6%, routed | `scripts/check_vt_share.tcl`, runs 19 and 20 | f8014fe |
-| Scan chains | full scan, chains by clock | slice 2 chains of 3,904 and 3,905; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; shifted through in simulation on the routed netlists of both levels | `scripts/scan_shift.sh`, runs 19 and 20 | f8014fe |
+| Scan chains | full scan, chains by clock | slice 2 chains of 3,904 and 3,905; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; shifted through in simulation on the routed netlists of both levels; traced in them flop by flop against stitch reports that list the order, written again from those runs' databases (runs/own_checks.rst) | `scripts/scan_shift.sh`, runs 19 and 20 | f8014fe, check of this commit's successor |
 | Withdrawn fakeram_256x128 in any netlist | none | none in the 4 synthesized and routed netlists | `scripts/check_withdrawn.tcl`, run 20 | f8014fe |
 | Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), run 20 | f8014fe |
 
@@ -67,6 +68,10 @@ own: the gate-level simulation (slice checks that judged before reset, mended in
 71100fe), the structure check (ports that the interface leaves unused or fixed,
 now listed with reasons) and the crossings check (the clocks' fixed phase, now
 declared); runs/full_pass.rst records the partial runs that show them mended.
+The floorplan check, which now holds the descriptor tables to their strips (finding
+R10 of the design review), fails on the routed top: 861 of the 912 range flops and
+all 768 base flops lie in the channels, because the top's placement has no region
+for them. This is listed in `signoff/pending` too.
 
 Cell counts are over the specification's estimates at both levels, by 38% in a
 slice and almost three times in the top's own logic: the flip-flops of the
