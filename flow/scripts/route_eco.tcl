@@ -62,7 +62,11 @@ if {[info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
 }
 log_cmd global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
+set setup_cap {}
+if {[env_var_exists_and_non_empty ROP_GRT_SETUP_MOVES]} {
+  set setup_cap [list -max_iterations $::env(ROP_GRT_SETUP_MOVES)]
+}
+repair_timing_helper -setup {*}$setup_cap
 repair_timing_helper -hold
 
 # Only new and resized cells move in legalisation. The rest are locked around it

@@ -67,3 +67,30 @@ set l2_low [expr {floor(($die_middle_y - $l2_height - 1.08) / 0.048) * 0.048}]
 set l2_high [expr {ceil(($die_middle_y + 1.08) / 0.048) * 0.048}]
 place_macro -macro_name [lindex $l2 0] -location [list $l2_x $l2_high] -orientation R0 -exact
 place_macro -macro_name [lindex $l2 1] -location [list $l2_x $l2_low] -orientation R0 -exact
+
+# Descriptor tables in their strips
+# Left to the placer, the range fields and table bases spread into the channels
+# (run 20: 861 of 912 range flops and all 768 base flops), where the repeaters and
+# the clock trunk need the rows. Each table is a region of its own: the range fields
+# in the west strip beside the surface check, the table bases in the east strip
+# beside the fill unit. Other cells may share the strips.
+set core [$block getCoreArea]
+set strips [list \
+  u_range_table [$core xMin] [expr {round($west_x * $dbu)}] \
+  u_base_table [expr {round(($east_x + $slice_width) * $dbu)}] [$core xMax]]
+foreach {table llx urx} $strips {
+  set region [odb::dbRegion_create $block ${table}_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $llx [$core yMin] $urx [$core yMax]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "${table}.*" [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 924 "top_macros: no cells of $table"
+  }
+  puts "top_macros: $count cells of $table held to x [expr {$llx / double($dbu)}] to [expr {$urx / double($dbu)}] um"
+}
