@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 CI_OUT = build/signoff/ci
 
-.PHONY: all ci ci-function ci-flow ci-xreset bench model xreset clean
+.PHONY: all ci ci-function ci-flow ci-xreset bench model mutant-proofs xreset clean
 .PHONY: signoff signoff-level own-checks flat-timing rebank-paths integration-tables
 
 all: ci
@@ -23,6 +23,11 @@ xreset:
 # protocol models, outside CI
 model:
 	$(MAKE) -C model model
+
+# proofs for the mutants that no test can kill, outside CI
+mutant-proofs:
+	tests/mutants/run.sh age
+	tests/mutants/run.sh evict
 
 # Continuous integration: the testbench with its mutants and coverage at the top,
 # the slice's testbench, the slice through global placement with the project's own

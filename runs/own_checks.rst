@@ -193,3 +193,27 @@ the strip rule fails on that flop alone and passes the base table:
 The check was not run on a placed top that keeps the tables in their strips, since
 none exists yet. The new stitch and reorder have not yet run inside the flow, and the
 stitch reports of a build get the order only from its next placement and tree.
+
+Mutant proofs
+-------------
+
+The proofs for the surviving mutants were run on bad inputs in a working copy of
+c6a681a.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``tests/mutants/run.sh age``
+     - tests/cases/age_append_count.sed, which makes the count take an append in
+       every cycle
+     - ``failed assertion ... age_miter.sv:78`` at step 3 and ``MUTANT PROOF FAIL:
+       age`` (exit 1)
+   * - ``tests/mutants/run.sh evict``
+     - tests/cases/evict_copy_incomplete.sed, which lets beat 0 of a block be copied
+       before the block is complete
+     - ``failed assertion ... evict_harness.sv:122`` at step 3 and ``MUTANT PROOF
+       FAIL: evict`` (exit 1)

@@ -558,6 +558,15 @@ module rop_write_tb;
     return 16'h0000;
   endfunction
 
+  // enables that make a quad not whole
+  function automatic bit [15:0] partial_be();
+    bit [15:0] be;
+    do begin
+      be = 16'(env.random.value32());
+    end while (be == 0 || env.model.quad_whole(be));
+    return be;
+  endfunction
+
   // Sections and the blocks they expect
 
   task automatic section(string name);
@@ -2041,6 +2050,33 @@ module rop_write_tb;
       lru_step(tested, 3, 1, "tile 3, replacing tile 1 after the hit on tile 2");
       lru_step(tested, 2, 0, "tile 2 once more");
       lru_step(tested, 1, 1, "tile 1, replacing tile 3 again");
+    end
+
+    // A quad that its residency line drops at once, while its translation misses, must
+    // leave the set's LRU bit alone. Tile 5 of the set is not resident, and tile 5 of the
+    // neighbouring set, which shares its residency line, brings that line in first.
+    begin
+      int tested[4][4];
+      int dropped[4][4];
+
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 1; k < 4; k++) begin
+          tested[s][k] = lru_tile(s, k, 'hE1 + 2 * s);
+          set_tile(3, tested[s][k], KIND_MAPPED);
+        end
+        dropped[s][1] = lru_tile(s, 5, 'hE0 + 2 * s);
+        dropped[s][2] = lru_tile(s, 5, 'hE1 + 2 * s);
+        set_tile(3, dropped[s][1], KIND_MAPPED);
+        set_tile(3, dropped[s][2], KIND_ABSENT);
+      end
+
+      lru_step(tested, 1, 1, "tile 1 into an empty set");
+      lru_step(tested, 2, 1, "tile 2 into the other way");
+      lru_step(dropped, 1, 1, "residency line of tile 5");
+      lru_step(dropped, 2, 0, "tile 5, not resident, dropped without a table fill");
+      lru_step(tested, 3, 1, "tile 3, replacing tile 1 after the drop");
+      lru_step(tested, 2, 0, "tile 2, kept over the drop");
+      lru_step(tested, 1, 1, "tile 1, replaced by tile 3");
     end
   endtask
 
@@ -3560,6 +3596,8 @@ module rop_write_tb;
 
     section("evict_ready_patterns");
     evict_ready_patterns();
+    section("flush_pair_backlog");
+    flush_pair_backlog();
   endtask
 
   // Closed blocks queued in one slice of each port while the ports are stopped, then sent
@@ -3652,6 +3690,59 @@ module rop_write_tb;
         evict_backlog('{0, 1}, tiles, 600 + 16 * completed, patterns[i], completed);
         evict_backlog('{2, 3}, tiles, 700 + 16 * completed, patterns[i], completed);
       end
+    end
+  endtask
+
+  // A whole quad opens a block and a quad that is not whole flushes it, which closes two
+  // entries in one cycle. Opening two blocks before flushing both puts two blocks of one
+  // bank side by side in the close order, and a full block closes alone. We hold the east
+  // ports to build a backlog and keep flushing while it drains, so that double closes meet
+  // the copy of a head block's last beat at every depth of the close order.
+  task automatic flush_pair_backlog();
+    int tiles[4];
+    int warm_tiles[$];
+    int block = 0;
+
+    for (int s = 0; s < 4; s++) begin
+      tiles[s] = find_tile(0, s, KIND_MAPPED, 64, 128);
+      warm_tiles.push_back(tiles[s]);
+    end
+    warm(0, warm_tiles);
+
+    for (int round = 0; round < 36; round++) begin
+      int first = 2 * (round % 2);
+      int held = 3 + (round / 2) % 6;
+      int gap = 2 + (round / 12);
+
+      env.sink_stop[0] = 1;
+      env.sink_stop[1] = 1;
+      for (int k = 0; k < held + 24; k++) begin
+        for (int s = first; s < first + 2; s++) begin
+          int opened = env.random.chance(50) ? 2 : 1;
+          int wait_first = k < held ? 0 : gap;
+
+          if (env.random.chance(25)) begin
+            for (int r = 0; r < 4; r++) begin
+              env.push(s, quad(0, tiles[s], (block + 1) % 1024, r, 16'hFFFF, r == 0 ? wait_first : 0));
+            end
+          end else begin
+            for (int i = 0; i < opened; i++) begin
+              env.push(s, quad(0, tiles[s], (block + i) % 1024, env.random.range(0, 3), 16'hFFFF,
+                               i == 0 ? wait_first : 0));
+            end
+            for (int i = 0; i < opened; i++) begin
+              env.push(s, quad(0, tiles[s], (block + i) % 1024, env.random.range(0, 3), partial_be()));
+            end
+          end
+        end
+        block += 2;
+        if (k == held - 1) begin
+          wait_cycles(40 + 8 * held);
+          env.sink_stop[0] = 0;
+          env.sink_stop[1] = 0;
+        end
+      end
+      wait_settled(10);
     end
   endtask
 

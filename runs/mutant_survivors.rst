@@ -1,0 +1,228 @@
+Mutant survivors of runs 19 and 20
+==================================
+
+The full pass left four mutants alive, three at the slice's draw and one at the
+top's. We worked each one out from the RTL and the interface specification and then
+either wrote a testbench section that shows its effect at the east or fill ports, or
+proved that no legal input can show it. The RTL is unchanged.
+
+Survivors and what happened to them
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, number
+     - Mutant
+     - Outcome
+   * - slice, 1
+     - rtl/rop_evict.sv line 199, ``order_tail[3]`` stuck at 0 in
+       ``order_head_next == order_tail``
+     - killed by ``test=backpressure`` (section ``flush_pair_backlog``), both seeds
+   * - slice, 6
+     - rtl/rop_lookup.sv line 138, ``lru_write`` stuck at 1
+     - killed by ``test=miss`` (section ``translation_lru``)
+   * - slice, 102 (control)
+     - rtl/rop_combine_age.sv line 87, ``append_valid`` stuck at 1 in the slot write
+     - equivalent, proved with ``tests/mutants/run.sh age``
+   * - top, 3
+     - rtl/rop_evict_bank.sv line 167, ``land_row[0]`` stuck at 1 in the row 1 gate of
+       ``u_slice1`` bank 1
+     - equivalent, proved with ``tests/mutants/run.sh evict``
+
+Close order bypass (slice 1)
+----------------------------
+
+The eviction keeps the bank of the head block in a register (``source``) and loads
+it from ``source_advance`` when the head block's last beat is copied. Line 199 is the
+bypass for a block that closes in that same cycle. The combine buffer never raises
+``close_valid[1]`` alone, so the branch only matters when it matches by mistake. With
+bit 3 of ``order_tail`` held at 0 it matches when exactly nine blocks are in the close
+order, the tail index has bit 3 set and two entries close in the copy cycle. The
+second close then names the bank for one cycle instead of the next block in order.
+That is seen only if the wrong bank has a complete block in its buffer at that
+moment, and for that the block just sent and the next one must sit in the same bank.
+
+The old sections did not line this up. Blocks were closed one at a time or in pairs
+that alternate between the banks. The new section opens one or two blocks with whole
+quads and then flushes them with quads that are not whole, so each flush closes two
+entries in one cycle and two blocks of one bank end up side by side. A full block
+closes alone now and then to change the parity of the order. Each round stops both
+east ports, builds a backlog and keeps flushing while it drains, for 36 rounds with
+three different spacings. With the mutant in place the scoreboard sees a block whose
+two beats come from different blocks:
+
+::
+
+   BENCH FAIL cycle 17464, section flush_pair_backlog: wr0 second beat address
+   1b960730 differs from the first, 1b960731
+
+Translation LRU (slice 6)
+-------------------------
+
+The LRU bit of a set is written on a walk, on an install and when a translated quad
+leaves cycle 5. With the write enable stuck at 1, the bit of the last quad's set is
+rewritten every cycle from the cycle-5 registers. The only case where that differs is
+a quad that the residency cache drops at once while its translation misses. It
+leaves cycle 5 with no way, so the mutant points the victim at way 1. The new part of
+``translation_lru`` fills a set with tiles 1 and 2 (way 1 used last), brings in the
+residency line of a neighbouring tile, drops a non-resident tile 5 of the same set and
+then installs tile 3. Tile 1 must be replaced and tile 2 kept. With the mutant, tile 2
+is replaced and its next access reads the table line again, in all four slices:
+
+::
+
+   BENCH FAIL cycle 4723, section translation_lru: translation replacement, slice 0:
+   tile 2, kept over the drop caused 1 table fills, expected 0
+
+Age order slot write (slice 102)
+--------------------------------
+
+A slot is written on every cycle in which the bank's age order changes. The mutant
+writes ``append_index`` into the slot at ``count_after`` even when nothing is appended.
+That slot is past the new count, so it is dead, and the live slots and the count are
+the same as in the design. A dead slot only moves down together with the count, and
+an append overwrites it before it becomes live. The search for a removed entry takes
+the first match, which is a live slot. The head index is read by the combine buffer
+only while the order is not empty (``age_valid``), so the difference never reaches
+the slice's ports.
+
+``tests/mutants/run.sh age`` checks this with SymbiYosys. It builds the age order
+twice, once with the survivor's change, from one reset and one input stream, and
+proves by induction that counts, live slots and the valid head agree. The proof
+assumes what the combine buffer guarantees, that a removal only takes an entry that
+is in the order (a room close takes the head of a non-empty order, a matched close an
+open entry, and never both the same entry). Without that assumption a removal from an
+empty order makes every dead slot live, and the proof fails, as it should.
+
+Block buffer row 1 (top 3)
+--------------------------
+
+The mutant opens the row 1 gate of a bank's block buffer when row 0 lands, so row 1
+holds row 0's data until row 1 lands one or more cycles later. Row 1 is read only
+when beat 0 of that bank is copied. A block's rows are read in order, and a new block
+starts only when the previous block's beat 0 has been copied, so the stale window
+opens after that copy. The next copy from the bank is the previous block's beat 1,
+and beat 0 of the new block waits for its row 3. In that window beat 0 of the bank is
+never copied, so no port can see the stale row. A core reset in the window changes
+nothing, because the first copy after it again waits for a whole block.
+
+``tests/mutants/run.sh evict`` proves this as a property of the unchanged eviction:
+no beat 0 copy from a bank between a row 0 landing and the next row 1 landing. The
+proof is by induction, with invariants for the close order (the head register
+follows the order array and the count matches the pointers) and for the bank readers
+(rows land in order, and while a bank reads its next block the last beat of the
+block before is the one being copied). Everything at the eviction's inputs is free
+except two rules of the combine buffer, which are argued from rtl/rop_combine.sv and
+the sizing note in rtl/rop_evict.sv: the second close of a cycle comes with a first,
+and the close order never holds more than 50 blocks (48 closed entries and one freed
+block waiting in each bank buffer).
+
+Proof runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Engine
+     - Result
+   * - ``age``, survivor's change
+     - smtbmc yices, k-induction depth 6
+     - PASS, three covers reached
+   * - ``age``, tests/cases/age_append_count.sed
+     - smtbmc yices
+     - FAIL at step 3, as it should (the count takes an append in every cycle)
+   * - ``evict``, unchanged RTL
+     - smtbmc yices, k-induction depth 8
+     - PASS, five covers reached (among them a beat 1 copy inside the stale window)
+   * - ``evict``, tests/cases/evict_copy_incomplete.sed
+     - smtbmc yices
+     - FAIL at step 3, as it should (beat 0 no longer waits for a whole block)
+   * - ``evict``, with the slice's survivor 1 applied
+     - smtbmc yices
+     - not proved, the invariant ``source == order[order_head]`` fails in induction
+
+Each proof takes under two minutes on one thread. The steps are half cycles, because
+the clock gates are kept as latches.
+
+Results
+-------
+
+Both levels were run with ``signoff run --only lock,design,bench,mutants -j 3`` on
+the new testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught before (runs 19 and 20)
+     - Caught after
+   * - slice, all
+     - 28 of 30
+     - 30 of 30
+   * - slice, control
+     - 19 of 20
+     - 19 of 20 (102 survives, proved equivalent)
+   * - top, all
+     - 29 of 30
+     - 29 of 30 (3 survives, proved equivalent)
+   * - top, control
+     - 20 of 20
+     - 20 of 20
+
+The sign-off notes are now:
+
+::
+
+   rop_slice: survivor 102 (control): rtl/rop_combine_age.sv:87:
+     u_combine.g_bank[0].u_age.append_valid stuck at 1 in 'append_valid && append_here[i]'
+   rop_write: survivor 3 (all): rtl/rop_evict_bank.sv:167:
+     u_slice1.u_evict.g_bank[1].u_bank.land_row[0] stuck at 1 in 'land_row == 2'(r)'
+
+The added sections cost little simulation time. The runs that changed, as the
+top's bench check timed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated before
+     - Simulated after
+     - Wall before
+     - Wall after
+   * - ``test=backpressure``
+     - 13 us
+     - 24 us
+     - 0.85 s
+     - 1.03 s
+   * - ``test=backpressure +seed=2``
+     - 13 us
+     - 25 us
+     - 0.45 s
+     - 1.02 s
+   * - ``test=miss``
+     - 5 us
+     - 5 us
+     - 0.22 s
+     - 0.37 s
+
+The longest run stays well inside the 40,000-cycle watchdog, and the twelve runs
+together (``rtl_simulation_s``) went from 5.2 s to 6.1 s. The wall time of the checks
+is mostly the Verilator build of the bench (about 12 minutes at -O1 on one thread).
+With three threads the bench and mutant checks took 1,351 s and 1,472 s at the slice
+and 1,425 s and 1,834 s at the top, against 1,960 s and 2,968 s, and 1,610 s and
+2,324 s, in runs 19 and 20.
+
+Not checked
+-----------
+
+The lock check had nothing to compare against in this working copy and reported
+N/A. Coverage, gate-level simulation and the flow were not run. Both proofs rest on
+rules of the combine buffer that are argued from its RTL and not proved, and they
+treat the ports of one module (the age order, or the eviction) rather than the whole
+slice. One attempt to drop the close order rule, by modelling the combine buffer only
+as closing entries that are not closed and unfreed and proving the order's size from
+the bank queues, was stopped undecided after 25 minutes, so that rule stays an
+assumption. The sign-off's own equivalence analysis still counts both mutants as
+survivors, because it did not decide them within its time.

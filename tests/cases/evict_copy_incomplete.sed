@@ -1,0 +1,1 @@
+s/(beat || complete\[source\])/(beat || 1'b1)/

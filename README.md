@@ -37,7 +37,7 @@ that made it; runs are recorded in [runs/](runs/runs.csv).
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, run 20 | f8014fe |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 20; testbench `test=drain` | f8014fe, 6ecbe5e |
 | RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% (top's run); 98.2% / 97.0% (slice's run) | signoff coverage, runs 20 and 19 | f8014fe |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (top's draw); 28 of 30 / 19 of 20 (slice's draw) | signoff mutants, runs 20 and 19 | f8014fe |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (top's draw); 30 of 30 / 19 of 20 (slice's draw) | signoff mutants, runs/mutant_survivors.rst | after c6a681a |
 | Cells per slice | about 25,000 | 34,389 synthesized (48 entries) | ORFS synthesis, run 19 | f8014fe |
 | Cells in the top's own logic | about 15,000 | 43,555 synthesized; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
 | Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -522.9 ps (854 endpoints); top -347.9 ps (583 endpoints); flat -518.1 ps | runs 19 and 20, flat timing | f8014fe |
@@ -79,14 +79,16 @@ pipeline, queues and skids account for most of it, and the mapping settings move
 the count by 4% at most (runs/slice_synth_mapping.rst). The whole unit comes to
 167,633 cells at sign-off against about 115,000.
 
-Mutants that survive, and have no better test yet: at the top's draw (run 20),
+Two of the four mutants that survived runs 19 and 20 are now killed by testbench
+sections, and the other two are proved equivalent (runs/mutant_survivors.rst). At the
+slice's draw, the control mutant in rtl/rop_combine_age.sv line 87 (append_valid
+stuck at 1) only writes a slot past the end of the age order. At the top's draw,
 rtl/rop_evict_bank.sv line 167 loads row 1 of a block buffer with row 0's data when
-row 0 lands; row 1 is always written again before it is used, and no test has shown
-a difference at the ports. At the slice's draw (run 19, as in run 15),
-rtl/rop_evict.sv line 199 (u_evict.order_tail[3] stuck at 0 in the compare with
-order_head_next), rtl/rop_lookup.sv line 138 (u_lookup.u_translation.lru_write stuck
-at 1) and, among the control mutants, rtl/rop_combine_age.sv line 87 (append_valid
-stuck at 1). Both draws pass their bars.
+row 0 lands, and no beat that reads row 1 is copied before row 1 lands.
+`make mutant-proofs` proves both by induction, given two rules of the combine buffer
+that are argued from its RTL: a removal from the age order takes an entry of the
+order, and the close order never holds more than 50 blocks. Both draws pass their
+bars.
 
 ## Status
 
@@ -179,11 +181,12 @@ Other targets:
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of each mode) in build/handoff, with build/handoff/MANIFEST.csv; it takes them from the sign-off runs in build/signoff and fails if any input is missing or differs from what sign-off read |
 | `make rebank-paths` | the combine SRAMs' read route and bank select paths in the routed slice at SS (doc/rebank.rst) |
 | `make integration-tables` | the pin and macro tables of doc/integration.rst, from the final databases |
+| `make mutant-proofs` | the formal proofs for the surviving mutants (SymbiYosys), outside CI |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, Yosys with its built-in slang front end, Verilator, Icarus Verilog,
-KLayout and, for `make model`, rumur. Only `SIGNOFF PASS` from `signoff` counts as
-signed off.
+KLayout, rumur for `make model` and SymbiYosys with Yices for `make mutant-proofs`.
+Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Layout of the repository
 
@@ -198,4 +201,4 @@ signed off.
 | model/ | Murphi models of the protocol and the slice pipeline |
 | doc/ | specification, interface, review table, model-check record, integration notes, memory release and rebank record |
 | runs/ | run table and records |
-| tests/ | four-state reset check and the test inputs of the project's checks |
+| tests/ | four-state reset check, mutant proofs and the test inputs of the project's checks |
