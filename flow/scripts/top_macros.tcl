@@ -71,26 +71,36 @@ place_macro -macro_name [lindex $l2 1] -location [list $l2_x $l2_low] -orientati
 # Descriptor tables in their strips
 # Left to the placer, the range fields and table bases spread into the channels
 # (run 20: 861 of 912 range flops and all 768 base flops), where the repeaters and
-# the clock trunk need the rows. Each table is a region of its own: the range fields
-# in the west strip beside the surface check, the table bases in the east strip
-# beside the fill unit. Other cells may share the strips.
+# the clock trunk need the rows. Each table gets a fence across its strip, which
+# only its own cells may use: the range fields in the middle of the west strip
+# beside the surface check, the table bases at the north end of the east strip above
+# the L2 macros and the fill unit. The placer holds only the cells of a group on a
+# region, not cells added to the region alone (run 25 placed 816 of 912 range flops
+# and all 768 base flops outside such regions). A fence is 30 um tall, about twice
+# the area of its flops at the placement density.
 set core [$block getCoreArea]
-set strips [list \
-  u_range_table [$core xMin] [expr {round($west_x * $dbu)}] \
-  u_base_table [expr {round(($east_x + $slice_width) * $dbu)}] [$core xMax]]
-foreach {table llx urx} $strips {
-  set region [odb::dbRegion_create $block ${table}_strip]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $llx [$core yMin] $urx [$core yMax]
+set fence_height [expr {round(30.0 * $dbu)}]
+set middle [expr {round($die_middle_y * $dbu)}]
+set fences [list \
+  u_range_table [$core xMin] [expr {$middle - $fence_height / 2}] \
+    [expr {round($west_x * $dbu)}] [expr {$middle + $fence_height / 2}] \
+  u_base_table [expr {round(($east_x + $slice_width) * $dbu)}] [expr {[$core yMax] - $fence_height}] \
+    [$core xMax] [$core yMax]]
+foreach {table llx lly urx ury} $fences {
+  set region [odb::dbRegion_create $block ${table}_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $llx $lly $urx $ury
+  set group [odb::dbGroup_create $region $table]
   set count 0
   foreach inst [$block getInsts] {
     if {[string match "${table}.*" [$inst getName]]} {
-      $region addInst $inst
+      $group addInst $inst
       incr count
     }
   }
   if {$count == 0} {
     utl::error FLW 924 "top_macros: no cells of $table"
   }
-  puts "top_macros: $count cells of $table held to x [expr {$llx / double($dbu)}] to [expr {$urx / double($dbu)}] um"
+  puts [format "top_macros: %d cells of %s fenced to x %.2f to %.2f, y %.2f to %.2f um" $count $table \
+    [expr {$llx / double($dbu)}] [expr {$urx / double($dbu)}] [expr {$lly / double($dbu)}] [expr {$ury / double($dbu)}]]
 }
