@@ -80,43 +80,43 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+set dpl_args {}
+if {[env_var_exists_and_non_empty ROP_GRT_DPL_ARGS]} {
+  set dpl_args $::env(ROP_GRT_DPL_ARGS)
+}
+detailed_placement {*}$dpl_args
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net on a new, resized or moved cell are taken off, so that the
-# incremental global route and the detailed router build them again.
+# The global route gives the nets on new, resized or moved cells new guides. Then
+# every signal wire is taken off and the detailed router routes the whole level
+# again on its guides: with only the touched nets taken off (run 26), its first pass
+# ended with 1.9 million violations against the wires left in place and then stopped
+# on an internal error.
 set changed 0
-set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
 }
-
-# nets that a removed buffer left behind
 dict for {name names} $nets_of {
-  if {[$block findInst $name] ne "NULL"} continue
-  incr changed
-  foreach net_name $names {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} { dict set nets $net_name $net }
+  if {[$block findInst $name] eq "NULL"} { incr changed }
+}
+puts "route_eco: $changed cells new, resized, moved or removed"
+log_cmd global_route -end_incremental -allow_congestion
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "route_eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
-log_cmd global_route -end_incremental -allow_congestion
+puts "route_eco: wires of $stripped nets taken off"
 
-# detailed route of the changed nets, as the flow's step runs it
+# detailed route of the level, as the flow's step runs it
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
