@@ -1,0 +1,172 @@
+Closure, first round (runs 21 to 27)
+====================================
+
+The first full pass left the slice 522.9 ps short of setup at SS and the top
+347.9 ps short (runs 19 and 20). This round went after the causes that the
+reports of those runs show, at global route first, and then routed one slice and
+one top with the fixes that held.
+
+Why the routed slice was so much slower
+---------------------------------------
+
+After the tree, on placement parasitics, the slice met setup (+0.2 ps). The routed
+slice of run 19 missed by 522.9 ps on the same netlist. The worst path, from
+``u_queue.head[1]`` to ``u_lookup.stage4_bit_low[3]``, had +96.6 ps on the tree
+stage's database (OpenSTA, run 19's ``4_cts.odb``) and -522.9 ps routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path at SS
+     - Tree stage
+     - Routed
+   * - Launch clock at ``u_queue.head[1]``
+     - 368 ps
+     - 420 ps
+   * - Capture clock at ``stage4_bit_low[3]``
+     - 284 ps
+     - 286 ps
+   * - Data path
+     - 697 ps
+     - 1,276 ps
+
+The wire capacitance per micron of the routed nets is what the estimate assumes
+(0.18 fF/um over 35,000 signal nets in run 19's SPEF against 0.173 in the
+platform's estimate), so the wires themselves are longer. Routed length over
+half-perimeter is 1.37 for the whole slice, but 2.0 to 2.6 in the 20 um bins of the
+lookup macro row (x 20 to 80 um, y 60 to 100 um), and the nets of the worst path are
+3 to 8 times their half-perimeter (``_22582_``: 22.8 um, routed 180.8 um). The
+global route of run 19 ran out of horizontal tracks there: M2 and M4 carry all
+the horizontal wiring (M2 with 40% held back), while M5 was 17.5% used.
+
+The clock nets show the same detours. The leaf nets are short (2 to 20 um), but
+``clknet_3_2__leaf_core_clk_regs``, on M4 and M5 as the tree asked, is 310 um long
+for a half-perimeter of 113 um, and it alone made ``u_queue.head[1]`` 52 ps late.
+
+The global router applies the clock layer range (M4 to M5, which the platform's
+global-route set-up sets again from ``MIN_CLK_ROUTING_LAYER``) only to clock nets
+that drive no register clock pin. Leaf nets are routed as signals, on M2 to M5,
+whatever ``set_routing_layers -clock`` says. That is why the setting of run 19
+seemed to do nothing.
+
+Global route experiments
+------------------------
+
+Every run below starts from the netlist of commit 71100fe (34,400 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Outcome
+   * - 21
+     - the committed floorplan, tree with the tool's non-default rules on its roots
+     - the router dropped the rule of one clock root after each round of 30
+       extra iterations (``GRT-0273``), three roots in 40 minutes
+     - stopped
+   * - 22
+     - no rows in the lookup macro gaps (halo 6.48 um in x), density 0.65
+     - 1,127 gcells over after 25 extra iterations, against 189 in run 21
+     - stopped, worse
+   * - 23
+     - run 21's tree with the non-default rules taken off
+     - overflow 109 (M4 91), 469,351 um; every register clock later than at the
+       tree stage, the lookup SRAMs by up to 304 ps
+     - routed (below)
+
+In run 23 setup repair with global-route parasitics started at -384.1 ps on
+``u_lookup.u_stage4_gate.u_icg/ENA`` (1,613 endpoints, TNS -118.1 ns) and swung
+between -384 and -456 ps for 550 moves without a gain. It was stopped and started
+again with a cap of 1,000 moves, followed by hold repair.
+
+The stage-4 gate's enable is the tag compare of the lookup SRAMs' read (``issue``
+in rtl/rop_lookup.sv), and the SRAMs' clocks come out 265 to 304 ps later at
+global route than the tree built them. Each SRAM's own clock buffer hangs on
+``clknet_3_2__leaf_core_clk_regs``, the net that feeds the lookup region's leaf
+buffers (the level nearest the leaves, so the hook-up of post_cts.tcl did not climb
+the tree). That net is a clock net without register pins, so the router keeps it on
+M4 and M5, and M4 is the layer that overflows in the lookup region (91 of the 109
+gcells over in run 23). In run 19 it was 310 um long for a half-perimeter of 113 um.
+The lookup's flops hang on the same net through their leaf buffers (the LRU bits
+264 ps later than the tree stage, the quad data 163 ps), so the stage loses on both
+sides. The cure is room for that net, not more repair: fewer horizontal wires in
+the lookup region, or a spine for it on M5, which the slice uses for 19% of its
+capacity.
+
+The repair that followed (run 23, 1,000 moves, then hold) ended at -489.3 ps with
+TNS -43.9 ns (from -118.1 ns) and 551 endpoints (from 1,613). Hold repair then met
+685 endpoints, the worst -243.3 ps at the lookup SRAMs' address and data inputs,
+whose clocks are the late ones. It added a few buffers per step and was stopped
+after 90 steps (-164.3 ps), because with those clocks a slice routed from there
+could not answer anything that this round still had to learn.
+
+The top
+-------
+
+Run 24 placed and built the top's tree with the slice's tree-stage views of run 23.
+The tree brought 343 register groups to 850.4 ps at SS with 831 buffers, and 31
+buffers at the ``ctrl_clk`` root left the control registers 25.6 ps past the
+middle of the core registers. Hold repair after the tree ended at -0.057 ps with
+10,712 buffers. At global route every one of the 10,794 register clocks came out
+later, by up to 135 ps. The first global route stopped after repair_design, whose
+386 repeaters on long nets over the slices found no row within the legaliser's
+default reach (``DPL-0036``), so the top's step now legalises with a reach of 120 by
+60 um.
+
+Top run 24 ran again with that reach. repair_design fixed 485 slew violations with
+386 buffers in 354 nets, setup repair took the top from -283.6 ps (912 endpoints,
+TNS -47.1 ns) to -210.9 ps (428 endpoints, -10.9 ns) in its 1,000 moves, and hold
+repair met 2,268 endpoints at -141.7 ps, mostly scan inputs, and was stopped after
+300 steps at -108.7 ps (``u_l2.request_surface[1]``). The run went no further: its
+post-route ECO needs the routed slice's views, and the slice of this round was not
+routed.
+
+Run 25 took the top to placement with the rebuilt power grid (runs/top_pdn.rst) and
+the descriptor tables fenced to their strips (finding R10 of the design review).
+Cells added to a region alone stayed where the placer put them (816 of 912 range
+flops and all 768 base flops outside their strips, as in run 20). With a group on an
+exclusive region across each strip, 30 um tall, every one of them is in its strip,
+the floorplan check passes all its rules, and setup after placement is +0.181 ps
+(run 24 without the fences: +0.004 ps).
+
+Post-route ECO
+--------------
+
+The ECO stage (flow/scripts/route_eco.tcl) was tried on the routed databases of the
+first full pass. Its extraction gives exactly the sign-off's figures, so the stage
+repairs against what sign-off will read. The figures after repair are on extracted
+parasitics for the nets left alone and placement estimates for the nets it touched,
+before they are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Routed (extracted)
+     - After repair, before routing
+   * - 26
+     - run 19's slice
+     - setup -522.9 ps, hold -68.3 ps, 162 slew and capacitance violations
+     - setup -107.1 ps (172 endpoints, TNS -1.4 ns), hold +10.0 ps with 1,044
+       buffers, 38 slew violations repaired with 16 buffers
+   * - 27
+     - run 20's top, with run 19's routed slice views
+     - setup -347.9 ps, hold -123.7 ps (-192.3 ps on 3,508 endpoints with the
+       routed slice's views), 1,201 slew and capacitance violations; skew between
+       the clocks at the crossing 64.6 ps at SS and 41.5 ps at FF
+     - two buffers at the ``ctrl_clk`` root (+29.8 ps to -5.3 ps from the middle of
+       the core registers), skew 38.2 ps and 19.1 ps; setup -325.2 ps (219
+       endpoints, TNS -8.0 ns), hold 0.0 ps with 6,326 buffers, 494 slew
+       violations repaired with 273 buffers in 383 nets
+
+Neither run got a routed result in its first form. In run 26 only the touched
+nets' wires were taken off, and the detailed router routed every net's guides
+beside the wires left in place (1.86 million violations after its first pass) and
+then stopped on an internal error (``bp.y() >= ep.y()``). Run 27 stopped in
+legalisation (``DPL-0036``), as the top's global route had. The stage now
+legalises with the level's reach and takes every signal wire off before it routes
+the level again on its guides.
+
