@@ -47,7 +47,32 @@ The global router applies the clock layer range (M4 to M5, which the platform's
 global-route set-up sets again from ``MIN_CLK_ROUTING_LAYER``) only to clock nets
 that drive no register clock pin. Leaf nets are routed as signals, on M2 to M5,
 whatever ``set_routing_layers -clock`` says. That is why the setting of run 19
-seemed to do nothing.
+seemed to do nothing. Run 19's guides show it (guide length by layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Count
+     - M1 (pin access)
+     - M2
+     - M3
+     - M4
+     - M5
+   * - Leaf nets (drive register clock pins)
+     - 812
+     - 16%
+     - 40%
+     - 34%
+     - 9%
+     - 1%
+   * - Other clock nets
+     - 298
+     - 7%
+     - 7%
+     - 7%
+     - 45%
+     - 34%
 
 Global route experiments
 ------------------------
