@@ -10,24 +10,28 @@ hardened partition with 8 SRAM macros placed four times, and `rop_write`, the to
 with the crossbar, the second-level translation cache (2 SRAM macros), the AXI4 fill
 port, the egress and the registers.
 
-![rop_write routed](runs/pictures/rop_write_route.png)
+![rop_write routed, cell outlines](runs/pictures/rop_write_outline.png)
 
-`rop_write` routed (run 20, 433.728 x 213.84 um, the routing view of the flow's final
-report): the four slices in a 2x2 array with 10.8 um channels, M6 and M7 over them,
+`rop_write` routed (run 20, 433.728 x 213.84 um, cell outlines drawn by
+scripts/layout_picture.sh): the four slices in a 2x2 array with 10.8 um channels,
 the west strip with the input registers, surface check and crossbar, and the east
-strip with the egress, the fill unit and the two L2 macros. [The routed
-slice](runs/pictures/rop_slice_route.png) (run 19, cell outlines) has its four lookup
-macros in the north-west corner and its four combine macros as a 2x2 group east of
-the centre.
+strip with the egress, the fill unit and the two L2 macros beside the horizontal
+channel. [The routing view](runs/pictures/rop_write_route.png) of the same run shows
+M6 and M7 over the slices, and [the routed slice](runs/pictures/rop_slice_route.png)
+(run 19) has its four lookup macros in the north-west corner and its four combine
+macros as a 2x2 group east of the centre.
+
+**The unit is not signed off.** No run has ended in `SIGNOFF PASS` at either level,
+and release 1.0 has not been made. The last complete `make signoff` (runs 19 and 20,
+commit f8014fe) ends in `SIGNOFF FAIL` at both levels; the closure work since then
+(runs 21 to 27, runs/closure_first.rst) has fixes judged at global route or on the
+routed databases of that pass, but no layout routed and signed with all of them yet.
 
 ## Targets and results
 
-The RTL is complete at full size and frozen (see Status). `make signoff` has run end
-to end on a clean clone of commit f8014fe (runs 19 and 20, 5 h 6 min): both levels
-from synthesis to GDS, `signoff run` on the slice and then the top in both modes at
-SS, TT and FF, and the own checks. Both levels end in `SIGNOFF FAIL`, so nothing is
-signed off; runs/full_pass.rst has what failed and why. Each figure names the run
-that made it; runs are recorded in [runs/](runs/runs.csv).
+Each figure names the run that made it and the commit it ran at; runs are recorded
+in [runs/](runs/runs.csv). Figures of the SRAMs rest on their typical-only views,
+and the top's on the slice's abstract, so they are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -37,119 +41,80 @@ that made it; runs are recorded in [runs/](runs/runs.csv).
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, run 20 | f8014fe |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 20; testbench `test=drain` | f8014fe, 6ecbe5e |
 | RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% (top's run); 98.2% / 97.0% (slice's run) | signoff coverage, runs 20 and 19 | f8014fe |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (top's draw); 30 of 30 / 19 of 20 (slice's draw) | signoff mutants, runs/mutant_survivors.rst | after c6a681a |
-| Cells per slice | about 25,000 | 34,389 synthesized (48 entries) | ORFS synthesis, run 19 | f8014fe |
-| Cells in the top's own logic | about 15,000 | 43,555 synthesized; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (top's draw); 30 of 30 / 19 of 20 (slice's draw) | signoff mutants, runs 19 and 20 and runs/mutant_survivors.rst | f9a563b |
+| Cells per slice | about 25,000 | 34,400 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | ORFS synthesis, runs 21 to 23 | 71100fe |
+| Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
 | Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -522.9 ps (854 endpoints); top -347.9 ps (583 endpoints); flat -518.1 ps | runs 19 and 20, flat timing | f8014fe |
 | Worst hold slack | 0 at sign-off | slice -68.3 ps (FF); top -123.7 ps (FF, 3,048 endpoints); flat -123.7 ps | runs 19 and 20, flat timing | f8014fe |
-| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 71.4 / 53.9 ps routed (26.1 / 9.6 ps after the tree) | flat timing, run 20 | f8014fe |
-| IR drop, static | 1% slice, 2% top | slice 0.89%; top 8.64% | signoff ir, runs 19 and 20 | f8014fe |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 71.4 / 53.9 ps routed (26.1 / 9.6 ps after the tree); the post-route ECO's root delay takes the crossing from 64.6 / 41.5 to 38.2 / 19.1 ps before the level is routed again (estimate) | flat timing, run 20; ECO, run 27 | f8014fe; 0c37b5c |
+| IR drop, static | 1% slice, 2% top | slice 0.89%; top 8.64% with the grid of run 20, 1.65% VDD and 1.51% VSS with the new grid on run 20's routed top | signoff ir, runs 19 and 20; runs/top_pdn.rst | f8014fe; cc115d8 |
 | Power, TT | | slice 56.5 mW; top 264.9 mW with the slices | signoff power, runs 19 and 20 | f8014fe |
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 51.6% | floorplan check, run 19 | f8014fe |
 | Die area | | 433.728 x 213.84 um, 92,748 um2 | floorplan check, run 20 | f8014fe |
 | Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
-| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | 51 of 912 and 0 of 768 | floorplan check, run 20 | f8014fe |
+| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 20: 51 of 912 and 0 of 768; placed top of run 25 with the fences: 912 and 768 | floorplan check, runs 20 and 25 | f8014fe; 8125ee6 |
 | SLVT share | at most 35% | slice 6.8%, top 1.6%, routed | `scripts/check_vt_share.tcl`, runs 19 and 20 | f8014fe |
-| Scan chains | full scan, chains by clock | slice 2 chains of 3,904 and 3,905; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; shifted through in simulation on the routed netlists of both levels; traced in them flop by flop against stitch reports that list the order, written again from those runs' databases (runs/own_checks.rst) | `scripts/scan_shift.sh`, runs 19 and 20 | f8014fe, check of this commit's successor |
+| Scan chains | full scan, chains by clock | slice 2 chains of 3,904 and 3,905; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; shifted through in simulation on the routed netlists of both levels; traced in them flop by flop against stitch reports that list the order, written again from those runs' databases (runs/own_checks.rst) | `scripts/scan_shift.sh`, runs 19 and 20 | f8014fe; check db9c2f5 |
 | Withdrawn fakeram_256x128 in any netlist | none | none in the 4 synthesized and routed netlists | `scripts/check_withdrawn.tcl`, run 20 | f8014fe |
 | Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), run 20 | f8014fe |
-
-The slice (run 19) passes 21 checks, among them equivalence, the RTL comparison,
-gate-level simulation (24 of 24), IR drop, power, DRC, bench, coverage and mutants.
-It fails setup, hold, slew, clock slew and port skew, routing (8 violations) and LVS
-(2 of those are shorts), all listed in `signoff/pending`, and one pending row
-(drc) that had nothing left to list, since the four M5 spacing errors of run 15 are
-gone. The top (run 20) passes 18 checks, among them equivalence, the RTL comparison,
-DRC, power and the bench goals. It fails setup, hold, pulse width, slew, clock slew,
-IR drop (8.64%), routing (25 violations) and LVS (8 shorts), the slice's LEF
-against the tree-stage LEF that the top was routed with, the slice's verdict and
-the record row; these are listed too. Three more top failures were the project's
-own: the gate-level simulation (slice checks that judged before reset, mended in
-71100fe), the structure check (ports that the interface leaves unused or fixed,
-now listed with reasons) and the crossings check (the clocks' fixed phase, now
-declared); runs/full_pass.rst records the partial runs that show them mended.
-The floorplan check, which now holds the descriptor tables to their strips (finding
-R10 of the design review), fails on the routed top: 861 of the 912 range flops and
-all 768 base flops lie in the channels, because the top's placement has no region
-for them. This is listed in `signoff/pending` too.
-
-Cell counts are over the specification's estimates at both levels, by 38% in a
-slice and almost three times in the top's own logic: the flip-flops of the
-pipeline, queues and skids account for most of it, and the mapping settings move
-the count by 4% at most (runs/slice_synth_mapping.rst). The whole unit comes to
-167,633 cells at sign-off against about 115,000.
-
-Two of the four mutants that survived runs 19 and 20 are now killed by testbench
-sections, and the other two are proved equivalent (runs/mutant_survivors.rst). At the
-slice's draw, the control mutant in rtl/rop_combine_age.sv line 87 (append_valid
-stuck at 1) only writes a slot past the end of the age order. At the top's draw,
-rtl/rop_evict_bank.sv line 167 loads row 1 of a block buffer with row 0's data when
-row 0 lands, and no beat that reads row 1 is copied before row 1 lands.
-`make mutant-proofs` proves both by induction, given two rules of the combine buffer
-that are argued from its RTL: a removal from the age order takes an entry of the
-order, and the close order never holds more than 50 blocks. Both draws pass their
-bars.
 
 ## Status
 
 The RTL is frozen at commit 37e302e. From here an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit. Since the freeze
 there has been one, 71100fe, which makes three slice checks wait until reset has
-acted once, as 37e302e did for rop_drain; it names the gate-level simulation report
-line of run 20. Both are simulation checks: no register of theirs is in a
-synthesized netlist. With 71100fe the slice synthesizes to 34,400 cells against
-34,397 before (the CI trial at c9eec38), so the next layout starts from a slightly
-different netlist. The one risk left in the RTL is
-the slice's lookup stage, whose tag compare drives the stage-4 clock gate in the
-cycle after the SRAM read (runs/slice_route_second.rst). If the flow cannot close
-it, registering the compare is the change, and it would need that report line.
+acted once (simulation only; it names the gate-level simulation report line of run
+20). The slice synthesizes to 34,400 cells with it.
 
-The slice outline for 53% and the die that follows from it are derived in
-doc/plan.rst (Sizes and margins) from the routed slice of run 15, and the flow
-settings and floorplan check hold them from run 19 on: slices of 182.304 x 99.36 um
-and a die of 433.728 x 213.84 um (92,748 um2). With fewer hold buffers the routed
-slice of run 19 comes to 51.6%.
+The planned size is corrected to 34,400 cells a slice and 43,600 in the top's own
+logic at 48 combine entries (the lowest setting), about 181,000 in all. This is a
+deviation from the estimate of the requirements (about 25,000, 15,000 and 115,000),
+and doc/plan.rst (Sizes and margins) gives the reasons.
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables of
-both reviews of the plan (doc/design_review.rst), the protocol model checks
-(doc/model_check.rst), the RTL at full size with 48 combine entries, the testbench
-with its reference model, the constraints for both modes at both levels, scan
-insertion and stitching at both levels, the flow scripts from synthesis to GDS at
-both levels and the slice's views, and `make signoff` with the project's own
-sign-off scripts, run end to end from a clean checkout.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables
+(doc/design_review.rst), the protocol model checks (doc/model_check.rst), the RTL at
+full size, the testbench with its reference model (every mutant of both draws now
+caught, or proved equivalent given two stated rules of the combine buffer,
+runs/mutant_survivors.rst), the constraints for both
+modes at both levels, scan at both levels, the flow from synthesis to GDS with a
+post-route ECO stage, the hand-off views target (`make handoff`), the integration
+notes (doc/integration.rst) and the rebank record (doc/rebank.rst), both with
+figures of runs 19 and 20, and CI in 12 minutes (runs/ci_time.rst).
 
-Open, from the full pass (runs/full_pass.rst):
+Done in the closure round and shown at global route, at placement or on the routed
+databases of runs 19 and 20, but not yet in a routed and signed layout:
 
-- Setup at SS: the slice's lookup stage (-522.9 ps), whose launch clock crosses a
-  leaf net that the global router took on low metal while the tree was built for M5
-  wires, and which no timing repair after the tree has touched; at the top the paths
-  from the slices' outputs into the west strip (-347.9 ps).
-- Hold: the top's tree repair stopped at the resizer's buffer limit (11,000 buffers),
-  and the top misses hold by up to 123.7 ps at FF on 3,048 endpoints; the slice by
-  68.3 ps.
-- The skew between `core_clk` and `ctrl_clk` at the register file is 71.4 ps at SS
-  once routed (26.1 ps after the tree): the `ctrl_clk` root delay must be set again
-  on the routed top.
-- IR drop at the top is 8.64% against 2% in run 20. The top's grid has been rebuilt
-  for it (the plan, "Power grid"). With the new grid on run 20's routed top,
-  sign-off's ir check reads 1.65% on VDD and 1.51% on VSS, but no layout has been
-  routed with it yet.
-- Slew: 136 pins in the slice after repair at global route, 1,146 at the top, which
-  has none; clock slew up to 222.6 ps in the slice and 551.9 ps at one crossbar flop
-  of the top, where the top's routing violations also gather.
-- Routing: 8 violations in the slice (shorts at the residency tag macro's pins) and
-  25 at the top, which are also the LVS shorts.
-- The top is routed with the slice's tree-stage LEF, whose obstructions differ from
-  the routed slice's.
+- The top's power grid: 1.65% on VDD and 1.51% on VSS by sign-off's ir check on run
+  20's routed top with the new grid (runs/top_pdn.rst).
+- The descriptor tables fenced to their strips (run 25, placement).
+- The slice's abstract, now the same before and after the slice is routed (M1 to M5
+  obstructed over the whole slice with the pins cut out), so the top is placed and
+  routed on what sign-off reads.
+- Repair with global-route parasitics at both levels, and the post-route ECO (run
+  26: setup -522.9 to -107.1 ps and hold -68.3 to +10.0 ps on run 19's slice before
+  it is routed again; run 27: the `ctrl_clk` root delay and hold repair with the
+  routed slice's views on run 20's top). The ECO's routing step failed in both
+  first tries and has been changed since; the changed step has not yet completed.
+- The scan shift check now traces every chain flop by flop against the stitch
+  report, and the floorplan check holds the descriptor tables to their strips.
+
+Open (signoff/pending lists each miss with its figure):
+
+- Setup at SS in the slice's lookup stage. The lookup's clock net
+  `clknet_3_2__leaf_core_clk_regs`, which also clocks the lookup SRAMs, is routed
+  on M4 and M5 through the congested macro row and comes out up to 304 ps later
+  than the tree built it (run 23). Repair with global-route parasitics cannot
+  recover the stage-4 clock gate's enable (-384 to -489 ps); the cure is room for
+  that net in the lookup region, and failing that the RTL change of registering the
+  tag compare, which would need its report line.
+- Hold at the top, and the insertion delay: the top's register groups sit at about
+  850 ps at SS against a budget of 450 ps (doc/plan.rst, Clock structure).
+- Clock slew, port skew, slew and routing violations at both levels, and LVS; the
+  skew between the clocks after routing.
+- The global router drops the clock tree's non-default rules under congestion, one
+  root a round, so the flow takes them off; clock nets route without double spacing.
 - Record rows in runs/signoff.csv, written with `--record` once the figures settle.
-- The scan shift simulation reads each chain's number, clock and length from the
-  stitch report, so it checks the chains in the netlist for continuity, length and
-  inversion, but not that their order matches the report.
-- `set_routing_layers -clock M4-M5` ahead of the slice's global route left the clock
-  nets where they were (runs/slice_grt_repair.rst), so the clock leaves need another
-  way onto M4 and M5.
-
-Misses that a sign-off run has shown are listed in `signoff/pending`.
+- Release 1.0, which needs one clean-checkout `make signoff` that passes.
 
 ## Use
 
