@@ -21,7 +21,11 @@ if {![info exists ::env(ROP_FLOW_SCAN_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Abstract views are written without drivers, because write_timing_model counts the
+# clock port's driver into every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # on-chip variation

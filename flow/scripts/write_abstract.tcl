@@ -1,9 +1,10 @@
-# Slice views for the top, one corner a session
+# Abstract and timing views of a level, one corner a session
 # With several corners loaded, write_timing_model gives every view the slow corner's
 # clock to output, which would hide hold misses at the top.
 set corner $::env(ROP_VIEW_CORNER)
 set stage $::env(ROP_VIEW_STAGE)
 set views $::env(ROP_VIEWS)
+set design $::env(DESIGN_NAME)
 file mkdir $views
 
 source $::env(PLATFORM_TCL)
@@ -28,8 +29,8 @@ if {$stage in {3_2_place_iop 3_place 4_cts}} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views/rop_slice_$corner.spef
-  read_spef $views/rop_slice_$corner.spef
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -37,10 +38,10 @@ report_worst_slack -min
 # timing model
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name rop_slice_$corner $views/rop_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # abstract and netlist, once
-# The routing layers are obstructed over the whole slice with each pin cut out, so
+# The routing layers are obstructed over the whole level with each pin cut out, so
 # that the abstract is the same before and after the slice is routed and the top is
 # placed and routed on what it will meet. The bloated abstract followed the slice's
 # own shapes, and its tree-stage and routed forms differed. A signal pin's cut
@@ -77,7 +78,16 @@ proc carve {box holes} {
 }
 
 proc obstruct_routing_layers {lef} {
-  set routing {M1 M2 M3 M4 M5}
+  # metal layers up to the level's top routing layer, and any above it with pins
+  set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach {- layer} [regexp -all -inline {LAYER (M[0-9]+) ;} [read [set channel [open $lef]]]] {
+    set top [expr {max($top, [string range $layer 1 end])}]
+  }
+  close $channel
+  set routing {}
+  for {set level 1} {$level <= $top} {incr level} {
+    lappend routing M$level
+  }
   set in [open $lef]
   set lines [split [read $in] "\n"]
   close $in
@@ -134,8 +144,8 @@ proc obstruct_routing_layers {lef} {
 }
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/rop_slice.lef
-  obstruct_routing_layers $views/rop_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  obstruct_routing_layers $views/$design.lef
   if {$stage eq "6_final"} {
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
@@ -145,6 +155,6 @@ if {$corner eq "slow"} {
         }
       }
     }
-    write_verilog -remove_cells $physical $views/rop_slice.v
+    write_verilog -remove_cells $physical $views/$design.v
   }
 }
