@@ -78,7 +78,8 @@ ci-xreset: xreset
 # routed slice's, and the top's sign-off reads the routed slice's views. Each
 # level's verdict goes to build/signoff/levels.txt and each own check's to
 # build/signoff/own_checks.txt. A failed level or check does not stop the later
-# ones, and the target fails at the end if any of them failed.
+# ones, and the target fails at the end if any of them failed. The hand-off views
+# are written last, from what sign-off read.
 SIGNOFF_OUT = build/signoff
 LEVELS = $(SIGNOFF_OUT)/levels.txt
 OWN_OUT = $(SIGNOFF_OUT)/own
@@ -101,6 +102,7 @@ signoff:
 	$(MAKE) top-gds NUM_CORES=$(TOP_CORES)
 	$(MAKE) signoff-level LEVEL=rop_write JOBS=14
 	-$(MAKE) own-checks
+	$(MAKE) handoff
 	@cat $(LEVELS) $(OWN_CHECKS)
 	@! grep -qv '^PASS \|^OPEN ' $(LEVELS)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)
