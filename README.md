@@ -130,7 +130,8 @@ four-state reset simulation. The four groups run side by side, and the top is
 synthesized beside the slice's global placement. Clean-clone trials took 48 minutes
 at f8014fe and 44 at c9eec38. Once each test had a process of its own, which cut the
 testbench's compile from about 11 minutes to under 2, trials on 96f0861 and 5d0b318
-took 13 and 12 minutes while confined to 6 of the 15 cores (runs/ci_time.rst).
+took 13 and 12 minutes while confined to 6 of the 15 cores (runs/ci_time.rst), and a
+trial at 2a58dc5 took 12 minutes (727 s) beside two detailed routes of 13 threads.
 Other targets:
 
 | Target | What it does |
