@@ -148,6 +148,31 @@ repair met 2,268 endpoints at -141.7 ps, mostly scan inputs, and was stopped aft
 post-route ECO needs the routed slice's views, and the slice of this round was not
 routed.
 
+Where the top's worst path of run 20 loses its time (``u_slice0/init_done`` to
+``u_west.g_port[1].ready``, -347.9 ps at SS, sign-off's report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time at SS
+   * - Clock at the slice's ``core_clk`` pin
+     - 531.7 ps
+   * - The slice's arc to ``init_done``, driving 40.8 fF of wire across the
+       horizontal channel (slew 264 ps; the slice's budget assumes 3 fF)
+     - 952.7 ps
+   * - ``west_open`` in the west strip: BUFx3, AND5, AND4, BUFx10, BUFx6f (42 fF),
+       AND2 into ``ready``
+     - 575.6 ps
+   * - Clock at ``ready``, behind 15 delay buffers that match the slices' insertion
+     - 826.3 ps
+
+So the time goes in the slice's output driving the channel wire unbuffered and in
+the fan-out of ``west_open`` to every port's ``ready``, not in the tree. Repair at
+global route (run 24) buffers such nets; failing that, ``west_open`` (a level that
+changes only after reset and around the walks) can be registered next to the ports,
+an RTL change that would name this report line.
+
 Run 25 took the top to placement with the rebuilt power grid (runs/top_pdn.rst) and
 the descriptor tables fenced to their strips (finding R10 of the design review).
 Cells added to a region alone stayed where the placer put them (816 of 912 range
