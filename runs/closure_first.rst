@@ -169,11 +169,11 @@ Where the top's worst path of run 20 loses its time (``u_slice0/init_done`` to
 
 So the time goes in the slice's output driving the channel wire unbuffered and in
 the fan-out of ``west_open`` to every port's ``ready``, not in the tree. Repair at
-global route (run 24) buffers such nets. Failing that, ``west_open`` changes only
-when the slices and the L2 finish their walks after reset and when a fence that
-holds the west ports starts or ends, so it could be registered next to the ports.
-That delays each change by a cycle, which the drain's hold must then allow for, and
-it would be an RTL change naming this report line.
+global route (run 24) buffers such nets. Failing that, ``west_open`` (the AND of
+the slices' and the L2's ``init_done`` and the drain's ``west_closed``) could be
+registered next to the ports. That delays each change by a cycle, which the drain's
+hold of the west ports must then allow for, and it would be an RTL change naming
+this report line.
 
 Run 25 took the top to placement with the rebuilt power grid (runs/top_pdn.rst) and
 the descriptor tables fenced to their strips (finding R10 of the design review).
