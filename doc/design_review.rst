@@ -125,9 +125,9 @@ top-level testbench on the 48-entry RTL.
        holds every range flop to the west strip and every base flop to the east
        strip. On the routed top of run 20 it finds 861 of the 912 range flops and all
        768 base flops in the channels, because the placement has no region for them.
-       The top's floorplan now fences each table to 30 um of its strip, and the
-       placed top of run 25 keeps all 912 and 768 flops there and passes the check.
-       Open until a routed top is checked.
+       Fences of 30 um in the strips kept all 912 and 768 flops there in run 25,
+       but its global route ended 49,757 gcells over in the strips (229 without
+       them), so the fences are not in the flow. Open.
    * - R11
      - moderate
      - With the buffer full when a fence starts, each quad past the crossbar can open

@@ -175,13 +175,22 @@ registered next to the ports. That delays each change by a cycle, which the drai
 hold of the west ports must then allow for, and it would be an RTL change naming
 this report line.
 
-Run 25 took the top to placement with the rebuilt power grid (runs/top_pdn.rst) and
-the descriptor tables fenced to their strips (finding R10 of the design review).
-Cells added to a region alone stayed where the placer put them (816 of 912 range
-flops and all 768 base flops outside their strips, as in run 20). With a group on an
-exclusive region across each strip, 30 um tall, every one of them is in its strip,
-the floorplan check passes all its rules, and setup after placement is +0.181 ps
-(run 24 without the fences: +0.004 ps).
+Run 25 took the top with the rebuilt power grid (runs/top_pdn.rst) and the
+descriptor tables fenced to their strips (finding R10 of the design review) to
+global route. Cells added to a region alone stayed where the placer put them (816 of
+912 range flops and all 768 base flops outside their strips, as in run 20). With a
+group on an exclusive region across each strip, 30 um tall (the range fields in the
+middle of the west strip, the table bases at the north end of the east strip), every
+one of them is in its strip, the floorplan check passes all its rules, and setup
+after placement is +0.181 ps (run 24 without the fences: +0.004 ps). The global
+route then ended 49,757 gcells over (M6 9,567, M4 3,504), against 229 for run 24
+without the fences and 71 for run 20's tree with the new grid. The overflow lies in
+the west strip (x 0 to 40 um, y 0 to 160 um: 11,800 of the reported gcells) and
+around the base fence (610): the rest of the west strip's logic is pushed out of the
+fence into the strip that is left, and the tables' outputs leave a 30 um window. The
+fences are therefore taken out of the flow again. The strips do not have the room
+that the review's resolution assumed at the top's present density (89% of the rows
+after placement), and R10 stays open.
 
 Post-route ECO
 --------------

@@ -68,39 +68,3 @@ set l2_high [expr {ceil(($die_middle_y + 1.08) / 0.048) * 0.048}]
 place_macro -macro_name [lindex $l2 0] -location [list $l2_x $l2_high] -orientation R0 -exact
 place_macro -macro_name [lindex $l2 1] -location [list $l2_x $l2_low] -orientation R0 -exact
 
-# Descriptor tables in their strips
-# Left to the placer, the range fields and table bases spread into the channels
-# (run 20: 861 of 912 range flops and all 768 base flops), where the repeaters and
-# the clock trunk need the rows. Each table gets a fence across its strip, which
-# only its own cells may use: the range fields in the middle of the west strip
-# beside the surface check, the table bases at the north end of the east strip above
-# the L2 macros and the fill unit. The placer holds only the cells of a group on a
-# region, not cells added to the region alone (run 25 placed 816 of 912 range flops
-# and all 768 base flops outside such regions). A fence is 30 um tall, about twice
-# the area of its flops at the placement density.
-set core [$block getCoreArea]
-set fence_height [expr {round(30.0 * $dbu)}]
-set middle [expr {round($die_middle_y * $dbu)}]
-set fences [list \
-  u_range_table [$core xMin] [expr {$middle - $fence_height / 2}] \
-    [expr {round($west_x * $dbu)}] [expr {$middle + $fence_height / 2}] \
-  u_base_table [expr {round(($east_x + $slice_width) * $dbu)}] [expr {[$core yMax] - $fence_height}] \
-    [$core xMax] [$core yMax]]
-foreach {table llx lly urx ury} $fences {
-  set region [odb::dbRegion_create $block ${table}_fence]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $llx $lly $urx $ury
-  set group [odb::dbGroup_create $region $table]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match "${table}.*" [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 924 "top_macros: no cells of $table"
-  }
-  puts [format "top_macros: %d cells of %s fenced to x %.2f to %.2f, y %.2f to %.2f um" $count $table \
-    [expr {$llx / double($dbu)}] [expr {$urx / double($dbu)}] [expr {$lly / double($dbu)}] [expr {$ury / double($dbu)}]]
-}

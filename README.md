@@ -52,7 +52,7 @@ and the top's on the slice's abstract, so they are estimates.
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 51.6% | floorplan check, run 19 | f8014fe |
 | Die area | | 433.728 x 213.84 um, 92,748 um2 | floorplan check, run 20 | f8014fe |
 | Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
-| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 20: 51 of 912 and 0 of 768; placed top of run 25 with the fences: 912 and 768 | floorplan check, runs 20 and 25 | f8014fe; 8125ee6 |
+| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 20: 51 of 912 and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, runs 20 and 25 | f8014fe; 8125ee6 |
 | SLVT share | at most 35% | slice 6.8%, top 1.6%, routed | `scripts/check_vt_share.tcl`, runs 19 and 20 | f8014fe |
 | Scan chains | full scan, chains by clock | slice 2 chains of 3,904 and 3,905; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; shifted through in simulation on the routed netlists of both levels; traced in them flop by flop against stitch reports that list the order, written again from those runs' databases (runs/own_checks.rst) | `scripts/scan_shift.sh`, runs 19 and 20 | f8014fe; check db9c2f5 |
 | Withdrawn fakeram_256x128 in any netlist | none | none in the 4 synthesized and routed netlists | `scripts/check_withdrawn.tcl`, run 20 | f8014fe |
@@ -86,7 +86,6 @@ databases of runs 19 and 20, but not yet in a routed and signed layout:
 
 - The top's power grid: 1.65% on VDD and 1.51% on VSS by sign-off's ir check on run
   20's routed top with the new grid (runs/top_pdn.rst).
-- The descriptor tables fenced to their strips (run 25, placement).
 - The slice's abstract, now the same before and after the slice is routed (M1 to M5
   obstructed over the whole slice with the pins cut out), so the top is placed and
   routed on what sign-off reads.
@@ -107,6 +106,9 @@ Open (signoff/pending lists each miss with its figure):
   recover the stage-4 clock gate's enable (-384 to -489 ps); the cure is room for
   that net in the lookup region, and failing that the RTL change of registering the
   tag compare, which would need its report line.
+- The descriptor tables in their strips (design review, R10). Fences put every
+  flop there (run 25), but the global route then overflowed in the strips (49,757
+  gcells against 229), so the fences are out of the flow and the strips need room.
 - Hold at the top, and the insertion delay: the top's register groups sit at about
   850 ps at SS against a budget of 450 ps (doc/plan.rst, Clock structure).
 - Clock slew, port skew, slew and routing violations at both levels, and LVS; the
