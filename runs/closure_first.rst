@@ -229,5 +229,9 @@ beside the wires left in place (1.86 million violations after its first pass) an
 then stopped on an internal error (``bp.y() >= ep.y()``). Run 27 stopped in
 legalisation (``DPL-0036``), as the top's global route had. The stage now
 legalises with the level's reach and takes every signal wire off before it routes
-the level again on its guides.
+the level again on its guides. Run 26 was started again that way and routed the
+whole slice again; run 27 was started again too, spent over 30 minutes in the
+incremental global route after legalising 7,780 changed cells (the hold buffers
+moved far in the full channels: HPWL +10%), and was stopped there, since a full
+detailed route of the top would not have ended in the time left.
 
