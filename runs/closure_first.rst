@@ -230,7 +230,35 @@ then stopped on an internal error (``bp.y() >= ep.y()``). Run 27 stopped in
 legalisation (``DPL-0036``), as the top's global route had. The stage now
 legalises with the level's reach and takes every signal wire off before it routes
 the level again on its guides. Run 26 was started again that way and routed the
-whole slice again; run 27 was started again too, spent over 30 minutes in the
+whole slice again in 2 h 8 min on 7 threads (ten passes, 16,889 violations after the
+first and 51 after the last). Extracted as sign-off extracts it, the routed slice
+after the ECO reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 19's slice
+     - Before the ECO
+     - After the ECO, routed again
+   * - Setup at SS
+     - -522.9 ps, TNS -65.9 ns
+     - -253.9 ps, TNS -37.3 ns
+   * - Hold
+     - -68.3 ps
+     - -3.0 ps
+   * - Slew and capacitance violations
+     - 162
+     - 56
+   * - Detailed-route violations
+     - 8
+     - 51 (M2 spacing 21 and shorts 6, M3 4, M4 spacing 6 and shorts 5)
+
+The new routes detoured again, so setup lost 147 ps of what the repair had shown on
+estimates for the nets it touched, and the router left more violations than in run
+19. The ECO is a real gain on hold, slew and setup, but it does not close the slice,
+whose congestion in the lookup region is the cause to fix first.
+
+Run 27 was started again too, spent over 30 minutes in the
 incremental global route after legalising 7,780 changed cells (the hold buffers
 moved far in the full channels: HPWL +10%), and was stopped there, since a full
 detailed route of the top would not have ended in the time left.
