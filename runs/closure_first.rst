@@ -255,8 +255,18 @@ after the ECO reads:
 
 The new routes detoured again, so setup lost 147 ps of what the repair had shown on
 estimates for the nets it touched, and the router left more violations than in run
-19. The ECO is a real gain on hold, slew and setup, but it does not close the slice,
-whose congestion in the lookup region is the cause to fix first.
+19. Sign-off's own checks of timing, clocks, slew and routing on this database
+(``--only slack,clocks,electrical,routing``, after the flow's final step) agree on
+timing and slew: setup -253.9 ps at SS (620 of 16,215 endpoints, 37.1 ns in all)
+and -43.0 ps at TT, hold -3.0 ps at FF on 3 endpoints, 56 slew pins at SS (worst
+374 ps, against 136 and 595 ps in run 19). Port skew (108 ps) and clock slew
+(232 ps, 160 pins) are no better. But its routing check finds 23,826 findings
+(Min_Area 15,835 on M2 and 1,314 on M3, Corner_Spacing 598, 4,085 and 1,962 on M2
+to M4, and 32 others) where the detailed router counted 51 and run 19 had 8. We
+have not found why the whole-level reroute inside the ECO session leaves these, so
+the routed ECO database is not fit for sign-off as it stands. The ECO is a real gain
+on hold, slew and setup, but it does not close the slice, whose congestion in the
+lookup region is the cause to fix first.
 
 Run 27 was started again too, spent over 30 minutes in the
 incremental global route after legalising 7,780 changed cells (the hold buffers

@@ -24,5 +24,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 23,rop_slice,global route with setup and hold repair (run 21's tree without its rules; stopped in hold repair),-489.3,-43944,-164.3,109,-,-,closure_first.rst
 24,rop_write,global route with repair (old grid; stopped in hold repair),-210.9,-10861,-108.7,229,-,-,closure_first.rst
 25,rop_write,global route (new grid; descriptor tables fenced; fences taken out again),0.181,0,-,49757,-,81357,closure_first.rst
-26,rop_slice,post-route ECO on run 19's routed slice: repair on extracted parasitics and the slice routed again (own extraction),-253.9,-37295,-3.0,-,51,-,closure_first.rst
+26,rop_slice,post-route ECO on run 19's routed slice: repair on extracted parasitics and the slice routed again (sign-off's slack and routing checks),-253.9,-37100,-3.0,-,23826,-,closure_first.rst
 27,rop_write,post-route ECO on run 20's routed top (ctrl_clk root and repair; before routing again),-325.2,-7956,0.0,-,-,-,closure_first.rst

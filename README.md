@@ -44,8 +44,8 @@ and the top's on the slice's abstract, so they are estimates.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (top's draw); 30 of 30 / 19 of 20 (slice's draw) | signoff mutants, runs 19 and 20 and runs/mutant_survivors.rst | f9a563b |
 | Cells per slice | about 25,000 | 34,400 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | ORFS synthesis, runs 21 to 23 | 71100fe |
 | Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -522.9 ps (854 endpoints); top -347.9 ps (583 endpoints); flat -518.1 ps; run 19's slice after the post-route ECO -253.9 ps (own extraction) | runs 19 and 20, flat timing; run 26 | f8014fe; 0c37b5c |
-| Worst hold slack | 0 at sign-off | slice -68.3 ps (FF); top -123.7 ps (FF, 3,048 endpoints); flat -123.7 ps; run 19's slice after the post-route ECO -3.0 ps (own extraction, all corners) | runs 19 and 20, flat timing; run 26 | f8014fe; 0c37b5c |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -522.9 ps (854 endpoints); top -347.9 ps (583 endpoints); flat -518.1 ps; run 19's slice after the post-route ECO -253.9 ps | runs 19 and 20, flat timing; run 26 (sign-off's slack check) | f8014fe; 0c37b5c |
+| Worst hold slack | 0 at sign-off | slice -68.3 ps (FF); top -123.7 ps (FF, 3,048 endpoints); flat -123.7 ps; run 19's slice after the post-route ECO -3.0 ps (FF) | runs 19 and 20, flat timing; run 26 (sign-off's slack check) | f8014fe; 0c37b5c |
 | Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 71.4 / 53.9 ps routed (26.1 / 9.6 ps after the tree); the post-route ECO's root delay takes the crossing from 64.6 / 41.5 to 38.2 / 19.1 ps before the level is routed again (estimate) | flat timing, run 20; ECO, run 27 | f8014fe; 0c37b5c |
 | IR drop, static | 1% slice, 2% top | slice 0.89%; top 8.64% with the grid of run 20, 1.65% VDD and 1.51% VSS with the new grid on run 20's routed top | signoff ir, runs 19 and 20; runs/top_pdn.rst | f8014fe; cc115d8 |
 | Power, TT | | slice 56.5 mW; top 264.9 mW with the slices | signoff power, runs 19 and 20 | f8014fe |
@@ -91,8 +91,10 @@ databases of runs 19 and 20, but not yet in a routed and signed layout:
   routed on what sign-off reads.
 - Repair with global-route parasitics at both levels, and the post-route ECO. On
   run 19's routed slice (run 26) it took setup at SS from -522.9 to -253.9 ps, hold
-  from -68.3 to -3.0 ps and slew and capacitance violations from 162 to 56, routed
-  again and extracted as sign-off extracts; the router left 51 violations against 8.
+  from -68.3 to -3.0 ps and slew pins at SS from 136 to 56 by sign-off's own checks,
+  routed again. But sign-off's routing check finds 23,826 findings on it (mostly
+  Min_Area on M2 and corner spacing) where the router counted 51 and run 19 had 8,
+  for a cause not yet found, so that database is not fit for sign-off.
   On run 20's top (run 27) its `ctrl_clk` root delay took the skew at the crossing
   from 64.6 / 41.5 to 38.2 / 19.1 ps and hold repair with the routed slice's views met
   3,508 endpoints, before routing again; that route was not run.
