@@ -98,9 +98,9 @@ signoff:
 	mkdir -p build
 	rm -f $(LEVELS) $(OWN_CHECKS)
 	$(MAKE) slice-tree-views NUM_CORES=$(SLICE_CORES)
-	$(MAKE) -j 2 signoff-slice-level signoff-top-route
+	$(MAKE) -j 2 signoff-slice-level signoff-top-route SIGNOFF_RECORD=--record
 	$(MAKE) top-gds NUM_CORES=$(TOP_CORES)
-	$(MAKE) signoff-level LEVEL=rop_write JOBS=14
+	$(MAKE) signoff-level LEVEL=rop_write JOBS=14 SIGNOFF_RECORD=--record
 	-$(MAKE) own-checks
 	$(MAKE) handoff
 	@cat $(LEVELS) $(OWN_CHECKS)
@@ -119,10 +119,15 @@ signoff-slice-level:
 signoff-top-route:
 	$(MAKE) top-fill NUM_CORES=$(TOP_CORES)
 
+# make signoff writes each level's figures to runs/signoff.csv (--record), so that
+# the record rows come from the run that the README names; make signoff-level alone
+# leaves them as they are.
+SIGNOFF_RECORD ?=
+
 # The level's verdict word (PASS, OPEN, PARTIAL, FAIL, ERROR) leads its line.
 signoff-level:
 	@mkdir -p $(SIGNOFF_OUT)
-	-$(SIGNOFF) run signoff/$(LEVEL).toml -j $(JOBS) --out $(SIGNOFF_OUT)/$(LEVEL) > $(SIGNOFF_OUT)/$(LEVEL).txt 2>&1
+	-$(SIGNOFF) run signoff/$(LEVEL).toml -j $(JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(LEVEL) > $(SIGNOFF_OUT)/$(LEVEL).txt 2>&1
 	@verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(SIGNOFF_OUT)/$(LEVEL).txt | tail -1); \
 	  word=$$(echo "$$verdict" | cut -d' ' -f2); \
 	  echo "$${word:-FAIL} $(LEVEL): $${verdict:-no verdict, see $(SIGNOFF_OUT)/$(LEVEL).txt}" | tee -a $(LEVELS)

@@ -79,10 +79,16 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 $(SLICE_STAMPS)/eco: $(SLICE_SCRIPTS)/route_eco.tcl rop-flow-force
 	$(call content_stamp,)
 
+ifeq ($(ROP_ECO),1)
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_STAMPS)/eco
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(SLICE_RESULTS)/5_4_eco.odb $@
 	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc
+else
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
+	cp $(SLICE_RESULTS)/5_3_fillcell.odb $@
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/5_route.sdc
+endif
 
 # fill, final report and GDS
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final
