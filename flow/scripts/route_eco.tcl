@@ -1,5 +1,6 @@
 # Post-route ECO: repair with extracted parasitics, then incremental routing
 utl::set_metrics_stage "eco__{}"
+set ::eco_scripts [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -8,39 +9,35 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
-# extraction of the routed database
-# The kit's rules have one corner, so both corners read the same file.
-proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  if {[env_var_exists_and_non_empty CORNERS]} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
-    }
-  } else {
-    read_spef $spef
+# Extraction of the routed database, in a session of its own (eco_extract.tcl),
+# whose parasitics this session reads for every corner.
+proc extract_routed {db sdc tag} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+  set log $::env(LOG_DIR)/5_4_eco_extract_$tag.log
+  set ::env(ROP_ECO_EXTRACT_DB) $db
+  set ::env(ROP_ECO_EXTRACT_SDC) $sdc
+  set ::env(ROP_ECO_EXTRACT_SPEF) $spef
+  set ::env(ROP_ECO_EXTRACT_TAG) $tag
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+                 $::eco_scripts/eco_extract.tcl > $log 2>@1} message]} {
+    error "route_eco: extraction of $db failed ($log): $message"
   }
-}
-
-proc report_eco {tag} {
-  puts "route_eco: $tag"
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-  set file $::env(REPORTS_DIR)/5_4_eco_$tag.rpt
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set count 0
-  set in [open $file]
+  set in [open $log]
   foreach line [split [read $in] "\n"] {
-    if {[string match "*VIOLATED*" $line]} { incr count }
+    if {[regexp {^(route_eco:|worst slack|tns)} $line]} { puts $line }
   }
   close $in
-  puts "route_eco: $count slew and capacitance violations ($file)"
+  return $spef
 }
 
-extract_routed $::env(RESULTS_DIR)/5_4_eco_before.spef
-report_eco routed
+set spef [extract_routed 5_3_fillcell.odb 5_1_grt.sdc routed]
+if {[env_var_exists_and_non_empty CORNERS]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  read_spef $spef
+}
 
 # cells as they stand, to find what the repair changes
 set before {}
@@ -89,47 +86,72 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The global route gives the nets on new, resized or moved cells new guides. Then
-# every signal wire is taken off and the detailed router routes the whole level
-# again on its guides: with only the touched nets taken off (run 26), its first pass
-# ended with 1.9 million violations against the wires left in place and then stopped
-# on an internal error.
+# The global route gives the nets on new, resized or moved cells new guides, and
+# only those nets lose their wires. (Run 26 routed the whole level again, because
+# its first try with only the touched nets taken off ended its first pass with 1.9
+# million violations; that session had extracted its own database, which damages
+# the wires left in place, see eco_extract.tcl.)
 set changed 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+  }
 }
 dict for {name names} $nets_of {
-  if {[$block findInst $name] eq "NULL"} { incr changed }
+  if {[$block findInst $name] eq "NULL"} {
+    incr changed
+    foreach net $names { dict set touched $net 1 }
+  }
 }
 puts "route_eco: $changed cells new, resized, moved or removed"
 log_cmd global_route -end_incremental -allow_congestion
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+proc strip_wires {block names} {
+  set stripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
   }
+  return $stripped
 }
-puts "route_eco: wires of $stripped nets taken off"
+# (On run 19's slice the incremental global route had already taken the wires off
+# all 1,700 cells' nets.)
+puts "route_eco: [dict size $touched] touched nets, wires of [strip_wires $block [dict keys $touched]] taken off here"
 
-# detailed route of the level, as the flow's step runs it
+# Detailed route as the flow's step runs it. Should it stop (a pin that the wires
+# left in place leave without access, DRT-1231, as on run 19's slice 19 minutes into
+# the first pass, at a scan enable pin of an untouched flop), every signal wire is
+# taken off and the level is routed again on its guides.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-log_cmd detailed_route {*}$arguments
+if {[catch {log_cmd detailed_route {*}$arguments} message]} {
+  puts "route_eco: detailed route of the touched nets stopped ($message); the whole level is routed again"
+  set names {}
+  foreach net [$block getNets] { lappend names [$net getName] }
+  puts "route_eco: wires of [strip_wires $block $names] nets taken off"
+  log_cmd detailed_route {*}$arguments
+}
 
 # fill and supplies
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_routed $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_eco repaired
-
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# the repaired level, extracted in a session of its own
+extract_routed 5_4_eco.odb 5_4_eco.sdc repaired
