@@ -28,20 +28,33 @@ proc clock_arrival {name} {
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM pin that pre_cts.tcl took off gets a BUFx12 of its own at the pin, fed
-# first from the input net of the nearest leaf buffer. The lookup SRAMs have their
-# pins in the macro row, far from any site, so their buffers drive long wires and
-# land late. Each buffer's input is therefore moved up the tree one level at a time,
-# and kept on the level where the SRAM clock comes closest to its leaf buffer's
-# output.
+# Each SRAM pin that pre_cts.tcl took off gets a BUFx12 of its own, fed first from
+# the input net of the nearest leaf buffer. The buffer stands at the pin, except
+# where the macro stands against the core's top or bottom edge: there the pin
+# (the fakeram's clock pin is at the far end of its pin edge) can be reached only
+# along the gap beside the macro, so the buffer goes to the macro's other end,
+# level with the pin, and its own output climbs the gap. At the pin, the lookup
+# SRAMs' buffers made the tree net that feeds them climb three gaps of 42 um
+# each, 310 um routed for a half-perimeter of 113 um in run 19, and global route
+# found those SRAMs 265 to 304 ps later than the tree (runs 23 and 29). Each
+# buffer's input is then moved up the tree one level at a time, and kept on the
+# level where the SRAM clock comes closest to its leaf buffer's output.
 if {[info exists ::sram_clock_pins]} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set micron [$block getDbUnitsPerMicron]
   set hung {}
   foreach entry $::sram_clock_pins {
     lassign $entry iterm root_name
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [[$iterm getInst] getBBox]
+    if {[$macro_box yMax] >= [$core yMax] - 2 * $micron} {
+      set pin_y [expr {[$macro_box yMin] - $micron}]
+    } elseif {[$macro_box yMin] <= [$core yMin] + 2 * $micron} {
+      set pin_y [expr {[$macro_box yMax] + $micron}]
+    }
 
     # nearest leaf buffer that drives flops
     set leaf NULL
