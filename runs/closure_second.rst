@@ -1,0 +1,158 @@
+Closure, second round (runs 28 to 31)
+=====================================
+
+This round found why the post-route ECO's database failed sign-off's routing check,
+moved the lookup SRAMs' clock buffers out of the macro row, and made the release
+run of both levels (runs 29 and 30). Every figure names its run; the databases are
+those of the first full pass (runs 19 and 20) or of the release run.
+
+The ECO's routing findings
+--------------------------
+
+Run 26 (runs/closure_first.rst) ended its detailed route with 51 violations by the
+router's count, but sign-off's routing check read 23,826 findings on the same
+database, 15,835 of them Min_Area on M2 and most of the rest corner spacing on M2
+to M4. The ECO stage (flow/scripts/route_eco.tcl) extracted parasitics in its own
+session, once before the repair and once after the detailed route, and wrote its
+database after the second extraction.
+
+Extraction rewrites the routed wires of the database that it runs on. Run 19's
+routed slice (``5_3_fillcell.odb``) written out as DEF before and after
+``extract_parasitics`` in one OpenROAD session (single thread, the kit's rule file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF of run 19's routed slice
+     - Before extraction
+     - After extraction
+   * - Size
+     - 56.7 MB
+     - 29.7 MB
+   * - ``RECT`` patches in the nets' wiring
+     - 71,427
+     - 610
+   * - ``NEW`` wiring segments
+     - 1,000,464
+     - 105,660
+
+The patch rectangles are the router's fixes of minimum area and of corners, so a
+database written after an extraction in the same session has lost them, which is
+what sign-off's check found. It also explains the first form of run 26: with only
+the touched nets taken off, the router met the rewritten wires of every other net
+(1.86 million violations after its first pass) and stopped on an internal error.
+
+The stage now extracts in a session of its own (flow/scripts/eco_extract.tcl): it
+loads the database, extracts, writes SPEF and reports, and writes no database; the
+ECO's session reads that SPEF for each corner and writes its own database before
+the second extraction. With its wires left intact, the ECO again takes off only the
+wires of the nets on new, resized or moved cells.
+
+Run 28 ran that stage on run 19's routed slice (5 threads). The repair was the same
+as in run 26 (1,700 cells new, resized or moved; 1,049 hold buffers), and the
+incremental global route had already taken the wires off all the touched nets. The
+detailed route of those nets stopped 19 minutes into its first pass with
+``DRT-1231`` (no access point) on ``u_evict.g_bank[0].u_bank.g_row[0].row_data[54]``'s
+scan enable, an untouched flop beside a new cell. The stage then took every signal
+wire off and began to route the whole slice again (31,410 violations after the first
+pass). That route was stopped in its second pass after about an hour, since with
+the release run's two detailed routes its 18 GB would have run the machine out of
+memory. So the fix is shown on the extraction and not yet by sign-off's routing
+check on a routed ECO database, and the ECO stage runs only when asked for
+(``make ... ROP_ECO=1``): with a whole reroute it doubles the detailed route's time.
+A further step for the untouched neighbours is to take off the wires of the nets
+on cells next to each new cell before the route, as one fix of ``DRT-1231``.
+
+The lookup SRAMs' clock
+-----------------------
+
+The four lookup SRAMs stand against the slice's north edge, 42 um tall, their pins
+on one side, the clock pin at the far (north) end of that side. The macros obstruct
+M1 to M4, and the slice routes up to M5 (vertical), so no horizontal wire crosses
+them: the gaps between them are reached only from the south. post_cts.tcl put each
+SRAM's clock buffer at its pin, at the north end of its gap, and fed it from the
+tree net ``clknet_3_2__leaf_core_clk_regs``, whose driver stands at x = 84.7 um,
+y = 69.7 um. That net then runs west under the macro row and climbs three gaps of
+42 um (310 um routed for a half-perimeter of 113 um in run 19), and everything on it
+(the lookup SRAMs and the flops of nine leaf buffers) came out late at global route
+(the release slice, run 29, as in run 23):
+
+.. code-block:: text
+
+   clock_arrivals: 7817 register clock pins, 7817 later and 0 earlier at global route
+   clock_arrivals: u_lookup.u_translation.g_way[0].u_way.u_macro/clk     389.2    693.4  +304.2 ps
+   clock_arrivals: u_lookup.u_translation.g_way[1].u_way.u_macro/clk     387.7    682.1  +294.4 ps
+   clock_arrivals: u_lookup.u_residency.u_tags.u_macro/clk               384.0    648.8  +264.9 ps
+   clock_arrivals: u_lookup.u_translation.lru[115]$_DFFE_PP_/CLK         368.2    632.4  +264.2 ps
+
+Late SRAM clocks make both the read path to the stage-4 clock gate (setup) and the
+paths into the SRAMs (hold) miss. post_cts.tcl now puts the buffer of an SRAM that
+stands against the core's north or south edge at the macro's other end, level with
+its pin, so that the buffer's own output climbs the gap and the tree net stays south
+of the macro row. Run 31 took the release run's placed slice (run 29) through the
+tree and global route with that change (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice at global route
+     - Buffers at the pins (run 29)
+     - Buffers at the macros' open end (run 31)
+   * - Latest SRAM clock against the tree's estimate
+     - +304.2 ps (``g_way[0]``, 693.4 ps)
+     - +148.9 ps (``g_way[0]``, 516.9 ps)
+   * - Setup at SS before repair
+     - -384.1 ps (stage-4 clock gate's enable)
+     - -408.3 ps (an SRAM address, before repair_design)
+   * - Setup after 1,000 moves of repair
+     - -489.3 ps, TNS -43.9 ns, 551 endpoints
+     - -113.2 ps, TNS -22.9 ns, 459 endpoints
+   * - Hold before repair
+     - -243.3 ps, 685 endpoints (the lookup SRAMs' inputs)
+     - -48.7 ps, 519 endpoints
+   * - Hold repair
+     - 18 buffers in 43 min, ended at -155.7 ps
+     - 53 buffers in 18 min, ended at -2.4 ps
+   * - At the end of the step (``5_global_route.rpt``)
+     - setup -489.7 ps, TNS -117.9 ns
+     - setup -96.4 ps, TNS -23.3 ns
+   * - Gcells over after the route
+     - 109
+     - 102
+
+Each lookup SRAM's buffer input now comes from ``clknet_2_0_0_core_clk_regs`` (one
+level up), and the worst stage-4 enable path is within 113 ps at global route. The
+largest clock arrival gap left at global route is 145 ps on the queue's input
+registers. The change came after the release run had started, so runs 29 and 30 do
+not have it; it is the first change for the next full pass.
+
+The top's hold after the tree
+-----------------------------
+
+The release run's top (run 30) reached global route with the same picture as run
+24: after the tree, hold repair had inserted 10,967 buffers and stopped at its limit
+(``RSZ-0060``), and at global route 3,817 endpoints still missed hold at FF, the
+worst by 90.3 ps. In 250 rounds with 341 more buffers the total moved from -87.5 to
+-86.1 ns, so at that pace the step would have run for hours. The run was stopped
+there, and the top's global route now leaves hold repair out
+(flow/scripts/top_pre_grt.tcl); its setup repair stays. The slice's stages of the
+same build were unchanged, and ``make signoff`` was started again on that build at
+the commit with the change, so run 29's slice was routed again from its global
+route and run 30's top from its tree.
+
+What misses is skew, not data paths. On the top's tree-stage database (placement
+parasitics, FF, OpenSTA) 4,102 endpoints miss hold. By the leaf buffer that clocks
+the capturing flop, 2,175 of them sit on the egress' gated branches (``out_clk``
+485, ``egress_clk`` 684, ``hold_clk`` 1,006 over both egress units), 366 on the
+ungated register tree, and the rest on the west ports' and the fill unit's gated
+branches. The worst path, ``u_l2.g_slice[2].answer_data_q[19]`` to
+``u_l2.request_tile[0]`` (-125.5 ps), launches at 461.1 ps through a gated branch
+(``u_rsp_gate``) and captures at 636.8 ps on the register tree, where two buffers
+that the tree builder's clock-net repair put on a long branch (``wire15440`` and
+``wire15439``, 148.6 ps together) sit between ``clkbuf_3_7_0_core_clk_regs`` and
+``clkbuf_leaf_24_core_clk_regs``. The top's tree has 231 such buffers on clock
+nets, added after the tree's balancing, which the group stepping of
+top_post_cts.tcl does not see inside a group. The next steps are a tree without
+``-repair_clock_nets`` (the flow's default), with its long branches buffered by the
+tree itself (a shorter ``CTS_BUF_DISTANCE``), and the egress' gated branches
+balanced against what launches into them, before any hold repair.
