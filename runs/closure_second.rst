@@ -1,10 +1,12 @@
-Closure, second round (runs 28 to 31)
+Closure, second round (runs 28 to 33)
 =====================================
 
 This round found why the post-route ECO's database failed sign-off's routing check,
-moved the lookup SRAMs' clock buffers out of the macro row, and made the release
-run of both levels (runs 29 and 30). Every figure names its run; the databases are
-those of the first full pass (runs 19 and 20) or of the release run.
+moved the lookup SRAMs' clock buffers out of the macro row, and made two release
+runs of both levels: the first (runs 29 and 30, commit 6647a25) lost its top when
+the machine it ran on was replaced during the top's detailed route, and the second
+(runs 32 and 33) is the release run. Every figure names its run; the databases are
+those of the first full pass (runs 19 and 20) or of a release run.
 
 The ECO's routing findings
 --------------------------
@@ -75,7 +77,7 @@ tree net ``clknet_3_2__leaf_core_clk_regs``, whose driver stands at x = 84.7 um,
 y = 69.7 um. That net then runs west under the macro row and climbs three gaps of
 42 um (310 um routed for a half-perimeter of 113 um in run 19), and everything on it
 (the lookup SRAMs and the flops of nine leaf buffers) came out late at global route
-(the release slice, run 29, as in run 23):
+(the first release run's slice, run 29, as in run 23):
 
 .. code-block:: text
 
@@ -89,7 +91,7 @@ Late SRAM clocks make both the read path to the stage-4 clock gate (setup) and t
 paths into the SRAMs (hold) miss. post_cts.tcl now puts the buffer of an SRAM that
 stands against the core's north or south edge at the macro's other end, level with
 its pin, so that the buffer's own output climbs the gap and the tree net stays south
-of the macro row. Run 31 took the release run's placed slice (run 29) through the
+of the macro row. Run 31 took the first release run's placed slice (run 29) through the
 tree and global route with that change (3 threads):
 
 .. list-table::
@@ -123,13 +125,13 @@ tree and global route with that change (3 threads):
 Each lookup SRAM's buffer input now comes from ``clknet_2_0_0_core_clk_regs`` (one
 level up), and the worst stage-4 enable path is within 113 ps at global route. The
 largest clock arrival gap left at global route is 145 ps on the queue's input
-registers. The change came after the release run had started, so runs 29 and 30 do
-not have it; it is the first change for the next full pass.
+registers. The change came after the first release run had started, so runs 29 and 30 do
+not have it; the second release run (runs 32 and 33) does.
 
 The top's hold after the tree
 -----------------------------
 
-The release run's top (run 30) reached global route with the same picture as run
+The first release run's top (run 30) reached global route with the same picture as run
 24: after the tree, hold repair had inserted 10,967 buffers and stopped at its limit
 (``RSZ-0060``), and at global route 3,817 endpoints still missed hold at FF, the
 worst by 90.3 ps. In 250 rounds with 341 more buffers the total moved from -87.5 to
@@ -156,3 +158,45 @@ top_post_cts.tcl does not see inside a group. The next steps are a tree without
 ``-repair_clock_nets`` (the flow's default), with its long branches buffered by the
 tree itself (a shorter ``CTS_BUF_DISTANCE``), and the egress' gated branches
 balanced against what launches into them, before any hold repair.
+
+The first release run (runs 29 and 30)
+--------------------------------------
+
+``make signoff`` on a clean clone of commit 6647a25, in a build folder that started
+empty (the slice at 8 threads, the top at 10). The slice was routed and signed; the
+top reached its detailed route, and the machine was then replaced, which ended the
+run and took its build folder with it. The slice's figures below are from its
+sign-off report as read during the run (``SIGNOFF FAIL rop_slice``); the report
+itself is gone with the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 29, rop_slice
+     - Figure
+   * - Global route
+     - setup -489.7 ps at SS, TNS -117.9 ns; 109 gcells over
+   * - Detailed route
+     - 38 minutes at 8 threads; 20 violations left
+   * - slack
+     - setup -516.4 ps at SS (1,096 endpoints, TNS -118.3 ns; ``u_queue.head[2]``
+       to a lookup way's write data), -220.2 ps at TT, -71.1 ps at FF (a stage-4
+       clock gate's enable); hold -119.5 ps at FF (40 endpoints), -80.2 ps at TT,
+       -21.6 ps at SS
+   * - clocks
+     - port register skew 185.3 ps at SS (``u_lookup`` ``lru[115]``); clock slew
+       262.9 ps at TT, 216 pins over 60 ps
+   * - electrical
+     - 373 pins over the slew limit at SS, worst 720.7 ps
+   * - routing and lvs
+     - M4 shorts at the residency tag macro's pins (x = 48 um); one short between
+       the supplies, ``_01717_`` and ``head_tile[8]``
+   * - Passed
+     - 22 checks, among them drc, ir, bench, gatesim, coverage, mutants, power and
+       equiv
+
+The slice of run 29 is the one whose lookup SRAM clocks came out 304 ps late
+(above); its setup, hold and port skew figures are those of that net. The top (run
+30) ended global route at -267.7 ps of setup, TNS -21.4 ns, with 86 gcells over
+(45 on M6, 30 on M4, 11 on M2) and clock arrivals up to 170 ps later than the
+tree's estimate.

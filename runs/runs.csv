@@ -26,3 +26,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 25,rop_write,global route (new grid; descriptor tables fenced; fences taken out again),0.181,0,-,49757,-,81357,closure_first.rst
 26,rop_slice,post-route ECO on run 19's routed slice: repair on extracted parasitics and the slice routed again (sign-off's slack and routing checks),-253.9,-37100,-3.0,-,23826,-,closure_first.rst
 27,rop_write,post-route ECO on run 20's routed top (ctrl_clk root and repair; before routing again),-325.2,-7956,0.0,-,-,-,closure_first.rst
+28,rop_slice,post-route ECO on run 19's routed slice with extraction in its own session (stopped in the whole reroute after DRT-1231),-,-,-,-,-,-,closure_second.rst
+29,rop_slice,make signoff on a clean clone: routed and signed (FAIL),-516.4,-118300,-119.5,109,20,-,closure_second.rst
+30,rop_write,make signoff on a clean clone: global route without hold repair (ended in the detailed route when the machine was replaced),-267.7,-21400,-,86,-,-,closure_second.rst
+31,rop_slice,global route with the lookup SRAMs' clock buffers at the macros' open end (run 29's placement),-96.4,-23300,-2.4,102,-,-,closure_second.rst
