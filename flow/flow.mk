@@ -18,13 +18,15 @@ SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views
 MACRO_LIST = $(ROP_BUILD)/macros.mk
 CHECK_FLOORPLAN = $(ROP_ROOT)/scripts/check_floorplan.tcl
 
-# The post-route ECO stage (route_eco.tcl) routes the whole level again after its
-# repair, which took as long as the detailed route itself (2 h 6 min on the slice
-# at 7 threads, run 26), and the one database it has made so far has 23,826
-# findings in sign-off's routing check against the router's 51 (cause not yet
-# found, runs/closure_first.rst). It therefore runs only when asked for with
-# ROP_ECO=1; otherwise the routed and filled database goes on to the final stage
-# as the flow's own 5_route stage would pass it.
+# The post-route ECO stage (route_eco.tcl) routes the whole level again when the
+# router stops on a pin without access (run 28), which takes as long as the
+# detailed route itself (2 h 6 min on the slice at 7 threads, run 26). Its one
+# routed database (run 26) had 23,826 findings in sign-off's routing check against
+# the router's 51, because extraction in the same session rewrote the routed wires;
+# the extraction now runs in a session of its own, but no ECO database routed since
+# has been through sign-off (runs/closure_second.rst). It therefore runs only when
+# asked for with ROP_ECO=1; otherwise the routed and filled database goes on to the
+# final stage as the flow's own 5_route stage would pass it.
 ROP_ECO ?= 0
 
 .PHONY: macros withdrawn-check rop-flow-force
