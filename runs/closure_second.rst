@@ -200,3 +200,63 @@ The slice of run 29 is the one whose lookup SRAM clocks came out 304 ps late
 30) ended global route at -267.7 ps of setup, TNS -21.4 ns, with 86 gcells over
 (45 on M6, 30 on M4, 11 on M2) and clock arrivals up to 170 ps later than the
 tree's estimate.
+
+The top's tree without the clock-net repair (run 34)
+----------------------------------------------------
+
+The clock-net buffers found above suggested building the top's tree with its long
+branches buffered by the tree builder itself (``-distance_between_buffers 50``) and
+without ``-repair_clock_nets``. Run 34 took the release run's placed top (run 33)
+through the tree stage that way (3 threads), with everything else as in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, tree stage
+     - Flow's tree (run 33)
+     - Without clock-net repair (run 34)
+   * - Clock-net buffers after the tree (``RSZ-0048``)
+     - 8
+     - none
+   * - Register groups brought to (SS, mean)
+     - 954.4 ps with 1,057 buffers
+     - 1,049.7 ps with 1,396 buffers
+   * - Setup endpoints before repair
+     - 494, worst -434.7 ps
+     - 580, worst -433.3 ps
+   * - Hold endpoints when hold repair starts (FF)
+     - 8,618
+     - 9,557
+   * - Hold repair
+     - stopped at its buffer limit (``RSZ-0060``)
+     - stopped at its buffer limit (``RSZ-0060``)
+
+In run 33's tree the clock-net repair added only 8 buffers, so it is not what
+spreads the arrivals, and the change made the groups later and the hold misses more.
+It is not in the flow. The hold misses come from the gated branches and the register
+groups that top_post_cts.tcl steps, which is where the next attempt must start.
+
+The top's register clock arrivals after the tree stage were read on run 33's
+``4_cts.odb`` (OpenROAD, placement parasitics, both corners loaded). The 10,691 top
+register clock pins arrive between 946.5 and 1,081.9 ps at SS (498.2 to 636.4 ps at
+FF), although top_post_cts.tcl brought every group to a mean of 954.4 ps. The spread
+sits between leaf nets, not inside them (0.1 to 2.4 ps within a net), and the latest
+nets all hang below one clock gate, ``u_egress1.g_slice[0].u_hold_gate``. Its clock
+path at SS:
+
+.. code-block:: text
+
+   2    9.0   24.3   48.8 1573.1 ^ clkbuf_leaf_57_core_clk/Y (BUFx12_ASAP7_75t_L)
+               38.1    9.3 1582.4 ^ max_length15465/A (BUFx16f_ASAP7_75t_SL)
+   1   28.7   18.9   24.3 1606.7 ^ max_length15465/Y (BUFx16f_ASAP7_75t_SL)
+              330.7   99.1 1705.8 ^ clock_step_27115740/A (BUFx4_ASAP7_75t_L)
+   1    0.6   25.3   61.4 1767.2 ^ clock_step_27115740/Y (BUFx4_ASAP7_75t_L)
+
+The gate's clock comes through a long-wire buffer (its ``max_length`` name is that of
+the resizer's long-wire repair, not of the tree builder),
+and then over a wire of 99 ps with a slew of 331 ps into the first step buffer,
+whose own delay that slew doubles. Why the stepping ended 125 ps past its target on
+these groups was not found in this round: the step buffers stand at the gate, so
+the wire was there when the stepping measured. The next attempt is to keep the
+placement stage's buffers off the clock nets, to place the step buffers at the
+driver's end of such a wire, and to measure the groups again after the stepping.
