@@ -260,3 +260,61 @@ these groups was not found in this round: the step buffers stand at the gate, so
 the wire was there when the stepping measured. The next attempt is to keep the
 placement stage's buffers off the clock nets, to place the step buffers at the
 driver's end of such a wire, and to measure the groups again after the stepping.
+
+The release run (runs 32 and 33)
+--------------------------------
+
+``make signoff`` on a clean clone of commit d5cfa33, in a build folder that started
+empty on a new machine, with the slice at 8 threads and the top at 10. It has the
+lookup SRAMs' clock buffers at the macros' open end, the top's global route without
+hold repair, and no post-route ECO (``ROP_ECO`` unset). The slice (run 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or check
+     - Run 29
+     - Run 32
+   * - Global route, setup at SS
+     - -489.7 ps, TNS -117.9 ns
+     - -96.4 ps, TNS -23.3 ns
+   * - Global route, gcells over
+     - 109
+     - 102
+   * - Detailed route
+     - 20 violations
+     - 0 violations (1 h 24 min at 8 threads, beside the top's route)
+   * - Setup at SS (sign-off)
+     - -516.4 ps, 1,096 endpoints, TNS -118.3 ns
+     - -111.2 ps, 539 endpoints, TNS -24.3 ns; met at TT and FF
+   * - Hold (sign-off)
+     - -119.5 ps at FF (40 endpoints)
+     - -26.3 ps at SS, -24.3 ps at FF (18 endpoints); the five paths of the report run
+       from inputs to the queue's input register, worst ``in_offset[11]``
+   * - Clock slew at TT
+     - 262.9 ps, 216 pins over 60 ps
+     - 185.7 ps, 132 pins over
+   * - Port register skew at SS
+     - 185.3 ps
+     - 66.0 ps (limit 46.9), 30 registers over
+   * - Slew at SS
+     - 373 pins over 320 ps, worst 720.7 ps
+     - 269 pins over, worst 565.1 ps
+   * - Routing and LVS (sign-off)
+     - shorts at the residency tag macro, one supply short
+     - clean
+
+The slice's verdict is ``SIGNOFF FAIL rop_slice``, with 22 checks passed, slack,
+clocks and electrical open, and routing, lvs and record failing only because their
+pending rows had nothing left to cover; those rows are now removed. The record
+check wrote the slice's 17 figures to runs/signoff.csv. The worst setup path still
+ends at the stage-4 clock gate's enable, now from the way SRAM's read data
+(``rd_out[24]``), with the SRAM clocked at 405 ps:
+
+.. code-block:: text
+
+   1   28.4777    0.0419    0.0997    0.3726 ^ sram_clock_buffer_6/Y (BUFx12_ASAP7_75t_L)
+                  0.0802    0.0324    0.4051 ^ u_lookup.u_translation.g_way[0].u_way.u_macro/clk (fakeram7_256x34)
+   1    2.3377    0.0078    0.2398    0.6449 ^ u_lookup.u_translation.g_way[0].u_way.u_macro/rd_out[24] (fakeram7_256x34)
+   ...
+                  0.0722    0.0205    1.0822 ^ u_lookup.u_stage4_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)

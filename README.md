@@ -21,11 +21,14 @@ M6 and M7 over the slices, and [the routed slice](runs/pictures/rop_slice_route.
 (run 19) has its four lookup macros in the north-west corner and its four combine
 macros as a 2x2 group east of the centre.
 
-**The unit is not signed off.** No run has ended in `SIGNOFF PASS` at either level,
-and release 1.0 has not been made. The last complete `make signoff` (runs 19 and 20,
-commit f8014fe) ends in `SIGNOFF FAIL` at both levels; the closure work since then
-(runs 21 to 27, runs/closure_first.rst) has fixes judged at global route or on the
-routed databases of that pass, but no layout routed and signed with all of them yet.
+**The unit is not signed off.** Release 1.0 is commit d5cfa33, built by one
+`make signoff` on a clean clone in a build folder that started empty (runs 32 and
+33, runs/closure_second.rst). It ends in `SIGNOFF FAIL` at both levels, so release
+1.0 goes out from that run's routed databases with every miss listed below and in
+signoff/pending, and `signoff run --release` has not been run. The slice routes
+clean and passes routing, LVS, DRC, IR drop and every functional check, and misses
+setup at SS by 111.2 ps, hold by 26.3 ps, clock slew, port register skew and slew.
+TOP_SUMMARY
 
 ## Targets and results
 
@@ -35,28 +38,31 @@ and the top's on the slice's abstract, so they are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | signoff bench, run 20 | f8014fe |
-| Blocks out per 1000 cycles | 1000 | 1000 | signoff bench, run 20 | f8014fe |
-| Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, run 20 | f8014fe |
-| Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, run 20 | f8014fe |
-| Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 20; testbench `test=drain` | f8014fe, 6ecbe5e |
-| RTL coverage, lines / branches | at least 90% / 90% | 98.6% / 97.8% (top's run); 98.2% / 97.0% (slice's run) | signoff coverage, runs 20 and 19 | f8014fe |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (top's draw); 30 of 30 / 19 of 20 (slice's draw) | signoff mutants, runs 19 and 20 and runs/mutant_survivors.rst | f9a563b |
-| Cells per slice | about 25,000 | 34,400 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | ORFS synthesis, runs 21 to 23 | 71100fe |
-| Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -522.9 ps (854 endpoints); top -347.9 ps (583 endpoints); flat -518.1 ps; run 19's slice after the post-route ECO -253.9 ps | runs 19 and 20, flat timing; run 26 (sign-off's slack check) | f8014fe; 0c37b5c |
-| Worst hold slack | 0 at sign-off | slice -68.3 ps (FF); top -123.7 ps (FF, 3,048 endpoints); flat -123.7 ps; run 19's slice after the post-route ECO -3.0 ps (FF) | runs 19 and 20, flat timing; run 26 (sign-off's slack check) | f8014fe; 0c37b5c |
-| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 71.4 / 53.9 ps routed (26.1 / 9.6 ps after the tree); the post-route ECO's root delay takes the crossing from 64.6 / 41.5 to 38.2 / 19.1 ps before the level is routed again (estimate) | flat timing, run 20; ECO, run 27 | f8014fe; 0c37b5c |
-| IR drop, static | 1% slice, 2% top | slice 0.89%; top 8.64% with the grid of run 20, 1.65% VDD and 1.51% VSS with the new grid on run 20's routed top | signoff ir, runs 19 and 20; runs/top_pdn.rst | f8014fe; cc115d8 |
-| Power, TT | | slice 56.5 mW; top 264.9 mW with the slices | signoff power, runs 19 and 20 | f8014fe |
-| Slice utilisation, routed (cells with taps and macros over the core) | 53% | 51.6% | floorplan check, run 19 | f8014fe |
-| Die area | | 433.728 x 213.84 um, 92,748 um2 | floorplan check, run 20 | f8014fe |
-| Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
-| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 20: 51 of 912 and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, runs 20 and 25 | f8014fe; 8125ee6 |
-| SLVT share | at most 35% | slice 6.8%, top 1.6%, routed | `scripts/check_vt_share.tcl`, runs 19 and 20 | f8014fe |
-| Scan chains | full scan, chains by clock | slice 2 chains of 3,904 and 3,905; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; shifted through in simulation on the routed netlists of both levels; traced in them flop by flop against stitch reports that list the order, written again from those runs' databases (runs/own_checks.rst) | `scripts/scan_shift.sh`, runs 19 and 20 | f8014fe; check db9c2f5 |
-| Withdrawn fakeram_256x128 in any netlist | none | none in the 4 synthesized and routed netlists | `scripts/check_withdrawn.tcl`, run 20 | f8014fe |
-| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), run 20 | f8014fe |
+| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | signoff bench, runs 32 and 33 | d5cfa33 |
+| Blocks out per 1000 cycles | 1000 | 1000 | signoff bench, runs 32 and 33 | d5cfa33 |
+| Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
+| Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
+| Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 32; testbench `test=drain` | d5cfa33, 6ecbe5e |
+| RTL coverage, lines / branches | at least 90% / 90% | TOP_COVERAGE; 98.2% / 97.5% (slice's run) | signoff coverage, runs 33 and 32 | d5cfa33 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | TOP_MUTANTS; 30 of 30 / 19 of 20 (slice's draw, survivor 102 in runs/mutant_survivors.rst) | signoff mutants, runs 33 and 32 | d5cfa33 |
+| Cells per slice | about 25,000 | 34,392 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 32 | d5cfa33 |
+| Cells in the top's own logic | about 15,000 | TOP_CELLS; planned size corrected to 43,600, a deviation from the estimate | signoff size, run 33 | d5cfa33 |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF; TOP_SETUP | signoff slack, runs 32 and 33; flat timing | d5cfa33 |
+| Worst hold slack | 0 at sign-off | slice -26.3 ps (SS), -24.3 ps (FF, 18 endpoints); TOP_HOLD | signoff slack, runs 32 and 33; flat timing | d5cfa33 |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | TOP_SKEW | flat timing, run 33 | d5cfa33 |
+| Clock slew at TT, port register skew | 60 ps; 46.9 ps in the slice | slice 185.7 ps on 132 pins, port skew 66.0 ps at SS; TOP_CLOCKS | signoff clocks, runs 32 and 33 | d5cfa33 |
+| Slew at SS | 320 ps | slice 269 pins over, worst 565.1 ps; TOP_SLEW | signoff electrical, runs 32 and 33 | d5cfa33 |
+| Routing and LVS | clean | slice clean (0 router violations, sign-off's routing and LVS pass); TOP_ROUTING | signoff routing and lvs, runs 32 and 33 | d5cfa33 |
+| IR drop, static | 1% slice, 2% top | slice 0.87% (VSS), 0.70% (VDD); TOP_IR | signoff ir, runs 32 and 33 | d5cfa33 |
+| Power, TT | | slice 57.0 mW (44.3 mW in its SRAMs); TOP_POWER | signoff power, runs 32 and 33 | d5cfa33 |
+| Slice utilisation, routed (cells with taps and macros over the core) | 53% | OWN_UTIL | floorplan check, run 32 | d5cfa33 |
+| Die area | | TOP_DIE | floorplan check, run 33 | d5cfa33 |
+| Channels | at most 12 um | OWN_CHANNELS | floorplan check, run 33 | d5cfa33 |
+| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | OWN_STRIPS; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, runs 33 and 25 | d5cfa33; 8125ee6 |
+| SLVT share | at most 35% | OWN_SLVT | `scripts/check_vt_share.tcl`, runs 32 and 33 | d5cfa33 |
+| Scan chains | full scan, chains by clock | OWN_SCAN | `scripts/scan_shift.sh`, runs 32 and 33 | d5cfa33 |
+| Withdrawn fakeram_256x128 in any netlist | none | OWN_WITHDRAWN | `scripts/check_withdrawn.tcl`, run 33 | d5cfa33 |
+| Control outputs unknown after reset | none | OWN_XRESET | `tests/xreset/run.sh` (Icarus), run 33 | d5cfa33 |
 
 ## Status
 
@@ -75,52 +81,51 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables
 (doc/design_review.rst), the protocol model checks (doc/model_check.rst), the RTL at
 full size, the testbench with its reference model (every mutant of both draws now
 caught, or proved equivalent given two stated rules of the combine buffer,
-runs/mutant_survivors.rst), the constraints for both
-modes at both levels, scan at both levels, the flow from synthesis to GDS with a
-post-route ECO stage, the hand-off views target (`make handoff`), the integration
-notes (doc/integration.rst) and the rebank record (doc/rebank.rst), both with
-figures of runs 19 and 20, and CI in 12 minutes (runs/ci_time.rst).
+runs/mutant_survivors.rst), the constraints for both modes at both levels, scan at
+both levels, the flow from synthesis to GDS, the hand-off views (`make handoff`,
+written at the end of `make signoff`), the integration notes (doc/integration.rst)
+and the rebank record (doc/rebank.rst), and CI in about 15 minutes
+(runs/ci_time.rst). At the slice, routing, LVS, DRC and static IR drop are closed in
+the release run.
 
-Done in the closure round and shown at global route, at placement or on the routed
-databases of runs 19 and 20, but not yet in a routed and signed layout:
+Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst):
 
-- The top's power grid: 1.65% on VDD and 1.51% on VSS by sign-off's ir check on run
-  20's routed top with the new grid (runs/top_pdn.rst).
-- The slice's abstract, now the same before and after the slice is routed (M1 to M5
-  obstructed over the whole slice with the pins cut out), so the top is placed and
-  routed on what sign-off reads.
-- Repair with global-route parasitics at both levels, and the post-route ECO. On
-  run 19's routed slice (run 26) it took setup at SS from -522.9 to -253.9 ps, hold
-  from -68.3 to -3.0 ps and slew pins at SS from 136 to 56 by sign-off's own checks,
-  routed again. But sign-off's routing check finds 23,826 findings on it (mostly
-  Min_Area on M2 and corner spacing) where the router counted 51 and run 19 had 8,
-  for a cause not yet found, so that database is not fit for sign-off.
-  On run 20's top (run 27) its `ctrl_clk` root delay took the skew at the crossing
-  from 64.6 / 41.5 to 38.2 / 19.1 ps and hold repair with the routed slice's views met
-  3,508 endpoints, before routing again; that route was not run.
-- The scan shift check now traces every chain flop by flop against the stitch
-  report, and the floorplan check holds the descriptor tables to their strips.
+- The lookup SRAMs' clock buffers stand at the macros' open end, so the tree net no
+  longer climbs the gaps of the macro row. At global route the latest SRAM clock
+  came from +304.2 ps late to +148.9 ps (run 31), and the routed slice's setup at SS
+  from -516.4 ps (run 29) to -111.2 ps (run 32).
+- The post-route ECO's routing findings had their cause in extraction run in the
+  ECO's own session, which rewrote the routed wires (71,427 patch rectangles became
+  610 on run 19's slice). Extraction now runs in a session of its own. The ECO stage
+  runs only with `ROP_ECO=1`, because its one complete result predates the fix and
+  its whole reroute after `DRT-1231` doubles the detailed route's time (run 28).
+- The top's power grid, rebuilt with M6 and M7 straps over the slices
+  (runs/top_pdn.rst), and the slice's abstract, now the same before and after the
+  slice is routed, are both in the release run. TOP_GRID_NOTE
+- The scan shift check traces every chain flop by flop against the stitch report,
+  and the floorplan check holds the descriptor tables to their strips.
 
-Open (signoff/pending lists each miss with its figure):
+Open (signoff/pending lists each miss with its figure and cause):
 
-- Setup at SS in the slice's lookup stage. The lookup's clock net
-  `clknet_3_2__leaf_core_clk_regs`, which also clocks the lookup SRAMs, is routed
-  on M4 and M5 through the congested macro row and comes out up to 304 ps later
-  than the tree built it (run 23). Repair with global-route parasitics cannot
-  recover the stage-4 clock gate's enable (-384 to -489 ps); the cure is room for
-  that net in the lookup region, and failing that the RTL change of registering the
-  tag compare, which would need its report line.
-- The descriptor tables in their strips (design review, R10). Fences put every
-  flop there (run 25), but the global route then overflowed in the strips (49,757
-  gcells against 229), so the fences are out of the flow and the strips need room.
-- Hold at the top, and the insertion delay: the top's register groups sit at about
-  850 ps at SS against a budget of 450 ps (doc/plan.rst, Clock structure).
-- Clock slew, port skew, slew and routing violations at both levels, and LVS; the
-  skew between the clocks after routing.
+- Setup at SS in the slice's lookup stage: -111.2 ps from a way SRAM's read data to
+  the stage-4 clock gate's enable (run 32). A clock-gate enable is due early by the
+  gate's own place in the tree, and the SRAM is clocked at 405 ps through five delay
+  buffers at the root. Registering the tag compare in the cycle after the SRAM read
+  would need that report line as its reason, since the RTL is frozen.
+- Hold at the slice's inputs (-26.3 ps), and at the top TOP_HOLD_OPEN. At the top,
+  the register groups' arrivals after the tree spread from 946.5 to 1,081.9 ps at SS
+  against a stepping target of 954.4 ps, the latest behind a long-wire buffer on the
+  clock net of an egress clock gate, and the tree's hold repair stops at its buffer
+  limit (runs/closure_second.rst). A tree built without the clock-net repair made
+  it worse (run 34).
+- Clock slew and port register skew in the slice, slew at both levels, and the
+  top's items below.
+TOP_OPEN
+- The descriptor tables in their strips (design review, R10). Fences put every flop
+  there (run 25), but the global route then overflowed in the strips (49,757 gcells
+  against 229), so the fences are out of the flow and the strips need room.
 - The global router drops the clock tree's non-default rules under congestion, one
   root a round, so the flow takes them off; clock nets route without double spacing.
-- Record rows in runs/signoff.csv, written with `--record` once the figures settle.
-- Release 1.0, which needs one clean-checkout `make signoff` that passes.
 
 ## Use
 
