@@ -6,8 +6,15 @@ first plan: the combine data of each slice and the top's second-level translatio
 cache (L2). Each slice's combine data now lives in four fakeram7_128x64 macros, and
 the L2 in two fakeram_256x64 side by side. Nothing else in the kit changed. This
 record says what changed, and for each change the run and the check that show it.
-The runs are run 19 (slice) and run 20 (top), one ``make signoff`` of commit f8014fe
-(record "Full pass of both levels from a clean checkout").
+
+The figures are those of the release run, one ``make signoff`` of commit d5cfa33 on a
+clean clone, in which the slice is run 32 and the top run 33 (record "Closure, second
+round", section "The release run (runs 32 and 33)"). The unit is not signed off in
+that run, because the slice's own sign-off ends in ``SIGNOFF FAIL``. The top's
+sign-off of run 33 had not reported when this record was brought up to date, so the
+three figures of the top below (the L2's placement, the own check of the routed
+netlists and the top's gate-level latencies) are still those of run 20, commit
+f8014fe, and each of them says so.
 
 Macro list
 ----------
@@ -21,7 +28,7 @@ shape in its withdrawn list (fakeram_256x128 only) and any shape that has a LEF 
 no Liberty. It rewrites the file only when its content changes, so a new date alone
 never restarts a flow stage.
 
-In the build of runs 19 and 20 the kit has 15 SRAM shapes and the list holds 14:
+In the build of runs 32 and 33 the kit has 15 SRAM shapes and the list holds 14:
 
 .. code-block:: text
 
@@ -49,8 +56,9 @@ oldest closed block of one bank while quads fill the other. The eviction reads a
 only from a bank that the fill leaves alone in that cycle, into that bank's own block
 buffer.
 
-The sustained-rate runs of the testbench show that the two banks keep up, on the RTL
-of run 20 (``test=workload``):
+The sustained-rate runs of the testbench show that the two banks keep up. The table
+gives the RTL runs of the bench check in the slice's sign-off of run 32
+(``test=workload``):
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +76,7 @@ of run 20 (``test=workload``):
      - 4,000
      - 1,000
 
-In the routed slice of run 19 the four macros form a 2x2 group east of the slice's
+In the routed slice of run 32 the four macros form a 2x2 group east of the slice's
 centre, bank 0 on the west and bank 1 mirrored on the east, each bank's two halves
 one above the other:
 
@@ -99,7 +107,7 @@ with the line's valid bit and tag in its spare bits. It is two fakeram_256x64 si
 by side, the low and high 64 bits of every line, read and written together with one
 address. In the routed top of run 20 both stand in the east strip at x = 415.908 um,
 ``u_l2.u_line_low.u_macro`` at y = 63.84 um and ``u_l2.u_line_high.u_macro`` at
-y = 108.0 um, both R0.
+y = 108.0 um, both R0. Run 33's routed top has not been read for this record.
 
 Bank select and read route
 --------------------------
@@ -114,21 +122,22 @@ the write address when quads write it and the eviction's read address otherwise.
 ``make rebank-paths`` (scripts/rebank_paths.tcl) times the routed slice from its
 sign-off run with OpenSTA, at SS with 5% OCV and the functional SDC, and reports the
 worst path from the combine macros' clock pins and the worst path into their inputs.
-It reproduces sign-off's worst slack of the whole slice, -522.9 ps. The SRAMs have
-only a typical view, derated by 10%, so the two figures below are estimates.
+On run 32 it reproduces sign-off's worst slack of the whole slice, -111.2 ps. The
+SRAMs have only a typical view, derated by 10%, so the two figures below are
+estimates.
 
-.. list-table:: Combine macro paths of the routed slice at SS (run 19)
+.. list-table:: Combine macro paths of the routed slice at SS (run 32)
    :header-rows: 1
 
    * - Path
      - Worst slack
      - From, to
    * - Read route, macro clock to the block buffer
-     - 424.6 ps
-     - ``u_data.g_bank[0].g_half[1]`` macro, ``u_evict.g_bank[0].u_bank.g_row[0].row_data[126]``
+     - 465.2 ps
+     - ``u_data.g_bank[0].g_half[1]`` macro, ``u_evict.g_bank[0].u_bank.g_row[2].row_data[116]``
    * - Bank select, into the macro address
-     - -39.2 ps
-     - ``u_evict.g_bank[1].u_bank.land_row[1]``, ``u_data.g_bank[1].g_half[1]`` macro ``addr_in[5]``
+     - 38.3 ps
+     - ``u_evict.g_bank[1].u_bank.free_index[2]``, ``u_data.g_bank[1].g_half[0]`` macro ``addr_in[4]``
 
 The read route, as reported:
 
@@ -137,29 +146,32 @@ The read route, as reported:
    Fanout    Cap   Slew  Delay   Time   Description
    -------------------------------------------------------------------------
                            0.0    0.0   clock core_clk (rise edge)
-        2    6.6   55.3   24.5   24.5 ^ core_clk (in)
+        2    9.7   79.2   34.3   34.3 ^ core_clk (in)
         ...
-        1   25.4   36.8   50.9  353.7 ^ sram_clock_buffer_1/Y (BUFx12_ASAP7_75t_L)
-                   28.1    2.8  356.5 ^ u_data.g_bank[0].g_half[1].u_macro.u_macro/clk (fakeram7_128x64)
-        4   36.4   22.8  239.8  596.3 ^ u_data.g_bank[0].g_half[1].u_macro.u_macro/rd_out[62] (fakeram7_128x64)
-                   30.4  148.5  744.8 ^ u_evict.g_bank[0].u_bank.g_row[0].row_data[126]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                744.8   data arrival time
+        1   25.3   37.3   53.6  365.6 ^ sram_clock_buffer_1/Y (BUFx12_ASAP7_75t_L)
+                   28.6    3.2  368.8 ^ u_data.g_bank[0].g_half[1].u_macro.u_macro/clk (fakeram7_128x64)
+        4   30.5   20.2  239.8  608.6 ^ u_data.g_bank[0].g_half[1].u_macro.u_macro/rd_out[52] (fakeram7_128x64)
+                   27.0  122.0  730.6 ^ u_evict.g_bank[0].u_bank.g_row[2].row_data[116]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                730.6   data arrival time
         ...
-                   17.1    0.5 1225.4 ^ u_evict.g_bank[0].u_bank.g_row[0].row_data[126]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                         -28.0 1197.4   clock uncertainty
-                         -28.0 1169.4   library setup time
-                               1169.4   data required time
+                   17.9    0.8 1250.6 ^ u_evict.g_bank[0].u_bank.g_row[2].row_data[116]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                         -28.0 1222.6   clock uncertainty
+                           0.0 1222.6   clock reconvergence pessimism
+                         -26.8 1195.8   library setup time
+                               1195.8   data required time
    -------------------------------------------------------------------------
-                               424.6   slack (MET)
+                                465.2   slack (MET)
 
 The read itself takes 239.8 ps from the macro's clock (the plan's estimate was
-240 ps), and the route 148.5 ps, which is the wire from the macro's pin to the four
-row flops that it feeds. The read route is well inside the cycle. The bank select is
-not yet. Its path from the eviction's row register through nine gates and two
-buffers reaches the macro 39.2 ps late at SS, against the macro's 50 ps setup time of
-the typical view. So in run 19 the requirement holds on the read side and is missed
-by 39.2 ps on the address side. The miss is among the slice's setup misses in the
-pending list.
+240 ps), and the route 122.0 ps, which is the wire from the macro's pin to the four
+row flops that it feeds. The read route is well inside the cycle, and in run 32 the
+bank select fits as well. Its worst path starts at the eviction reader's entry index
+(``free_index[2]`` of bank 1), passes three gates and nine buffers, one of them a
+hold buffer, and meets the typical view's 50 ps setup time at the macro's address
+with 38.3 ps to spare at SS. So in run 32 the requirement holds on the read side and
+on the address side, both as estimates on the SRAMs' typical-only view. In run 19
+the address side had missed by 39.2 ps, on a path from the eviction's row register
+(``land_row[1]``).
 
 No withdrawn shape in any netlist
 ---------------------------------
@@ -175,9 +187,16 @@ synthesized and routed netlists of both levels.
    * - Netlists
      - Result
      - Run
-   * - ``rop_slice`` synthesized and routed, ``rop_write`` synthesized and routed
+   * - ``rop_slice`` synthesized, the flow's check after synthesis
+     - ``check_withdrawn: PASS, 1 netlist(s) use released shapes only``
+     - 32
+   * - ``rop_write`` synthesized, the flow's check after synthesis
+     - ``check_withdrawn: PASS, 1 netlist(s) use released shapes only``
+     - 33
+   * - ``rop_slice`` synthesized and routed, ``rop_write`` synthesized and routed,
+       the own check of ``make signoff``
      - ``check_withdrawn: PASS, 4 netlist(s) use released shapes only``
-     - 19, 20
+     - 20 (the own checks of run 33 had not reported)
    * - tests/cases/withdrawn_shape.v, one fakeram_256x128 instance
      - ``check_withdrawn: FAIL, 1 instance(s) of a withdrawn shape`` (exit 1)
      - record "The project's own checks on bad inputs"
@@ -199,15 +218,15 @@ ready and no other slice sending. It measures 80 merges and 16 evictions.
      - Merge
      - Evict
      - Run
-   * - RTL (sign-off bench check)
+   * - RTL (the slice's sign-off bench check)
      - 8
      - 8
-     - 19 and 20
+     - 32
    * - Synthesized and routed slice netlists in the RTL top (gate-level runs from
        three random starts and all ones)
      - 8
      - 8
-     - 19
+     - 32
    * - Synthesized and routed top netlists with the slices (gate-level runs from
        three random starts and all ones)
      - 8
@@ -218,6 +237,9 @@ ready and no other slice sending. It measures 80 merges and 16 evictions.
      - 9
      -
 
-The gate-level runs inside run 20 proper stopped at time 0 on a slice check that
-judged before reset, so they measured nothing. The partial run on the same build,
-with the mended checks, passed all 24 items and gave the figures in the table.
+In run 32 the bench check and all 24 gate-level items of the slice passed, and every
+run of ``test=latency`` measured the same 8 and 8 cycles. The top's own bench and
+gate-level runs of run 33 had not reported, so the third row is still the partial
+sign-off run on run 20's build. The gate-level runs inside run 20 proper had stopped
+at time 0 on a slice check that judged before reset, and the partial run, with the
+mended checks, passed all 24 items.

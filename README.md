@@ -18,17 +18,21 @@ the west strip with the input registers, surface check and crossbar, and the eas
 strip with the egress, the fill unit and the two L2 macros beside the horizontal
 channel. [The routing view](runs/pictures/rop_write_route.png) of the same run shows
 M6 and M7 over the slices, and [the routed slice](runs/pictures/rop_slice_route.png)
-(run 19) has its four lookup macros in the north-west corner and its four combine
+(run 32) has its four lookup macros in the north-west corner and its four combine
 macros as a 2x2 group east of the centre.
 
-**The unit is not signed off.** Release 1.0 is commit d5cfa33, built by one
-`make signoff` on a clean clone in a build folder that started empty (runs 32 and
-33, runs/closure_second.rst). It ends in `SIGNOFF FAIL` at both levels, so release
-1.0 goes out from that run's routed databases with every miss listed below and in
-signoff/pending, and `signoff run --release` has not been run. The slice routes
-clean and passes routing, LVS, DRC, IR drop and every functional check, and misses
-setup at SS by 111.2 ps, hold by 26.3 ps, clock slew, port register skew and slew.
-TOP_SUMMARY
+**The unit is not signed off, and release 1.0 is not complete.** Its run is one
+`make signoff` of commit d5cfa33 on a clean clone, in a build folder that started
+empty (runs 32 and 33, runs/closure_second.rst). The slice (run 32) was routed and
+signed. It ends in `SIGNOFF FAIL`, with routing, LVS, DRC, IR drop and every
+functional check passing, and with setup at SS missed by 111.2 ps, hold by 26.3 ps,
+and clock slew, port register skew and slew open. The top (run 33) was still in its
+detailed route when the run was stopped, so it has no routed database, sign-off, own
+checks or hand-off views from this run, and `signoff run --release` has not been
+run. At global route the top read -331.9 ps of setup at SS (TNS -29.3 ns) with 124
+gcells over, and its clock arrivals came out up to 258 ps later than the tree's
+estimate. The top's figures in the table below are therefore still those of the
+last signed top, run 20 at commit f8014fe, and say so.
 
 ## Targets and results
 
@@ -43,26 +47,26 @@ and the top's on the slice's abstract, so they are estimates.
 | Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 32; testbench `test=drain` | d5cfa33, 6ecbe5e |
-| RTL coverage, lines / branches | at least 90% / 90% | TOP_COVERAGE; 98.2% / 97.5% (slice's run) | signoff coverage, runs 33 and 32 | d5cfa33 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | TOP_MUTANTS; 30 of 30 / 19 of 20 (slice's draw, survivor 102 in runs/mutant_survivors.rst) | signoff mutants, runs 33 and 32 | d5cfa33 |
+| RTL coverage, lines / branches | at least 90% / 90% | slice 98.2% / 97.5% (run 32); top 98.6% / 97.8% (run 20) | signoff coverage, runs 32 and 20 | d5cfa33; f8014fe |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 20) | signoff mutants, runs 32 and 20 | d5cfa33; f8014fe |
 | Cells per slice | about 25,000 | 34,392 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 32 | d5cfa33 |
-| Cells in the top's own logic | about 15,000 | TOP_CELLS; planned size corrected to 43,600, a deviation from the estimate | signoff size, run 33 | d5cfa33 |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF; TOP_SETUP | signoff slack, runs 32 and 33; flat timing | d5cfa33 |
-| Worst hold slack | 0 at sign-off | slice -26.3 ps (SS), -24.3 ps (FF, 18 endpoints); TOP_HOLD | signoff slack, runs 32 and 33; flat timing | d5cfa33 |
-| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | TOP_SKEW | flat timing, run 33 | d5cfa33 |
-| Clock slew at TT, port register skew | 60 ps; 46.9 ps in the slice | slice 185.7 ps on 132 pins, port skew 66.0 ps at SS; TOP_CLOCKS | signoff clocks, runs 32 and 33 | d5cfa33 |
-| Slew at SS | 320 ps | slice 269 pins over, worst 565.1 ps; TOP_SLEW | signoff electrical, runs 32 and 33 | d5cfa33 |
-| Routing and LVS | clean | slice clean (0 router violations, sign-off's routing and LVS pass); TOP_ROUTING | signoff routing and lvs, runs 32 and 33 | d5cfa33 |
-| IR drop, static | 1% slice, 2% top | slice 0.87% (VSS), 0.70% (VDD); TOP_IR | signoff ir, runs 32 and 33 | d5cfa33 |
-| Power, TT | | slice 57.0 mW (44.3 mW in its SRAMs); TOP_POWER | signoff power, runs 32 and 33 | d5cfa33 |
-| Slice utilisation, routed (cells with taps and macros over the core) | 53% | OWN_UTIL | floorplan check, run 32 | d5cfa33 |
-| Die area | | TOP_DIE | floorplan check, run 33 | d5cfa33 |
-| Channels | at most 12 um | OWN_CHANNELS | floorplan check, run 33 | d5cfa33 |
-| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | OWN_STRIPS; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, runs 33 and 25 | d5cfa33; 8125ee6 |
-| SLVT share | at most 35% | OWN_SLVT | `scripts/check_vt_share.tcl`, runs 32 and 33 | d5cfa33 |
-| Scan chains | full scan, chains by clock | OWN_SCAN | `scripts/scan_shift.sh`, runs 32 and 33 | d5cfa33 |
-| Withdrawn fakeram_256x128 in any netlist | none | OWN_WITHDRAWN | `scripts/check_withdrawn.tcl`, run 33 | d5cfa33 |
-| Control outputs unknown after reset | none | OWN_XRESET | `tests/xreset/run.sh` (Icarus), run 33 | d5cfa33 |
+| Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF (run 32); top -347.9 ps (583 endpoints, run 20) and -331.9 ps at global route (run 33); flat -518.1 ps (run 20) | signoff slack, runs 32 and 20; global route, run 33; flat timing, run 20 | d5cfa33; f8014fe |
+| Worst hold slack | 0 at sign-off | slice -26.3 ps (SS), -24.3 ps (FF, 18 endpoints) (run 32); top -123.7 ps (FF, 3,048 endpoints, run 20) | signoff slack, runs 32 and 20 | d5cfa33; f8014fe |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 71.4 / 53.9 ps routed (26.1 / 9.6 ps after the tree) | flat timing, run 20 | f8014fe |
+| Clock slew at TT, port register skew | 60 ps; 46.9 ps in the slice | slice 185.7 ps on 132 pins, port skew 66.0 ps at SS (run 32); top 551.9 ps on `u_crossbar.g_slice[2].out_word[44]` (run 20) | signoff clocks, runs 32 and 20 | d5cfa33; f8014fe |
+| Slew at SS | 320 ps | slice 269 pins over, worst 565.1 ps (run 32); top 1,146 pins over, worst 893 ps (run 20) | signoff electrical, runs 32 and 20 | d5cfa33; f8014fe |
+| Routing and LVS | clean | slice clean: 0 router violations, sign-off's routing and LVS pass (run 32); top 25 router violations, 8 shorts in LVS (run 20) | signoff routing and lvs, runs 32 and 20 | d5cfa33; f8014fe |
+| IR drop, static | 1% slice, 2% top | slice 0.87% on VSS, 0.70% on VDD (run 32); top 8.64% with the grid of run 20, and 1.65% VDD, 1.51% VSS with the present grid on run 20's routed top | signoff ir, runs 32 and 20; runs/top_pdn.rst | d5cfa33; f8014fe; cc115d8 |
+| Power, TT | | slice 57.0 mW, 44.3 mW of it in the SRAMs (run 32); top 264.9 mW with run 19's slices (run 20) | signoff power, runs 32 and 20 | d5cfa33; f8014fe |
+| Slice utilisation, routed (cells with taps and macros over the core) | 53% | 52.2% (cells 6,052 um2, macros 3,248 um2, core 17,811 um2) | floorplan check on run 32's final database, run outside make signoff | d5cfa33 |
+| Die area | | 433.728 x 213.84 um, 92,748 um2 (the outline is fixed) | floorplan check, run 20 | f8014fe |
+| Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
+| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 20: 51 of 912 and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, runs 20 and 25 | f8014fe; 8125ee6 |
+| SLVT share | at most 35% | slice 7.7% (run 32); top 1.6% (run 20), routed | `scripts/check_vt_share.tcl`, run 32 outside make signoff, and run 20 | d5cfa33; f8014fe |
+| Scan chains | full scan, chains by clock | slice 2 chains of 3,905 and 3,904, traced flop by flop against the stitch report and shifted through in simulation on run 32's routed netlist; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97, shifted through on run 20's routed netlists | `scripts/scan_shift.sh`, run 32 outside make signoff, and run 20 | d5cfa33; f8014fe |
+| Withdrawn fakeram_256x128 in any netlist | none | none in the synthesized netlists of both levels (the flow's check, runs 32 and 33) and in the 4 synthesized and routed netlists of run 20 | `scripts/check_withdrawn.tcl` | d5cfa33; f8014fe |
+| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), run 20 | f8014fe |
 
 ## Status
 
@@ -82,11 +86,13 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review tables
 full size, the testbench with its reference model (every mutant of both draws now
 caught, or proved equivalent given two stated rules of the combine buffer,
 runs/mutant_survivors.rst), the constraints for both modes at both levels, scan at
-both levels, the flow from synthesis to GDS, the hand-off views (`make handoff`,
-written at the end of `make signoff`), the integration notes (doc/integration.rst)
-and the rebank record (doc/rebank.rst), and CI in about 15 minutes
-(runs/ci_time.rst). At the slice, routing, LVS, DRC and static IR drop are closed in
-the release run.
+both levels, the flow from synthesis to GDS, the integration notes
+(doc/integration.rst) and the rebank record (doc/rebank.rst), and CI in 12 to 20
+minutes (runs/ci_time.rst). At the slice, routing, LVS, DRC and static IR drop are
+closed in the release run. The hand-off target (`make handoff`, the last step of
+`make signoff`) is written and fails as it should on a missing view
+(runs/own_checks.rst), but no complete `make signoff` has reached it yet, so no
+hand-off views have been built from a clean checkout.
 
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst):
 
@@ -101,7 +107,7 @@ Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst):
   its whole reroute after `DRT-1231` doubles the detailed route's time (run 28).
 - The top's power grid, rebuilt with M6 and M7 straps over the slices
   (runs/top_pdn.rst), and the slice's abstract, now the same before and after the
-  slice is routed, are both in the release run. TOP_GRID_NOTE
+  slice is routed, are both in the release run. No top with them has been routed and signed yet.
 - The scan shift check traces every chain flop by flop against the stitch report,
   and the floorplan check holds the descriptor tables to their strips.
 
@@ -112,7 +118,7 @@ Open (signoff/pending lists each miss with its figure and cause):
   gate's own place in the tree, and the SRAM is clocked at 405 ps through five delay
   buffers at the root. Registering the tag compare in the cycle after the SRAM read
   would need that report line as its reason, since the RTL is frozen.
-- Hold at the slice's inputs (-26.3 ps), and at the top TOP_HOLD_OPEN. At the top,
+- Hold at the slice's inputs (-26.3 ps), and at the top (-123.7 ps at FF on 3,048 endpoints in run 20). At the top,
   the register groups' arrivals after the tree spread from 946.5 to 1,081.9 ps at SS
   against a stepping target of 954.4 ps, the latest behind a long-wire buffer on the
   clock net of an egress clock gate, and the tree's hold repair stops at its buffer
@@ -120,7 +126,10 @@ Open (signoff/pending lists each miss with its figure and cause):
   it worse (run 34).
 - Clock slew and port register skew in the slice, slew at both levels, and the
   top's items below.
-TOP_OPEN
+- The top's setup (-347.9 ps in run 20, -331.9 ps at global route in run 33, where
+  the top's clock arrivals came out up to 258 ps later than the tree built them),
+  clock slew, slew, routing and LVS, the static IR drop with the new grid, the skew
+  between the clocks after routing, and the flat timing across both levels.
 - The descriptor tables in their strips (design review, R10). Fences put every flop
   there (run 25), but the global route then overflowed in the strips (49,757 gcells
   against 229), so the fences are out of the flow and the strips need room.
@@ -138,11 +147,11 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` a
 with the project's own placement and floorplan checks, runs `signoff run --early` on
 the globally placed slice and on the top's synthesized netlist, and runs the
 four-state reset simulation. The four groups run side by side, and the top is
-synthesized beside the slice's global placement. Clean-clone trials took 48 minutes
-at f8014fe and 44 at c9eec38. Once each test had a process of its own, which cut the
-testbench's compile from about 11 minutes to under 2, trials on 96f0861 and 5d0b318
-took 13 and 12 minutes while confined to 6 of the 15 cores (runs/ci_time.rst), and a
-trial at 2a58dc5 took 12 minutes (727 s) beside two detailed routes of 13 threads.
+synthesized beside the slice's global placement. Once each test had a process of
+its own, which cut the testbench's compile from about 11 minutes to under 2,
+clean-clone trials took 12 to 13 minutes (runs/ci_time.rst); on the machine of the
+release run, trials beside its detailed routes took 15 minutes at d5cfa33 and 20 at
+a documents-only commit after d5cfa33.
 Other targets:
 
 | Target | What it does |
