@@ -10,9 +10,8 @@ record says what changed, and for each change the run and the check that show it
 The figures are those of the release run, one ``make signoff`` of commit d5cfa33 on a
 clean clone, in which the slice is run 32 and the top run 33 (record "Closure, second
 round", section "The release run (runs 32 and 33)"). The unit is not signed off in
-that run, because the slice's own sign-off ends in ``SIGNOFF FAIL``. The top's
-sign-off of run 33 had not reported when this record was brought up to date, so the
-three figures of the top below (the L2's placement, the own check of the routed
+that run, because the slice's own sign-off ends in ``SIGNOFF FAIL``, and the run was
+stopped in the top's detailed route, so run 33 has no sign-off, and the three figures of the top below (the L2's placement, the own check of the routed
 netlists and the top's gate-level latencies) are still those of run 20, commit
 f8014fe, and each of them says so.
 
@@ -196,7 +195,7 @@ synthesized and routed netlists of both levels.
    * - ``rop_slice`` synthesized and routed, ``rop_write`` synthesized and routed,
        the own check of ``make signoff``
      - ``check_withdrawn: PASS, 4 netlist(s) use released shapes only``
-     - 20 (the own checks of run 33 had not reported)
+     - 20 (run 33 was stopped before its own checks)
    * - tests/cases/withdrawn_shape.v, one fakeram_256x128 instance
      - ``check_withdrawn: FAIL, 1 instance(s) of a withdrawn shape`` (exit 1)
      - record "The project's own checks on bad inputs"
@@ -238,8 +237,8 @@ ready and no other slice sending. It measures 80 merges and 16 evictions.
      -
 
 In run 32 the bench check and all 24 gate-level items of the slice passed, and every
-run of ``test=latency`` measured the same 8 and 8 cycles. The top's own bench and
-gate-level runs of run 33 had not reported, so the third row is still the partial
+run of ``test=latency`` measured the same 8 and 8 cycles. Run 33 was stopped
+before the top's sign-off, so the third row is still the partial
 sign-off run on run 20's build. The gate-level runs inside run 20 proper had stopped
 at time 0 on a slice check that judged before reset, and the partial run, with the
 mended checks, passed all 24 items.

@@ -318,3 +318,54 @@ ends at the stage-4 clock gate's enable, now from the way SRAM's read data
    1    2.3377    0.0078    0.2398    0.6449 ^ u_lookup.u_translation.g_way[0].u_way.u_macro/rd_out[24] (fakeram7_256x34)
    ...
                   0.0722    0.0205    1.0822 ^ u_lookup.u_stage4_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+
+The top of the release run (run 33) was built on the slice's tree-stage views, which
+are now the same abstract as the routed slice's (the two LEF files compare equal
+byte for byte). Its stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 30
+     - Run 33
+   * - Tree, hold endpoints when repair starts (FF)
+     - 7,691, stopped at the buffer limit
+     - 8,618, stopped at the buffer limit
+   * - Global route, setup at SS
+     - -267.7 ps, TNS -21.4 ns
+     - -331.9 ps, TNS -29.3 ns
+   * - Global route, gcells over
+     - 86 (M6 45, M4 30, M2 11)
+     - 124 (M6 84, M4 26, M2 13)
+   * - Latest clock arrival against the tree's estimate
+     - about +170 ps
+     - +258.4 ps (``u_regfile`` counters)
+   * - Detailed route
+     - cut off with the machine
+     - 51,069 violations after the first pass (about an hour at 10 threads, most of
+       it beside the slice's route), still routing when the run was stopped
+
+The top's clock arrivals at global route come out up to 258 ps later than the
+tree's estimate, as the slice's lookup net did before its fix; at the top the
+cause has not been read yet. The slice now routes clean and its setup miss is a fifth
+of what it was, so the top's tree, its hold after the tree and its clock routing
+are the work that now stands between the unit and sign-off. The run was stopped
+with the session's time, so the top has no routed database, sign-off, own checks or
+hand-off views from it. Because the flow's stages are stamped by the content of
+their inputs, ``make signoff`` on the same build folder goes on from the top's global
+route.
+
+Own checks on the slice of run 32, run outside ``make signoff`` from this
+checkout's scripts on the release build (the own-check step of ``make signoff`` did
+not run):
+
+.. code-block:: text
+
+   check_vt_share: PASS, SLVT 7.7% in rop_slice, limit 35.0%
+   pass: utilisation 52.2% (cells 6052 um2, macros 3248 um2, core 17811 um2)
+   pass: core_clk chains 0, 1 of 3904 to 3905 flops
+   check_floorplan: PASS
+   scan_shift: chain  0 core_clk, 3905 flops in the order of the report, 0 inverters, 0 lockup latches, 124 buffers, inverted
+   scan_shift: chain  1 core_clk, 3904 flops in the order of the report, 0 inverters, 0 lockup latches, 119 buffers, not inverted
+   scan_shift: rop_slice PASS
