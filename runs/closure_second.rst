@@ -351,7 +351,8 @@ tree's estimate, as the slice's lookup net did before its fix; at the top the
 cause has not been read yet. The slice now routes clean and its setup miss is a fifth
 of what it was, so the top's tree, its hold after the tree and its clock routing
 are the work that now stands between the unit and sign-off. The run was stopped
-with the session's time, so the top has no routed database, sign-off, own checks or
+before the top's detailed route ended (17,111 violations after its second pass), so
+the top has no routed database, sign-off, own checks or
 hand-off views from it. Because the flow's stages are stamped by the content of
 their inputs, ``make signoff`` on the same build folder goes on from the top's global
 route.
