@@ -107,7 +107,8 @@ Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst):
   its whole reroute after `DRT-1231` doubles the detailed route's time (run 28).
 - The top's power grid, rebuilt with M6 and M7 straps over the slices
   (runs/top_pdn.rst), and the slice's abstract, now the same before and after the
-  slice is routed, are both in the release run. No top with them has been routed and signed yet.
+  slice is routed, are both in the release run. No top with them has been routed
+  and signed yet.
 - The scan shift check traces every chain flop by flop against the stitch report,
   and the floorplan check holds the descriptor tables to their strips.
 
@@ -118,8 +119,8 @@ Open (signoff/pending lists each miss with its figure and cause):
   gate's own place in the tree, and the SRAM is clocked at 405 ps through five delay
   buffers at the root. Registering the tag compare in the cycle after the SRAM read
   would need that report line as its reason, since the RTL is frozen.
-- Hold at the slice's inputs (-26.3 ps), and at the top (-123.7 ps at FF on 3,048 endpoints in run 20). At the top,
-  the register groups' arrivals after the tree spread from 946.5 to 1,081.9 ps at SS
+- Hold at the slice's inputs (-26.3 ps), and at the top (-123.7 ps at FF on 3,048
+  endpoints in run 20). At the top, the register groups' arrivals after the tree spread from 946.5 to 1,081.9 ps at SS
   against a stepping target of 954.4 ps, the latest behind a long-wire buffer on the
   clock net of an egress clock gate, and the tree's hold repair stops at its buffer
   limit (runs/closure_second.rst). A tree built without the clock-net repair made
@@ -135,6 +136,9 @@ Open (signoff/pending lists each miss with its figure and cause):
   against 229), so the fences are out of the flow and the strips need room.
 - The global router drops the clock tree's non-default rules under congestion, one
   root a round, so the flow takes them off; clock nets route without double spacing.
+- Release 1.0: the top of its run routed and signed, the own checks and the
+  hand-off views from that run, and then `signoff run --release` once both levels
+  pass.
 
 ## Use
 
