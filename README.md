@@ -37,7 +37,9 @@ last signed top, run 20 at commit f8014fe, and say so.
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at; runs are recorded
-in [runs/](runs/runs.csv). Figures of the SRAMs rest on their typical-only views,
+in [runs/](runs/runs.csv). runs/signoff.csv is written by `signoff run --record`
+inside `make signoff` and holds the slice's figures of run 32; the top has no row
+yet. Figures of the SRAMs rest on their typical-only views,
 and the top's on the slice's abstract, so they are estimates.
 
 | Target | Specification | Measured | Run | Commit |
