@@ -236,6 +236,11 @@ spreads the arrivals, and the change made the groups later and the hold misses m
 It is not in the flow. The hold misses come from the gated branches and the register
 groups that top_post_cts.tcl steps, which is where the next attempt must start.
 
+(Correction, third round: the reading below was made with the platform's clock wire
+estimate instead of the tree stage's, and its spread does not exist; with the tree
+stage's estimate the same pins arrive between 932.5 and 972.6 ps at SS. See
+runs/closure_third.rst, A correction.)
+
 The top's register clock arrivals after the tree stage were read on run 33's
 ``4_cts.odb`` (OpenROAD, placement parasitics, both corners loaded). The 10,691 top
 register clock pins arrive between 946.5 and 1,081.9 ps at SS (498.2 to 636.4 ps at

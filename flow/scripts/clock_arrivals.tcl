@@ -32,6 +32,10 @@ proc compare_clock_arrivals {before label {count 10}} {
     if {$second > $first} { incr late } else { incr early }
   }
   puts "clock_arrivals: [llength $rows] register clock pins, $late later and $early earlier at $label"
+  set count_all [llength $rows]
+  set median [lindex $rows [expr {$count_all / 2}] 0]
+  set tenth [lindex $rows [expr {$count_all / 10}] 0]
+  puts [format "clock_arrivals: difference at $label, median %.1f ps, one pin in ten over %.1f ps" $median $tenth]
   foreach row [lrange $rows 0 [expr {$count - 1}]] {
     lassign $row change name first second
     puts [format "clock_arrivals: %-70s %8.1f %8.1f %+7.1f ps" $name $first $second [expr {$second - $first}]]

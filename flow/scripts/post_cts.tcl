@@ -121,13 +121,14 @@ if {[info exists ::sram_clock_pins]} {
   }
 }
 
-# Combine gate retiming and scan reorder in the slice. Both need the built tree and
-# run ahead of repair, so that repair sees the final clocks and chain order. The
-# reorder stops on the top's chains, which pass through the slices.
+# Combine gate retiming in the slice, and scan reorder at both levels. Both need the
+# built tree and run ahead of repair, so that repair sees the final clocks and chain
+# order. At the top the reorder takes the top's own chains; those that pass through
+# the slices are left as stitched.
 if {[[ord::get_db_block] getName] eq "rop_slice"} {
   source [file join [file dirname [info script]] gate_retime.tcl]
-  source [file join [file dirname [info script]] scan_reorder.tcl]
 }
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Port budgets follow the built tree, so the constraints are read again before repair.
 # SDC_FILE is gone by this stage, hence ROP_SDC.

@@ -66,9 +66,17 @@ foreach inst [$block getInsts] {
   dict set next_of $previous $inst
 }
 
+# The level's own chains, as scan_stitch.tcl planned them. The top's chains 0 to 7
+# run through the slices and hold none of the top's flops.
+switch [$block getName] {
+  rop_slice { set own_chains {0 1} }
+  rop_write { set own_chains {8 9 10 11 12 13 14 15} }
+  default { utl::error FLW 960 "scan_reorder: no chains planned for [$block getName]" }
+}
 set chains {}
 foreach scan_in [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$scan_in getName] -> chain]} continue
+  if {$chain ni $own_chains} continue
   if {![dict exists $next_of [$scan_in getName]]} {
     utl::error FLW 963 "scan_reorder: [$scan_in getName] feeds no chain"
   }

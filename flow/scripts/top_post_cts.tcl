@@ -196,7 +196,9 @@ detailed_placement
 # Hold repair after the tree stopped at the resizer's buffer limit (RSZ-0060), with
 # 10,822 buffers in and the worst hold at -35.5 ps, on slice views from the slice's
 # tree. The run goes on with the buffers that are in, and sign-off counts the hold
-# misses that are left.
+# misses that are left. Most of those misses were scan links between clock leaves;
+# with the top's chains reordered along the tree (post_cts.tcl), hold repair on run
+# 33's placed top ended with 9,368 buffers and no miss (run 36).
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
   if {[catch {flow_repair_timing_helper {*}$args} message]} {

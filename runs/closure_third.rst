@@ -1,0 +1,174 @@
+Closure, third round (runs 35 to 37, and the end of run 33)
+=============================================================
+
+This round read the release run's top (run 33) after its tree and at its global
+route, corrected one finding of the second round, found the cause of most of the
+top's hold misses and of its late clocks at global route, and tried a fix for each
+on run 33's placed top. Every figure names its run. Runs 35 to 37 start from
+run 33's ``3_place.odb`` (commit d5cfa33) and change only what their row says.
+
+A correction: the top's register arrivals after the tree
+--------------------------------------------------------
+
+runs/closure_second.rst reported that the top's 10,691 register clock pins arrive
+between 946.5 and 1,081.9 ps at SS after the tree, against a stepping target of
+954.4 ps. That reading was made in an OpenROAD session that loaded ``4_cts.odb``
+with the platform's clock wire estimate (51 ohm/um, ``setRC.tcl``), while the tree
+stage estimates clock wires on M5 (19 ohm/um, flow/scripts/top_cts.tcl). Read
+again on the same database with the tree stage's estimate (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top register clock pins, run 33 ``4_cts.odb``
+     - Platform clock estimate (second round)
+     - Tree stage's estimate, M5
+   * - SS, least to greatest
+     - 946.5 to 1,081.9 ps
+     - 932.5 to 972.6 ps
+   * - FF, least to greatest
+     - 498.2 to 636.4 ps
+     - 479.0 to 522.3 ps
+   * - Mean of the 336 register groups at SS, least to greatest
+     - not read
+     - 938.6 to 970.8 ps (within a group 2.2 ps on average, 36.0 ps at most)
+
+These agree with the table that top_post_cts.tcl prints at the end of the tree
+stage (932.5 to 972.6 ps). The group stepping does what it is meant to: the groups
+end within one step buffer (about 25 ps) of each other, and the overshoot of the
+second round does not exist. Every reading of a tree-stage database in this round
+sets the tree's clock wire estimate first (``set_wire_rc -clock -layer M5``).
+
+Why the top's clocks are late at global route
+---------------------------------------------
+
+At global route (run 33) every one of the 10,794 register clock pins was later than
+at the tree stage, by up to 258.4 ps. The worst setup path of the global route
+report (``5_global_route.rpt``, -331.9 ps) launches from ``u_drain.running``,
+whose clock runs down the register tree:
+
+.. code-block:: text
+
+   Fanout  Cap    Slew   Delay    Time   Description
+     10   62.43   21.95   34.53  790.85 ^ clkbuf_3_1_0_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                 594.88  198.27  989.11 ^ clock_step_19015659/A (BUFx4_ASAP7_75t_L)
+      1    0.70   36.00   90.25 1079.36 ^ clock_step_19015659/Y (BUFx4_ASAP7_75t_L)
+
+The third-level net ``clknet_3_1_0_core_clk_regs`` joins ten subtrees over a
+half-perimeter of 137.5 um. With global-route parasitics it carries 62.4 fF, its
+wire takes 198.3 ps, and its slew of 594.9 ps more than triples the delay of the
+first step buffer behind it. At the tree stage the same stretch took 107.5 ps up to
+the leaf buffer's output (``4_cts_final.rpt``). The guides of run 33 put this net's
+wire mostly on M4 (195 guide boxes on M4, 91 on M5, 35 on M6 and 9 on M7), where the
+global route ended with 26 gcells over, and the other long trunk nets of the tree
+look the same (``clknet_3_0_0``, ``clknet_3_2_0``, ``clknet_3_6_0``: two to four
+times their half-perimeter in guide length, mostly M4). The trunk nets run on M4 to
+M7 (the platform's ``MIN_CLK_ROUTING_LAYER`` of M4), and the router takes the
+lowest of them, which is also the most crowded one that the top's own horizontal
+signals use.
+
+Run 35 moves the top's trunk clock nets to M6 and M7 (``MIN_CLK_ROUTING_LAYER``
+M6), which have 12 ohm/um against M4's 20 and were 37% and 12% used in run 33, and
+estimates the tree's wires on M6 to match. Leaf nets, which drive register clock
+pins, are routed as signals whatever the setting (runs/closure_first.rst).
+
+Why the top misses hold after its tree
+--------------------------------------
+
+After the tree's hold repair stopped at its buffer limit in run 33, 2,733 endpoints
+still missed hold on ``4_cts.odb`` (tree stage's estimate, both corners, OpenSTA
+in OpenROAD), 2,480 of them at FF. By their endpoint pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint pin
+     - Endpoints
+   * - ``SI`` (scan-in of a scan flop)
+     - 2,186
+   * - ``D``
+     - 486
+   * - SRAM write data and others
+     - 61
+
+By the clock of launch and capture, 2,087 run between two flops behind clock gates,
+231 from a slice into a gated branch, and 182 between a gated branch and the
+ungated register tree. 9,856 of the top's 10,691 flops sit behind a clock gate. The
+tree builder hangs the clock gates on its macro tree, beside the slices, and the
+ungated flops on a register tree of their own below 18 delay buffers; the two share
+only the ``core_clk`` port, so a path from one to the other gets no common-path
+credit for the 5% derate on about 950 ps at SS. Between two gated branches the
+common path ends where their gates part in the macro tree.
+
+Most of the misses are scan links. The top's chains were stitched by location
+(flow/scripts/scan_stitch.tcl) and not reordered after the tree: the reorder that
+the slice runs (flow/scripts/scan_reorder.tcl) stopped on the top's chains, since
+chains 0 to 7 only pass through the slices. Of the 10,780 links of the top's own
+chains (8 to 15), 7,734 joined two different clock leaves.
+
+Runs 35 to 37: the tree stage and global route of run 33's placed top
+----------------------------------------------------------------------
+
+Three runs took run 33's placed top (``3_place.odb``) through the tree stage and
+the project's global route step (flow/scripts/top_grt.tcl), 4 threads each, beside
+the release run's detailed route:
+
+- run 35: the trunk clock nets on M6 and M7 and the tree estimated on M6;
+- run 36: the top's own chains reordered along the built tree before repair, each
+  chain keeping its flops, as in the slice (flow/scripts/scan_reorder.tcl, now in
+  the flow);
+- run 37: as run 36, but the flops of all chains of one clock put in one order along
+  the tree and cut into runs of the chains' lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage and global route of the top
+     - Run 33 (flow at d5cfa33)
+     - Run 35, trunks on M6 and M7
+     - Run 36, chains reordered
+     - Run 37, chains cut anew
+   * - Register groups brought to (SS, tree's estimate)
+     - 954.4 ps, 1,057 buffers
+     - 901.2 ps, 797 buffers
+     - 954.4 ps, 1,057 buffers
+     - 954.4 ps, 1,057 buffers
+   * - Scan links between two clock leaves
+     - 7,734
+     - 7,734
+     - 1,674
+     - 1,230
+   * - Scan wire, flop to flop (Manhattan)
+     - 15.5 mm
+     - 15.5 mm
+     - 42.1 mm
+     - 37.5 mm
+   * - Hold endpoints when hold repair starts (FF)
+     - 8,618
+     - 7,255
+     - 4,182
+     - 4,139
+   * - Hold repair after the tree
+     - stopped at the buffer limit (10,990)
+     - stopped at the buffer limit (10,934)
+     - ended with no miss, 9,368 buffers
+     - ended with no miss, 9,314 buffers
+   * - Global route, gcells over
+     - 124 (M6 84, M4 26, M2 13)
+     - 150 (M6 75, M4 61, M2 13)
+     - 76 (M6 46, M4 20, M2 9)
+     - see below
+   * - Latest register clock against the tree's estimate at global route
+     - +258.4 ps
+     - +176.1 ps
+     - +187.1 ps
+     - see below
+
+Run 35 was stopped after its global route: the trunks on M6 and M7 took 82 ps off
+the latest clock's lateness, but M4 went from 26 to 61 gcells over, and its hold
+repair still stopped at the buffer limit. The reorder of run 36 is the cause-level
+fix for the scan links: it halved the hold endpoints, let hold repair finish for the
+first time at the top, and, with 1,600 fewer hold buffers in the strips, took the
+global route from 124 to 76 gcells over, although the chains' wire grew from 15.5 to
+42.1 mm (chains stitched by location share the tree's leaves, so a chain that keeps
+its flops jumps between leaves far apart).
