@@ -141,7 +141,7 @@ the release run's detailed route:
    * - Scan wire, flop to flop (Manhattan)
      - 15.5 mm
      - 15.5 mm
-     - 42.1 mm
+     - 42.0 mm
      - 37.5 mm
    * - Hold endpoints when hold repair starts (FF)
      - 8,618
@@ -157,18 +157,40 @@ the release run's detailed route:
      - 124 (M6 84, M4 26, M2 13)
      - 150 (M6 75, M4 61, M2 13)
      - 76 (M6 46, M4 20, M2 9)
-     - see below
+     - not run
    * - Latest register clock against the tree's estimate at global route
      - +258.4 ps
      - +176.1 ps
      - +187.1 ps
-     - see below
+     - not run
+   * - Global route, setup at SS after repair (``5_global_route.rpt``)
+     - -331.9 ps, TNS -29.3 ns
+     - stopped before
+     - -173.9 ps, TNS -20.7 ns
+     - not run
+   * - Global route, worst hold (no hold repair at the top's global route)
+     - -263.4 ps at SS
+     - stopped before
+     - -90.0 ps at SS
+     - not run
 
-Run 35 was stopped after its global route: the trunks on M6 and M7 took 82 ps off
+Run 37 was stopped after its tree stage, since cutting the chains anew gained 43
+hold endpoints and 4.5 mm of scan wire over run 36, and its global route would have
+slowed the release run's detailed route. Run 35 was stopped after its global route: the trunks on M6 and M7 took 82 ps off
 the latest clock's lateness, but M4 went from 26 to 61 gcells over, and its hold
 repair still stopped at the buffer limit. The reorder of run 36 is the cause-level
 fix for the scan links: it halved the hold endpoints, let hold repair finish for the
 first time at the top, and, with 1,600 fewer hold buffers in the strips, took the
 global route from 124 to 76 gcells over, although the chains' wire grew from 15.5 to
-42.1 mm (chains stitched by location share the tree's leaves, so a chain that keeps
-its flops jumps between leaves far apart).
+42.0 mm (chains stitched by location share the tree's leaves, so a chain that keeps
+its flops jumps between leaves far apart). Its setup at global route came out at
+about half of run 33's miss, and its worst hold miss at a third.
+
+What run 36 leaves at global route is a worst setup path from the L2 SRAM's read
+data to ``u_l2.g_slice[0].answer_data_q[20]``, hold misses of up to 90 ps at SS
+inside the west ports' gated branches (``u_west.g_port[2].stage_enabled`` to
+``held_valid``), where the clocks moved apart between the tree and global route,
+and slew on long nets into the L2 answer registers (up to 938 ps against 320). The
+next steps are hold repair at the top's global route, which the flow left out while
+the tree's repair could not finish (flow/scripts/top_pre_grt.tcl), and the trunk
+nets' wire, which still makes the latest clock 187 ps later than the tree built it.
