@@ -122,15 +122,18 @@ Open (signoff/pending lists each miss with its figure and cause):
   buffers at the root. Registering the tag compare in the cycle after the SRAM read
   would need that report line as its reason, since the RTL is frozen.
 - Hold at the slice's inputs (-26.3 ps), and at the top (-123.7 ps at FF on 3,048
-  endpoints in run 20). At the top, the register groups' arrivals after the tree spread from 946.5 to 1,081.9 ps at SS
-  against a stepping target of 954.4 ps, the latest behind a long-wire buffer on the
-  clock net of an egress clock gate, and the tree's hold repair stops at its buffer
-  limit (runs/closure_second.rst). A tree built without the clock-net repair made
-  it worse (run 34).
+  endpoints in run 20). At the top 80% of the misses left after the tree were scan
+  links between clock leaves. The top's chains are now reordered along the tree
+  before repair, as the slice's are, and on run 33's placement (run 36) hold repair
+  after the tree ended with no miss instead of at its buffer limit, and the global
+  route read -173.9 ps of setup and -90.0 ps of hold against -331.9 and -263.4 ps
+  (runs/closure_third.rst). The release commit d5cfa33 predates this change.
 - Clock slew and port register skew in the slice, slew at both levels, and the
   top's items below.
 - The top's setup (-347.9 ps in run 20, -331.9 ps at global route in run 33, where
-  the top's clock arrivals came out up to 258 ps later than the tree built them),
+  the top's clock arrivals came out up to 258 ps later than the tree built them,
+  because the tree's third-level trunk nets run 2 to 4 times their half-perimeter
+  on M4 with slews up to 595 ps),
   clock slew, slew, routing and LVS, the static IR drop with the new grid, the skew
   between the clocks after routing, and the flat timing across both levels.
 - The descriptor tables in their strips (design review, R10). Fences put every flop
