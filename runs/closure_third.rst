@@ -194,3 +194,47 @@ and slew on long nets into the L2 answer registers (up to 938 ps against 320). T
 next steps are hold repair at the top's global route, which the flow left out while
 the tree's repair could not finish (flow/scripts/top_pre_grt.tcl), and the trunk
 nets' wire, which still makes the latest clock 187 ps later than the tree built it.
+
+The release run's top (run 33), continued
+-----------------------------------------
+
+``make signoff`` went on in the release run's build folder from the top's global
+route, as its content stamps allow, with the same commit (d5cfa33). The detailed
+route started again from its first pass (10 threads, beside runs 35 to 39 at
+4 threads each) and ended after its 11 passes, the flow's limit, with 851
+violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations
+     - 51,069
+     - 17,111
+     - 16,406
+     - 5,525
+     - 3,597
+     - 2,549
+     - 2,138
+     - 1,864
+     - 1,628
+     - 1,496
+     - 851
+
+Of the 851, 215 are shorts (80 on M2, 54 on M3, 48 on M4) and 355 end-of-line
+keep-outs (164 on M4). The routing view of the final report
+(runs/pictures/rop_write_route.png) has them mostly in the west strip, north and
+south of its middle, and a few in the horizontal channel. The route took 5 h 20 min
+in all, against 2 h for run 20, whose global route had 86 gcells over against
+run 33's 124.

@@ -12,14 +12,16 @@ port, the egress and the registers.
 
 ![rop_write routed, cell outlines](runs/pictures/rop_write_outline.png)
 
-`rop_write` routed (run 20, 433.728 x 213.84 um, cell outlines drawn by
-scripts/layout_picture.sh): the four slices in a 2x2 array with 10.8 um channels,
-the west strip with the input registers, surface check and crossbar, and the east
-strip with the egress, the fill unit and the two L2 macros beside the horizontal
-channel. [The routing view](runs/pictures/rop_write_route.png) of the same run shows
-M6 and M7 over the slices, and [the routed slice](runs/pictures/rop_slice_route.png)
-(run 32) has its four lookup macros in the north-west corner and its four combine
-macros as a 2x2 group east of the centre.
+`rop_write` routed in the release run (run 33, 433.728 x 213.84 um, cell outlines
+drawn by scripts/layout_picture.sh): the four slices in a 2x2 array with 10.8 um
+channels, the west strip with the input registers, surface check and crossbar, and
+the east strip with the egress, the fill unit and the two L2 macros beside the
+horizontal channel. [The routing view](runs/pictures/rop_write_route.png) of the same
+run, as the flow's final report drew it, shows M6 and M7 over the slices and the
+detailed router's remaining violations as crosses, most of them in the west strip,
+and [the routed slice](runs/pictures/rop_slice_route.png) (run 32) has its four
+lookup macros in the north-west corner and its four combine macros as a 2x2 group
+east of the centre.
 
 **The unit is not signed off, and release 1.0 is not complete.** Its run is one
 `make signoff` of commit d5cfa33 on a clean clone, in a build folder that started
