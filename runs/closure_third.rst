@@ -1,4 +1,4 @@
-Closure, third round (runs 35 to 37, and the end of run 33)
+Closure, third round (runs 35 to 38, and the end of run 33)
 =============================================================
 
 This round read the release run's top (run 33) after its tree and at its global
@@ -200,7 +200,7 @@ The release run's top (run 33), continued
 
 ``make signoff`` went on in the release run's build folder from the top's global
 route, as its content stamps allow, with the same commit (d5cfa33). The detailed
-route started again from its first pass (10 threads, beside runs 35 to 39 at
+route started again from its first pass (10 threads, beside runs 35 to 38 at
 4 threads each) and ended after its 11 passes, the flow's limit, with 851
 violations:
 
@@ -235,6 +235,50 @@ violations:
 Of the 851, 215 are shorts (80 on M2, 54 on M3, 48 on M4) and 355 end-of-line
 keep-outs (164 on M4). The routing view of the final report
 (runs/pictures/rop_write_route.png) has them mostly in the west strip, north and
-south of its middle, and a few in the horizontal channel. The route took 5 h 20 min
-in all, against 2 h for run 20, whose global route had 86 gcells over against
-run 33's 124.
+south of its middle, and a few in the horizontal channel. The route took about
+5 h 25 min.
+
+The top's sign-off in the release run reads (``signoff run`` with ``--record``,
+14 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 20 (last signed top, f8014fe)
+     - Run 33 (release run, d5cfa33)
+   * - slack, setup at SS
+     - -347.9 ps, 583 endpoints
+     - -292.7 ps, 994 endpoints, TNS -44.8 ns (worst into ``u_slice1/blk_ready``);
+       -83.0 ps at TT, -23.3 ps at FF
+   * - slack, hold
+     - -123.7 ps at FF, 3,048 endpoints
+     - -156.5 ps at FF (3,343 endpoints), -187.7 ps at SS (1,415)
+   * - clocks
+     - clock slew 551.9 ps at TT
+     - clock slew 135.0 ps at TT on 13 pins; port register skew 130.3 ps at SS
+       on 1,063 of 2,395 port registers
+   * - electrical
+     - 1,146 pins over 320 ps at SS, worst 893 ps
+     - 618 pins over, worst 1,189 ps (L2 read data into ``answer_data_q``)
+   * - routing and lvs
+     - 25 router violations, 8 shorts
+     - 851 router violations, 104 shorts
+   * - ir
+     - 8.64% (old grid)
+     - 1.66% on VDD, 1.80% on VSS: passes with the rebuilt grid
+   * - macros (slice abstract)
+     - 11 differences between the tree-stage and final LEF
+     - passes
+   * - lock, placement, size, grid, structure, design, crossings, equiv, bench,
+       parasitics, corners, coverage, gatesim, power, mutants, exceptions,
+       constrained, sdc, rtl
+     - passed
+     - pass
+
+The macros and ir checks ended in ``FAIL`` only because their pending rows had
+nothing left to cover, so those rows are removed. The rebuilt power grid and the
+slice's abstract obstructed over its whole area, both waiting for a signed top
+since the second round, are therefore closed. The top's hold misses are those of a
+tree whose hold repair stopped at its buffer limit and a global route without hold
+repair; the reorder of run 36 is the fix in the flow for the next run.
