@@ -31,7 +31,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 30,rop_write,make signoff on a clean clone: global route without hold repair (ended in the detailed route when the machine was replaced),-267.7,-21400,-,86,-,-,closure_second.rst
 31,rop_slice,global route with the lookup SRAMs' clock buffers at the macros' open end (run 29's placement),-96.4,-23300,-2.4,102,-,-,closure_second.rst
 32,rop_slice,make signoff of the release commit on a clean clone: routed and signed (FAIL: slack clocks and electrical open; routing LVS and record pass),-111.2,-24280,-26.3,102,0,9300,closure_second.rst
-33,rop_write,make signoff of the release commit on a clean clone: global route (stopped in the detailed route),-331.9,-29284,-,124,-,-,closure_second.rst
+33,rop_write,make signoff of the release commit on a clean clone: routed (851 router violations after 11 passes) and signed (FAIL: slack clocks electrical routing and lvs open; ir and macros pass),-292.7,-44770,-187.7,124,851,82887,closure_third.rst
 34,rop_write,tree stage without the clock-net repair (run 33's placement; hold repair stopped at its buffer limit),-,-,-,-,-,-,closure_second.rst
 35,rop_write,tree and global route of run 33's placement with the trunk clock nets on M6 and M7 (hold repair stopped at its buffer limit; stopped after global route),-,-,-,150,-,-,closure_third.rst
 36,rop_write,tree and global route of run 33's placement with the top's scan chains reordered along the tree (hold repair at the tree ended with no miss),-173.9,-20678,-90.0,76,-,-,closure_third.rst
