@@ -264,6 +264,10 @@ The top's sign-off in the release run reads (``signoff run`` with ``--record``,
    * - routing and lvs
      - 25 router violations, 8 shorts
      - 851 router violations, 104 shorts
+   * - drc
+     - not compared here
+     - 117 markers in 9 rules (M4, M5 and M6 spacing, V3 to V5), at the router's
+       unresolved violations in the west strip, in the 194 windows the deck ran on
    * - ir
      - 8.64% (old grid)
      - 1.66% on VDD, 1.80% on VSS: passes with the rebuilt grid
@@ -276,8 +280,11 @@ The top's sign-off in the release run reads (``signoff run`` with ``--record``,
      - passed
      - pass
 
-The macros and ir checks ended in ``FAIL`` only because their pending rows had
-nothing left to cover, so those rows are removed. The rebuilt power grid and the
+The verdict is ``SIGNOFF FAIL rop_write`` with 20 checks passed. The macros, ir and
+record checks ended in ``FAIL`` only because their pending rows had nothing left to
+cover, so those rows are removed, and the record check wrote the top's 18 figures to
+runs/signoff.csv. The drc check's markers sit where the router left its violations,
+and have a pending row of their own. The rebuilt power grid and the
 slice's abstract obstructed over its whole area, both waiting for a signed top
 since the second round, are therefore closed. The top's hold misses are those of a
 tree whose hold repair stopped at its buffer limit and a global route without hold
