@@ -9,11 +9,13 @@ record says what changed, and for each change the run and the check that show it
 
 The figures are those of the release run, one ``make signoff`` of commit d5cfa33 on a
 clean clone, in which the slice is run 32 and the top run 33 (record "Closure, second
-round", section "The release run (runs 32 and 33)"). The unit is not signed off in
-that run, because the slice's own sign-off ends in ``SIGNOFF FAIL``, and the run was
-stopped in the top's detailed route, so run 33 has no sign-off, and the three figures of the top below (the L2's placement, the own check of the routed
-netlists and the top's gate-level latencies) are still those of run 20, commit
-f8014fe, and each of them says so.
+round", section "The release run (runs 32 and 33)", and record "Closure, third
+round", section "The release run's top (run 33), continued"). Both levels were
+routed and signed in that run, and the unit is not signed off. The slice's sign-off
+ends in ``SIGNOFF FAIL``, and so does the top's. The L2's placement and the top's
+gate-level latencies below are run 33's. The own check for the withdrawn shape had
+not reported from the release run when this record was written, so the table gives
+run 20's (commit f8014fe) and the same script run by hand on run 33's netlists.
 
 Macro list
 ----------
@@ -104,9 +106,9 @@ L2
 The L2 has 256 direct-mapped lines of 128 bits, each holding four tile-table entries
 with the line's valid bit and tag in its spare bits. It is two fakeram_256x64 side
 by side, the low and high 64 bits of every line, read and written together with one
-address. In the routed top of run 20 both stand in the east strip at x = 415.908 um,
+address. In the routed top of run 33 both stand in the east strip at x = 415.908 um,
 ``u_l2.u_line_low.u_macro`` at y = 63.84 um and ``u_l2.u_line_high.u_macro`` at
-y = 108.0 um, both R0. Run 33's routed top has not been read for this record.
+y = 108.0 um, both R0, where run 20 had them as well.
 
 Bank select and read route
 --------------------------
@@ -195,7 +197,11 @@ synthesized and routed netlists of both levels.
    * - ``rop_slice`` synthesized and routed, ``rop_write`` synthesized and routed,
        the own check of ``make signoff``
      - ``check_withdrawn: PASS, 4 netlist(s) use released shapes only``
-     - 20 (run 33 was stopped before its own checks)
+     - 20 (the own check of run 33 had not reported)
+   * - The same four netlists of runs 32 and 33, scripts/check_withdrawn.tcl run
+       outside ``make signoff`` on the release build
+     - ``check_withdrawn: PASS, 4 netlist(s) use released shapes only``
+     - 32 and 33
    * - tests/cases/withdrawn_shape.v, one fakeram_256x128 instance
      - ``check_withdrawn: FAIL, 1 instance(s) of a withdrawn shape`` (exit 1)
      - record "The project's own checks on bad inputs"
@@ -226,19 +232,16 @@ ready and no other slice sending. It measures 80 merges and 16 evictions.
      - 8
      - 8
      - 32
-   * - Synthesized and routed top netlists with the slices (gate-level runs from
-       three random starts and all ones)
+   * - Synthesized and routed top netlists with the slices in RTL (gate-level
+       runs from three random starts and all ones)
      - 8
      - 8
-     - partial sign-off run on run 20's build with the mended slice checks of 71100fe
+     - 33
    * - Bound
      - 11
      - 9
      -
 
-In run 32 the bench check and all 24 gate-level items of the slice passed, and every
-run of ``test=latency`` measured the same 8 and 8 cycles. Run 33 was stopped
-before the top's sign-off, so the third row is still the partial
-sign-off run on run 20's build. The gate-level runs inside run 20 proper had stopped
-at time 0 on a slice check that judged before reset, and the partial run, with the
-mended checks, passed all 24 items.
+In run 32 the bench check and all 24 gate-level items of the slice passed, and in
+run 33 all 24 gate-level items of the top, and every run of ``test=latency`` at
+either level measured the same 8 and 8 cycles.

@@ -23,25 +23,26 @@ and [the routed slice](runs/pictures/rop_slice_route.png) (run 32) has its four
 lookup macros in the north-west corner and its four combine macros as a 2x2 group
 east of the centre.
 
-**The unit is not signed off, and release 1.0 is not complete.** Its run is one
-`make signoff` of commit d5cfa33 on a clean clone, in a build folder that started
-empty (runs 32 and 33, runs/closure_second.rst). The slice (run 32) was routed and
-signed. It ends in `SIGNOFF FAIL`, with routing, LVS, DRC, IR drop and every
-functional check passing, and with setup at SS missed by 111.2 ps, hold by 26.3 ps,
-and clock slew, port register skew and slew open. The top (run 33) was still in its
-detailed route when the run was stopped, so it has no routed database, sign-off, own
-checks or hand-off views from this run, and `signoff run --release` has not been
-run. At global route the top read -331.9 ps of setup at SS (TNS -29.3 ns) with 124
-gcells over, and its clock arrivals came out up to 258 ps later than the tree's
-estimate. The top's figures in the table below are therefore still those of the
-last signed top, run 20 at commit f8014fe, and say so.
+**The unit is not signed off.** Release 1.0 is commit d5cfa33, built by one
+`make signoff` on a clean clone in a build folder that started empty (runs 32 and
+33, runs/closure_second.rst and runs/closure_third.rst), and it goes out with every
+miss listed. Both levels were routed and signed in that run, and both end in
+`SIGNOFF FAIL`. The slice (run 32) passes routing, LVS, DRC, IR drop and every
+functional check, and misses setup at SS by 111.2 ps, hold by 26.3 ps, clock slew,
+port register skew and slew. The top (run 33) passes IR drop with its rebuilt grid
+(1.80%), the slice abstract check and every functional check, and misses setup at SS
+by 292.7 ps, hold by 187.7 ps, clocks, slew, and routing and LVS (851 router
+violations, 104 shorts). `signoff run --release` was not run, because it needs both
+levels to pass. The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and
+FF, netlists, SPEF, SDC) were written by `make handoff` in the same build from the
+signed databases, 24 files with their manifest (`handoff: PASS`).
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at; runs are recorded
 in [runs/](runs/runs.csv). runs/signoff.csv is written by `signoff run --record`
-inside `make signoff` and holds the slice's figures of run 32; the top has no row
-yet. Figures of the SRAMs rest on their typical-only views,
+inside `make signoff` and holds both levels' figures of the release run (runs 32
+and 33). Figures of the SRAMs rest on their typical-only views,
 and the top's on the slice's abstract, so they are estimates.
 
 | Target | Specification | Measured | Run | Commit |
@@ -55,20 +56,20 @@ and the top's on the slice's abstract, so they are estimates.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 20) | signoff mutants, runs 32 and 20 | d5cfa33; f8014fe |
 | Cells per slice | about 25,000 | 34,392 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 32 | d5cfa33 |
 | Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF (run 32); top -347.9 ps (583 endpoints, run 20) and -331.9 ps at global route (run 33); flat -518.1 ps (run 20) | signoff slack, runs 32 and 20; global route, run 33; flat timing, run 20 | d5cfa33; f8014fe |
-| Worst hold slack | 0 at sign-off | slice -26.3 ps (SS), -24.3 ps (FF, 18 endpoints) (run 32); top -123.7 ps (FF, 3,048 endpoints, run 20) | signoff slack, runs 32 and 20 | d5cfa33; f8014fe |
-| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 71.4 / 53.9 ps routed (26.1 / 9.6 ps after the tree) | flat timing, run 20 | f8014fe |
-| Clock slew at TT, port register skew | 60 ps; 46.9 ps in the slice | slice 185.7 ps on 132 pins, port skew 66.0 ps at SS (run 32); top 551.9 ps on `u_crossbar.g_slice[2].out_word[44]` (run 20) | signoff clocks, runs 32 and 20 | d5cfa33; f8014fe |
-| Slew at SS | 320 ps | slice 269 pins over, worst 565.1 ps (run 32); top 1,146 pins over, worst 893 ps (run 20) | signoff electrical, runs 32 and 20 | d5cfa33; f8014fe |
-| Routing and LVS | clean | slice clean: 0 router violations, sign-off's routing and LVS pass (run 32); top 25 router violations, 8 shorts in LVS (run 20) | signoff routing and lvs, runs 32 and 20 | d5cfa33; f8014fe |
-| IR drop, static | 1% slice, 2% top | slice 0.87% on VSS, 0.70% on VDD (run 32); top 8.64% with the grid of run 20, and 1.65% VDD, 1.51% VSS with the present grid on run 20's routed top | signoff ir, runs 32 and 20; runs/top_pdn.rst | d5cfa33; f8014fe; cc115d8 |
-| Power, TT | | slice 57.0 mW, 44.3 mW of it in the SRAMs (run 32); top 264.9 mW with run 19's slices (run 20) | signoff power, runs 32 and 20 | d5cfa33; f8014fe |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF (run 32); top -292.7 ps (994 endpoints, TNS -44.8 ns), -83.0 ps at TT, -23.3 ps at FF (run 33, an estimate on the slice's view); flat -437.1 ps (run 33) | signoff slack, runs 32 and 33; flat timing, own checks of run 33 | d5cfa33 |
+| Worst hold slack | 0 at sign-off | slice -26.3 ps (SS), -24.3 ps (FF, 18 endpoints) (run 32); top -187.7 ps at SS (1,415 endpoints), -156.5 ps at FF (3,343 endpoints) (run 33) | signoff slack, runs 32 and 33 | d5cfa33 |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 112.1 / 108.3 ps routed (run 33); 71.4 / 53.9 ps in run 20 | flat timing, own checks of run 33 | d5cfa33 |
+| Clock slew at TT, port register skew | 60 ps; 46.9 ps | slice 185.7 ps on 132 pins, port skew 66.0 ps at SS (run 32); top 135.0 ps on 13 pins, port skew 130.3 ps at SS on 1,063 of 2,395 port registers (run 33) | signoff clocks, runs 32 and 33 | d5cfa33 |
+| Slew at SS | 320 ps | slice 269 pins over, worst 565.1 ps (run 32); top 618 pins over, worst 1,189 ps on an L2 answer register's input (run 33) | signoff electrical, runs 32 and 33 | d5cfa33 |
+| Routing and LVS | clean | slice clean: 0 router violations, sign-off's routing and LVS pass (run 32); top 851 router violations after 11 passes, 104 shorts in LVS (run 33) | signoff routing and lvs, runs 32 and 33 | d5cfa33 |
+| IR drop, static | 1% slice, 2% top | slice 0.87% on VSS, 0.70% on VDD (run 32); top 1.66% on VDD, 1.80% on VSS with the rebuilt grid (run 33) | signoff ir, runs 32 and 33 | d5cfa33 |
+| Power, TT | | slice 57.0 mW, 44.3 mW of it in the SRAMs (run 32); top 268.4 mW with the slices at run 32's figure (run 33) | signoff power, runs 32 and 33 | d5cfa33 |
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 52.2% (cells 6,052 um2, macros 3,248 um2, core 17,811 um2) | floorplan check on run 32's final database, run outside make signoff | d5cfa33 |
 | Die area | | 433.728 x 213.84 um, 92,748 um2 (the outline is fixed) | floorplan check, run 20 | f8014fe |
 | Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
 | Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 20: 51 of 912 and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, runs 20 and 25 | f8014fe; 8125ee6 |
-| SLVT share | at most 35% | slice 7.7% (run 32); top 1.6% (run 20), routed | `scripts/check_vt_share.tcl`, run 32 outside make signoff, and run 20 | d5cfa33; f8014fe |
-| Scan chains | full scan, chains by clock | slice 2 chains of 3,905 and 3,904, traced flop by flop against the stitch report and shifted through in simulation on run 32's routed netlist; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97, shifted through on run 20's routed netlists | `scripts/scan_shift.sh`, run 32 outside make signoff, and run 20 | d5cfa33; f8014fe |
+| SLVT share | at most 35% | slice 7.7%, top 3.6%, routed | `scripts/check_vt_share.tcl`, own checks of run 33 | d5cfa33 |
+| Scan chains | full scan, chains by clock | slice 2 chains of 3,905 and 3,904; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; each traced flop by flop against the stitch report and shifted through in simulation on the routed netlists | `scripts/scan_shift.sh`, own checks of run 33 | d5cfa33 |
 | Withdrawn fakeram_256x128 in any netlist | none | none in the synthesized netlists of both levels (the flow's check, runs 32 and 33) and in the 4 synthesized and routed netlists of run 20 | `scripts/check_withdrawn.tcl` | d5cfa33; f8014fe |
 | Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), run 20 | f8014fe |
 
@@ -93,12 +94,12 @@ runs/mutant_survivors.rst), the constraints for both modes at both levels, scan 
 both levels, the flow from synthesis to GDS, the integration notes
 (doc/integration.rst) and the rebank record (doc/rebank.rst), and CI in 12 to 20
 minutes (runs/ci_time.rst). At the slice, routing, LVS, DRC and static IR drop are
-closed in the release run. The hand-off target (`make handoff`, the last step of
-`make signoff`) is written and fails as it should on a missing view
-(runs/own_checks.rst), but no complete `make signoff` has reached it yet, so no
-hand-off views have been built from a clean checkout.
+closed in the release run, and at the top the static IR drop and the slice's
+abstract. The hand-off target (`make handoff`) built the views of both levels from
+the release run's signed databases.
 
-Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst):
+Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
+runs/closure_third.rst):
 
 - The lookup SRAMs' clock buffers stand at the macros' open end, so the tree net no
   longer climbs the gaps of the macro row. At global route the latest SRAM clock
@@ -111,8 +112,8 @@ Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst):
   its whole reroute after `DRT-1231` doubles the detailed route's time (run 28).
 - The top's power grid, rebuilt with M6 and M7 straps over the slices
   (runs/top_pdn.rst), and the slice's abstract, now the same before and after the
-  slice is routed, are both in the release run. No top with them has been routed
-  and signed yet.
+  slice is routed, are both in the release run, and the top's sign-off passes both
+  (run 33: IR drop 1.66% on VDD and 1.80% on VSS).
 - The scan shift check traces every chain flop by flop against the stitch report,
   and the floorplan check holds the descriptor tables to their strips.
 
@@ -143,9 +144,7 @@ Open (signoff/pending lists each miss with its figure and cause):
   against 229), so the fences are out of the flow and the strips need room.
 - The global router drops the clock tree's non-default rules under congestion, one
   root a round, so the flow takes them off; clock nets route without double spacing.
-- Release 1.0: the top of its run routed and signed, the own checks and the
-  hand-off views from that run, and then `signoff run --release` once both levels
-  pass.
+- `signoff run --release`, once both levels pass.
 
 ## Use
 
