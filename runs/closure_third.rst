@@ -1,11 +1,12 @@
 Closure, third round (runs 35 to 38, and the end of run 33)
 =============================================================
 
-This round read the release run's top (run 33) after its tree and at its global
-route, corrected one finding of the second round, found the cause of most of the
+This round finished the release run's top (run 33), read it after its tree and at
+its global route, corrected one finding of the second round, found the cause of most of the
 top's hold misses and of its late clocks at global route, and tried a fix for each
 on run 33's placed top. Every figure names its run. Runs 35 to 37 start from
-run 33's ``3_place.odb`` (commit d5cfa33) and change only what their row says.
+run 33's ``3_place.odb`` (commit d5cfa33), run 38 from run 36's tree, and each
+changes only what its row says.
 
 A correction: the top's register arrivals after the tree
 --------------------------------------------------------
@@ -194,6 +195,19 @@ and slew on long nets into the L2 answer registers (up to 938 ps against 320). T
 next steps are hold repair at the top's global route, which the flow left out while
 the tree's repair could not finish (flow/scripts/top_pre_grt.tcl), and the trunk
 nets' wire, which still makes the latest clock 187 ps later than the tree built it.
+
+Run 38: hold repair at the top's global route
+---------------------------------------------
+
+The top's global route left hold repair out since run 30, where 3,817 endpoints
+missed after the tree and 250 rounds of repair moved the total by 1.4 ns. Run 38
+took run 36's tree-stage database through the global route step with hold repair
+back in (flow/scripts/top_pre_grt.tcl without its hold bypass, 4 threads). Hold
+repair started on 1,402 endpoints (worst -42.9 ps, TNS -20.0 ns, most of them scan
+links into ``u_l2.request_tile``) and ended after 98 minutes at -17.7 ps
+(``u_fill.skid_valid``), TNS -34.5 ps (``RSZ-0066``, unable to repair all). With the
+chains reordered, hold repair at the top's global route now nearly converges, so it
+belongs back in the flow. The database was not routed further.
 
 The release run's top (run 33), continued
 -----------------------------------------

@@ -36,3 +36,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 35,rop_write,tree and global route of run 33's placement with the trunk clock nets on M6 and M7 (hold repair stopped at its buffer limit; stopped after global route),-,-,-,150,-,-,closure_third.rst
 36,rop_write,tree and global route of run 33's placement with the top's scan chains reordered along the tree (hold repair at the tree ended with no miss),-173.9,-20678,-90.0,76,-,-,closure_third.rst
 37,rop_write,tree stage of run 33's placement with the top's chains cut anew along the tree (stopped after the tree),-,-,-,-,-,-,closure_third.rst
+38,rop_write,global route of run 36's tree with hold repair (hold repair ended at -17.7 ps; not routed further),-173.9,-,-17.7,-,-,-,closure_third.rst

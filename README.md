@@ -124,21 +124,21 @@ Open (signoff/pending lists each miss with its figure and cause):
   gate's own place in the tree, and the SRAM is clocked at 405 ps through five delay
   buffers at the root. Registering the tag compare in the cycle after the SRAM read
   would need that report line as its reason, since the RTL is frozen.
-- Hold at the slice's inputs (-26.3 ps), and at the top (-123.7 ps at FF on 3,048
-  endpoints in run 20). At the top 80% of the misses left after the tree were scan
-  links between clock leaves. The top's chains are now reordered along the tree
-  before repair, as the slice's are, and on run 33's placement (run 36) hold repair
-  after the tree ended with no miss instead of at its buffer limit, and the global
-  route read -173.9 ps of setup and -90.0 ps of hold against -331.9 and -263.4 ps
-  (runs/closure_third.rst). The release commit d5cfa33 predates this change.
-- Clock slew and port register skew in the slice, slew at both levels, and the
-  top's items below.
-- The top's setup (-347.9 ps in run 20, -331.9 ps at global route in run 33, where
-  the top's clock arrivals came out up to 258 ps later than the tree built them,
-  because the tree's third-level trunk nets run 2 to 4 times their half-perimeter
-  on M4 with slews up to 595 ps),
-  clock slew, slew, routing and LVS, the static IR drop with the new grid, the skew
-  between the clocks after routing, and the flat timing across both levels.
+- Hold at the slice's inputs (-26.3 ps), and at the top (-187.7 ps at SS and
+  -156.5 ps at FF on 3,343 endpoints in run 33). At the top 80% of the misses left
+  after the tree were scan links between clock leaves. The top's chains are now
+  reordered along the tree before repair, as the slice's are, and on run 33's
+  placement (run 36) hold repair after the tree ended with no miss instead of at its
+  buffer limit, and the global route read -173.9 ps of setup and -90.0 ps of hold
+  against -331.9 and -263.4 ps (runs/closure_third.rst). The release commit d5cfa33
+  predates this change.
+- Clock slew and port register skew at both levels, and slew at both levels.
+- The top's setup (-292.7 ps at SS in run 33; at its global route the top's clock
+  arrivals came out up to 258 ps later than the tree built them, because the
+  tree's third-level trunk nets run 2 to 4 times their half-perimeter on M4 with
+  slews up to 595 ps), its routing, LVS and DRC (851 router violations after 11
+  passes, from a global route with 124 gcells over), the skew between the clocks
+  after routing (112.1 ps at SS), and the flat timing across both levels.
 - The descriptor tables in their strips (design review, R10). Fences put every flop
   there (run 25), but the global route then overflowed in the strips (49,757 gcells
   against 229), so the fences are out of the flow and the strips need room.
