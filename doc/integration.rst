@@ -438,9 +438,8 @@ macros stand in a row in the north-west of the slice, and the combine macros for
 No netlist of either level instantiates the withdrawn fakeram_256x128.
 scripts/check_withdrawn.tcl passed on the synthesized netlists of both levels in the
 flow of runs 32 and 33, and on the synthesized and routed netlists of both levels
-among the own checks of run 20. The own check of the release run had not reported
-when this note was written, but the script, run outside ``make signoff`` on the
-synthesized and routed netlists of runs 32 and 33, passed on all four.
+among the own checks of run 20, and again on the four netlists of runs 32 and 33
+among the own checks of the release run.
 
 Power at the sustained workload
 -------------------------------

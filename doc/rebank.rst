@@ -13,9 +13,8 @@ round", section "The release run (runs 32 and 33)", and record "Closure, third
 round", section "The release run's top (run 33), continued"). Both levels were
 routed and signed in that run, and the unit is not signed off. The slice's sign-off
 ends in ``SIGNOFF FAIL``, and so does the top's. The L2's placement and the top's
-gate-level latencies below are run 33's. The own check for the withdrawn shape had
-not reported from the release run when this record was written, so the table gives
-run 20's (commit f8014fe) and the same script run by hand on run 33's netlists.
+gate-level latencies below are run 33's, and so is the own check for the withdrawn
+shape.
 
 Macro list
 ----------
@@ -196,10 +195,6 @@ synthesized and routed netlists of both levels.
      - 33
    * - ``rop_slice`` synthesized and routed, ``rop_write`` synthesized and routed,
        the own check of ``make signoff``
-     - ``check_withdrawn: PASS, 4 netlist(s) use released shapes only``
-     - 20 (the own check of run 33 had not reported)
-   * - The same four netlists of runs 32 and 33, scripts/check_withdrawn.tcl run
-       outside ``make signoff`` on the release build
      - ``check_withdrawn: PASS, 4 netlist(s) use released shapes only``
      - 32 and 33
    * - tests/cases/withdrawn_shape.v, one fakeram_256x128 instance

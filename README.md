@@ -52,10 +52,10 @@ and the top's on the slice's abstract, so they are estimates.
 | Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 32; testbench `test=drain` | d5cfa33, 6ecbe5e |
-| RTL coverage, lines / branches | at least 90% / 90% | slice 98.2% / 97.5% (run 32); top 98.6% / 97.8% (run 20) | signoff coverage, runs 32 and 20 | d5cfa33; f8014fe |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 20) | signoff mutants, runs 32 and 20 | d5cfa33; f8014fe |
+| RTL coverage, lines / branches | at least 90% / 90% | slice 98.2% / 97.5% (run 32); top 98.6% / 98.0% (run 33) | signoff coverage, runs 32 and 33 | d5cfa33 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 33, survivor 3 at rtl/rop_evict_bank.sv line 167) | signoff mutants, runs 32 and 33 | d5cfa33 |
 | Cells per slice | about 25,000 | 34,392 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 32 | d5cfa33 |
-| Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate; 167,633 at both levels | ORFS synthesis and sign-off, run 20 | f8014fe |
+| Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate | ORFS synthesis and sign-off's size check, run 33 | d5cfa33 |
 | Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF (run 32); top -292.7 ps (994 endpoints, TNS -44.8 ns), -83.0 ps at TT, -23.3 ps at FF (run 33, an estimate on the slice's view); flat -437.1 ps (run 33) | signoff slack, runs 32 and 33; flat timing, own checks of run 33 | d5cfa33 |
 | Worst hold slack | 0 at sign-off | slice -26.3 ps (SS), -24.3 ps (FF, 18 endpoints) (run 32); top -187.7 ps at SS (1,415 endpoints), -156.5 ps at FF (3,343 endpoints) (run 33) | signoff slack, runs 32 and 33 | d5cfa33 |
 | Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 112.1 / 108.3 ps routed (run 33); 71.4 / 53.9 ps in run 20 | flat timing, own checks of run 33 | d5cfa33 |
@@ -65,13 +65,13 @@ and the top's on the slice's abstract, so they are estimates.
 | IR drop, static | 1% slice, 2% top | slice 0.87% on VSS, 0.70% on VDD (run 32); top 1.66% on VDD, 1.80% on VSS with the rebuilt grid (run 33) | signoff ir, runs 32 and 33 | d5cfa33 |
 | Power, TT | | slice 57.0 mW, 44.3 mW of it in the SRAMs (run 32); top 268.4 mW with the slices at run 32's figure (run 33) | signoff power, runs 32 and 33 | d5cfa33 |
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 52.2% (cells 6,052 um2, macros 3,248 um2, core 17,811 um2) | floorplan check on run 32's final database, run outside make signoff | d5cfa33 |
-| Die area | | 433.728 x 213.84 um, 92,748 um2 (the outline is fixed) | floorplan check, run 20 | f8014fe |
-| Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, run 20 | f8014fe |
-| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 20: 51 of 912 and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, runs 20 and 25 | f8014fe; 8125ee6 |
+| Die area | | 433.728 x 213.84 um, 92,748 um2 (the outline is fixed) | floorplan check, own checks of run 33 | d5cfa33 |
+| Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, own checks of run 33 | d5cfa33 |
+| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 33: 96 of 912 and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, own checks of run 33, and run 25 | d5cfa33; 8125ee6 |
 | SLVT share | at most 35% | slice 7.7%, top 3.6%, routed | `scripts/check_vt_share.tcl`, own checks of run 33 | d5cfa33 |
 | Scan chains | full scan, chains by clock | slice 2 chains of 3,905 and 3,904; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; each traced flop by flop against the stitch report and shifted through in simulation on the routed netlists | `scripts/scan_shift.sh`, own checks of run 33 | d5cfa33 |
-| Withdrawn fakeram_256x128 in any netlist | none | none in the synthesized netlists of both levels (the flow's check, runs 32 and 33) and in the 4 synthesized and routed netlists of run 20 | `scripts/check_withdrawn.tcl` | d5cfa33; f8014fe |
-| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), run 20 | f8014fe |
+| Withdrawn fakeram_256x128 in any netlist | none | none in the synthesized and routed netlists of both levels | `scripts/check_withdrawn.tcl`, own checks of run 33 | d5cfa33 |
+| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), own checks of run 33 | d5cfa33 |
 
 ## Status
 
