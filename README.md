@@ -34,7 +34,7 @@ port register skew and slew. The top (run 33) passes IR drop with its rebuilt gr
 by 292.7 ps, hold by 187.7 ps, clocks, slew, and routing and LVS (851 router
 violations, 104 shorts). `signoff run --release` was not run, because it needs both
 levels to pass. The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and
-FF, netlists, SPEF, SDC) were written by `make handoff` in the same build from the
+FF, netlists, SPEF, SDC) were written by the run's own `make handoff` step from the
 signed databases, 24 files with their manifest (`handoff: PASS`).
 
 ## Targets and results
