@@ -18,15 +18,12 @@ SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views
 MACRO_LIST = $(ROP_BUILD)/macros.mk
 CHECK_FLOORPLAN = $(ROP_ROOT)/scripts/check_floorplan.tcl
 
-# The post-route ECO stage (route_eco.tcl) routes the whole level again when the
-# router stops on a pin without access (run 28), which takes as long as the
-# detailed route itself (2 h 6 min on the slice at 7 threads, run 26). Its one
-# routed database (run 26) had 23,826 findings in sign-off's routing check against
-# the router's 51, because extraction in the same session rewrote the routed wires;
-# the extraction now runs in a session of its own, but no ECO database routed since
-# has been through sign-off (runs/closure_second.rst). It therefore runs only when
-# asked for with ROP_ECO=1; otherwise the routed and filled database goes on to the
-# final stage as the flow's own 5_route stage would pass it.
+# Post-route ECO (route_eco.tcl). On the slice it repairs with extracted parasitics and
+# routes the touched nets again in about an hour, and it is part of the slice's flow
+# (run 40 on the release run's slice: hold -10.6 to +6.3 ps, 273 slew and capacitance
+# misses to 67, no routing violation left). At the top it runs only when asked for
+# with ROP_ECO=1, since its detailed route would take hours there.
+SLICE_ECO ?= 1
 ROP_ECO ?= 0
 
 .PHONY: macros withdrawn-check rop-flow-force

@@ -79,7 +79,7 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 $(SLICE_STAMPS)/eco: $(SLICE_SCRIPTS)/route_eco.tcl rop-flow-force
 	$(call content_stamp,)
 
-ifeq ($(ROP_ECO),1)
+ifeq ($(SLICE_ECO),1)
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_STAMPS)/eco
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(SLICE_RESULTS)/5_4_eco.odb $@

@@ -76,7 +76,11 @@ export POST_GLOBAL_ROUTE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROP_GRT_REPAIR_DESIGN = 1
 export ROP_GRT_REPAIR_TIMING = 1
-export ROP_GRT_SETUP_MOVES = 1000
+export ROP_GRT_SETUP_MOVES = 2000
+# Slew is repaired to 256 ps, a fifth under the limit, at global route and in the ECO.
+# Repaired to the limit itself, the ECO left sign-off 62 pins over at SS, against 269
+# before it, since nets routed again came out longer than estimated (run 40).
+export SLEW_MARGIN = 20
 # With 40% of M2 held back, the global route ended with an overflow of 10 (M4 9, M5
 # 1) out of 1.6 million resources, which the detailed router can settle, so the
 # global route goes on to it (see slice_grt.tcl).

@@ -24,6 +24,10 @@ if {[env_var_exists_and_non_empty CORNERS]} {
   read_spef $spef
 }
 
+# port budgets from the routed clocks, as in route_eco.tcl
+set ::clock_tree_built 1
+source $::env(ROP_SDC)
+
 puts "route_eco: $tag"
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -1,16 +1,20 @@
-# Combine buffer clock gates: flops close under a stronger gate, delay moved above it
+# Clock gates with late enables: flops close under a stronger gate, delay moved above it
 
 # The tree builder gives each combine gate a small tree of its own (an ICGx1 and two
 # or three levels of BUFx12), so the gate is clocked about 90 ps ahead of its flops
 # and its enable loses that much setup. Here the tree below the gate is rebuilt with
-# at most one level, the gate becomes an SLVT ICGx4 or ICGx5, and BUFx12 cells above
+# at most one level, the gate becomes an SLVT ICGx5, and BUFx12 cells above
 # the gate bring the flops back to the arrival they had. The gate is then clocked
 # later by about the delay that the tree had below it. The age queue gates are
-# included because they limit setup once the entry gates are retimed.
+# included because they limit setup once the entry gates are retimed. The lookup's
+# stage-4 and stage-5 gates take their enables from the tag compare after the SRAM
+# read, and the stage-4 gate was clocked about 195 ps ahead of its flops (run 32).
 set retimed_patterns {
   u_combine.g_entry*.u_addr_gate.u_icg
   u_combine.g_entry*.u_mask_gate.u_icg
   u_combine.g_bank*.u_age.u_slots_gate.u_icg
+  u_lookup.u_stage4_gate.u_icg
+  u_lookup.u_stage5_gate.u_icg
 }
 
 # A gate drives up to 16 flops itself. Larger groups are split by location under
@@ -20,8 +24,11 @@ set direct_flops 16
 set group_flops 17
 
 # DONT_USE_CELLS keeps the resizer off every ICG, so the masters are swapped here and
-# never again by repair.
-set direct_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# never again by repair. A gate that drives its 16 flops itself is an ICGx5, since
+# with an ICGx4 the routed mask gates' flops saw up to 80 ps of clock slew at SS
+# (run 32) against sign-off's 60 ps at TT. The stronger ICGx8DC wants 28 ps more
+# setup on its enable at SS, and the mask gates' enables are among the latest paths.
+set direct_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set buffered_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 

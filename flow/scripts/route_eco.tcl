@@ -39,6 +39,12 @@ if {[env_var_exists_and_non_empty CORNERS]} {
   read_spef $spef
 }
 
+# Port budgets follow the routed clocks, as in sign-off. The SDC loaded here carries
+# the budgets of an earlier stage's clocks, and with it the ECO read +6.3 ps of hold
+# where sign-off read -15.6 ps on the same database (run 40).
+set ::clock_tree_built 1
+source $::env(ROP_SDC)
+
 # cells as they stand, to find what the repair changes
 set before {}
 set nets_of {}
@@ -129,16 +135,35 @@ proc strip_wires {block names} {
 # all 1,700 cells' nets.)
 puts "route_eco: [dict size $touched] touched nets, wires of [strip_wires $block [dict keys $touched]] taken off here"
 
-# Detailed route as the flow's step runs it. Should it stop (a pin that the wires
-# left in place leave without access, DRT-1231, as on run 19's slice 19 minutes into
-# the first pass, at a scan enable pin of an untouched flop), every signal wire is
-# taken off and the level is routed again on its guides.
+# Detailed route as the flow's step runs it. It can stop on a pin that the wires left
+# in place leave without access (DRT-1231), on an untouched cell beside a new one, as
+# on run 19's slice 19 minutes into the first pass at a scan enable pin. The named
+# pin's net then loses its wires as well and the route starts again, up to six
+# times. Only then is every signal wire taken off and the level routed again on its
+# guides.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-if {[catch {log_cmd detailed_route {*}$arguments} message]} {
-  puts "route_eco: detailed route of the touched nets stopped ($message); the whole level is routed again"
+set routed 0
+for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
+  if {![catch {log_cmd detailed_route {*}$arguments} message]} {
+    set routed 1
+    break
+  }
+  if {![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+    puts "route_eco: detailed route stopped ($message)"
+    break
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    puts "route_eco: detailed route stopped at $inst_name/$pin_name, not found here"
+    break
+  }
+  puts "route_eco: no access to $inst_name/$pin_name, wires of [$net getName] taken off ([strip_wires $block [list [$net getName]]])"
+}
+if {!$routed} {
+  puts "route_eco: the whole level is routed again"
   set names {}
   foreach net [$block getNets] { lappend names [$net getName] }
   puts "route_eco: wires of [strip_wires $block $names] nets taken off"

@@ -21,6 +21,13 @@ log_cmd global_route -congestion_report_file $::global_route_congestion_report {
 log_cmd estimate_parasitics -global_routing
 compare_clock_arrivals $tree_arrivals "global route"
 
+# Port budgets from the clocks as routed. The tree stage's SDC holds the budgets of
+# its own clock estimate, which global route makes 43 ps later at the median (run
+# 39), and an SDC that old gave the routed slice's input registers 24 ps of hold that
+# sign-off does not see (run 40).
+set ::clock_tree_built 1
+source $::env(ROP_SDC)
+
 # Legalisation of the repair's cells. At the top the long nets run over the slices,
 # where there are no rows, so their repeaters need a wider search (ROP_GRT_DPL_ARGS).
 set dpl_args {}
