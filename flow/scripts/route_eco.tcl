@@ -137,21 +137,28 @@ puts "route_eco: [dict size $touched] touched nets, wires of [strip_wires $block
 
 # Detailed route as the flow's step runs it. It can stop on a pin that the wires left
 # in place leave without access (DRT-1231), on an untouched cell beside a new one, as
-# on run 19's slice 19 minutes into the first pass at a scan enable pin. The named
-# pin's net then loses its wires as well and the route starts again, up to six
-# times. Only then is every signal wire taken off and the level routed again on its
-# guides.
+# on the slices of runs 19 and 42, each time at a scan flop's enable pin in the first
+# pass. The named pin's net then loses its wires as well and the route starts again,
+# up to six times. Only then is every signal wire taken off and the level routed
+# again on its guides, which took run 42's slice another 45 minutes at 14 threads.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# The error's own text names the pin only in the log, so each try is logged to a file
+# of its own as well.
+set route_log $::env(LOG_DIR)/5_4_eco_route.log
 set routed 0
 for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
-  if {![catch {log_cmd detailed_route {*}$arguments} message]} {
+  if {![catch {tee -file $route_log [list log_cmd detailed_route {*}$arguments]} message]} {
     set routed 1
     break
   }
-  if {![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]
+      && ![regexp {No access point for (\S+)/(\S+) } $text -> inst_name pin_name]} {
     puts "route_eco: detailed route stopped ($message)"
     break
   }
