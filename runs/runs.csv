@@ -37,3 +37,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 36,rop_write,tree and global route of run 33's placement with the top's scan chains reordered along the tree (hold repair at the tree ended with no miss),-173.9,-20678,-90.0,76,-,-,closure_third.rst
 37,rop_write,tree stage of run 33's placement with the top's chains cut anew along the tree (stopped after the tree),-,-,-,-,-,-,closure_third.rst
 38,rop_write,global route of run 36's tree with hold repair (hold repair ended at -17.7 ps; not routed further),-173.9,-,-17.7,-,-,-,closure_third.rst
+39,rop_slice,tree and global route of run 32's placement with the lookup gates retimed and ICGx8DC direct gates (stopped in setup repair at global route),-,-,-,-,-,-,closure_fourth.rst
+40,rop_slice,post-route ECO on run 32's routed slice and sign-off of its database (routing LVS and equivalence pass; slack clocks and electrical open),-87.7,-19510,-15.6,-,0,-,closure_fourth.rst
+41,rop_slice,as run 39 with ICGx5 direct gates and the queue's gates retimed too (stopped in setup repair at global route),-,-,-,-,-,-,closure_fourth.rst
+42,rop_slice,tree global route and detailed route of run 32's placement with the lookup gates retimed (figures of the routed slice before its ECO by the ECO's extraction; the ECO's route stopped on DRT-1231 and routed the whole slice again),-155.4,-8517,-38.9,94,2,-,closure_fourth.rst

@@ -107,9 +107,20 @@ runs/closure_third.rst):
   from -516.4 ps (run 29) to -111.2 ps (run 32).
 - The post-route ECO's routing findings had their cause in extraction run in the
   ECO's own session, which rewrote the routed wires (71,427 patch rectangles became
-  610 on run 19's slice). Extraction now runs in a session of its own. The ECO stage
-  runs only with `ROP_ECO=1`, because its one complete result predates the fix and
-  its whole reroute after `DRT-1231` doubles the detailed route's time (run 28).
+  610 on run 19's slice). Extraction now runs in a session of its own, and on the
+  release run's slice the ECO routed its 879 changed cells clean in 55 minutes and
+  passed sign-off's routing, LVS and equivalence checks (run 40). The ECO is part of
+  the slice's flow since commit 65108bc. At the top it runs only with `ROP_ECO=1`.
+- The port budgets follow the registers' mean clock arrival, which the SDC computes
+  when it is read. The flow's stage SDC keeps the arrival of the tree stage as a
+  number, and with it the ECO read +6.3 ps of hold where sign-off read -15.6 ps on
+  the same inputs (run 40). Global route and the ECO now read the constraints again
+  (runs/closure_fourth.rst).
+- The lookup's stage-4 and stage-5 clock gates are retimed like the combine gates.
+  The stage-4 gate had been clocked 195 ps ahead of its flops, and setup repair at
+  global route had spent most of its moves on its enable. On run 32's placement the
+  repair then ended at -53.4 ps and TNS -0.2 ns, against -113.2 ps and -22.9 ns
+  (run 42).
 - The top's power grid, rebuilt with M6 and M7 straps over the slices
   (runs/top_pdn.rst), and the slice's abstract, now the same before and after the
   slice is routed, are both in the release run, and the top's sign-off passes both
@@ -119,19 +130,27 @@ runs/closure_third.rst):
 
 Open (signoff/pending lists each miss with its figure and cause):
 
-- Setup at SS in the slice's lookup stage: -111.2 ps from a way SRAM's read data to
-  the stage-4 clock gate's enable (run 32). A clock-gate enable is due early by the
-  gate's own place in the tree, and the SRAM is clocked at 405 ps through five delay
-  buffers at the root. Registering the tag compare in the cycle after the SRAM read
-  would need that report line as its reason, since the RTL is frozen.
-- Hold at the slice's inputs (-26.3 ps), and at the top (-187.7 ps at SS and
+- Setup at SS in the slice: -111.2 ps in the release run (run 32) and -87.7 ps after
+  the post-route ECO on the same database (run 40). The misses are spread over the
+  combine buffer, the eviction and the lookup stage, and their common cause is skew
+  between the gated clock groups (group means from 334 to 420 ps at SS in run 32).
+  Retiming the lookup's gates took global route's setup repair to -53.4 ps (run 42),
+  but their single level of leaf buffers, spread over 90 um on the gate's own
+  output, came out up to 182 ps late once routed, and the hold repair for it cost
+  setup again (runs/closure_fourth.rst). Registering the tag compare in the cycle
+  after the SRAM read would need a report line as its reason, since the RTL is
+  frozen.
+- Hold at the slice's inputs (-26.3 ps in run 32, -15.6 ps after the ECO of run 40,
+  which had repaired against the tree stage's port budgets; global route and the ECO
+  now read the constraints again), and at the top (-187.7 ps at SS and
   -156.5 ps at FF on 3,343 endpoints in run 33). At the top 80% of the misses left
   after the tree were scan links between clock leaves. The top's chains are now
   reordered along the tree before repair, as the slice's are, and on run 33's
   placement (run 36) hold repair after the tree ended with no miss instead of at its
   buffer limit, and the global route read -173.9 ps of setup and -90.0 ps of hold
-  against -331.9 and -263.4 ps (runs/closure_third.rst). The release commit d5cfa33
-  predates this change.
+  against -331.9 and -263.4 ps (runs/closure_third.rst). With that tree, hold
+  repair at the top's global route took 1,402 endpoints to -17.7 ps (run 38), and it
+  is back in the flow since f78f823. The release commit d5cfa33 predates both.
 - Clock slew and port register skew at both levels, and slew at both levels.
 - The top's setup (-292.7 ps at SS in run 33; at its global route the top's clock
   arrivals came out up to 258 ps later than the tree built them, because the
@@ -166,7 +185,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the slice and then the top, and the own checks; the slice's routing and sign-off run beside the top's flow, which starts from the slice's views after its clock tree (8 and 10 threads); 5 h 6 min at f8014fe |
+| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing and sign-off run beside the top's flow, which starts from the slice's views after its clock tree (8 and 10 threads); 5 h 6 min at f8014fe |
 | `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
 | `make bench` | lock, design and testbench at both levels |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
