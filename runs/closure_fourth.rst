@@ -143,8 +143,8 @@ The lookup gates alone (run 42)
 -------------------------------
 
 Run 42 retimed only the lookup's stage-4 and stage-5 gates, with ICGx5 direct gates,
-and went on to the detailed route, the ECO and sign-off (global route at 3 threads,
-the rest at 14). Its global route step ran with the ECO's scripts and settings of
+and went on to the detailed route and the ECO (global route at 3 threads, the rest
+at 14). Its global route step ran with the ECO's scripts and settings of
 commit 65108bc but without the constraints read again after the route, and without
 the slew margin, which came later.
 
@@ -197,3 +197,27 @@ together, but not a gate with 190 flops across the lookup. The worst path, from 
 queue's head register (clock at 399.5 ps) to a stage-4 flop behind the near leaf
 buffer (262.6 ps), pays 137 ps of skew. A gate of that size needs a buffer at the
 centre of its leaf buffers, or the gate itself there.
+
+Run 42's ECO repaired 370 setup endpoints (to -97.8 ps on the stage-4 gate's enable,
+TNS -0.5 ns by its own count) and 250 hold endpoints (565 buffers, to +10.0 ps), and
+changed 844 cells. Its detailed route then stopped in the first pass on
+``u_evict.g_slot[1].slot[170]``'s scan enable pin (``DRT-1231``). The stage looked
+for the pin in the error's message, which carries only the code, so it did not
+retry with that net and routed the whole slice again on its guides: 80 minutes at
+14 threads, and 848 violations at the last pass, where the first detailed route of
+the same slice had ended with 2. The stage now reads the pin from the route's own
+log. That database was not taken to sign-off.
+
+By the ECO's own extraction, with the constraints read again, the rerouted slice
+read setup -96.1 ps at SS (TNS -7.3 ns), hold -29.1 ps and 34 slew and capacitance
+misses, against -155.4 ps, -38.9 ps and 301 before the ECO. The run was stopped
+there, before its final stage.
+
+Next steps
+----------
+
+- A buffer at the centre of each large retimed gate's leaf buffers (stage 4 and
+  stage 5), so that the gate's own output net is short, and the gated groups
+  balanced against the ungated tree with global-route parasitics before hold repair.
+- The first make signoff with the global route step reading the constraints again
+  and with the slew margin, neither of which has yet run at global route.

@@ -40,4 +40,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 39,rop_slice,tree and global route of run 32's placement with the lookup gates retimed and ICGx8DC direct gates (stopped in setup repair at global route),-,-,-,-,-,-,closure_fourth.rst
 40,rop_slice,post-route ECO on run 32's routed slice and sign-off of its database (routing LVS and equivalence pass; slack clocks and electrical open),-87.7,-19510,-15.6,-,0,-,closure_fourth.rst
 41,rop_slice,as run 39 with ICGx5 direct gates and the queue's gates retimed too (stopped in setup repair at global route),-,-,-,-,-,-,closure_fourth.rst
-42,rop_slice,tree global route and detailed route of run 32's placement with the lookup gates retimed (figures of the routed slice before its ECO by the ECO's extraction; the ECO's route stopped on DRT-1231 and routed the whole slice again),-155.4,-8517,-38.9,94,2,-,closure_fourth.rst
+42,rop_slice,tree global route detailed route and post-route ECO of run 32's placement with the lookup gates retimed (the ECO's route stopped on DRT-1231 and its whole reroute left 848 violations; figures by the ECO's extraction; stopped before the final stage),-96.1,-7318,-29.1,94,848,-,closure_fourth.rst

@@ -140,7 +140,8 @@ puts "route_eco: [dict size $touched] touched nets, wires of [strip_wires $block
 # on the slices of runs 19 and 42, each time at a scan flop's enable pin in the first
 # pass. The named pin's net then loses its wires as well and the route starts again,
 # up to six times. Only then is every signal wire taken off and the level routed
-# again on its guides, which took run 42's slice another 45 minutes at 14 threads.
+# again on its guides, which on run 42's slice took 80 minutes at 14 threads and
+# left 848 violations at its last pass.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

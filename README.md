@@ -99,7 +99,7 @@ abstract. The hand-off target (`make handoff`) built the views of both levels fr
 the release run's signed databases.
 
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
-runs/closure_third.rst):
+runs/closure_third.rst, runs/closure_fourth.rst):
 
 - The lookup SRAMs' clock buffers stand at the macros' open end, so the tree net no
   longer climbs the gaps of the macro row. At global route the latest SRAM clock
@@ -110,7 +110,11 @@ runs/closure_third.rst):
   610 on run 19's slice). Extraction now runs in a session of its own, and on the
   release run's slice the ECO routed its 879 changed cells clean in 55 minutes and
   passed sign-off's routing, LVS and equivalence checks (run 40). The ECO is part of
-  the slice's flow since commit 65108bc. At the top it runs only with `ROP_ECO=1`.
+  the slice's flow since commit 65108bc. In run 42 its route stopped on a pin without
+  access and, with the pin not found in the error's message, the stage routed the
+  whole slice again and left 848 violations. It now reads the pin from the route's
+  log and retries with that net (e7350b6), which has not yet run on such a stop. At
+  the top the ECO runs only with `ROP_ECO=1`.
 - The port budgets follow the registers' mean clock arrival, which the SDC computes
   when it is read. The flow's stage SDC keeps the arrival of the tree stage as a
   number, and with it the ECO read +6.3 ps of hold where sign-off read -15.6 ps on
