@@ -140,8 +140,8 @@ Open (signoff/pending lists each miss with its figure and cause):
   between the gated clock groups (group means from 334 to 420 ps at SS in run 32).
   Retiming the lookup's gates took global route's setup repair to -53.4 ps (run 42),
   but their single level of leaf buffers, spread over 90 um on the gate's own
-  output, came out up to 182 ps late once routed, and the hold repair for it cost
-  setup again (runs/closure_fourth.rst). Registering the tag compare in the cycle
+  output, came out up to 182 ps later than the tree at global route, and the hold
+  repair for it cost setup again (runs/closure_fourth.rst). Registering the tag compare in the cycle
   after the SRAM read would need a report line as its reason, since the RTL is
   frozen.
 - Hold at the slice's inputs (-26.3 ps in run 32, -15.6 ps after the ECO of run 40,
