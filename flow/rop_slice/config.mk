@@ -81,6 +81,10 @@ export ROP_GRT_SETUP_MOVES = 2000
 # Repaired to the limit itself, the ECO left sign-off 62 pins over at SS, against 269
 # before it, since nets routed again came out longer than estimated (run 40).
 export SLEW_MARGIN = 20
+# Global route and the post-route ECO split clock leaves over the clock slew target
+# and clock late enables' gates later (clock_eco.tcl), before their repairs.
+export ROP_GRT_CLOCK = 1
+export ROP_ECO_CLOCK = 1
 # With 40% of M2 held back, the global route ended with an overflow of 10 (M4 9, M5
 # 1) out of 1.6 million resources, which the detailed router can settle, so the
 # global route goes on to it (see slice_grt.tcl).

@@ -7,14 +7,14 @@
 # the gate bring the flops back to the arrival they had. The gate is then clocked
 # later by about the delay that the tree had below it. The age queue gates are
 # included because they limit setup once the entry gates are retimed. The lookup's
-# stage-4 and stage-5 gates take their enables from the tag compare after the SRAM
-# read, and the stage-4 gate was clocked about 195 ps ahead of its flops (run 32).
+# stage-4 and stage-5 gates, with about 190 flops each across the lookup, are not:
+# retimed, their single level of leaf buffers on the gate's own 90 um net came out up
+# to 182 ps later than the tree at global route, and the hold repair that followed
+# left setup at -179.9 ps where run 32 had -96.4 ps (run 42).
 set retimed_patterns {
   u_combine.g_entry*.u_addr_gate.u_icg
   u_combine.g_entry*.u_mask_gate.u_icg
   u_combine.g_bank*.u_age.u_slots_gate.u_icg
-  u_lookup.u_stage4_gate.u_icg
-  u_lookup.u_stage5_gate.u_icg
 }
 
 # A gate drives up to 16 flops itself. Larger groups are split by location under

@@ -64,6 +64,10 @@ if {[info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
   source $::env(ROP_ECO_PRE_TCL)
 }
 log_cmd global_route -start_incremental
+# the clock edits of the routed level (clock_eco.tcl), where the level asks for them
+if {[info exists ::env(ROP_ECO_CLOCK)] && $::env(ROP_ECO_CLOCK)} {
+  source $::eco_scripts/clock_eco.tcl
+}
 repair_design_helper
 set setup_cap {}
 if {[env_var_exists_and_non_empty ROP_GRT_SETUP_MOVES]} {
@@ -111,9 +115,21 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name names} $nets_of {
-  if {[$block findInst $name] eq "NULL"} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     incr changed
     foreach net $names { dict set touched $net 1 }
+    continue
+  }
+  # a cell left in place whose pins moved to other nets (clock_eco.tcl's leaf splits
+  # and gate delays): the nets on both sides lose their wires
+  set now {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend now [$net getName] }
+  }
+  if {$now ne $names} {
+    foreach net [concat $names $now] { dict set touched $net 1 }
   }
 }
 puts "route_eco: $changed cells new, resized, moved or removed"

@@ -28,6 +28,18 @@ compare_clock_arrivals $tree_arrivals "global route"
 set ::clock_tree_built 1
 source $::env(ROP_SDC)
 
+# Clock edits with global-route parasitics (clock_eco.tcl, as in the post-route ECO):
+# leaves over the clock slew target split, gates with late enables clocked later.
+# The new cells are legalised and their nets routed before any repair.
+if {[info exists ::env(ROP_GRT_CLOCK)] && $::env(ROP_GRT_CLOCK)} {
+  log_cmd global_route -start_incremental
+  source [file join [file dirname [info script]] clock_eco.tcl]
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -allow_congestion
+  log_cmd estimate_parasitics -global_routing
+  compare_clock_arrivals $tree_arrivals "global route after the clock edits"
+}
+
 # Legalisation of the repair's cells. At the top the long nets run over the slices,
 # where there are no rows, so their repeaters need a wider search (ROP_GRT_DPL_ARGS).
 set dpl_args {}

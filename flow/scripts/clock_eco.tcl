@@ -1,0 +1,275 @@
+# Clock edits of the post-route ECO, on the routed slice with extracted parasitics
+#
+# Sourced by route_eco.tcl after its incremental global route has started and before
+# its repairs, so that the repairs see the edited clocks and the router gives the
+# edited nets new guides. Two edits, each found from the timing of the routed level:
+#
+# 1. Clock slew. The global router routes a net that drives register clock pins as a
+#    signal, on M2 to M5, so a leaf that the tree builder sized for M5 can come out
+#    long and resistive. In the release slice (run 32) a stage-5 leaf buffer drove 12
+#    flops through 42.5 fF with a slew of 19.6 ps at its output and 186.1 ps at its
+#    far flop, at TT, where the limit is 60 ps. A leaf whose worst clock pin is over
+#    ROP_ECO_CLOCK_SLEW at the slow corner is split by location: copies of its driver
+#    (a buffer or a clock gate, with the same inputs) stand at the centres of the far
+#    groups of its sinks, so the sinks keep the number of levels they had.
+#
+# 2. Gate timing. A clock gate's enable is captured at the gate's clock pin, which
+#    comes before the gate's flops, so the enable has less of the cycle than a
+#    flop's data. A gate whose enable misses setup becomes the SLVT ICGx5, which
+#    wants the least setup on its enable. In run 40 the combine buffer's address and
+#    mask gates missed setup on their enables by up to 86 ps while their flops' own
+#    paths had 50 to 500 ps to spare on both sides. Such a gate, with its flops, is
+#    clocked later by buffers ahead of its clock pin: by half the difference between
+#    the setup slack of the paths that its flops launch and the worst of its enable
+#    and of the paths that its flops capture, at most what it needs, and within the
+#    hold slack of its enable and its flops' inputs less a margin. Gates with port
+#    registers are left alone, since sign-off holds port registers to their mean
+#    clock arrival.
+
+set ce_block [ord::get_db_block]
+set ce_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ce_slew_limit [expr {[info exists ::env(ROP_ECO_CLOCK_SLEW)] ? $::env(ROP_ECO_CLOCK_SLEW) : 55.0}]
+set ce_hold_margin 20.0
+set ce_step 24.0
+
+proc ce_pin {inst pin} {
+  return [sta::find_pin "[$inst getName]/$pin"]
+}
+
+proc ce_is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Flops below a clock gate, through buffers
+proc ce_gate_flops {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set flops {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } elseif {[ce_is_flop $inst]} {
+        lappend flops $inst
+      }
+    }
+  }
+  return $flops
+}
+
+proc ce_worst {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value ne "INF" && $value < $worst} { set worst $value }
+  }
+  return $worst
+}
+
+# ---------------------------------------------------------------------------------
+# 1. leaves over the clock slew target
+set ce_split 0
+set ce_copies 0
+foreach net [$ce_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|ICG)} $master]} continue
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![ce_is_flop [$iterm getInst]]} continue
+    lappend sinks $iterm
+    set slew [get_property [ce_pin [$iterm getInst] [[$iterm getMTerm] getName]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst <= $ce_slew_limit || [llength $sinks] < 4} continue
+  set groups [expr {$worst < 2 * $ce_slew_limit ? 2 : ($worst < 3 * $ce_slew_limit ? 3 : 4)}]
+  set groups [expr {min($groups, [llength $sinks] / 2)}]
+
+  # sinks sorted along the wider side of their box, cut into equal groups; the
+  # driver keeps the group nearest to it
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed [lsort -integer -index $axis $keyed]
+  set driver_at [lindex [$inst getLocation] $axis]
+  set cuts {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $keyed [expr {$group * [llength $keyed] / $groups}] [expr {($group + 1) * [llength $keyed] / $groups - 1}]]
+    set sum 0
+    foreach member $members { incr sum [lindex $member $axis] }
+    lappend cuts [list [expr {abs($sum / [llength $members] - $driver_at)}] $members]
+  }
+  set cuts [lsort -integer -index 0 $cuts]
+  foreach cut [lrange $cuts 1 end] {
+    set members [lindex $cut 1]
+    set copy [odb::dbInst_create $ce_block [$inst getMaster] ce_clock_copy_$ce_copies]
+    set copy_net [odb::dbNet_create $ce_block ce_clock_copy_net_$ce_copies]
+    $copy_net setSigType CLOCK
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        [$copy findITerm [[$pin getMTerm] getName]] connect $copy_net
+      } elseif {[$pin getNet] ne "NULL" && [$pin isInputSignal]} {
+        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr ce_copies
+  }
+  incr ce_split
+  puts [format "clock_eco: %s (%s) %.1f ps at its worst flop, %d sinks in %d groups" \
+    [$net getName] $master $worst [llength $sinks] $groups]
+}
+puts "clock_eco: $ce_split leaves split, $ce_copies driver copies"
+# The timer's worst slack is not always brought up to date after netlist edits made
+# through the database (on run 40's slice it read -1007.8 ps where no path had
+# worse than -87.7 ps), so its delays are invalidated after each edit.
+sta::delays_invalid
+
+# ---------------------------------------------------------------------------------
+# 2. clock gates clocked later
+# port registers: flops whose data input an input port reaches, or that reach an
+# output port, through logic only (the scan enable and scan data pins do not count)
+set ce_ports {}
+set ce_seen {}
+set ce_nets {}
+foreach bterm [$ce_block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "SIGNAL"} {
+    lappend ce_nets [$bterm getNet]
+  }
+}
+for {set index 0} {$index < [llength $ce_nets]} {incr index} {
+  foreach iterm [[lindex $ce_nets $index] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[ce_is_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { dict set ce_ports [$inst getName] 1 }
+      continue
+    }
+    if {[dict exists $ce_seen [$inst getName]]} continue
+    dict set ce_seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend ce_nets [$pin getNet] }
+      }
+    }
+  }
+}
+set ce_seen {}
+set ce_nets {}
+foreach bterm [$ce_block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend ce_nets [$bterm getNet] }
+}
+for {set index 0} {$index < [llength $ce_nets]} {incr index} {
+  set driver [[lindex $ce_nets $index] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[dict exists $ce_seen [$inst getName]]} continue
+  dict set ce_seen [$inst getName] 1
+  set master [$inst getMaster]
+  if {[ce_is_flop $inst]} {
+    dict set ce_ports [$inst getName] 1
+  } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+        lappend ce_nets [$pin getNet]
+      }
+    }
+  }
+}
+puts "clock_eco: [dict size $ce_ports] port registers"
+
+# A gate whose enable misses setup becomes an SLVT ICGx5, which wants about 43 ps of
+# setup on its enable at SS where the release slice's stage-4 ICGx1 wanted 74.7 ps
+# (run 40). DONT_USE_CELLS keeps the resizer off clock gates, so the swap is made here.
+set ce_strong [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set ce_swapped 0
+foreach gate [$ce_block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate getMaster] eq $ce_strong} continue
+  if {[get_property [ce_pin $gate ENA] slack_max] >= 0} continue
+  if {![$gate swapMaster $ce_strong]} {
+    utl::error FLW 961 "clock_eco: [$gate getName] cannot become ICGx5_ASAP7_75t_SL"
+  }
+  incr ce_swapped
+}
+puts "clock_eco: $ce_swapped clock gates with late enables made ICGx5_ASAP7_75t_SL"
+sta::delays_invalid
+
+set ce_plan {}
+foreach gate [$ce_block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set flops [ce_gate_flops $gate]
+  if {![llength $flops]} continue
+  set ported 0
+  set inputs {}
+  set outputs {}
+  foreach flop $flops {
+    if {[dict exists $ce_ports [$flop getName]]} { set ported 1 }
+    lappend inputs [ce_pin $flop D]
+    set output [ce_pin $flop QN]
+    if {$output eq "NULL"} { set output [ce_pin $flop Q] }
+    lappend outputs $output
+  }
+  set enable [ce_pin $gate ENA]
+  set capture [expr {min([get_property $enable slack_max], [ce_worst $inputs slack_max])}]
+  set launch [ce_worst $outputs slack_max]
+  set hold [expr {min([get_property $enable slack_min], [ce_worst $inputs slack_min])}]
+  if {$capture >= 5.0} continue
+  set shift [expr {min(($launch - $capture) / 2.0, 10.0 - $capture, $hold - $ce_hold_margin)}]
+  set buffers [expr {int($shift / $ce_step + 0.25)}]
+  set buffers [expr {min($buffers, 5)}]
+  puts [format "clock_eco: %s capture %.1f launch %.1f hold %.1f ps%s, %d buffers" [$gate getName] \
+    $capture $launch $hold [expr {$ported ? ", port registers" : ""}] [expr {$ported ? 0 : max($buffers, 0)}]]
+  if {$ported || $buffers < 1} continue
+  lappend ce_plan [list $gate $buffers]
+}
+
+set ce_added 0
+foreach entry $ce_plan {
+  lassign $entry gate buffers
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $buffers} {incr index} {
+    set above [$clock_pin getNet]
+    set buffer [odb::dbInst_create $ce_block $ce_buffer ce_gate_delay_$ce_added]
+    set net [odb::dbNet_create $ce_block ce_gate_delay_net_$ce_added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ce_added
+  }
+}
+puts "clock_eco: [llength $ce_plan] clock gates clocked later, $ce_added buffers"
+sta::delays_invalid
+report_worst_slack -max -digits 1
+report_tns -digits 1
