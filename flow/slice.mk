@@ -33,7 +33,7 @@ $(SLICE_STAMPS)/cts: $(SLICE_CONFIG) \
   $(addprefix $(SLICE_SCRIPTS)/,pre_cts.tcl post_cts.tcl gate_retime.tcl scan_reorder.tcl) rop-flow-force
 	$(call slice_stamp,routing)
 
-$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl slice_grt.tcl clock_arrivals.tcl) rop-flow-force
+$(SLICE_STAMPS)/route: $(SLICE_CONFIG) $(addprefix $(SLICE_SCRIPTS)/,global_connect.tcl slice_pre_grt.tcl slice_grt.tcl clock_arrivals.tcl clock_eco.tcl) rop-flow-force
 	$(call slice_stamp,final report and views)
 
 $(SLICE_STAMPS)/final: $(SLICE_CONFIG) $(SLICE_SCRIPTS)/slice_final_report.tcl rop-flow-force
@@ -76,7 +76,7 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
 
 # post-route ECO on the routed database (route_eco.tcl)
-$(SLICE_STAMPS)/eco: $(SLICE_SCRIPTS)/route_eco.tcl rop-flow-force
+$(SLICE_STAMPS)/eco: $(addprefix $(SLICE_SCRIPTS)/,route_eco.tcl eco_extract.tcl clock_eco.tcl) rop-flow-force
 	$(call content_stamp,)
 
 ifeq ($(SLICE_ECO),1)

@@ -169,21 +169,27 @@ module rop_lookup
   assign pop = issue;
 
   // cycle 4 register
+  // The gate opens whenever a read could be issued, which registers alone decide,
+  // and the registers load the head's quad on issue. Issue waits for the tag compare
+  // on the SRAMs' read data: as the gate's enable it missed setup at SS by 87.7 ps
+  // (sign-off's slack check, run 40), since a gate is clocked ahead of its flops.
   rop_clock_gate u_stage4_gate (
     .clk(clk),
-    .enable(issue),
+    .enable(read_candidate),
     .scan_en(scan_en),
     .gated_clk(stage4_clk)
   );
 
   always_ff @(posedge stage4_clk) begin
-    stage4_data <= head_data;
-    stage4_be <= head_be;
-    stage4_surface <= head_surface;
-    stage4_tile <= head_tile;
-    stage4_offset <= head_offset;
-    stage4_bit_high <= 8'(1) << head_tile[5:3];
-    stage4_bit_low <= 8'(1) << head_tile[2:0];
+    if (issue) begin
+      stage4_data <= head_data;
+      stage4_be <= head_be;
+      stage4_surface <= head_surface;
+      stage4_tile <= head_tile;
+      stage4_offset <= head_offset;
+      stage4_bit_high <= 8'(1) << head_tile[5:3];
+      stage4_bit_low <= 8'(1) << head_tile[2:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -247,22 +253,26 @@ module rop_lookup
   end
 
   // cycle 5 register
+  // In the same way the gate opens for a fresh quad in cycle 4, and the registers
+  // load it once the compare has found it.
   rop_clock_gate u_stage5_gate (
     .clk(clk),
-    .enable(pass),
+    .enable(stage4_valid && stage4_fresh),
     .scan_en(scan_en),
     .gated_clk(stage5_clk)
   );
 
   always_ff @(posedge stage5_clk) begin
-    quad_data <= stage4_data;
-    quad_be <= stage4_be;
-    quad_pfn <= translation_pfn;
-    quad_offset <= stage4_offset;
-    stage5_unmapped <= unmapped;
-    stage5_translated <= translation_hit;
-    stage5_way <= translation_way;
-    stage5_set <= stage4_tile[9:2];
+    if (found) begin
+      quad_data <= stage4_data;
+      quad_be <= stage4_be;
+      quad_pfn <= translation_pfn;
+      quad_offset <= stage4_offset;
+      stage5_unmapped <= unmapped;
+      stage5_translated <= translation_hit;
+      stage5_way <= translation_way;
+      stage5_set <= stage4_tile[9:2];
+    end
   end
 
   always_ff @(posedge clk) begin

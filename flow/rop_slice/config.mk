@@ -81,9 +81,13 @@ export ROP_GRT_SETUP_MOVES = 2000
 # Repaired to the limit itself, the ECO left sign-off 62 pins over at SS, against 269
 # before it, since nets routed again came out longer than estimated (run 40).
 export SLEW_MARGIN = 20
-# Global route and the post-route ECO split clock leaves over the clock slew target
-# and clock late enables' gates later (clock_eco.tcl), before their repairs.
-export ROP_GRT_CLOCK = 1
+# The post-route ECO splits clock leaves over the clock slew target, clocks gates
+# with late enables later and moves late port registers (clock_eco.tcl), before its
+# repairs. Global route has the same step but leaves it off: made inside its
+# incremental route, the next repair stopped on EST-0104 (inconsistent parasitics
+# state), and made before it, the router crashed in addDirtyNet while the new cells
+# were legalised (signal 11, run 45).
+export ROP_GRT_CLOCK = 0
 export ROP_ECO_CLOCK = 1
 # With 40% of M2 held back, the global route ended with an overflow of 10 (M4 9, M5
 # 1) out of 1.6 million resources, which the detailed router can settle, so the

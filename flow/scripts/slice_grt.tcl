@@ -30,10 +30,11 @@ source $::env(ROP_SDC)
 
 # Clock edits with global-route parasitics (clock_eco.tcl, as in the post-route ECO):
 # leaves over the clock slew target split, gates with late enables clocked later.
-# The new cells are legalised and their nets routed before any repair. As with the
-# repairs below, the edits come before the incremental route starts: made inside it,
-# with timing read between the edits, the next repair stopped on EST-0104
-# (inconsistent parasitics state).
+# The new cells are legalised and their nets routed before any repair. Off in the
+# slice's configuration (ROP_GRT_CLOCK): made inside the incremental route, with
+# timing read between the edits, the next repair stopped on EST-0104 (inconsistent
+# parasitics state), and made before it, as here, the router crashed in addDirtyNet
+# while the new cells were legalised (run 45).
 if {[info exists ::env(ROP_GRT_CLOCK)] && $::env(ROP_GRT_CLOCK)} {
   source [file join [file dirname [info script]] clock_eco.tcl]
   log_cmd global_route -start_incremental
