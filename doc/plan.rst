@@ -425,6 +425,14 @@ bank multiplexer and the read lands in a flop in the cycle after the read. The b
 is chosen at the output of the block buffers, a cycle later. In the lookup the 670 ps
 cover the tag compare and way select of cycle 5.
 
+The compare also decides whether the quad in cycle 4 moves on (found) and so whether
+the queue's head is issued in the same cycle. The cycle-4 and cycle-5 registers load
+on those two decisions, while their clock gates open on conditions that registers
+alone decide: that a read could be issued, and that a fresh quad is in cycle 4. A
+gate is clocked ahead of its flops, and with the compare's result as the stage-4
+gate's enable the routed slice missed setup at SS by 87.7 ps there (sign-off's slack
+check, run 40); as the registers' load enable it has their clock.
+
 Write-combine buffer and eviction
 ---------------------------------
 

@@ -41,3 +41,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 40,rop_slice,post-route ECO on run 32's routed slice and sign-off of its database (routing LVS and equivalence pass; slack clocks and electrical open),-87.7,-19510,-15.6,-,0,-,closure_fourth.rst
 41,rop_slice,as run 39 with ICGx5 direct gates and the queue's gates retimed too (stopped in setup repair at global route),-,-,-,-,-,-,closure_fourth.rst
 42,rop_slice,tree global route detailed route and post-route ECO of run 32's placement with the lookup gates retimed (the ECO's route stopped on DRT-1231 and its whole reroute left 848 violations; figures by the ECO's extraction; stopped before the final stage),-96.1,-7318,-29.1,94,848,-,closure_fourth.rst
+43,rop_slice,second post-route ECO on run 40's routed slice with the clock edits (first form) and sign-off's slack clocks and electrical checks (2 router violations left at the residency lines SRAM),-90.4,-21690,-41.0,-,2,-,closure_fifth.rst
+44,rop_slice,global route of run 32's placement with the clock edits inside the incremental route (stopped on EST-0104 in the repair after them),-,-,-,-,-,-,closure_fifth.rst
+45,rop_slice,global route of run 32's placement with the clock edits before the incremental route (the router crashed in addDirtyNet),-,-,-,-,-,-,closure_fifth.rst
+46,rop_slice,synthesis to detailed route with the lookup's load enables of c31a0db (figures at the end of global route; detailed route clean; the ECO's route was running when recorded),-79.7,-22413,-6.1,0,0,-,closure_fifth.rst

@@ -77,9 +77,13 @@ and the top's on the slice's abstract, so they are estimates.
 
 The RTL is frozen at commit 37e302e. From here an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit. Since the freeze
-there has been one, 71100fe, which makes three slice checks wait until reset has
+there have been two: 71100fe, which makes three slice checks wait until reset has
 acted once (simulation only; it names the gate-level simulation report line of run
-20). The slice synthesizes to 34,400 cells with it.
+20), and c31a0db, in which the lookup's cycle-4 and cycle-5 registers load on issue
+and on the tag compare's result under clock gates that open on register conditions,
+with the same behaviour at the ports, for sign-off's setup miss of 87.7 ps at the
+stage-4 gate's enable in run 40 (runs/closure_fifth.rst). The slice synthesizes to
+34,400 cells with the first; the release run predates the second.
 
 The planned size is corrected to 34,400 cells a slice and 43,600 in the top's own
 logic at 48 combine entries (the lowest setting), about 181,000 in all. This is a
@@ -99,7 +103,21 @@ abstract. The hand-off target (`make handoff`) built the views of both levels fr
 the release run's signed databases.
 
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
-runs/closure_third.rst, runs/closure_fourth.rst):
+runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst):
+
+- The post-route ECO edits the slice's clocks on the extracted database before it
+  repairs (flow/scripts/clock_eco.tcl): long clock leaves are split among copies of
+  their driver, gates with late enables become SLVT ICGx5 and are clocked later
+  within their flops' slack, and late port registers take earlier clocks. On the
+  release slice (run 43, after run 40's ECO) clock slew at TT went from 186.1 ps on
+  133 pins to 97.3 ps on 17, port register skew from 40 registers over (66.6 ps) to
+  10 (63.2 ps), and slew at SS from 62 pins to 27; setup stayed at -90.4 ps, since
+  the fast corner's hold held most gates back in that run.
+- The lookup's stage-4 and stage-5 registers load on issue and on the tag compare
+  under gates that open on register conditions (c31a0db). From synthesis (run 46)
+  the lookup is no longer the worst path at global route, which ended at -79.7 ps
+  with no gcell over, against -96.4 ps and 102 for the release slice, and the
+  detailed route ended clean.
 
 - The lookup SRAMs' clock buffers stand at the macros' open end, so the tree net no
   longer climbs the gaps of the macro row. At global route the latest SRAM clock
@@ -134,16 +152,19 @@ runs/closure_third.rst, runs/closure_fourth.rst):
 
 Open (signoff/pending lists each miss with its figure and cause):
 
-- Setup at SS in the slice: -111.2 ps in the release run (run 32) and -87.7 ps after
-  the post-route ECO on the same database (run 40). The misses are spread over the
+- Setup at SS in the slice: -111.2 ps in the release run (run 32), -87.7 ps after
+  the post-route ECO on the same database (run 40) and -90.4 ps after a second one
+  with the clock edits (run 43); run 46, with the lookup's load enables, was in its
+  post-route ECO when this was written, at -98.1 ps routed before it. The misses are spread over the
   combine buffer, the eviction and the lookup stage, and their common cause is skew
   between the gated clock groups (group means from 334 to 420 ps at SS in run 32).
   Retiming the lookup's gates took global route's setup repair to -53.4 ps (run 42),
   but their single level of leaf buffers, spread over 90 um on the gate's own
   output, came out up to 182 ps later than the tree at global route, and the hold
-  repair for it cost setup again (runs/closure_fourth.rst). Registering the tag compare in the cycle
-  after the SRAM read would need a report line as its reason, since the RTL is
-  frozen.
+  repair for it cost setup again (runs/closure_fourth.rst). The lookup's load
+  enables of c31a0db take the tag compare off the gates' enables instead; the
+  lookup SRAMs then miss on both their inputs and their read data (run 46), and the
+  combine address gates' enables are the worst paths.
 - Hold at the slice's inputs (-26.3 ps in run 32, -15.6 ps after the ECO of run 40,
   which had repaired against the tree stage's port budgets; global route and the ECO
   now read the constraints again), and at the top (-187.7 ps at SS and
@@ -155,7 +176,8 @@ Open (signoff/pending lists each miss with its figure and cause):
   against -331.9 and -263.4 ps (runs/closure_third.rst). With that tree, hold
   repair at the top's global route took 1,402 endpoints to -17.7 ps (run 38), and it
   is back in the flow since f78f823. The release commit d5cfa33 predates both.
-- Clock slew and port register skew at both levels, and slew at both levels.
+- Clock slew and port register skew at both levels, and slew at both levels (in
+  the slice 17 clock pins, the reset register and 27 pins after run 43's ECO).
 - The top's setup (-292.7 ps at SS in run 33; at its global route the top's clock
   arrivals came out up to 258 ps later than the tree built them, because the
   tree's third-level trunk nets run 2 to 4 times their half-perimeter on M4 with
