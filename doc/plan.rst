@@ -312,6 +312,12 @@ written at the same relative tiles from evicting each other (surfaces 1 and 2 at
 relative tile 0 use lines 16 and 32). The four entries of a line belong to four
 different slices. Each slice's miss is registered in the top and served by its own
 state machine, and lookups from the four slices take the macros round robin.
+Each slice's answer registers sit behind a clock gate that opens when that slice's
+lookup is in its compare cycle or a fill response is for that slice, both decided
+by registers; the tag compare on the macros' read data is the registers' load
+enable, not the gate's. A gate is clocked ahead of its flops, and with the compare
+as the gate's enable the top's global route ended 374.8 ps short at SS at
+``u_l2.g_slice[1].u_rsp_gate`` (run 47).
 
 While a fence runs, and during every walk, the L2 is neither read nor written.
 Translation requests go straight to the fill port, and a table line that returns
@@ -473,6 +479,22 @@ cycle before it takes effect, from registers, and the banks take turns when both
 want one. The close is dropped if a quad has closed that entry in the meantime, and
 a bank with a close pending is not chosen again. No close is chosen for a cycle in
 which a write-through quad is in cycle 7, which keeps the closes of one cycle to two.
+
+Entry clock gates. Each entry's address, row and write-through flag sit behind one
+clock gate and its mask behind another. The free entry that a bank holds ready for
+the next allocation loads the address fields of every valid quad in cycle 6,
+whether the quad allocates or not: nothing reads a free entry's fields until an
+allocation has written all of them, so a load that no allocation follows is lost.
+The address gate's enable is then decided by registers (a valid quad in cycle 6 and
+the bank's ready entry) instead of by the match and the conflict test. The mask gate
+opens for the ready entry and for each target entry of a quad that is not written
+through, and the conflict test selects the new mask (a conflicting quad closes its
+target, which keeps its mask). The age order's slots load in the same way: their
+gate opens when an append can come, and the append itself selects their new value.
+With the allocation decision as these gates' enables, the routed slice missed setup
+at SS by 131.0 ps at a mask gate (sign-off's slack check, run 47); with the enables
+from registers it missed by 109.7 ps, 673 endpoints against 905, at a lookup SRAM's
+address (run 48).
 
 Hazards between neighbouring quads:
 

@@ -100,6 +100,7 @@ module rop_combine
   logic                        alloc_bank;
   logic [BANK_BITS-1:0]        alloc_index;
   logic [ENTRY_BITS-1:0]       alloc_entry;
+  logic                        allocate_ready;
   logic                        last_bank;
 
   // bank bookkeeping
@@ -215,6 +216,13 @@ module rop_combine
   assign alloc_index = candidate_index[alloc_bank];
   assign alloc_entry = {alloc_index, alloc_bank};
 
+  // The free entry held ready for the next allocation loads the address of every valid
+  // quad in cycle 6, whether the quad allocates or not. Nothing reads a free entry's
+  // address, row or through flag until an allocation has written all three, so a load
+  // that no allocation follows is lost, and the address gate's enable comes from
+  // registers instead of from the match and conflict decision.
+  assign allocate_ready = stage6_valid && candidate_valid[alloc_bank];
+
   // room and fence closes
   // A bank closes its oldest open entry when fewer than two of its entries are not
   // open, so an allocation finds a free entry without waiting for an eviction. The
@@ -288,7 +296,8 @@ module rop_combine
   // entries
   for (genvar e = 0; e < COMBINE_ENTRIES; e++) begin : g_entry
     logic                       allocate_here;
-    logic                       merge_here;
+    logic                       load_here;
+    logic                       merge_ready_here;
     logic                       close_here;
     logic                       free_here;
     logic                       addr_clk;
@@ -299,7 +308,7 @@ module rop_combine
     logic [15:0]                mask;
 
     assign allocate_here = allocate && alloc_entry == ENTRY_BITS'(e);
-    assign merge_here = merge && target[e];
+    assign load_here = allocate_ready && alloc_entry == ENTRY_BITS'(e);
     assign close_here = (close_target && target[e]) || background_vector[e];
     assign free_here = free_valid[e % 2] && free_index[e % 2] == BANK_BITS'(e / 2);
 
@@ -320,10 +329,11 @@ module rop_combine
       end
     end
 
-    // block address and shape, loaded on allocation
+    // block address and shape, loaded while the entry is free and held ready, and
+    // kept from its allocation on
     rop_clock_gate u_addr_gate (
       .clk(clk),
-      .enable(allocate_here),
+      .enable(load_here),
       .scan_en(scan_en),
       .gated_clk(addr_clk)
     );
@@ -334,19 +344,25 @@ module rop_combine
       through <= stage6_through;
     end
 
-    // A write-through entry keeps its quad's byte enables in the mask field.
+    // A write-through entry keeps its quad's byte enables in the mask field. The mask
+    // gate opens for the free entry held ready, as the address gate does, and for a
+    // target entry of a quad that can merge; the conflict test, which decides between
+    // a merge and a close, selects the mask's new value instead of opening the gate.
+    assign merge_ready_here = stage6_valid && !stage6_through && target[e];
+
     rop_clock_gate u_mask_gate (
       .clk(clk),
-      .enable(allocate_here || merge_here),
+      .enable(load_here || merge_ready_here),
       .scan_en(scan_en),
       .gated_clk(mask_clk)
     );
 
     // A merge always has this entry as its target and an allocation never does, so the
-    // target bit selects the new mask without waiting for the decision.
+    // target bit selects the new mask without waiting for the decision. A target entry
+    // whose quad conflicts is closed and keeps its mask.
     always_ff @(posedge mask_clk) begin
       if (target[e]) begin
-        mask <= mask | stage6_mask;
+        mask <= conflict ? mask : mask | stage6_mask;
       end else begin
         mask <= stage6_through ? stage6_be : stage6_mask;
       end
@@ -390,6 +406,7 @@ module rop_combine
       .clk(clk),
       .reset_n(reset_n),
       .scan_en(scan_en),
+      .append_ready(allocate_ready && alloc_bank == 1'(b) && !stage6_through),
       .append_valid(allocate_bank && !stage6_through),
       .append_index(alloc_index),
       .remove_head(background_live && background_bank == 1'(b)),
@@ -519,6 +536,8 @@ module rop_combine
     end
     if (reset_n && reset_seen) begin
       assert (!allocate || candidate_valid[alloc_bank]);
+      assert (!allocate || allocate_ready);
+      assert (!allocate_ready || !entry_busy[alloc_entry]);
       assert (!(close_now[1] && close_now_entry[0] == close_now_entry[1]));
     end
   end

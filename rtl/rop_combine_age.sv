@@ -8,6 +8,7 @@ module rop_combine_age #(
   input  logic                  reset_n,
   input  logic                  scan_en,
 
+  input  logic                  append_ready,
   input  logic                  append_valid,
   input  logic [INDEX_BITS-1:0] append_index,
   input  logic                  remove_head,
@@ -75,9 +76,12 @@ module rop_combine_age #(
   end
 
   // storage
+  // The gate opens whenever an append can come (append_ready, decided by registers),
+  // and append_valid, which comes later in the cycle, selects the slots' new values:
+  // with no append and no removal they load their own values again.
   rop_clock_gate u_slots_gate (
     .clk(clk),
-    .enable(append_valid || remove_head || remove_valid),
+    .enable(append_ready || remove_head || remove_valid),
     .scan_en(scan_en),
     .gated_clk(slots_clk)
   );

@@ -327,16 +327,23 @@ module rop_l2
     assign state[s] = state_q;
     assign rsp_valid[s] = answer_valid;
 
+    // The answer registers' gate opens on conditions that registers decide (this
+    // slice's lookup is in its compare cycle, or a fill response is for this slice),
+    // and the tag compare on the macro's read data, which decides whether a lookup
+    // answers, is their load enable. A gate is clocked ahead of its flops, so the
+    // compare has more of the cycle as a load enable than as the gate's enable.
     rop_clock_gate u_rsp_gate (
       .clk(core_clk),
-      .enable(answer),
+      .enable(my_lookup || my_response),
       .scan_en(scan_en),
       .gated_clk(rsp_clk)
     );
 
     always_ff @(posedge rsp_clk) begin
-      answer_error_q <= answer_error;
-      answer_data_q <= answer_data;
+      if (answer) begin
+        answer_error_q <= answer_error;
+        answer_data_q <= answer_data;
+      end
     end
 
     assign rsp_error[s] = answer_error_q;

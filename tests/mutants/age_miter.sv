@@ -2,6 +2,7 @@
 module age_miter (
   input logic       clk,
   input logic       reset_n,
+  input logic       append_ready,
   input logic       append_valid,
   input logic [4:0] append_index,
   input logic       remove_head,
@@ -24,6 +25,7 @@ module age_miter (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(1'b0),
+    .append_ready(append_ready),
     .append_valid(append_valid),
     .append_index(append_index),
     .remove_head(remove_head),
@@ -39,6 +41,7 @@ module age_miter (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(1'b0),
+    .append_ready(append_ready),
     .append_valid(append_valid),
     .append_index(append_index),
     .remove_head(remove_head),
@@ -60,6 +63,14 @@ module age_miter (
   always_comb begin
     if (!started) begin
       assume (!reset_n);
+    end
+  end
+
+  // The combine buffer appends only where its slot gate is open (append_ready is
+  // decided by registers, append_valid later in the same cycle).
+  always_comb begin
+    if (reset_n) begin
+      assume (!append_valid || append_ready);
     end
   end
 
