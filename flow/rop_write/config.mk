@@ -96,6 +96,10 @@ export ROP_GRT_SETUP_MOVES = 1000
 # legaliser, which searches 500 sites and 100 rows by default, found no row for them
 # (DPL-0036). The search now reaches the channels from a slice's centre.
 export ROP_GRT_DPL_ARGS = -max_displacement {120 60}
+# After hold repair at global route (2,140 endpoints, 2 h 15 min) run 47's top
+# stopped there on 81 cells with no site in that reach (DPL-0036); a failed
+# legalisation runs again with a search over the whole die.
+export ROP_GRT_DPL_RETRY_ARGS = -max_displacement {440 220}
 # Over 30 extra iterations the global route stayed at 145 to 183 gcells over by
 # one track, most of them over the slices (capacity 4) and in the horizontal
 # channel, so it stops after 10 and goes on to the detailed router with them.

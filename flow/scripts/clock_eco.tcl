@@ -388,6 +388,11 @@ foreach net [$ce_block getNets] {
 }
 set micron [$ce_block getDbUnitsPerMicron]
 set ce_moved 0
+# Each leaf takes at most ROP_ECO_CLOCK_LEAF_ADD moved registers (4 unless set): in
+# run 48 145 late port registers (127 of them translation LRU bits) went to one leaf, which came
+# 143 ps after the mean with a clock slew of 270.8 ps at TT.
+set ce_leaf_add [expr {[info exists ::env(ROP_ECO_CLOCK_LEAF_ADD)] ? $::env(ROP_ECO_CLOCK_LEAF_ADD) : 4}]
+set ce_added [dict create]
 dict for {name unused} $ce_ports {
   set flop [$ce_block findInst $name]
   set clock_pin [$flop findITerm CLK]
@@ -398,6 +403,7 @@ dict for {name unused} $ce_ports {
   set distance [expr {50 * $micron}]
   foreach leaf $ce_leaves {
     lassign $leaf net leaf_x leaf_y
+    if {[dict exists $ce_added [$net getName]] && [dict get $ce_added [$net getName]] >= $ce_leaf_add} continue
     set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$d < $distance} {
       set distance $d
@@ -405,11 +411,12 @@ dict for {name unused} $ce_ports {
     }
   }
   if {$best eq ""} {
-    puts [format "clock_eco: %s %.1f ps after the port registers' mean, no leaf near it" $name $late]
+    puts [format "clock_eco: %s %.1f ps after the port registers' mean, no leaf near it with room" $name $late]
     continue
   }
   $clock_pin disconnect
   $clock_pin connect $best
+  dict incr ce_added [$best getName]
   incr ce_moved
   puts [format "clock_eco: %s %.1f ps after the port registers' mean, moved to %s (%.1f um)" \
     $name $late [$best getName] [expr {double($distance) / $micron}]]

@@ -50,6 +50,20 @@ set dpl_args {}
 if {[env_var_exists_and_non_empty ROP_GRT_DPL_ARGS]} {
   set dpl_args $::env(ROP_GRT_DPL_ARGS)
 }
+# Where the level gives a second search (ROP_GRT_DPL_RETRY_ARGS), a legalisation
+# that fails (DPL-0036) runs once more with it. Run 47's top stopped so after hold
+# repair at global route, with 81 cells, hold buffers among them, that found no
+# site within 120 by 60 um. A second failure stops the step.
+proc grt_legalise {dpl_args} {
+  if {![catch {log_cmd detailed_placement {*}$dpl_args} message]} {
+    return
+  }
+  if {![env_var_exists_and_non_empty ROP_GRT_DPL_RETRY_ARGS]} {
+    error $message
+  }
+  puts "slice_grt: legalisation failed ($message), again with $::env(ROP_GRT_DPL_RETRY_ARGS)"
+  log_cmd detailed_placement {*}$::env(ROP_GRT_DPL_RETRY_ARGS)
+}
 
 # Repair of slew, capacitance and fanout with global-route parasitics. Without it
 # the routed slice broke the slew limit on 630 pins at SS (run 15, sign-off's
@@ -62,7 +76,7 @@ if {[info exists ::env(ROP_GRT_REPAIR_DESIGN)] && $::env(ROP_GRT_REPAIR_DESIGN)}
   }
   repair_design_helper
   log_cmd global_route -start_incremental
-  log_cmd detailed_placement {*}$dpl_args
+  grt_legalise $dpl_args
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   log_cmd estimate_parasitics -global_routing
@@ -81,7 +95,7 @@ if {[info exists ::env(ROP_GRT_REPAIR_TIMING)] && $::env(ROP_GRT_REPAIR_TIMING)}
   repair_timing_helper -setup {*}$setup_cap
   repair_timing_helper -hold
   log_cmd global_route -start_incremental
-  log_cmd detailed_placement {*}$dpl_args
+  grt_legalise $dpl_args
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   log_cmd estimate_parasitics -global_routing
