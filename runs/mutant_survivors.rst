@@ -29,6 +29,10 @@ Survivors and what happened to them
      - rtl/rop_evict_bank.sv line 167, ``land_row[0]`` stuck at 1 in the row 1 gate of
        ``u_slice1`` bank 1
      - equivalent, proved with ``tests/mutants/run.sh evict``
+   * - top, 107 (control), from commit 72b4506
+     - rtl/rop_combine.sv line 351, ``stage6_valid`` stuck at 1 in the mask gate's
+       enable ``stage6_valid && !stage6_through && target[e]``
+     - open: no test kills it and no proof has run (section below)
 
 Close order bypass (slice 1)
 ----------------------------
@@ -117,6 +121,24 @@ except two rules of the combine buffer, which are argued from rtl/rop_combine.sv
 the sizing note in rtl/rop_evict.sv: the second close of a cycle comes with a first,
 and the close order never holds more than 50 blocks (48 closed entries and one freed
 block waiting in each bank buffer).
+
+Mask gate enable (top 107)
+--------------------------
+
+Commit 72b4506 gave each combine entry's mask gate the enable
+``load_here || (stage6_valid && !stage6_through && target[e])``, with the conflict
+test selecting the new mask. The top's control draw at that commit (sign-off's
+mutants check, run on that commit's working copy with 4 threads) has one survivor,
+``stage6_valid`` stuck at 1 in that enable, and still passes its threshold (19 of
+20). With the mutant the gate also opens in cycles without a valid quad in cycle 6.
+The cycle-6 registers load only on a valid quad, so in such a cycle they hold the
+last valid quad, and the entry that the stale target vector names is the entry that
+quad merged into, allocated, or reached by bypass, whose mask already holds the
+stale quad's mask while it stays open: the write is then ``mask | stage6_mask`` with
+nothing new, or the mask kept on a conflict. That is an argument from the RTL, not a
+proof. It has not been checked by SymbiYosys, and no test was written for the cases
+it does not cover (a reset or a fence in such a cycle); until one of the two is
+done the mutant counts as a survivor without a better test.
 
 Proof runs
 ----------

@@ -44,4 +44,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 43,rop_slice,second post-route ECO on run 40's routed slice with the clock edits (first form) and sign-off's slack clocks and electrical checks (2 router violations left at the residency lines SRAM),-90.4,-21690,-41.0,-,2,-,closure_fifth.rst
 44,rop_slice,global route of run 32's placement with the clock edits inside the incremental route (stopped on EST-0104 in the repair after them),-,-,-,-,-,-,closure_fifth.rst
 45,rop_slice,global route of run 32's placement with the clock edits before the incremental route (the router crashed in addDirtyNet),-,-,-,-,-,-,closure_fifth.rst
-46,rop_slice,synthesis to detailed route with the lookup's load enables of c31a0db (figures at the end of global route; detailed route clean; the ECO's route was running when recorded),-79.7,-22413,-6.1,0,0,-,closure_fifth.rst
+46,rop_slice,synthesis to detailed route with the lookup's load enables of c31a0db (figures at the end of global route; detailed route clean; the build folder was lost before the ECO ended),-79.7,-22413,-6.1,0,0,-,closure_fifth.rst
+47,rop_slice,make signoff of b2a21ac on a clean clone in an empty build folder: routed with the post-route ECO and signed (FAIL: ir and a stale electrical pending row; slack and clocks open),-131.0,-42670,-21.5,0,0,9319,closure_sixth.rst
+47,rop_write,make signoff of b2a21ac: the top's global route stopped on DPL-0036 after its hold repair (figures after setup and hold repair; no routed top),-374.8,-15986,-37.7,63,-,-,closure_sixth.rst
+48,rop_slice,synthesis to sign-off with the gate enables of 72b4506 (sign-off: one routing violation left by the ECO; slack clocks and electrical open),-109.7,-19080,-88.4,0,1,9344,closure_sixth.rst
+49,rop_write,synthesis to global route with the gate enables of 72b4506 from run 48's tree-stage views (stopped in hold repair; figures after setup repair),-361.0,-16028,-,-,-,-,closure_sixth.rst
+50,rop_slice,post-route ECO without the clock edits on run 47's routed slice and sign-off's slack clocks electrical routing ir and lvs (3 shorts to the supplies),-170.3,-50950,-19.8,-,3,-,closure_sixth.rst
+51,rop_slice,run 48's post-route ECO again with a route that takes the wires off the nets its report names and routes again (1 violation became 2 at the same macro edge; stopped after the ECO),-,-,-,-,2,-,closure_sixth.rst

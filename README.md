@@ -53,7 +53,7 @@ and the top's on the slice's abstract, so they are estimates.
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 32; testbench `test=drain` | d5cfa33, 6ecbe5e |
 | RTL coverage, lines / branches | at least 90% / 90% | slice 98.2% / 97.5% (run 32); top 98.6% / 98.0% (run 33) | signoff coverage, runs 32 and 33 | d5cfa33 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 33, survivor 3 at rtl/rop_evict_bank.sv line 167) | signoff mutants, runs 32 and 33 | d5cfa33 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 33, survivor 3 at rtl/rop_evict_bank.sv line 167); at 72b4506 the top's control draw is 19 of 20, survivor 107 open (runs/mutant_survivors.rst) | signoff mutants, runs 32 and 33; sign-off's mutants check on 72b4506 | d5cfa33; 72b4506 |
 | Cells per slice | about 25,000 | 34,392 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 32 | d5cfa33 |
 | Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate | ORFS synthesis and sign-off's size check, run 33 | d5cfa33 |
 | Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF (run 32); top -292.7 ps (994 endpoints, TNS -44.8 ns), -83.0 ps at TT, -23.3 ps at FF (run 33, an estimate on the slice's view); flat -437.1 ps (run 33) | signoff slack, runs 32 and 33; flat timing, own checks of run 33 | d5cfa33 |
@@ -77,12 +77,17 @@ and the top's on the slice's abstract, so they are estimates.
 
 The RTL is frozen at commit 37e302e. From here an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit. Since the freeze
-there have been two: 71100fe, which makes three slice checks wait until reset has
+there have been three: 71100fe, which makes three slice checks wait until reset has
 acted once (simulation only; it names the gate-level simulation report line of run
-20), and c31a0db, in which the lookup's cycle-4 and cycle-5 registers load on issue
+20), c31a0db, in which the lookup's cycle-4 and cycle-5 registers load on issue
 and on the tag compare's result under clock gates that open on register conditions,
 with the same behaviour at the ports, for sign-off's setup miss of 87.7 ps at the
-stage-4 gate's enable in run 40 (runs/closure_fifth.rst). The slice synthesizes to
+stage-4 gate's enable in run 40 (runs/closure_fifth.rst), and 72b4506, in which the
+combine entries' and the L2 answer registers' clock gates open on conditions that
+registers decide and the allocation decision and the L2 tag compare select the
+registers' new values, for sign-off's setup miss of 131.0 ps at a combine mask gate's
+enable in run 47 and global route's 374.8 ps at the L2 answer gate's enable in the
+same run (runs/closure_sixth.rst). The slice synthesizes to
 34,400 cells with the first; the release run predates the second.
 
 The planned size is corrected to 34,400 cells a slice and 43,600 in the top's own
@@ -103,7 +108,17 @@ abstract. The hand-off target (`make handoff`) built the views of both levels fr
 the release run's signed databases.
 
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
-runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst):
+runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst,
+runs/closure_sixth.rst):
+
+- The combine entries' address, mask and age gates and the L2 answer gates open on
+  register conditions (72b4506). On the slice from synthesis (run 48 against run 47,
+  same flow) global route's setup repair ended at -52.0 ps and TNS -7.3 ns against
+  -79.5 ps and -20.3 ns, and sign-off's setup at SS read -109.7 ps on 673 endpoints
+  (TNS -19.1 ns) against -131.0 ps on 905 (TNS -42.7 ns); the combine gates left the
+  list of misses.
+- Run 47 (`make signoff` of b2a21ac on a new machine, empty build folder) closed the
+  slice's slew and capacitance at every corner.
 
 - The post-route ECO edits the slice's clocks on the extracted database before it
   repairs (flow/scripts/clock_eco.tcl): long clock leaves are split among copies of
@@ -152,10 +167,28 @@ runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst):
 
 Open (signoff/pending lists each miss with its figure and cause):
 
+- `make signoff` does not yet reach the top's routing: in run 47 the top's global
+  route stopped on `DPL-0036` in the legalisation after its hold repair (2 h 15 min,
+  2,140 endpoints to -37.7 ps), so that run has no routed top, no top sign-off and
+  no own checks. The step now legalises again over the whole die when the first
+  legalisation fails; that retry has not yet run.
+- The slice's post-route ECO loses setup at sign-off against the routed database it
+  starts from (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7
+  ps; run 50, without the clock edits: -170.3 ps), since its repair works without
+  parasitics on the nets it changes; in run 48 it moved 145 port registers to one
+  clock leaf (now at most four a leaf, run 52) and left one M2 spacing error at the
+  residency lines SRAM's pin edge, which a reroute of the net did not clear (run 51).
+- The slice's static drop on VSS read 1.08% (limit 1%) in run 47, at the end of a row
+  beside a macro where an SRAM clock buffer and a leaf buffer sit together; run 48
+  passes.
+- The top's control mutant draw at 72b4506 has survivor 107 (the mask gate's
+  enable with `stage6_valid` stuck at 1), argued equivalent but neither proved nor
+  killed by a test (runs/mutant_survivors.rst).
 - Setup at SS in the slice: -111.2 ps in the release run (run 32), -87.7 ps after
   the post-route ECO on the same database (run 40) and -90.4 ps after a second one
-  with the clock edits (run 43); run 46, with the lookup's load enables, was in its
-  post-route ECO when this was written, at -98.1 ps routed before it. The misses are spread over the
+  with the clock edits (run 43); -131.0 ps in run 47 (b2a21ac) and -109.7 ps in run
+  48 (72b4506), whose worst path is the queue's head into the residency lines SRAM's
+  address (runs/closure_sixth.rst). Before those runs the misses were spread over the
   combine buffer, the eviction and the lookup stage, and their common cause is skew
   between the gated clock groups (group means from 334 to 420 ps at SS in run 32).
   Retiming the lookup's gates took global route's setup repair to -53.4 ps (run 42),
@@ -211,7 +244,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing and sign-off run beside the top's flow, which starts from the slice's views after its clock tree (8 and 10 threads); 5 h 6 min at f8014fe |
+| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing and sign-off run beside the top's flow, which starts from the slice's views after its clock tree (8 and 10 threads); 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min |
 | `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
 | `make bench` | lock, design and testbench at both levels |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
