@@ -207,9 +207,45 @@ routed. The edits stay on (``ROP_ECO_CLOCK=1``).
 Run 52: the ECO with at most four moved registers a leaf
 ---------------------------------------------------------
 
-Run 52 takes run 48's routed slice through the ECO of commit bc81aa2, which moves at most
-four late port registers to one clock leaf (8 threads). It was in its ECO when this
-was written.
+Run 52 took run 48's routed slice through the ECO of commit bc81aa2, which moves at
+most four late port registers to one clock leaf (8 threads), and sign-off's slack,
+clocks, electrical, routing and IR checks on its final database. The ECO moved 96
+port registers (76 of them translation LRU bits, four to a leaf) and estimated
+-8.8 ps with 248 hold buffers; its route ended with 29 violations, all beside the
+residency lines SRAM (x = 82 to 83 um, y = 55 to 57 um, shorts to leaf clock nets and
+spacing to the macro's edge), and its own extraction read -133.3 ps.
+
+.. list-table:: Run 48's routed slice after its ECO, by sign-off
+   :header-rows: 1
+
+   * - Item
+     - Run 48 (all moves to the nearest leaf)
+     - Run 52 (at most four a leaf)
+   * - Setup at SS
+     - -109.7 ps, 673 endpoints, TNS -19.1 ns
+     - -130.7 ps, 800 endpoints, TNS -19.9 ns (``fence_req`` to
+       ``u_lookup.u_translation.lru[100]``)
+   * - Hold at FF
+     - -88.4 ps, 114 endpoints
+     - -18.2 ps, 14 endpoints
+   * - Clock slew at TT
+     - 270.8 ps on 145 pins
+     - 263.1 ps on 88 pins (``lru[203]``, moved 49.3 um)
+   * - Port register skew at SS
+     - 143.3 ps on 145 registers
+     - 111.8 ps on 55 registers (``lru[117]``, which found no leaf with room)
+   * - Slew at SS
+     - 27 pins
+     - 38 pins (worst 437 ps)
+   * - Routing; IR drop
+     - 1 violation; pass
+     - 29 violations; pass
+
+The cap took hold back to the level of run 47, but the translation LRU registers
+were already 124 to 125 ps after the port registers' mean on the routed database,
+before any edit, and a register moved up to 50 um from its new leaf gets a clock
+slew over 260 ps. The move's reach, not only its count, is too large for these
+registers, and their lateness comes from the tree, which this round did not read.
 
 What the round leaves
 ---------------------
@@ -218,12 +254,16 @@ What the round leaves
   on the legalisation after it. The retry with a whole-die search is written and
   has not run.
 - The post-route ECO loses setup at sign-off against the routed database it starts
-  from (runs 47, 48 and 50). Its repair works without parasitics on the nets it
+  from (runs 47, 48, 50 and 52), and its route left 29 violations at the residency
+  lines SRAM in run 52. Its repair works without parasitics on the nets it
   changes.
 - The slice's worst path is now the lookup SRAMs' address from the queue's head
   (run 48), and the SRAMs miss on their read data as well.
 - The slice's static drop on VSS is 1.08% at the end of a row beside a macro where a
-  SRAM clock buffer and a leaf buffer sit together (runs 47 and 50); run 48 passes.
+  SRAM clock buffer and a leaf buffer sit together (runs 47 and 50); runs 48 and 52
+  pass.
+- The translation LRU registers come out about 125 ps after the port registers'
+  mean on run 48's routed slice, before the ECO (runs 48 and 52).
 - The top's worst setup path at global route is ``u_crossbar.g_slice[3].has_credit``
   (run 49) and its clocks come out 58 to 101 ps later at the median than the tree
   built them.

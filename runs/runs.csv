@@ -51,3 +51,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 49,rop_write,synthesis to global route with the gate enables of 72b4506 from run 48's tree-stage views (stopped in hold repair; figures after setup repair),-361.0,-16028,-,-,-,-,closure_sixth.rst
 50,rop_slice,post-route ECO without the clock edits on run 47's routed slice and sign-off's slack clocks electrical routing ir and lvs (3 shorts to the supplies),-170.3,-50950,-19.8,-,3,-,closure_sixth.rst
 51,rop_slice,run 48's post-route ECO again with a route that takes the wires off the nets its report names and routes again (1 violation became 2 at the same macro edge; stopped after the ECO),-,-,-,-,2,-,closure_sixth.rst
+52,rop_slice,run 48's post-route ECO again with at most four moved port registers a leaf (bc81aa2) and sign-off's slack clocks electrical routing and ir,-130.7,-19900,-18.2,-,29,-,closure_sixth.rst

@@ -176,11 +176,15 @@ Open (signoff/pending lists each miss with its figure and cause):
   starts from (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7
   ps; run 50, without the clock edits: -170.3 ps), since its repair works without
   parasitics on the nets it changes; in run 48 it moved 145 port registers to one
-  clock leaf (now at most four a leaf, run 52) and left one M2 spacing error at the
-  residency lines SRAM's pin edge, which a reroute of the net did not clear (run 51).
+  clock leaf and left one M2 spacing error at the residency lines SRAM's pin edge,
+  which a reroute of the net did not clear (run 51). With at most four moved
+  registers a leaf (run 52) hold at FF came back to -18.2 ps, but setup read
+  -130.7 ps, registers moved up to 50 um kept a clock slew over 260 ps, and the route
+  left 29 violations beside that SRAM; the translation LRU registers are already
+  125 ps late on the routed database, before the ECO.
 - The slice's static drop on VSS read 1.08% (limit 1%) in run 47, at the end of a row
-  beside a macro where an SRAM clock buffer and a leaf buffer sit together; run 48
-  passes.
+  beside a macro where an SRAM clock buffer and a leaf buffer sit together; runs 48
+  and 52 pass.
 - The top's control mutant draw at 72b4506 has survivor 107 (the mask gate's
   enable with `stage6_valid` stuck at 1), argued equivalent but neither proved nor
   killed by a test (runs/mutant_survivors.rst).
@@ -239,7 +243,8 @@ synthesized beside the slice's global placement. Once each test had a process of
 its own, which cut the testbench's compile from about 11 minutes to under 2,
 clean-clone trials took 12 to 13 minutes (runs/ci_time.rst); on the machine of the
 release run, trials beside its detailed routes took 15 minutes at d5cfa33 and 20 at
-a documents-only commit after d5cfa33.
+a documents-only commit after d5cfa33, and on the machine of runs 47 to 52 they took
+6 minutes at b2a21ac and 8.5 at f737c18.
 Other targets:
 
 | Target | What it does |
