@@ -28,6 +28,7 @@ model:
 mutant-proofs:
 	tests/mutants/run.sh age
 	tests/mutants/run.sh evict
+	tests/mutants/run.sh combine_mask
 
 # Continuous integration: the testbench with its mutants and coverage at the top,
 # the slice's testbench, the slice through global placement with the project's own

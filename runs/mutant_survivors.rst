@@ -2,9 +2,10 @@ Mutant survivors of runs 19 and 20
 ==================================
 
 The full pass left four mutants alive, three at the slice's draw and one at the
-top's. We worked each one out from the RTL and the interface specification and then
-either wrote a testbench section that shows its effect at the east or fill ports, or
-proved that no legal input can show it. The RTL is unchanged.
+top's, and commit 72b4506 later left a fifth in the top's control draw. We worked each
+one out from the RTL and the interface specification and then either wrote a
+testbench section that shows its effect at the east or fill ports, or proved that no
+legal input can show it. The RTL is unchanged.
 
 Survivors and what happened to them
 -----------------------------------
@@ -32,7 +33,7 @@ Survivors and what happened to them
    * - top, 107 (control), from commit 72b4506
      - rtl/rop_combine.sv line 351, ``stage6_valid`` stuck at 1 in the mask gate's
        enable ``stage6_valid && !stage6_through && target[e]``
-     - open: no test kills it and no proof has run (section below)
+     - equivalent, proved with ``tests/mutants/run.sh combine_mask``
 
 Close order bypass (slice 1)
 ----------------------------
@@ -131,14 +132,102 @@ test selecting the new mask. The top's control draw at that commit (sign-off's
 mutants check, run on that commit's working copy with 4 threads) has one survivor,
 ``stage6_valid`` stuck at 1 in that enable, and still passes its threshold (19 of
 20). With the mutant the gate also opens in cycles without a valid quad in cycle 6.
-The cycle-6 registers load only on a valid quad, so in such a cycle they hold the
-last valid quad, and the entry that the stale target vector names is the entry that
-quad merged into, allocated, or reached by bypass, whose mask already holds the
-stale quad's mask while it stays open: the write is then ``mask | stage6_mask`` with
-nothing new, or the mask kept on a conflict. That is an argument from the RTL, not a
-proof. It has not been checked by SymbiYosys, and no test was written for the cases
-it does not cover (a reset or a fence in such a cycle); until one of the two is
-done the mutant counts as a survivor without a better test.
+
+No port can show this. The cycle-6 registers load only on a valid quad, so in a
+cycle without one they hold the last valid quad (call it Q). Entries are allocated
+only by a valid quad in cycle 6, so no entry has been allocated since Q either. The
+target vector of such a cycle can then name two kinds of open entry:
+
+- An entry in Q's registered match that is still open. In Q's own cycle 6 it was
+  Q's target, because the only thing that takes a matched open entry out of the
+  target vector is a room or fence close, and that closes it. Had Q been written
+  through, conflicted or filled the entry, the entry would be closed as well. So Q
+  merged into it, and its mask holds Q's dwords.
+- In the cycle after Q only, the entry that Q allocated, through the bypass, when Q
+  had the same block as the quad ahead of it and stage 7 still holds Q. Its mask is
+  Q's mask.
+
+In both cases the mutant's extra load writes ``mask | stage6_mask``, which is the
+mask the entry already holds. The conflict test is 0 there, since a merge adds none
+of Q's conflict dwords, and on a conflict the mask would be kept anyway. A core
+reset clears ``entry_open``, so the target vector stays empty until the next
+allocation, and that needs a valid quad, which reloads the cycle-6 registers. In the
+reset cycle itself the extra load writes the value above. A fence or room close only
+takes entries out of the target vector, and scan shift opens every gate in both
+designs. The sign-off draw changes the enable of one entry's gate, and the proof
+below changes all 48, which covers any one of them.
+
+``tests/mutants/run.sh combine_mask`` proves this with SymbiYosys on a copy of
+rop_combine at its full size of 48 entries with the survivor's change
+(tests/mutants/combine_mask_valid.sed), together with the unchanged free-entry and
+age modules. The copy brings the mask gate's enable and the mask's next value out to
+ports, which splits the mask's always_ff block into its next-value logic and the
+register and changes nothing else. From the first clock edge after power-up on, the
+harness asserts for every entry that the changed gate opens in every cycle in which
+the design's gate opens, and that in any other cycle in which it opens the mask's
+next value equals the mask. The two designs therefore load the same masks, and every
+output is the same. The induction needs these invariants, which are proved with it:
+
+- an open entry is busy, and the free entry held ready in each bank is not,
+- while a quad is in cycle 6, its registered match names only busy entries,
+- without a quad in cycle 6, every open entry in the registered match, and the
+  entry that stage 7 holds when it was allocated open, holds the dwords of the quad
+  in the cycle-6 registers, and that quad is not written through.
+
+The first edge from power-up is left out of the equivalence assertion, because the
+masks hold no defined value before it in either design. Every entry is free after
+that edge, and the harness also asserts that an allocation opens the gate of an
+entry that is not a target, so the entry's new mask comes from the quad alone.
+
+Quad fields, fence closes and ``meta_index`` are free. Two rules of the combine
+buffer's environment are assumed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Why it holds
+     - Where it is checked
+   * - A quad that allocates in cycle 6 finds a free entry held ready in one of the
+       banks.
+     - The slice issues a quad to the lookup only while ``free_total`` exceeds the
+       number of quads in cycles 4 to 6 (``room_ok`` in rtl/rop_slice.sv).
+     - Asserted in the checks of rtl/rop_combine.sv,
+       ``!allocate || candidate_valid[alloc_bank]``.
+   * - A release names an entry that is busy and not open, that is, closed and not
+       released since.
+     - A bank reader in rtl/rop_evict_bank.sv releases the index that it took from
+       its close queue once the last row has been read, and only the combine
+       buffer's close outputs fill that queue, one cycle after the entry leaves
+       ``entry_open``.
+     - Nowhere in the RTL or the testbench. It is argued from the RTL, as the rules
+       of the ``evict`` proof are.
+
+We also ran the harness at 16 entries without each rule in turn. Without the
+release rule a bounded run from reset breaks the invariant that open entries are busy
+at step 7, and without the allocation rule the induction fails at the allocation
+assertion, because an allocation with no entry held ready loads no mask.
+
+The steps are half cycles, as in the other proofs. The induction closes at depth 3.
+An earlier harness compared each mask with a copy taken at the previous clock edge
+instead of with its next value, and its induction at depth 6 was still undecided
+after 30 minutes and was stopped, so the next value is brought out. The bounded run
+from reset (depth 10) repeats part of the base case, and it is there to give a trace
+from reset when a change breaks the property.
+
+tests/cases/combine_mask_closed_entry.sed is such a change. It also opens an entry's
+mask gate when the quad in cycle 6 matched the entry in cycle 5 but the entry is no
+longer open. The bounded run fails at step 7 with this trace: a quad allocates entry
+0 with mask 0x0060, the next quad to that block is written through, takes entry 0 by
+the bypass and closes it, and the quad after that, which matched entry 0 while it was
+still open, opens entry 0's gate in its cycle 6 and would replace the closed block's
+mask with its own. The induction fails at the same assertion:
+
+::
+
+   [combine_mask_bmc] summary:   failed assertion combine_mask_harness._witness_.check_7178
+     at combine_mask_harness.sv:147.11-147.62 step 7
+   MUTANT PROOF FAIL: combine_mask
 
 Proof runs
 ----------
@@ -164,9 +253,21 @@ Proof runs
    * - ``evict``, with the slice's survivor 1 applied
      - smtbmc yices
      - not proved, the invariant ``source == order[order_head]`` fails in induction
+   * - ``combine_mask``, survivor's change
+     - smtbmc yices, k-induction depth 3, bounded run depth 10
+     - PASS, five covers reached at steps 7 to 9 (among them an extra load through
+       the bypass, one in a cycle with a fence close and one in a reset cycle)
+   * - ``combine_mask``, tests/cases/combine_mask_closed_entry.sed
+     - smtbmc yices
+     - FAIL at step 7 of the bounded run and in induction, as it should (the gate
+       also opens for a matched entry that is no longer open)
 
-Each proof takes under two minutes on one thread. The steps are half cycles, because
-the clock gates are kept as latches.
+The ``age`` and ``evict`` proofs each take under two minutes. The ``combine_mask``
+proof took 7 minutes 23 seconds of wall time and 15 minutes of CPU time, with its
+three tasks side by side on at most four threads (induction 6 minutes 42 seconds,
+covers 7 minutes 22 seconds, bounded run 68 seconds). On the bad input it stopped
+with its failure after 6 minutes 23 seconds. The steps are half cycles, because the
+clock gates are kept as latches.
 
 Results
 -------
@@ -192,6 +293,12 @@ the new testbench.
    * - top, control
      - 20 of 20
      - 20 of 20
+   * - top, control, at 72b4506
+     - 19 of 20 (107 open)
+     - 19 of 20 (107 survives, proved equivalent)
+
+The last row was not run again. The proof for 107 changes neither the RTL nor the
+testbench, so the count at 72b4506 stands as that commit's mutants check gave it.
 
 The sign-off notes are now:
 
@@ -240,10 +347,16 @@ Not checked
 -----------
 
 The lock check had nothing to compare against in this working copy and reported
-N/A. Coverage, gate-level simulation and the flow were not run. Both proofs rest on
-rules of the combine buffer that are argued from its RTL and not proved, and they
-treat the ports of one module (the age order, or the eviction) rather than the whole
-slice. One attempt to drop the close order rule, by modelling the combine buffer only
+N/A. Coverage, gate-level simulation and the flow were not run. The proofs rest on
+rules of the combine buffer and its environment that are argued from the RTL and not
+proved, and each treats the ports of one module (the age order, the eviction or the
+combine buffer) rather than the whole slice. The release rule of the
+``combine_mask`` proof is checked nowhere, and its allocation rule is an assertion
+of rtl/rop_combine.sv that the proof assumes. The first clock edge from power-up is
+covered there by the allocation assertion and the argument above, not by the
+equivalence assertion. For 107 the testbench was not run with the mutant applied,
+and sign-off's mutants check was not run again, so sign-off still lists it as a
+survivor. One attempt to drop the close order rule, by modelling the combine buffer only
 as closing entries that are not closed and unfreed and proving the order's size from
 the bank queues, was stopped undecided after 25 minutes, so that rule stays an
 assumption. The sign-off's own equivalence analysis still counts both mutants as

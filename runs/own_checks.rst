@@ -198,7 +198,7 @@ Mutant proofs
 -------------
 
 The proofs for the surviving mutants were run on bad inputs in a working copy of
-c6a681a.
+c6a681a, and the ``combine_mask`` proof in one of caed490 with that proof added.
 
 
 .. list-table::
@@ -217,3 +217,9 @@ c6a681a.
        before the block is complete
      - ``failed assertion ... evict_harness.sv:122`` at step 3 and ``MUTANT PROOF
        FAIL: evict`` (exit 1)
+   * - ``tests/mutants/run.sh combine_mask``
+     - tests/cases/combine_mask_closed_entry.sed, which also opens a combine entry's
+       mask gate for an entry that the quad in cycle 6 matched but that is no longer
+       open
+     - ``failed assertion ... combine_mask_harness.sv:147`` at step 7 of the bounded
+       run and in induction, and ``MUTANT PROOF FAIL: combine_mask`` (exit 1)

@@ -10,7 +10,8 @@ proof=${1:-}
 case $proof in
   age) change=${2:-$here/age_append_valid.sed} ;;
   evict) change=${2:-} ;;
-  *) echo "usage: run.sh age|evict [CHANGE.sed] [OUT]" >&2; exit 2 ;;
+  combine_mask) change=${2:-$here/combine_mask_valid.sed} ;;
+  *) echo "usage: run.sh age|evict|combine_mask [CHANGE.sed] [OUT]" >&2; exit 2 ;;
 esac
 out=${3:-$root/build/mutants/$proof}
 if [ -n "$change" ]; then
@@ -50,6 +51,64 @@ if proof == "age":
                 "  end\n")
     for name in ("age_original", "age_mutant"):
         open(out + "/" + name + ".sv", "w").write(edit(text, "module rop_combine_age #(", "module %s #(" % name))
+elif proof == "combine_mask":
+    text = drop_checks(open(rtl + "/rop_combine.sv").read())
+    text = edit(text, "module rop_combine\n", "module combine_probe\n")
+    text = edit(text, "  output logic                               ev_merge\n);",
+                "  output logic                               ev_merge,\n"
+                "  output logic [COMBINE_ENTRIES-1:0]         probe_open,\n"
+                "  output logic [COMBINE_ENTRIES-1:0]         probe_busy,\n"
+                "  output logic [COMBINE_ENTRIES-1:0]         probe_match,\n"
+                "  output logic [COMBINE_ENTRIES-1:0]         probe_target,\n"
+                "  output logic [COMBINE_ENTRIES-1:0]         probe_background,\n"
+                "  output logic [COMBINE_ENTRIES-1:0]         probe_load,\n"
+                "  output logic [COMBINE_ENTRIES-1:0]         probe_mask_enable,\n"
+                "  output logic [COMBINE_ENTRIES*16-1:0]      probe_mask,\n"
+                "  output logic [COMBINE_ENTRIES*16-1:0]      probe_mask_next,\n"
+                "  output logic                               probe_through,\n"
+                "  output logic [15:0]                        probe_stage6_mask,\n"
+                "  output logic                               probe_conflict,\n"
+                "  output logic                               probe_bypass,\n"
+                "  output logic                               probe_allocate,\n"
+                "  output logic [ENTRY_BITS-1:0]              probe_alloc_entry,\n"
+                "  output logic                               probe_stage7_open,\n"
+                "  output logic [ENTRY_BITS-1:0]              probe_stage7_entry,\n"
+                "  output logic [1:0]                         probe_candidate_valid,\n"
+                "  output logic [1:0][BANK_BITS-1:0]          probe_candidate_index\n);")
+    text = edit(text, "      .enable(load_here || merge_ready_here),\n",
+                "      .enable(probe_mask_enable[e]),\n")
+    text = edit(text, "    logic [15:0]                mask;\n",
+                "    logic [15:0]                mask;\n"
+                "    logic [15:0]                mask_next;\n")
+    start = text.index("    always_ff @(posedge mask_clk) begin\n")
+    end = text.index("\n    end\n", start) + len("\n    end\n")
+    block = text[start:end]
+    text = text[:start] + block.replace("always_ff @(posedge mask_clk)", "always_comb").replace("mask <= ", "mask_next = ") \
+           + "\n    always_ff @(posedge mask_clk) begin\n      mask <= mask_next;\n    end\n" + text[end:]
+    text = edit(text, "    assign entry_mask[e] = mask;\n",
+                "    assign entry_mask[e] = mask;\n"
+                "    assign probe_mask_enable[e] = load_here || merge_ready_here;\n"
+                "    assign probe_load[e] = load_here;\n"
+                "    assign probe_mask[16*e +: 16] = mask;\n"
+                "    assign probe_mask_next[16*e +: 16] = mask_next;\n")
+    text = edit(text, "  // combine SRAM write\n",
+                "  assign probe_open = entry_open;\n"
+                "  assign probe_busy = entry_busy;\n"
+                "  assign probe_match = stage6_match;\n"
+                "  assign probe_target = target;\n"
+                "  assign probe_background = background_vector;\n"
+                "  assign probe_through = stage6_through;\n"
+                "  assign probe_stage6_mask = stage6_mask;\n"
+                "  assign probe_conflict = conflict;\n"
+                "  assign probe_bypass = bypass;\n"
+                "  assign probe_allocate = allocate;\n"
+                "  assign probe_alloc_entry = alloc_entry;\n"
+                "  assign probe_stage7_open = stage7_open;\n"
+                "  assign probe_stage7_entry = stage7_entry;\n"
+                "  assign probe_candidate_valid = candidate_valid;\n"
+                "  assign probe_candidate_index = candidate_index;\n\n"
+                "  // combine SRAM write\n")
+    open(out + "/combine_probe.sv", "w").write(text)
 else:
     text = drop_checks(open(rtl + "/rop_evict_bank.sv").read())
     text = edit(text, "module rop_evict_bank\n", "module bank_probe\n")
@@ -119,6 +178,14 @@ if [ "$proof" = age ]; then
     exit 1
   fi
   cp "$here/age_miter.sv" "$out/"
+elif [ "$proof" = combine_mask ]; then
+  cp "$out/combine_probe.sv" "$out/combine_probe.before"
+  sed -f "$change" "$out/combine_probe.before" > "$out/combine_probe.sv"
+  if cmp -s "$out/combine_probe.before" "$out/combine_probe.sv"; then
+    echo "MUTANT PROOF FAIL: $change changes nothing" >&2
+    exit 1
+  fi
+  cp "$root/rtl/rop_combine_free.sv" "$root/rtl/rop_combine_age.sv" "$here/combine_mask_harness.sv" "$out/"
 else
   if [ -n "$change" ]; then
     cp "$out/evict_probe.sv" "$out/evict_probe.before"
@@ -131,16 +198,27 @@ else
   cp "$here/evict_harness.sv" "$out/"
 fi
 
-# proof, then the covers that show the assumptions leave the cases open
+# Proof, and the covers that show the assumptions leave the cases open. The combine
+# proof adds a bounded run from reset, which gives a trace from reset when the
+# induction fails. One sby call runs the tasks side by side on four threads at most,
+# since separate calls on one file share its status database.
 cd "$out"
+tasks="prove cover"
+if [ "$proof" = combine_mask ]; then
+  tasks="prove cover bmc"
+fi
 status=0
-for task in prove cover; do
-  if ! sby -f "$proof.sby" "$task" > "$task.log" 2>&1; then
+if ! sby -j 4 -f "$proof.sby" $tasks > sby.log 2>&1; then
+  status=1
+fi
+for task in $tasks; do
+  cp "${proof}_$task/logfile.txt" "$task.log" 2>/dev/null || touch "$task.log"
+  grep -E "summary|DONE" "$task.log" || true
+  if ! grep -q "DONE (PASS" "$task.log"; then
     status=1
   fi
-  grep -E "summary|DONE" "$task.log" || true
 done
-if [ $status -ne 0 ] || ! grep -q "DONE (PASS" prove.log || ! grep -q "DONE (PASS" cover.log; then
+if [ $status -ne 0 ]; then
   echo "MUTANT PROOF FAIL: $proof"
   exit 1
 fi
