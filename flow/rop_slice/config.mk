@@ -55,11 +55,17 @@ export POST_GLOBAL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/place_repair.tcl
 
 # clock tree
-# A BUFx12 tree with its wires estimated on M5, and the SRAM clock pins hung on the
-# register tree after it is built. Repair waits for the constraints of the built
-# tree. Hold inside a block reads a few ps worse in flat timing than alone, so the
-# slice keeps 10 ps of hold margin.
+# A BUFx12 tree, and the SRAM clock pins hung on the register tree after it is
+# built. Repair waits for the constraints of the built tree. Hold inside a block
+# reads a few ps worse in flat timing than alone, so the slice keeps 10 ps of hold
+# margin.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock wires in kohm and fF a micron. Global route puts the leaf nets on M2 to M5
+# as signals (the clock layer range binds only nets without register sinks), and
+# with M5's own values (0.0193, 0.172) the routed clocks came 22 ps late at the
+# median and up to 143 ps. M5's resistance with 0.235 fF/um put the median within
+# 5 ps at both levels (doc/plan.rst, Clock trees).
+export ROP_CLOCK_WIRE_RC = 0.0193 0.235
 export PRE_CTS_TCL = $(ROP_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/post_cts.tcl

@@ -69,10 +69,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROP_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/place_repair.tcl
 
-# Clock tree. A BUFx12 tree with its wires estimated on M5. The tree builder takes
+# Clock tree. A BUFx12 tree with its wires estimated as in the slice. The tree
+# builder takes
 # the slices' insertion delay from their Liberty views and clocks each slice's pin
 # that much ahead of the top's flops, and it delays the ungated branches to match
 # the subtrees behind the clock gates. -no_insertion_delay would stop both.
+export ROP_CLOCK_WIRE_RC = 0.0193 0.235
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(ROP_ROOT)/flow/scripts/top_cts.tcl
 export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/top_post_cts.tcl

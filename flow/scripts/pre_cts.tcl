@@ -1,9 +1,8 @@
 # Clock tree set-up, before clock_tree_synthesis
 
-# The platform estimates clock wires at 51 ohm/um, an average over all layers. The
-# tree is routed on M4 and M5, so we estimate it on M5 (19 ohm/um) to avoid a tree
-# built for wires three times as resistive as the real ones.
-set_wire_rc -clock -layer M5
+# clock wire estimate, fitted to global route
+lassign $::env(ROP_CLOCK_WIRE_RC) clock_resistance clock_capacitance
+set_wire_rc -clock -resistance $clock_resistance -capacitance $clock_capacitance
 
 # SRAM clock pins off the tree
 # Left on the net, the SRAMs get a macro tree of their own and are clocked well

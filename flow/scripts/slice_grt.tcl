@@ -9,9 +9,10 @@ load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
-# clock arrivals of the tree stage, with its estimate of clock wires on M5
+# clock arrivals of the tree stage, with its estimate of clock wires
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+lassign $::env(ROP_CLOCK_WIRE_RC) clock_resistance clock_capacitance
+set_wire_rc -clock -resistance $clock_resistance -capacitance $clock_capacitance
 estimate_parasitics -placement
 set tree_arrivals [save_clock_arrivals]
 

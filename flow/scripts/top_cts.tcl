@@ -1,8 +1,8 @@
 # Top clock tree set-up, before the tree is built
 
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and above,
-# where M5 has 19 ohm/um, so the tree is sized for M5.
-set_wire_rc -clock -layer M5
+# clock wire estimate, fitted to global route
+lassign $::env(ROP_CLOCK_WIRE_RC) clock_resistance clock_capacitance
+set_wire_rc -clock -resistance $clock_resistance -capacitance $clock_capacitance
 
 # L2 SRAM clock pins off the net
 # The tree builder puts the SRAMs on one macro tree with the slices and balances

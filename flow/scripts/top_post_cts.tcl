@@ -144,6 +144,9 @@ foreach rounding {0.0 0.5} {
       incr delay_buffers
     }
   }
+  # Run 49's tree read its delays with the buffers still at their heads, and
+  # legalisation then moved some of them up to 27 um.
+  detailed_placement
   estimate_parasitics -placement
 }
 puts "top_post_cts: [dict size $groups] register groups brought to [format %.1f $target] ps with $delay_buffers buffers"
