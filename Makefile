@@ -90,17 +90,20 @@ TOP_SIGNOFF = $(SIGNOFF_OUT)/rop_write
 SLICE_REPORTS = $(ROP_BUILD)/rop_slice/reports/asap7/rop_slice/base
 TOP_REPORTS = $(ROP_BUILD)/rop_write/reports/asap7/rop_write/base
 FLAT_THREADS ?= 4
-# The top's detailed route is the longest step, and it overlaps the slice's only
-# for about an hour, so the top gets 10 threads against the slice's 8.
+# Threads of the steps that run side by side, 15 or fewer in all. The top's
+# routing runs beside the slice's sign-off, which takes 6.
 SLICE_CORES = 8
-TOP_CORES = 10
+TOP_CORES = 7
+TOP_ROUTE_CORES = 9
+SLICE_SIGNOFF_CORES = 6
 
 signoff:
 	mkdir -p build
 	rm -f $(LEVELS) $(OWN_CHECKS)
 	$(MAKE) slice-tree-views NUM_CORES=$(SLICE_CORES)
+	$(MAKE) -j 2 signoff-slice-route signoff-top-place
 	$(MAKE) -j 2 signoff-slice-level signoff-top-route SIGNOFF_RECORD=--record
-	$(MAKE) top-gds NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-gds NUM_CORES=$(TOP_ROUTE_CORES)
 	$(MAKE) signoff-level LEVEL=rop_write JOBS=14 SIGNOFF_RECORD=--record
 	-$(MAKE) own-checks
 	$(MAKE) handoff
@@ -108,17 +111,22 @@ signoff:
 	@! grep -qv '^PASS \|^OPEN ' $(LEVELS)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)
 
-# The slice's routing, views and sign-off run beside the top's flow up to its
-# detailed route. The top's post-route ECO reads the routed slice's views, and its
-# sign-off the slice's verdict, so both wait for the slice.
-.PHONY: signoff-slice-level signoff-top-route
-signoff-slice-level:
+# The slice's routing and views run beside the top's synthesis and placement, and
+# the slice's sign-off beside the top's clock tree and routing, which read the
+# routed slice's views. The top's sign-off reads the slice's verdict.
+.PHONY: signoff-slice-route signoff-top-place signoff-slice-level signoff-top-route
+signoff-slice-route:
 	$(MAKE) slice-final NUM_CORES=$(SLICE_CORES)
 	$(MAKE) slice-views NUM_CORES=$(SLICE_CORES)
-	$(MAKE) signoff-level LEVEL=rop_slice JOBS=$(SLICE_CORES)
+
+signoff-top-place:
+	$(MAKE) top-place NUM_CORES=$(TOP_CORES)
+
+signoff-slice-level:
+	$(MAKE) signoff-level LEVEL=rop_slice JOBS=$(SLICE_SIGNOFF_CORES)
 
 signoff-top-route:
-	$(MAKE) top-fill NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-fill NUM_CORES=$(TOP_ROUTE_CORES)
 
 # make signoff writes each level's figures to runs/signoff.csv (--record), so that
 # the record rows come from the run that the README names; make signoff-level alone

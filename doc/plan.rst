@@ -1271,18 +1271,37 @@ fed from the level of the register tree nearest its leaf. At the top, each regis
 group (the flops behind one gate, the flops of one ungated leaf, or a slice's clock
 pin with the insertion delay of the slice's view) is then delayed ahead of its gate
 or leaf to the latest group's mean, and ``ctrl_clk`` is delayed at its root until its
-crossing registers sit at the middle of the ``core_clk`` arrivals at theirs. Clock
-wires are estimated on M5 while the tree is built.
+crossing registers sit at the middle of the ``core_clk`` arrivals at theirs.
+
+Clock wires are estimated at 0.0193 kohm and 0.235 fF a micron while the tree is
+built, at both levels. The global router does not hold the lower levels of the
+tree to the clock layers (M4 and M5 in the slice, M4 to M7 at the top). In the
+slice's global route of run 48 the nets named ``leaf``, into and out of the leaf
+buffers, had 64% of their guides on M1 to M3, much as the signal nets, and the net
+that feeds the translation LRU's leaf buffer ran 22 um on M3. The routed wires are
+also longer than the placement estimate's Steiner trees. With M5's own values
+(0.0193 and 0.172) the slice's clocks came out 22 ps later at the median at global
+route than the tree had built them, up to 143 ps at the translation LRU leaf, and
+the top's 58 ps later at the median. We fitted the capacitance on the trees of
+run 48 (slice) and run 49 (top) with global-route parasitics: 0.235 fF/um put the
+median difference within 5 ps at both levels, and one pin in ten still differs by
+more than 16 ps in the slice and 37 ps at the top, which the hold repair at global
+route must take up. Moving the top's clock layers to M5 to M7 made its clocks later
+(81 ps at the median), since those nets then crossed the slices on the layers that
+the crossing buses crowd.
 
 In the slice, the combine buffer's clock gates are rebuilt after the tree, because
 the tree builder clocks each gate about 90 ps ahead of its flops and its enable
 loses that time. The buffers under a gate are removed, a gate of up to 16 flops
 drives them itself as an ICGx4 SLVT, a larger one drives BUFx12 cells of up to 17
 flops as an ICGx5 SLVT, and BUFx12 cells above the gate bring its flops back to
-their old arrival. The top's flow reads the slice's views written after the
-slice's tree, so it can run beside the slice's routing. Its tree is therefore
-balanced to the slice's latency on placement parasitics, and the top's sign-off
-and the flat timing read the views of the routed slice.
+their old arrival. The top's synthesis and placement read the slice's views
+written after the slice's tree, so they can run beside the slice's routing. From
+the tree on the top reads the views of the routed slice, which its sign-off and the
+flat timing read too, so that its tree is balanced to the slice's latency as the
+routed slice gives it. The tree-stage views' setup and hold at the slice's input
+pins differed from the routed slice's by 41 to 46 ps at the median at SS
+(run 48), most of it the post-route ECO's moves of late port registers.
 
 Insertion delay. Each register pair loses 5% of the launch clock's path and 5% of
 the capture clock's path beyond their common point to the derates, so the longer

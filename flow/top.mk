@@ -30,7 +30,8 @@ $(ROP_BUILD)/rop_write/stamps/place: $(TOP_CONFIG) $(PLACE_HOOKS) rop-flow-force
 	$(call top_stamp,Clock tree)
 
 $(ROP_BUILD)/rop_write/stamps/cts: $(TOP_CONFIG) \
-  $(addprefix $(ROP_ROOT)/flow/scripts/,top_cts.tcl top_post_cts.tcl post_cts.tcl) rop-flow-force
+  $(addprefix $(ROP_ROOT)/flow/scripts/,top_cts.tcl top_post_cts.tcl post_cts.tcl) \
+  $(addprefix $(SLICE_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib rop_slice_slow.clock) rop-flow-force
 	$(call top_stamp,global route)
 
 $(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) \
@@ -62,18 +63,23 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=3_check_floorplan ROP_CHECK_ODB=$<
 
-# clock tree to GDS
+# Clock tree to GDS, on the routed slice's views, which sign-off reads. The tree
+# balances the top's registers against the slices' insertion delay as those views
+# give it; the tree-stage views gave it up to 40 ps apart (run 48).
+TOP_ROUTE_ORFS = $(TOP_ORFS) ROP_SLICE_VIEWS=$(SLICE_VIEWS)
+$(addprefix $(SLICE_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib rop_slice_slow.clock): $(SLICE_STAMPS)/views_6_final ;
+
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(ROP_BUILD)/rop_write/stamps/cts
-	$(TOP_ORFS) do-cts
+	$(TOP_ROUTE_ORFS) do-cts
 
 # The global route is the project's own step, as in the slice, so that a small
 # overflow goes on to the detailed router.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(ROP_BUILD)/rop_write/stamps/route
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	grep -A12 'Final congestion report' $(ROP_BUILD)/rop_write/logs/asap7/rop_write/base/5_1_grt.log | tail -13
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell
 
 # Post-route ECO on the routed database (route_eco.tcl, with top_eco.tcl ahead of
 # the repair). It reads the routed slice's views, which sign-off judges, in place of
@@ -94,12 +100,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 endif
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ROP_BUILD)/rop_write/stamps/final
-	$(TOP_ORFS) do-final
+	$(TOP_ROUTE_ORFS) do-final
 
 # The merge takes the routed slice's GDS, and fails on any other cell without a
 # layout than the fakeram macros.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
-	$(TOP_ORFS) do-gds
+	$(TOP_ROUTE_ORFS) do-gds
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 

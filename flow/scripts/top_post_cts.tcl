@@ -53,18 +53,22 @@ proc gate_above {net} {
   return $gate
 }
 
-# The Liberty insertion delay of a hardened block's clock pin at the slow corner,
-# from its max_clock_tree_path arc.
+# A hardened block's clock latency at the slow corner, the mean over its port
+# registers, which write_abstract.tcl puts beside the block's Liberty view. The
+# Liberty clock tree path is the block's latest flop: balanced to it, the top's
+# registers came about 200 ps after the slices' port registers, and hold repair at
+# the tree stage ran out of buffers on 4,452 endpoints (run 54).
 proc block_insertion {master pin} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[file tail $file] ne "${master}_slow.lib"} continue
-    set channel [open $file]
+    set latency_file [file rootname $file].clock
+    if {[catch {open $latency_file} channel]} {
+      utl::error FLW 933 "top_post_cts: no port register latency of $master ($latency_file)"
+    }
     set text [read $channel]
     close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    set arc [string first "max_clock_tree_path" $text $start]
-    if {$start < 0 || $arc < 0 || ![regexp -start $arc {values\("([0-9.]+)"\)} $text -> delay]} {
-      utl::error FLW 933 "top_post_cts: no clock tree path for $master/$pin in $file"
+    if {![regexp {port_registers \d+ late ([0-9.]+)} $text -> delay]} {
+      utl::error FLW 937 "top_post_cts: no latency in $latency_file"
     }
     return $delay
   }

@@ -40,6 +40,44 @@ report_worst_slack -min
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
+# Clock latency of the port registers
+# The Liberty view's clock tree path is the level's latest flop, which can sit 200 ps
+# after the registers that face the ports (run 54). The level above balances its
+# own registers against this file.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} { lappend data_inputs $port }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} { lappend data_outputs $port }
+}
+set port_cells [dict create]
+foreach pin [concat \
+  [get_fanout -from $data_inputs -endpoints_only -flat] \
+  [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+  set cell [get_cells -of_objects $pin]
+  dict set port_cells [get_full_name $cell] $cell
+}
+set late 0.0
+set early 0.0
+set count 0
+foreach cell [dict values $port_cells] {
+  foreach pin [get_pins -of_objects $cell -filter "is_register_clock==1"] {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  utl::error FLW 935 "write_abstract: no port registers found"
+}
+set out [open $views/${design}_$corner.clock w]
+puts $out [format "port_registers %d late %.3f early %.3f" $count [expr {$late / $count}] [expr {$early / $count}]]
+close $out
+utl::info FLW 936 "write_abstract: $count port registers, mean clock latency [format %.1f [expr {$late / $count}]] ps"
+
 # abstract and netlist, once
 # The routing layers are obstructed over the whole level with each pin cut out, so
 # that the abstract is the same before and after the slice is routed and the top is
