@@ -1301,7 +1301,7 @@ the tree on the top reads the views of the routed slice, which its sign-off and 
 flat timing read too, so that its tree is balanced to the slice's latency as the
 routed slice gives it. The tree-stage views' setup and hold at the slice's input
 pins differed from the routed slice's by 41 to 46 ps at the median at SS
-(run 48), most of it the post-route ECO's moves of late port registers.
+(run 48).
 
 Insertion delay. Each register pair loses 5% of the launch clock's path and 5% of
 the capture clock's path beyond their common point to the derates, so the longer

@@ -56,8 +56,8 @@ proc gate_above {net} {
 # A hardened block's clock latency at the slow corner, the mean over its port
 # registers, which write_abstract.tcl puts beside the block's Liberty view. The
 # Liberty clock tree path is the block's latest flop: balanced to it, the top's
-# registers came about 200 ps after the slices' port registers, and hold repair at
-# the tree stage ran out of buffers on 4,452 endpoints (run 54).
+# registers came about 200 ps after the slices' port registers at FF, and hold
+# repair at the tree stage ran out of buffers on 4,452 endpoints (run 54).
 proc block_insertion {master pin} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[file tail $file] ne "${master}_slow.lib"} continue

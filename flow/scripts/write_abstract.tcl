@@ -41,9 +41,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # Clock latency of the port registers
-# The Liberty view's clock tree path is the level's latest flop, which can sit 200 ps
-# after the registers that face the ports (run 54). The level above balances its
-# own registers against this file.
+# The Liberty view's clock tree path is the level's latest flop, 137 ps after the
+# mean of the registers that face the ports at SS in run 48's routed slice. The
+# level above balances its own registers against this file.
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![string match scan_* [get_full_name $port]]} { lappend data_inputs $port }
