@@ -1269,7 +1269,8 @@ because the tree builder would otherwise give them a branch of their own and clo
 them well ahead of their flops. After the tree each SRAM gets a BUFx12 of its own,
 fed from the level of the register tree nearest its leaf. At the top, each register
 group (the flops behind one gate, the flops of one ungated leaf, or a slice's clock
-pin with the insertion delay of the slice's view) is then delayed ahead of its gate
+pin with the mean clock latency of the slice's port registers, which is written
+beside the slice's Liberty view) is then delayed ahead of its gate
 or leaf to the latest group's mean, and ``ctrl_clk`` is delayed at its root until its
 crossing registers sit at the middle of the ``core_clk`` arrivals at theirs.
 
