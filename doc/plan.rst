@@ -1278,7 +1278,7 @@ Clock wires are estimated at 0.0193 kohm and 0.235 fF a micron while the tree is
 built, at both levels. The global router does not hold the lower levels of the
 tree to the clock layers (M4 and M5 in the slice, M4 to M7 at the top). In the
 slice's global route of run 48 the nets named ``leaf``, into and out of the leaf
-buffers, had 64% of their guides on M1 to M3, much as the signal nets, and the net
+buffers, had 76% of their guides on M1 to M3 (the signal nets 73%), and the net
 that feeds the translation LRU's leaf buffer ran 22 um on M3. The routed wires are
 also longer than the placement estimate's Steiner trees. With M5's own values
 (0.0193 and 0.172) the slice's clocks came out 22 ps later at the median at global

@@ -1,0 +1,206 @@
+Closure, seventh round (runs 53 to 55)
+======================================
+
+This round reads why the clock trees come out later at global route than they were
+built, and why the top's hold repair meets thousands of endpoints. Run 53 takes
+run 48's placed slice (the RTL of commit 72b4506) through the tree, routing and the
+post-route ECO with the clock wires estimated as global route gives them. Runs 54
+and 55 take run 49's placed top through its tree and global route on the views of
+run 48's routed slice, balanced first to the view's latest flop (54) and then to the
+slice's port registers (55). All three ran beside each other (8 and 7 threads).
+
+Clock nets at global route
+--------------------------
+
+The floorplan stores the clock layer range in the database (M4 and M5 in the slice,
+M4 to M7 at the top), and the global router found every clock net (``GRT-0019``,
+1,142 in the slice). Setting the range again before the route changed nothing,
+figure for figure. The guides that run 48's global route wrote show why the
+clocks still ran low: the nets into and out of the leaf buffers had 76% of their
+guide length on M1 to M3, the signal nets 73%, and the net that feeds the
+translation LRU's leaf buffer ran 22 um on M3. The router holds only part of the
+tree to the clock layers. At the top, M5 to M7 moved the upper tree nets off M4
+(22% to 6% of their guides) onto M6 and M7, where the crossing buses run over the
+slices, and the clocks came out later, not earlier (81.1 ps at the median against
+57.7 ps).
+
+The tree was sized for M5 (0.0193 kohm and 0.172 fF a micron). We kept run 48's
+and run 49's trees, routed them globally once, and compared each register's clock
+arrival with global-route parasitics against the placement estimate at several
+wire values:
+
+.. list-table:: Global route minus estimate, register clock arrivals
+   :header-rows: 1
+
+   * - Clock wire estimate (kohm/um, fF/um)
+     - Slice, median / one pin in ten / worst
+     - Top, median / one pin in ten / worst
+   * - 0.0193, 0.172 (M5, the tree's own)
+     - +22.0 / +45.1 / +143.0 ps
+     - +57.7 / +96.6 / +167.6 ps
+   * - 0.0514, 0.1445 (the platform's clock value)
+     - +17.8 / +37.5 / +116.0 ps
+     - +25.0 / +47.8 / +104.4 ps
+   * - 0.0193, 0.22
+     - +3.1 / +22.9 / +127.1 ps
+     - not run
+   * - 0.0193, 0.24
+     - -5.2 / +13.3 / +119.3 ps
+     - -4.5 / +20.1 / +101.1 ps
+   * - 0.025, 0.25
+     - -13.2 / +4.7 / +106.9 ps
+     - -30.3 / -3.9 / +69.1 ps
+
+A higher resistance moved the median little, so the difference is mostly
+capacitance: routed clock wires are longer than the estimate's Steiner trees and
+carry via stacks at every sink. Both levels now build their trees with 0.0193 kohm
+and 0.235 fF a micron (``ROP_CLOCK_WIRE_RC``), and the global route step compares
+against the same estimate. The worst pins stay 100 ps or more apart, on nets that
+global route takes far from their Steiner tree, and no wire value removes that.
+
+Run 53: the slice with the fitted estimate
+-----------------------------------------
+
+.. list-table:: Slice from run 48's placement
+   :header-rows: 1
+
+   * - Item
+     - Run 48 (M5 estimate)
+     - Run 53 (fitted estimate)
+   * - Clock arrivals at global route against the tree, absolute difference, median
+       / one pin in ten / worst
+     - 22.0 / 45.1 / 143.0 ps
+     - 8.0 / 17.7 / 103.1 ps (``u_lookup.u_translation.lru``)
+   * - Setup before repair at global route
+     - -197.0 ps, TNS -173.0 ns, 1,893 endpoints
+     - -286.3 ps, TNS -132.6 ns, 1,925 endpoints (``u_lookup.stage4_data[29]``)
+   * - Setup after repair at global route
+     - -52.0 ps, TNS -7.3 ns
+     - -116.9 ps, TNS -48.1 ns (``u_lookup.stage4_tile[3]``)
+   * - Hold repair at global route
+     - 727 endpoints from -95.8 ps, ended at +2.3 ps
+     - 611 endpoints, ended at -24.0 ps with 42 buffers
+   * - Detailed route
+     - no violation (30 minutes)
+     - 2 violations (28 minutes), shorts at a translation way SRAM's pin
+       (x = 31.3 um, y = 71.8 um)
+   * - Routed, before the ECO (the ECO's extraction)
+     - -179.3 ps, TNS -93.6 ns
+     - -122.6 ps, TNS -95.5 ns; hold -30.5 ps
+   * - ECO
+     - 7 leaves split, 54 gates later, 152 port registers moved, 127 hold buffers
+     - 7 leaves split, 52 gates later, 999 hold buffers, 1,499 cells changed
+
+The fitted estimate did what it was for: the slice's clocks at global route now
+match the tree to 8 ps at the median, against 22 ps. The lookup's stage-4
+registers, whose loads come from a translation way's read data through the tag
+compare, start global route 89 ps worse than in run 48 and stay the worst path
+through the repair. At the tree stage that path met with 34 to 39 ps in both runs,
+so the loss comes at global route, on the SRAM's clock buffer (32.5 fF, 85 ps of
+slew at the macro's clock pin at the tree stage) and the read data's nets.
+
+Runs 54 and 55: the top on the routed slice's views
+---------------------------------------------------
+
+Run 49's top started its hold repair at global route on 2,140 endpoints. A global
+route of that tree, read by start and end point (4 threads), gave 716 endpoints at
+SS and 2,132 at FF, and at FF 1,134 of them ran from a slice's output into the
+egress registers. The top's tree balances each slice as a register group at its
+clock pin's arrival plus the Liberty view's ``max_clock_tree_path``, which is the
+slice's latest flop. In run 48's routed slice that is 454.2 ps at SS and 318.7 ps
+at FF, while the 1,392 registers that face the slice's ports average 316.7 ps at
+SS. Balanced to the latest flop, the top's registers sit well after the slice
+registers that launch into them.
+
+Run 54 built the top's tree on the views of run 48's routed slice, with the fitted
+wire estimate and the clock steps legalised before their delays are read. The
+register groups came to 1,022.1 ps at SS (run 49: 818.8 ps) with 949 step buffers,
+and the tree stage's hold repair met 4,452 endpoints from -284.1 ps and stopped at
+its limit of 11,053 buffers at -198.2 ps (``RSZ-0060``). Its worst path after those
+buffers, at FF:
+
+::
+
+   282.7 ^ u_slice0/core_clk (rop_slice)
+   528.1 v u_slice0/miss_surface[0] (rop_slice)
+   569.0 v u_l2.request_surface[0]$_DFF_P_/D
+   681.7 ^ u_l2.request_surface[0]$_DFF_P_/CLK
+  -125.8   slack (VIOLATED)
+
+The slice's views now carry the port registers' mean clock latency
+(``rop_slice_CORNER.clock``, written by write_abstract.tcl), and the top balances a
+slice to it. Run 55 repeated run 54 so:
+
+.. list-table:: Top from run 49's placement
+   :header-rows: 1
+
+   * - Item
+     - Run 49 (tree-stage views, M5 estimate)
+     - Run 54 (routed views, latest flop)
+     - Run 55 (routed views, port registers)
+   * - Register groups at SS; step buffers
+     - 818.8 ps; 660
+     - 1,022.1 ps; 949
+     - 1,022.1 ps; 971
+   * - Tree stage's hold repair
+     - 3,274 endpoints, 6,463 buffers
+     - 4,452 endpoints from -284.1 ps, stopped at 11,053 buffers, -198.2 ps
+     - 3,786 endpoints from -172.0 ps, ended at +0.0 ps with 8,262 buffers
+   * - Skew between the clocks at the crossing, SS / FF (tree stage)
+     - 31.8 / 16.7 ps
+     - 82.3 / 40.5 ps
+     - 82.3 / 40.5 ps
+   * - Clock arrivals at global route against the tree, median / one pin in ten /
+       worst
+     - 57.7 / 96.6 / 167.6 ps
+     - 16.9 / 49.9 / 93.1 ps
+     - 25.2 / 67.9 / 232.2 ps (``u_base_table``)
+   * - Gcells over at global route
+     - not read
+     - 79
+     - 104
+   * - Setup repair at global route
+     - -435.7 to -361.0 ps, TNS -16.0 ns
+     - not run
+     - -378.4 to -391.3 ps, TNS -101.2 ns (``u_west.g_port[3]`` head gate's
+       enable)
+   * - Hold at global route, before repair
+     - 2,140 endpoints, -102.7 ps (run 47)
+     - not run
+     - 2,286 endpoints, -144.3 ps, TNS -75.8 ns, most into the egress
+
+Balancing to the port registers took the tree stage's hold repair from a stopped
+repair to a finished one (3,786 endpoints, 8,262 buffers, within the limit of
+11,053), but global route brought 2,286 hold endpoints back, as many as before.
+The setup miss at global route grew at the west strip's head gates, and the skew
+between the clocks at the crossing is 82.3 ps at the tree stage in both runs
+(limit 30), where the ``ctrl_clk`` root delay overshot by 30 ps with 38 buffers.
+
+The late pins at global route sit on two nets of the tree's upper part. A second
+global route of run 55's tree (6 threads) read the two worst hold paths with both
+estimates, at FF:
+
+.. list-table:: Capture clock of ``u_egress1.g_slice[1].egress_value[244]``, FF
+   :header-rows: 1
+
+   * - Stage
+     - Tree estimate
+     - Global route
+   * - ``clkbuf_leaf_56_core_clk`` (BUFx12, 3 sinks)
+     - 34.8 ps, 43.6 fF
+     - 56.7 ps, 66.0 fF
+   * - ``delaybuf_82_core_clk`` (BUFx12, 2 sinks)
+     - 39.2 ps, 43.5 fF
+     - 112.3 ps, 64.2 fF
+   * - ``clock_step_34215453`` (BUFx4, the egress gate's step)
+     - 61.5 ps
+     - 116.5 ps
+   * - Register's clock pin
+     - 600.1 ps (hold met by 6.1 ps)
+     - 764.1 ps (hold missed by 118.5 ps)
+
+Each of those BUFx12 cells drives about 170 um of wire with a handful of sinks, and
+global route made each net half as heavy again, with the delay of each stage
+doubled or tripled. ``u_base_table``'s gate hangs on the same branch (+232.2 ps). The
+tree builder buffers long nets only where its wire estimate says it must, so the
+next run gives it a buffer distance (``CTS_BUF_DISTANCE``, run 56).
