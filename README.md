@@ -53,7 +53,7 @@ and the top's on the slice's abstract, so they are estimates.
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 32; testbench `test=drain` | d5cfa33, 6ecbe5e |
 | RTL coverage, lines / branches | at least 90% / 90% | slice 98.2% / 97.5% (run 32); top 98.6% / 98.0% (run 33) | signoff coverage, runs 32 and 33 | d5cfa33 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 33, survivor 3 at rtl/rop_evict_bank.sv line 167); at 72b4506 the top's control draw is 19 of 20, survivor 107 open (runs/mutant_survivors.rst) | signoff mutants, runs 32 and 33; sign-off's mutants check on 72b4506 | d5cfa33; 72b4506 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 33, survivor 3 at rtl/rop_evict_bank.sv line 167); at 72b4506 the top's control draw is 19 of 20, survivor 107 proved equivalent given two stated rules of the combine buffer (`tests/mutants/run.sh combine_mask`, runs/mutant_survivors.rst) | signoff mutants, runs 32 and 33; sign-off's mutants check on 72b4506 | d5cfa33; 72b4506 |
 | Cells per slice | about 25,000 | 34,392 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 32 | d5cfa33 |
 | Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate | ORFS synthesis and sign-off's size check, run 33 | d5cfa33 |
 | Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF (run 32); top -292.7 ps (994 endpoints, TNS -44.8 ns), -83.0 ps at TT, -23.3 ps at FF (run 33, an estimate on the slice's view); flat -437.1 ps (run 33) | signoff slack, runs 32 and 33; flat timing, own checks of run 33 | d5cfa33 |
@@ -185,9 +185,11 @@ Open (signoff/pending lists each miss with its figure and cause):
 - The slice's static drop on VSS read 1.08% (limit 1%) in run 47, at the end of a row
   beside a macro where an SRAM clock buffer and a leaf buffer sit together; runs 48
   and 52 pass.
-- The top's control mutant draw at 72b4506 has survivor 107 (the mask gate's
-  enable with `stage6_valid` stuck at 1), argued equivalent but neither proved nor
-  killed by a test (runs/mutant_survivors.rst).
+- Survivor 107 of the top's control draw at 72b4506 (the mask gate's enable with
+  `stage6_valid` stuck at 1) is proved equivalent on the combine buffer alone, given
+  two rules of its environment. One of them, that the eviction releases only a
+  closed entry, is argued from the eviction bank's RTL and checked nowhere
+  (runs/mutant_survivors.rst).
 - Setup at SS in the slice: -111.2 ps in the release run (run 32), -87.7 ps after
   the post-route ECO on the same database (run 40) and -90.4 ps after a second one
   with the clock edits (run 43); -131.0 ps in run 47 (b2a21ac) and -109.7 ps in run
