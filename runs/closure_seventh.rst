@@ -88,11 +88,38 @@ Run 53: the slice with the fitted estimate
      - -179.3 ps, TNS -93.6 ns
      - -122.6 ps, TNS -95.5 ns; hold -30.5 ps
    * - ECO
-     - 7 leaves split, 54 gates later, 152 port registers moved, 127 hold buffers
-     - 7 leaves split, 52 gates later, 999 hold buffers, 1,499 cells changed
+     - 7 leaves split, 54 gates later, 152 port registers moved, 127 hold buffers;
+       1 route violation
+     - 7 leaves split, 52 gates later, 999 hold buffers, 1,499 cells changed; 31
+       route violations
+   * - Sign-off setup at SS
+     - -109.7 ps, 673 endpoints, TNS -19.1 ns
+     - -138.2 ps, 971 endpoints, TNS -28.1 ns (the residency tag SRAM's read data
+       to ``u_lookup.stage4_data[84]``)
+   * - Sign-off hold at FF
+     - -88.4 ps, 114 endpoints
+     - -31.9 ps, 12 endpoints (translation LRU scan links)
+   * - Clock slew at TT; port register skew at SS
+     - 270.8 ps on 145 pins; 143.3 ps on 145 registers
+     - 163.3 ps on 87 pins; 84.3 ps on 222 of 1,390 registers (both on
+       ``u_lookup.u_translation.lru``)
+   * - Slew at SS
+     - 27 pins over, worst 370.1 ps
+     - 69 pins over, worst 548.2 ps
+   * - Routing (sign-off)
+     - 1 violation
+     - fail, 17 shorts, most at the residency lines SRAM's south-east corner
+       (x = 82.0 to 82.5 um, y = 56.3 to 57.0 um)
+   * - IR drop
+     - pass
+     - pass
 
-The fitted estimate did what it was for: the slice's clocks at global route now
-match the tree to 8 ps at the median, against 22 ps. The lookup's stage-4
+Sign-off ran its slack, clocks, electrical, routing and IR checks on run 53's final
+database (6 threads). The fitted estimate did what it was for: the slice's clocks
+at global route now match the tree to 8 ps at the median, against 22 ps, and the
+routed slice came 57 ps better than run 48's (-122.6 against -179.3 ps), but the
+post-route ECO lost 16 ps of it again, as in every run since run 47, and its route
+left the shorts at the residency lines SRAM that runs 48 and 52 left there too. The lookup's stage-4
 registers, whose loads come from a translation way's read data through the tag
 compare, start global route 89 ps worse than in run 48 and stay the worst path
 through the repair. At the tree stage that path met with 34 to 39 ps in both runs,

@@ -75,6 +75,11 @@ export POST_DETAIL_PLACE_TCL = $(ROP_ROOT)/flow/scripts/place_repair.tcl
 # that much ahead of the top's flops, and it delays the ungated branches to match
 # the subtrees behind the clock gates. -no_insertion_delay would stop both.
 export ROP_CLOCK_WIRE_RC = 0.0193 0.235
+# Without a buffer distance the tree's upper BUFx12 stages each drove about 170 um,
+# and global route made two of them three times slower at FF (run 55). With a
+# buffer every 60 um the worst register clock came 109 ps late at global route
+# against 232 ps (run 56).
+export CTS_BUF_DISTANCE = 60
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(ROP_ROOT)/flow/scripts/top_cts.tcl
 export POST_CTS_TCL = $(ROP_ROOT)/flow/scripts/top_post_cts.tcl
