@@ -1,4 +1,4 @@
-Closure, seventh round (runs 53 to 55)
+Closure, seventh round (runs 53 to 57)
 ======================================
 
 This round reads why the clock trees come out later at global route than they were
@@ -229,5 +229,37 @@ estimates, at FF:
 Each of those BUFx12 cells drives about 170 um of wire with a handful of sinks, and
 global route made each net half as heavy again, with the delay of each stage
 doubled or tripled. ``u_base_table``'s gate hangs on the same branch (+232.2 ps). The
-tree builder buffers long nets only where its wire estimate says it must, so the
-next run gives it a buffer distance (``CTS_BUF_DISTANCE``, run 56).
+tree builder buffers long nets only where its wire estimate says it must, so run 56
+repeated run 55 with a buffer every 60 um (``CTS_BUF_DISTANCE``, 7 threads) and read
+global route with the same probe:
+
+.. list-table:: Top, run 55 against run 56
+   :header-rows: 1
+
+   * - Item
+     - Run 55
+     - Run 56 (buffer distance 60 um)
+   * - Register groups at SS; step buffers
+     - 1,022.1 ps; 971
+     - 964.0 ps; 768
+   * - Setup after the tree stage's repair
+     - -229.4 ps, 230 endpoints
+     - -122.2 ps, 407 endpoints
+   * - Tree stage's hold repair
+     - 3,786 endpoints, 8,262 buffers
+     - 3,602 endpoints, 8,165 buffers, ended at +0.0 ps
+   * - Skew between the clocks at the crossing, SS / FF
+     - 82.3 / 40.5 ps
+     - 58.1 / 34.2 ps
+   * - Clock arrivals at global route against the tree, median / one pin in ten /
+       worst
+     - 25.2 / 67.9 / 232.2 ps
+     - 27.6 / 51.9 / 109.3 ps (``u_fill``, 10,604 of 10,794 pins later)
+   * - Before repair at global route, setup / hold
+     - -378.4 ps / -144.3 ps
+     - -308.2 ps / -72.9 ps
+
+The worst pin's lateness halved, and the hold miss at global route with it. Nearly
+every pin now comes later than the tree, by 28 ps at the median, so the fitted
+capacitance, taken on trees without a buffer distance, is a little low for trees
+with one. The buffer distance is in the top's configuration from here.
