@@ -109,8 +109,21 @@ the release run's signed databases.
 
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
 runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst,
-runs/closure_sixth.rst):
+runs/closure_sixth.rst, runs/closure_seventh.rst):
 
+- The clock trees of both levels are built with clock wires fitted to global route
+  (0.0193 kohm and 0.235 fF a micron). On the slice (run 53 against run 48, same
+  placement) the clocks at global route came within 8.0 ps of the tree at the median
+  (22.0 ps before, one pin in ten over 17.7 ps against 45.1), and the routed slice
+  read -122.6 ps before its ECO against -179.3 ps.
+- The top's tree is built on the routed slice's views and balances each slice to
+  the mean latency of its port registers (316.7 ps at SS in run 48's slice), which
+  the views now carry, in place of its latest flop (454.2 ps), and the top's tree
+  has a buffer every 60 um. From run 49's placement the tree stage's hold repair
+  then ended with no miss within its buffer limit (run 54: stopped at 11,053 buffers,
+  -198.2 ps), and global route's worst hold before repair read -72.9 ps against
+  -144.3 ps, with the latest register clock 109.3 ps after the tree against 232.2 ps
+  (runs 54 to 56).
 - The combine entries' address, mask and age gates and the L2 answer gates open on
   register conditions (72b4506). On the slice from synthesis (run 48 against run 47,
   same flow) global route's setup repair ended at -52.0 ps and TNS -7.3 ns against
@@ -171,7 +184,14 @@ Open (signoff/pending lists each miss with its figure and cause):
   route stopped on `DPL-0036` in the legalisation after its hold repair (2 h 15 min,
   2,140 endpoints to -37.7 ps), so that run has no routed top, no top sign-off and
   no own checks. The step now legalises again over the whole die when the first
-  legalisation fails; that retry has not yet run.
+  legalisation fails; that retry has not yet run. Since this round the top's tree
+  waits for the routed slice's views, and `make signoff` has not run in that order.
+- The top's clocks still come out later at global route than the tree built them
+  (27.6 ps at the median, 109.3 ps at worst in run 56), and its setup at global
+  route starts at -308.2 ps. The top's register groups sit at 964 ps at SS behind a
+  chain of delay buffers that the tree builder puts ahead of the register tree to
+  match the slices' Liberty insertion, well over the insertion budget of
+  doc/plan.rst.
 - The slice's post-route ECO loses setup at sign-off against the routed database it
   starts from (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7
   ps; run 50, without the clock edits: -170.3 ps), since its repair works without
@@ -251,7 +271,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing and sign-off run beside the top's flow, which starts from the slice's views after its clock tree (8 and 10 threads); 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min |
+| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing runs beside the top's synthesis and placement (8 and 7 threads), which start from the slice's views after its clock tree, and the top's tree and routing, on the routed slice's views, run beside the slice's sign-off (9 and 6 threads); 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min; not yet run in the present order |
 | `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
 | `make bench` | lock, design and testbench at both levels |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
