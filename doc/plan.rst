@@ -1327,9 +1327,9 @@ allows about 450 ps of uncommon insertion:
      - 481 ps (run 20)
    * - Top register groups
      - 450 ps
-     - 850 ps (run 24, 343 groups); 964 ps (run 56, 344 groups), 262 ps of it at FF
-       in 20 BUFx12 that the tree builder puts ahead of the register tree to match
-       the slices' Liberty insertion delay
+     - 850 ps (run 24, 343 groups); 964 ps (run 56, 344 groups); in run 55, 274 ps
+       at FF went to 20 BUFx12 that the tree builder puts ahead of the register
+       tree to match the slices' Liberty insertion delay
 
 The trees of runs 20, 23 and 24 are up to twice the budget. The top's flops follow the
 slices' own insertion, so the slice tree is the first to shorten: its delay
