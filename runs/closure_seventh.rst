@@ -243,7 +243,7 @@ global route with the same probe:
      - 1,022.1 ps; 971
      - 964.0 ps; 768
    * - Setup after the tree stage's repair
-     - -229.4 ps, 230 endpoints
+     - -115.3 ps, 195 endpoints (run 54: -229.4 ps)
      - -122.2 ps, 407 endpoints
    * - Tree stage's hold repair
      - 3,786 endpoints, 8,262 buffers

@@ -52,3 +52,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 50,rop_slice,post-route ECO without the clock edits on run 47's routed slice and sign-off's slack clocks electrical routing ir and lvs (3 shorts to the supplies),-170.3,-50950,-19.8,-,3,-,closure_sixth.rst
 51,rop_slice,run 48's post-route ECO again with a route that takes the wires off the nets its report names and routes again (1 violation became 2 at the same macro edge; stopped after the ECO),-,-,-,-,2,-,closure_sixth.rst
 52,rop_slice,run 48's post-route ECO again with at most four moved port registers a leaf (bc81aa2) and sign-off's slack clocks electrical routing and ir,-130.7,-19900,-18.2,-,29,-,closure_sixth.rst
+53,rop_slice,tree routing post-route ECO and sign-off's slack clocks electrical routing and ir from run 48's placement with the clock wires fitted to global route,-138.2,-28050,-31.9,-,31,-,closure_seventh.rst
+54,rop_write,tree and global route from run 49's placement on run 48's routed slice views with the fitted clock wires and the groups balanced to the view's latest flop (tree stage's hold repair stopped at 11053 buffers; stopped after global route's clock comparison),-229.4,-,-198.2,79,-,-,closure_seventh.rst
+55,rop_write,run 54 with the slices balanced to their port registers' latency (figures after global route's setup repair; stopped at the start of its hold repair),-391.3,-101226,-144.3,104,-,-,closure_seventh.rst
+56,rop_write,run 55 with a clock buffer every 60 um (figures of global route before repair),-308.2,-66097,-72.9,-,-,-,closure_seventh.rst
