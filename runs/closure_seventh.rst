@@ -263,3 +263,25 @@ The worst pin's lateness halved, and the hold miss at global route with it. Near
 every pin now comes later than the tree, by 28 ps at the median, so the fitted
 capacitance, taken on trees without a buffer distance, is a little low for trees
 with one. The buffer distance is in the top's configuration from here.
+
+What the round leaves
+---------------------
+
+- The lookup's stage-4 registers, loaded from the SRAMs' read data through the tag
+  compare, are the slice's worst setup path again (-138.2 ps signed in run 53). The
+  SRAMs' clock buffers drive long nets with 85 ps of slew at the macros' clock pins
+  at the tree stage, and global route makes the path 89 ps worse than in run 48.
+- The post-route ECO still loses setup against the routed database (-122.6 to
+  -138.2 ps in run 53) and its route leaves shorts at the residency lines SRAM's
+  south-east corner (runs 48, 52 and 53). The keep-out at the macro's pin edge has
+  not been tried.
+- The translation LRU leaf is the slice's latest clock at global route (103 ps after
+  the tree in run 53), and its registers carry the slice's clock slew and port
+  register skew misses.
+- The top's register groups sit at 964 ps at SS, twice the insertion budget, mostly
+  in the tree builder's delay chain that matches the slices' Liberty insertion (the
+  latest flop, not the port registers). Its clocks still come 28 ps late at the
+  median at global route with the buffer distance, and the skew between the clocks
+  at the crossing is 58.1 ps at the tree stage.
+- Runs 54 to 56 did not route the top, and the new order of ``make signoff`` (the
+  top's tree after the slice's views) has not run end to end.
