@@ -264,6 +264,31 @@ every pin now comes later than the tree, by 28 ps at the median, so the fitted
 capacitance, taken on trees without a buffer distance, is a little low for trees
 with one. The buffer distance is in the top's configuration from here.
 
+Run 57: the slice with a buffer distance
+----------------------------------------
+
+Run 57 took run 53's placement through the tree with the same 60 um buffer distance
+(8 threads) and read global route with the probe of run 56.
+
+.. list-table:: Slice at global route, before repair
+   :header-rows: 1
+
+   * - Item
+     - Run 53
+     - Run 57 (buffer distance 60 um)
+   * - Clock arrivals against the tree, median / one pin in ten / worst
+     - 8.0 / 17.7 / 103.1 ps
+     - 10.6 / 30.2 / 87.1 ps (``u_combine.write_data``; the LRU leaf +79.8 ps)
+   * - Setup
+     - -286.3 ps, TNS -132.6 ns
+     - -217.4 ps, TNS -221.2 ns
+   * - Hold
+     - not read
+     - -72.1 ps
+
+The worst pins came earlier, but the spread and the total setup miss grew, so the
+slice keeps its tree without a buffer distance.
+
 What the round leaves
 ---------------------
 
