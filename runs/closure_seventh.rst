@@ -298,8 +298,13 @@ What the round leaves
   at the tree stage, and global route makes the path 89 ps worse than in run 48.
 - The post-route ECO still loses setup against the routed database (-122.6 to
   -138.2 ps in run 53) and its route leaves shorts at the residency lines SRAM's
-  south-east corner (runs 48, 52 and 53). The keep-out at the macro's pin edge has
-  not been tried.
+  south-east corner (runs 48, 52 and 53). The macro spans x = 65.66 to 82.38 um
+  and y = 56.78 to 98.78 um with its pins on the east edge from the bottom up, and
+  the rows just under that corner (x = 80.7 to 85.9 um, y = 53.2 to 56.7 um) hold
+  about 50 cells in run 53's final database, nine of them combine stage-6 data
+  registers with their inverters, so the wires of those cells and the access to
+  the macro's lowest pins meet at the corner. A placement keep-out under the
+  corner has not been tried, and it needs a new placement.
 - The translation LRU leaf is the slice's latest clock at global route (103 ps after
   the tree in run 53), and its registers carry the slice's clock slew and port
   register skew misses.
