@@ -126,6 +126,15 @@ through the repair. At the tree stage that path met with 34 to 39 ps in both run
 so the loss comes at global route, on the SRAM's clock buffer (32.5 fF, 85 ps of
 slew at the macro's clock pin at the tree stage) and the read data's nets.
 
+The translation LRU registers stay the latest at global route. A global route of
+run 53's tree (7 threads) read their clock with both estimates at SS: the tree's
+third level, ``clkbuf_3_2__f_core_clk_regs``, drives 16 leaf buffers on a net of
+38.9 fF by the estimate and 60.6 fF as routed, and the stage into the LRU's leaf
+buffer ``clkbuf_leaf_4_core_clk_regs`` takes 190.2 ps as routed against 69.9 ps
+estimated. That leaf sits beside the lookup SRAMs, and its branch of the net is the
+long one. A tree level with fewer and closer sinks, or a buffer on that branch, is
+the next step there.
+
 Runs 54 and 55: the top on the routed slice's views
 ---------------------------------------------------
 
