@@ -7,7 +7,9 @@ run 48's placed slice (the RTL of commit 72b4506) through the tree, routing and 
 post-route ECO with the clock wires estimated as global route gives them. Runs 54
 and 55 take run 49's placed top through its tree and global route on the views of
 run 48's routed slice, balanced first to the view's latest flop (54) and then to the
-slice's port registers (55). All three ran beside each other (8 and 7 threads).
+slice's port registers (55). Runs 56 and 57 build the top's and the slice's trees
+again with a clock buffer every 60 um. The slice's and the top's runs went side by
+side on 8 and 7 threads.
 
 Clock nets at global route
 --------------------------
