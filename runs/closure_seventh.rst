@@ -119,12 +119,12 @@ Run 53: the slice with the fitted estimate
 Sign-off ran its slack, clocks, electrical, routing and IR checks on run 53's final
 database (6 threads). The fitted estimate did what it was for: the slice's clocks
 at global route now match the tree to 8 ps at the median, against 22 ps, and the
-routed slice came 57 ps better than run 48's (-122.6 against -179.3 ps), but the
-post-route ECO lost 16 ps of it again, as in every run since run 47, and its route
-left the shorts at the residency lines SRAM that runs 48 and 52 left there too. The lookup's stage-4
-registers, whose loads come from a translation way's read data through the tag
-compare, start global route 89 ps worse than in run 48 and stay the worst path
-through the repair. At the tree stage that path met with 34 to 39 ps in both runs,
+routed slice came 57 ps better than run 48's (-122.6 against -179.3 ps). The
+post-route ECO then lost 16 ps (it lost 35 ps in run 47 and gained in runs 48 and
+52), and its route left violations at the residency lines SRAM's corner, as in
+runs 48 and 52. The lookup's stage-4 registers, whose loads come from the lookup
+SRAMs' read data through the tag compare, start global route 89 ps worse than in
+run 48 and stay the worst path through the repair. At the tree stage that path met with 34 to 39 ps in both runs,
 so the loss comes at global route, on the SRAM's clock buffer (32.5 fF, 85 ps of
 slew at the macro's clock pin at the tree stage) and the read data's nets.
 
