@@ -193,19 +193,19 @@ Open (signoff/pending lists each miss with its figure and cause):
   match the slices' Liberty insertion, well over the insertion budget of
   doc/plan.rst.
 - The slice's post-route ECO does not reach the setup that its own repair estimates,
-  and in runs 47, 50 and 53 it signed worse than the routed database it started
-  from (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7 ps;
-  run 50, without the clock edits: -170.3 ps signed; run 53: -122.6 and -138.2 ps),
-  since its repair works without parasitics on the nets it changes. Its route left
+  and in runs 47, 50 and 53 it signed worse than the routed database it started from
+  (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7 ps; run 50,
+  without the clock edits: -170.3 ps signed; run 53: -122.6 and -138.2 ps), since
+  its repair works without parasitics on the nets it changes. Its route left
   violations at the residency lines SRAM's south-east corner in runs 48, 52 and 53
-  (17 shorts in run 53), where about 50 cells fill the rows under the macro's
-  lowest pins; a placement keep-out there has not been tried. In run 48 it moved 145 port registers to one
-  clock leaf and left one M2 spacing error at the residency lines SRAM's pin edge,
-  which a reroute of the net did not clear (run 51). With at most four moved
-  registers a leaf (run 52) hold at FF came back to -18.2 ps, but setup read
-  -130.7 ps, registers moved up to 50 um kept a clock slew over 260 ps, and the route
-  left 29 violations beside that SRAM; the translation LRU registers are already
-  125 ps late on the routed database, before the ECO.
+  (17 shorts in run 53), where about 50 cells fill the rows under the macro's lowest
+  pins; a placement keep-out there has not been tried. In run 48 it moved 145 port
+  registers to one clock leaf and left one M2 spacing error at the residency lines
+  SRAM's pin edge, which a reroute of the net did not clear (run 51). With at most
+  four moved registers a leaf (run 52) hold at FF came back to -18.2 ps, but setup
+  read -130.7 ps, registers moved up to 50 um kept a clock slew over 260 ps, and the
+  route left 29 violations beside that SRAM; the translation LRU registers are
+  already 125 ps late on the routed database, before the ECO.
 - The slice's static drop on VSS read 1.08% (limit 1%) in run 47, at the end of a row
   beside a macro where an SRAM clock buffer and a leaf buffer sit together; runs 48
   and 52 pass.
