@@ -269,8 +269,18 @@ global route with the same probe:
    * - Before repair at global route, setup / hold
      - -378.4 ps / -144.3 ps
      - -308.2 ps / -72.9 ps
+   * - Setup repair at global route (the flow's own step)
+     - -378.4 to -391.3 ps, TNS -101.2 ns, 1,114 endpoints
+     - -271.1 to -291.4 ps, TNS -29.5 ns, 655 endpoints (``scan_out[8]``)
+   * - Hold at global route, after setup repair
+     - 2,286 endpoints, -144.3 ps, TNS -75.8 ns
+     - 1,435 endpoints, -215.7 ps, TNS -31.3 ns (``u_fill.ar_space``)
 
-The worst pin's lateness halved, and the hold miss at global route with it. Nearly
+Run 56 then ran the whole global route step of the flow on that tree. The worst pin's
+lateness halved, setup's total miss after repair fell to less than a third, and
+hold repair started on 1,435 endpoints, against 2,140 in run 47 and 2,286 in run 55.
+The worst hold endpoint after setup repair is a fill-unit register behind an input
+port, 143 ps worse than before setup repair, which this round did not read. Nearly
 every pin now comes later than the tree, by 28 ps at the median, so the fitted
 capacitance, taken on trees without a buffer distance, is a little low for trees
 with one. The buffer distance is in the top's configuration from here.
