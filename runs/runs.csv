@@ -55,5 +55,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 53,rop_slice,tree routing post-route ECO and sign-off's slack clocks electrical routing and ir from run 48's placement with the clock wires fitted to global route,-138.2,-28050,-31.9,-,31,-,closure_seventh.rst
 54,rop_write,tree and global route from run 49's placement on run 48's routed slice views with the fitted clock wires and the groups balanced to the view's latest flop (tree stage's hold repair stopped at 11053 buffers; stopped after global route's clock comparison),-229.4,-,-198.2,79,-,-,closure_seventh.rst
 55,rop_write,run 54 with the slices balanced to their port registers' latency (figures after global route's setup repair; stopped at the start of its hold repair),-391.3,-101226,-144.3,104,-,-,closure_seventh.rst
-56,rop_write,run 55 with a clock buffer every 60 um (figures of global route before repair),-308.2,-66097,-72.9,-,-,-,closure_seventh.rst
+56,rop_write,run 55 with a clock buffer every 60 um (global route step of the flow: figures after setup repair and at the start of hold repair on 1435 endpoints),-291.4,-29471,-215.7,-,-,-,closure_seventh.rst
 57,rop_slice,tree from run 53's placement with a clock buffer every 60 um (figures of global route before repair; not kept),-217.4,-221161,-72.1,-,-,-,closure_seventh.rst

@@ -121,9 +121,10 @@ runs/closure_sixth.rst, runs/closure_seventh.rst):
   the views now carry, in place of its latest flop (454.2 ps), and the top's tree
   has a buffer every 60 um. From run 49's placement the tree stage's hold repair
   then ended with no miss within its buffer limit (run 54: stopped at 11,053 buffers,
-  -198.2 ps), and global route's worst hold before repair read -72.9 ps against
-  -144.3 ps, with the latest register clock 109.3 ps after the tree against 232.2 ps
-  (runs 54 to 56).
+  -198.2 ps), the latest register clock at global route came 109.3 ps after the tree
+  against 232.2 ps, setup repair at global route ended at -291.4 ps with TNS
+  -29.5 ns (run 55: -391.3 ps, -101.2 ns), and hold repair started on 1,435 endpoints
+  against 2,140 in run 47 (runs 54 to 56).
 - The combine entries' address, mask and age gates and the L2 answer gates open on
   register conditions (72b4506). On the slice from synthesis (run 48 against run 47,
   same flow) global route's setup repair ended at -52.0 ps and TNS -7.3 ns against
