@@ -279,8 +279,9 @@ global route with the same probe:
 Run 56 then ran the whole global route step of the flow on that tree. The worst pin's
 lateness halved, setup's total miss after repair fell to less than a third, and
 hold repair started on 1,435 endpoints, against 2,140 in run 47 and 2,286 in run 55.
-The worst hold endpoint after setup repair is a fill-unit register behind an input
-port, 143 ps worse than before setup repair, which this round did not read. Nearly
+The worst hold endpoint after setup repair is a fill-unit register
+(``u_fill.ar_space``), 143 ps worse than the worst before setup repair; its path
+was not read. Nearly
 every pin now comes later than the tree, by 28 ps at the median, so the fitted
 capacitance, taken on trees without a buffer distance, is a little low for trees
 with one. The buffer distance is in the top's configuration from here.
