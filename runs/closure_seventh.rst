@@ -281,7 +281,10 @@ lateness halved, setup's total miss after repair fell to less than a third, and
 hold repair started on 1,435 endpoints, against 2,140 in run 47 and 2,286 in run 55.
 The worst hold endpoint after setup repair is a fill-unit register
 (``u_fill.ar_space``), 143 ps worse than the worst before setup repair; its path
-was not read. Nearly
+was not read. After 45 minutes the hold repair had taken TNS from -31.3 to
+-10.9 ns, with the worst endpoint at -122.8 ps (``u_fill.fill_araddr[21]``) for its
+last 500 iterations. It was still running when this record was written, so run 56
+has no legalised global route, no detailed route and no sign-off. Nearly
 every pin now comes later than the tree, by 28 ps at the median, so the fitted
 capacitance, taken on trees without a buffer distance, is a little low for trees
 with one. The buffer distance is in the top's configuration from here.
