@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 CI_OUT = build/signoff/ci
 
-.PHONY: all ci ci-function ci-flow ci-xreset bench model mutant-proofs xreset clean
+.PHONY: all ci ci-function ci-flow ci-xreset bench model mutant-proofs entry-release xreset clean
 .PHONY: signoff signoff-level own-checks flat-timing rebank-paths integration-tables
 
 all: ci
@@ -29,6 +29,15 @@ mutant-proofs:
 	tests/mutants/run.sh age
 	tests/mutants/run.sh evict
 	tests/mutants/run.sh combine_mask
+
+# The combine buffer's release rule in every run of the testbench, then its bad input,
+# which must fail on that rule. Outside CI.
+ENTRY_RELEASE_OUT ?= build/entry_release
+
+entry-release:
+	tests/entry_release/run.sh "" $(ENTRY_RELEASE_OUT)
+	! tests/entry_release/run.sh tests/cases/evict_release_open_entry.sed $(ENTRY_RELEASE_OUT)/case > $(ENTRY_RELEASE_OUT)/case.txt
+	grep 'releases entry' $(ENTRY_RELEASE_OUT)/case.txt
 
 # Continuous integration: the testbench with its mutants and coverage at the top,
 # the slice's testbench, the slice through global placement with the project's own
