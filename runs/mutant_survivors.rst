@@ -200,8 +200,41 @@ buffer's environment are assumed:
        its close queue once the last row has been read, and only the combine
        buffer's close outputs fill that queue, one cycle after the entry leaves
        ``entry_open``.
-     - Nowhere in the RTL or the testbench. It is argued from the RTL, as the rules
-       of the ``evict`` proof are.
+     - In simulation, by the release check that tests/entry_release/run.sh binds into
+       each slice's combine buffer in a build of the top's testbench, over its twelve
+       runs (``make entry-release``). tests/cases/evict_release_open_entry.sed makes
+       it fail in every run, first in the workload run:
+
+       ::
+
+          BENCH FAIL cycle 819, section setup: rop_write_tb.dut.u_slice0.u_combine.
+            u_release_check: bank 1 releases entry 1, which is open
+
+The release check looks at every rising clock edge after the slice's reset has
+acted. For each bank whose ``free_valid`` is asserted, the entry that ``free_index``
+names must be busy and not open, and a miss goes to the bench's error count as a
+``BENCH FAIL`` line. A run passes only with ``BENCH PASS`` and at least one release
+checked. On the unchanged RTL all twelve runs pass with 28,258 releases checked over
+the four slices, from 211 in ``test=core_reset`` to 7,354 in ``test=backpressure``.
+The build and the runs took 38 s of wall time on four threads, and 76 s on one.
+
+The check is not part of the testbench's own files, because sign-off's design check
+fails a bench that reaches inside the design (``bench/inside``). A first version in
+tb/rop_write_tb.sv failed it:
+
+::
+
+   fail bench/inside: 4 places where the bench reaches inside the design:
+     tb/rop_write_tb.sv:354 dut.u_slice0, ...
+
+The script therefore builds its own copy of the bench, from the files and runs that
+designs/rop_write.json lists, with the check bound into rop_combine and the proofs'
+model of the clock gate cell. The bad input makes each bank reader release the index at the head of its close queue instead of
+the entry that it has just read. With the queue empty, that slot holds an entry
+released earlier, which by then is free or open again. In ``test=drain`` and
+``test=ctrl_reset`` the scoreboard reports a dword that no quad wrote a few cycles
+before the release check fires, and in the other ten runs the release check reports
+first.
 
 We also ran the harness at 16 entries without each rule in turn. Without the
 release rule a bounded run from reset breaks the invariant that open entries are busy
@@ -351,10 +384,13 @@ N/A. Coverage, gate-level simulation and the flow were not run. The proofs rest 
 rules of the combine buffer and its environment that are argued from the RTL and not
 proved, and each treats the ports of one module (the age order, the eviction or the
 combine buffer) rather than the whole slice. The release rule of the
-``combine_mask`` proof is checked nowhere, and its allocation rule is an assertion
-of rtl/rop_combine.sv that the proof assumes. The first clock edge from power-up is
-covered there by the allocation assertion and the argument above, not by the
-equivalence assertion. For 107 the testbench was not run with the mutant applied,
+``combine_mask`` proof is checked only in simulation, over the twelve runs of the
+top's testbench and their sections, which is not a proof. Its allocation rule is an
+assertion of rtl/rop_combine.sv that the proof assumes. The first clock edge from
+power-up is covered there by the allocation assertion and the argument above, not by
+the equivalence assertion. The release check is not run by ``signoff run`` or in CI,
+and its build differs from sign-off's in the clock gate model and the compiler
+settings. For 107 the testbench was not run with the mutant applied,
 and sign-off's mutants check was not run again, so sign-off still lists it as a
 survivor. One attempt to drop the close order rule, by modelling the combine buffer only
 as closing entries that are not closed and unfreed and proving the order's size from
