@@ -31,7 +31,8 @@ mutant-proofs:
 	tests/mutants/run.sh combine_mask
 
 # The combine buffer's release rule in every run of the testbench, then its bad input,
-# which must fail on that rule. Outside CI.
+# which must fail on that rule. CI runs it after the slice's bench, on that group's
+# four threads.
 ENTRY_RELEASE_OUT ?= build/entry_release
 
 entry-release:
@@ -40,10 +41,11 @@ entry-release:
 	grep 'releases entry' $(ENTRY_RELEASE_OUT)/case.txt
 
 # Continuous integration: the testbench with its mutants and coverage at the top,
-# the slice's testbench, the slice through global placement with the project's own
-# checks, the early sign-off of every level (the slice on its globally placed
-# database, the top on its synthesized netlist) and the four-state reset run. The
-# four groups run side by side, on 6 + 4 + 4 + 1 threads of a 15-core machine.
+# the slice's testbench and the release check, the slice through global placement
+# with the project's own checks, the early sign-off of every level (the slice on its
+# globally placed database, the top on its synthesized netlist) and the four-state
+# reset run. The four groups run side by side, on 6 + 4 + 4 + 1 threads of a
+# 15-core machine.
 CI_FUNCTION_JOBS ?= 6
 CI_SLICE_JOBS ?= 4
 CI_FLOW_CORES ?= 4
@@ -59,6 +61,7 @@ ci-function:
 
 ci-slice-bench:
 	$(SIGNOFF) run signoff/rop_slice.toml --only lock,design,bench -j $(CI_SLICE_JOBS) --out $(CI_OUT)/rop_slice
+	$(MAKE) entry-release ENTRY_RELEASE_OUT=$(CI_OUT)/entry_release
 
 # The top's synthesis reads the slice's Liberty only as a black box, so in CI it
 # takes the views of the slice once its pins are placed, straight from their own

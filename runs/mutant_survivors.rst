@@ -388,7 +388,7 @@ combine buffer) rather than the whole slice. The release rule of the
 top's testbench and their sections, which is not a proof. Its allocation rule is an
 assertion of rtl/rop_combine.sv that the proof assumes. The first clock edge from
 power-up is covered there by the allocation assertion and the argument above, not by
-the equivalence assertion. The release check is not run by ``signoff run`` or in CI,
+the equivalence assertion. The release check runs in CI but not in ``signoff run``,
 and its build differs from sign-off's in the clock gate model and the compiler
 settings. For 107 the testbench was not run with the mutant applied,
 and sign-off's mutants check was not run again, so sign-off still lists it as a

@@ -216,7 +216,7 @@ Open (signoff/pending lists each miss with its figure and cause):
   closed entry, is still an assumption of the proof and is not proved. It is checked
   in simulation by a release check bound into every slice's combine buffer over the
   testbench's twelve runs (`make entry-release`, runs/mutant_survivors.rst), which
-  neither `signoff run` nor CI runs.
+  CI runs and `signoff run` does not.
 - Setup at SS in the slice: -111.2 ps in the release run (run 32), -87.7 ps after
   the post-route ECO on the same database (run 40) and -90.4 ps after a second one
   with the clock edits (run 43); -131.0 ps in run 47 (b2a21ac) and -109.7 ps in run
@@ -290,7 +290,7 @@ Other targets:
 | `make rebank-paths` | the combine SRAMs' read route and bank select paths in the routed slice at SS (doc/rebank.rst) |
 | `make integration-tables` | the pin and macro tables of doc/integration.rst, from the final databases |
 | `make mutant-proofs` | the formal proofs for the surviving mutants (SymbiYosys), outside CI |
-| `make entry-release` | the combine buffer's release rule, checked in every run of the testbench, and its bad input, which must fail on it, outside CI (about a minute on four threads) |
+| `make entry-release` | the combine buffer's release rule, checked in every run of the testbench, and its bad input, which must fail on it, in CI (about a minute on four threads) |
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, Yosys with its built-in slang front end, Verilator, Icarus Verilog,
