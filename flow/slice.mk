@@ -79,11 +79,16 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 $(SLICE_STAMPS)/eco: $(addprefix $(SLICE_SCRIPTS)/,route_eco.tcl eco_extract.tcl clock_eco.tcl) rop-flow-force
 	$(call content_stamp,)
 
+# It runs in two rounds, setup (5_4_eco) and then hold (5_5_eco), each routed and
+# extracted before the next repair (route_eco.tcl).
 ifeq ($(SLICE_ECO),1)
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_STAMPS)/eco
-	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(SLICE_RESULTS)/5_4_eco.odb $@
-	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_STAMPS)/eco
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROP_ECO_ROUND=setup
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_4_eco.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco ROP_ECO_ROUND=hold
+	cp $(SLICE_RESULTS)/5_5_eco.odb $@
+	cp $(SLICE_RESULTS)/5_5_eco.sdc $(SLICE_RESULTS)/5_route.sdc
 else
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
 	cp $(SLICE_RESULTS)/5_3_fillcell.odb $@

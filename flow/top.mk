@@ -87,12 +87,17 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(ROP_BUILD)/rop_write/stamps/eco: $(addprefix $(ROP_ROOT)/flow/scripts/,route_eco.tcl top_eco.tcl) rop-flow-force
 	$(call content_stamp,)
 
+# It runs in two rounds, setup (5_4_eco) and then hold (5_5_eco), as in the slice.
 ifeq ($(ROP_ECO),1)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROP_BUILD)/rop_write/stamps/eco $(SLICE_STAMPS)/views_6_final
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROP_BUILD)/rop_write/stamps/eco $(SLICE_STAMPS)/views_6_final
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROP_ECO_ROUND=setup \
 	  ROP_ECO_PRE_TCL=$(ROP_ROOT)/flow/scripts/top_eco.tcl ROP_SLICE_VIEWS=$(SLICE_VIEWS)
-	cp $(TOP_RESULTS)/5_4_eco.odb $@
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco ROP_ECO_ROUND=hold \
+	  ROP_SLICE_VIEWS=$(SLICE_VIEWS)
+	cp $(TOP_RESULTS)/5_5_eco.odb $@
+	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
 else
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $@

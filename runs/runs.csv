@@ -57,3 +57,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 55,rop_write,run 54 with the slices balanced to their port registers' latency (figures after global route's setup repair; stopped at the start of its hold repair),-391.3,-101226,-144.3,104,-,-,closure_seventh.rst
 56,rop_write,run 55 with a clock buffer every 60 um (global route step of the flow: figures after setup repair and at the start of hold repair on 1435 endpoints),-291.4,-29471,-215.7,-,-,-,closure_seventh.rst
 57,rop_slice,tree from run 53's placement with a clock buffer every 60 um (figures of global route before repair; not kept),-217.4,-221161,-72.1,-,-,-,closure_seventh.rst
+59,rop_slice,post-route ECO in two rounds (setup then hold) on run 53's routed slice and sign-off's slack clocks electrical routing and ir,-109.4,-38620,4.6,-,41,-,closure_eighth.rst

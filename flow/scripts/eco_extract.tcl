@@ -5,7 +5,8 @@
 # Min_Area findings on M2 in sign-off's routing check (run 26). So the ECO never
 # extracts its own database: this session loads ROP_ECO_EXTRACT_DB, writes
 # ROP_ECO_EXTRACT_SPEF and reports timing and electrical violations under the tag
-# ROP_ECO_EXTRACT_TAG, and writes no database.
+# ROP_ECO_EXTRACT_TAG (the round's stem and what is extracted, 5_4_eco_routed for
+# example), and writes no database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROP_ECO_EXTRACT_DB) $::env(ROP_ECO_EXTRACT_SDC)
 set_propagated_clock [all_clocks]
@@ -32,7 +33,7 @@ puts "route_eco: $tag"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-set file $::env(REPORTS_DIR)/5_4_eco_$tag.rpt
+set file $::env(REPORTS_DIR)/$tag.rpt
 report_check_types -max_slew -max_capacitance -violators > $file
 set count 0
 set in [open $file]

@@ -1,8 +1,33 @@
 # Post-route ECO: repair with extracted parasitics, then incremental routing
+#
+# It runs in two rounds, each with its own route (ROP_ECO_ROUND). The setup round
+# (5_4_eco, from the routed database) makes the level's clock edits and repairs
+# slew, capacitance and setup; the hold round (5_5_eco, from the setup round's
+# database) repairs hold alone, on the setup round's routed and extracted wires.
+# In one round, as up to run 53, hold repair followed setup repair in the same
+# session, where the nets that setup repair and the clock edits had changed had no
+# parasitics (EST-0027, wire load models): run 53's ECO repaired setup to -36.7 ps
+# in its own view, then found 1,395 endpoints under hold and put in 999 buffers;
+# routed and extracted, the slice read -138.2 ps against -122.6 ps before the ECO,
+# and its worst path (the residency tag SRAM's read data into u_lookup.stage4_data)
+# ran through two of those buffers, 70 ps, where it shares a net with a hold path
+# from the port register u_queue.input_quad (runs/closure_eighth.rst).
 utl::set_metrics_stage "eco__{}"
 set ::eco_scripts [file dirname [file normalize [info script]]]
+set round $::env(ROP_ECO_ROUND)
+if {$round eq "setup"} {
+  set input_db 5_3_fillcell.odb
+  set input_sdc 5_1_grt.sdc
+  set stem 5_4_eco
+} elseif {$round eq "hold"} {
+  set input_db 5_4_eco.odb
+  set input_sdc 5_4_eco.sdc
+  set stem 5_5_eco
+} else {
+  error "route_eco: ROP_ECO_ROUND is '$round', not setup or hold"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $input_db $input_sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -12,8 +37,8 @@ set block [ord::get_db_block]
 # Extraction of the routed database, in a session of its own (eco_extract.tcl),
 # whose parasitics this session reads for every corner.
 proc extract_routed {db sdc tag} {
-  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-  set log $::env(LOG_DIR)/5_4_eco_extract_$tag.log
+  set spef $::env(RESULTS_DIR)/$tag.spef
+  set log $::env(LOG_DIR)/${tag}_extract.log
   set ::env(ROP_ECO_EXTRACT_DB) $db
   set ::env(ROP_ECO_EXTRACT_SDC) $sdc
   set ::env(ROP_ECO_EXTRACT_SPEF) $spef
@@ -30,7 +55,16 @@ proc extract_routed {db sdc tag} {
   return $spef
 }
 
-set spef [extract_routed 5_3_fillcell.odb 5_1_grt.sdc routed]
+# The hold round's database is the setup round's output, whose extraction that round
+# wrote as its last step.
+if {$round eq "setup"} {
+  set spef [extract_routed $input_db $input_sdc ${stem}_routed]
+} else {
+  set spef $::env(RESULTS_DIR)/5_4_eco_repaired.spef
+  if {![file exists $spef]} {
+    error "route_eco: the setup round's extraction $spef is missing"
+  }
+}
 if {[env_var_exists_and_non_empty CORNERS]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -58,23 +92,26 @@ foreach inst [$block getInsts] {
   if {$names ne {}} { dict set nets_of [$inst getName] $names }
 }
 
-# repair, after the level's own edits (the top's clock root delay)
+# repair, after the level's own edits (the top's clock root delay) in the setup round
 remove_fillers
-if {[info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
+if {$round eq "setup" && [info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
   source $::env(ROP_ECO_PRE_TCL)
 }
 log_cmd global_route -start_incremental
-# the clock edits of the routed level (clock_eco.tcl), where the level asks for them
-if {[info exists ::env(ROP_ECO_CLOCK)] && $::env(ROP_ECO_CLOCK)} {
-  source $::eco_scripts/clock_eco.tcl
+if {$round eq "setup"} {
+  # the clock edits of the routed level (clock_eco.tcl), where the level asks for them
+  if {[info exists ::env(ROP_ECO_CLOCK)] && $::env(ROP_ECO_CLOCK)} {
+    source $::eco_scripts/clock_eco.tcl
+  }
+  repair_design_helper
+  set setup_cap {}
+  if {[env_var_exists_and_non_empty ROP_GRT_SETUP_MOVES]} {
+    set setup_cap [list -max_iterations $::env(ROP_GRT_SETUP_MOVES)]
+  }
+  repair_timing_helper -setup {*}$setup_cap
+} else {
+  repair_timing_helper -hold
 }
-repair_design_helper
-set setup_cap {}
-if {[env_var_exists_and_non_empty ROP_GRT_SETUP_MOVES]} {
-  set setup_cap [list -max_iterations $::env(ROP_GRT_SETUP_MOVES)]
-}
-repair_timing_helper -setup {*}$setup_cap
-repair_timing_helper -hold
 
 # Only new and resized cells move in legalisation. The rest are locked around it
 # and placed again after it.
@@ -158,13 +195,13 @@ puts "route_eco: [dict size $touched] touched nets, wires of [strip_wires $block
 # up to six times. Only then is every signal wire taken off and the level routed
 # again on its guides, which on run 42's slice took 80 minutes at 14 threads and
 # left 848 violations at its last pass.
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 # The error's own text names the pin only in the log, so each try is logged to a file
 # of its own as well.
-set route_log $::env(LOG_DIR)/5_4_eco_route.log
+set route_log $::env(LOG_DIR)/${stem}_route.log
 set routed 0
 for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
   if {![catch {tee -file $route_log [list log_cmd detailed_route {*}$arguments]} message]} {
@@ -199,8 +236,8 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
 
 # the repaired level, extracted in a session of its own
-extract_routed 5_4_eco.odb 5_4_eco.sdc repaired
+extract_routed $stem.odb $stem.sdc ${stem}_repaired

@@ -109,8 +109,14 @@ the release run's signed databases.
 
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
 runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst,
-runs/closure_sixth.rst, runs/closure_seventh.rst):
+runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst):
 
+- The post-route ECO runs in two rounds, setup and then hold, each routed and
+  extracted before the next repair. In one round its hold repair ran where the nets
+  just changed had no parasitics, found 1,395 endpoints and put 999 buffers in,
+  some on the slice's worst setup path. On run 53's routed slice (run 59 against run
+  53) sign-off then read setup -109.4 ps against -138.2 ps, and hold met at every
+  corner against -31.9 ps at FF.
 - The clock trees of both levels are built with clock wires fitted to global route
   (0.0193 kohm and 0.235 fF a micron). On the slice (run 53 against run 48, same
   placement) the clocks at global route came within 8.0 ps of the tree at the median
@@ -193,11 +199,13 @@ Open (signoff/pending lists each miss with its figure and cause):
   chain of delay buffers that the tree builder puts ahead of the register tree to
   match the slices' Liberty insertion, well over the insertion budget of
   doc/plan.rst.
-- The slice's post-route ECO does not reach the setup that its own repair estimates,
-  and in runs 47, 50 and 53 it signed worse than the routed database it started from
-  (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7 ps; run 50,
-  without the clock edits: -170.3 ps signed; run 53: -122.6 and -138.2 ps), since
-  its repair works without parasitics on the nets it changes. Its route left
+- The slice's post-route ECO does not reach the setup that its own repair estimates.
+  In one round it signed worse than the routed database it started from in runs 47,
+  50 and 53 (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7 ps;
+  run 50, without the clock edits: -170.3 ps signed; run 53: -122.6 and -138.2 ps).
+  In two rounds (run 59) its setup round reported -36.7 ps and read -106.9 ps once
+  routed and extracted, and that round's route held at 10,420 violations after two
+  restarts on pins without access; the hold round took them to 41. Its route left
   violations at the residency lines SRAM's south-east corner in runs 48, 52 and 53
   (17 shorts in run 53), where about 50 cells fill the rows under the macro's lowest
   pins; a placement keep-out there has not been tried. In run 48 it moved 145 port
