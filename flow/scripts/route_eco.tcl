@@ -140,11 +140,13 @@ foreach inst $locked {
 # the wires left in place, see eco_extract.tcl.)
 set changed 0
 set touched [dict create]
+set moved_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     incr changed
+    lappend moved_boxes [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
@@ -170,6 +172,50 @@ dict for {name names} $nets_of {
   }
 }
 puts "route_eco: $changed cells new, resized, moved or removed"
+
+# Nets of the cells beside a changed one
+# The detailed router stopped on pins of untouched cells beside new or resized ones
+# (DRT-1231, each time a scan flop's enable, on the slices of runs 19, 42 and 53 and
+# twice in run 59), and after a second stop and restart in one session its route of
+# run 53's slice kept 10,420 violations to its last pass (run 59). The nets of every
+# cell within 0.5 um of a changed one lose their wires as well, so that the router
+# finds new access to those pins.
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set bin [expr {4 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach box $moved_boxes {
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_low [expr {[$box yMin] - $reach}]
+  set y_high [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x_low / $bin}]} {$bx <= $x_high / $bin} {incr bx} {
+    for {set by [expr {$y_low / $bin}]} {$by <= $y_high / $bin} {incr by} {
+      dict lappend bins $bx,$by [list $x_low $y_low $x_high $y_high]
+    }
+  }
+}
+set beside 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set areas {}
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      if {[dict exists $bins $bx,$by]} { lappend areas {*}[dict get $bins $bx,$by] }
+    }
+  }
+  foreach area $areas {
+    lassign $area x_low y_low x_high y_high
+    if {[$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+    incr beside
+    break
+  }
+}
+puts "route_eco: $beside cells beside them, changed ones included"
 log_cmd global_route -end_incremental -allow_congestion
 proc strip_wires {block names} {
   set stripped 0
