@@ -57,4 +57,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 55,rop_write,run 54 with the slices balanced to their port registers' latency (figures after global route's setup repair; stopped at the start of its hold repair),-391.3,-101226,-144.3,104,-,-,closure_seventh.rst
 56,rop_write,run 55 with a clock buffer every 60 um (global route step of the flow: figures after setup repair and at the start of hold repair on 1435 endpoints),-291.4,-29471,-215.7,-,-,-,closure_seventh.rst
 57,rop_slice,tree from run 53's placement with a clock buffer every 60 um (figures of global route before repair; not kept),-217.4,-221161,-72.1,-,-,-,closure_seventh.rst
+58,rop_slice,placement from the floorplan with rows cut at the lookup macros' pin edges to global route and detailed route (figures after global route's setup repair; the ECO was killed out of memory),-206.8,-174820,-72.7,79,0,-,closure_eighth.rst
 59,rop_slice,post-route ECO in two rounds (setup then hold) on run 53's routed slice and sign-off's slack clocks electrical routing and ir,-109.4,-38620,4.6,-,41,-,closure_eighth.rst
+60,rop_write,run 56's tree through global route detailed route and the final report on run 53's slice views and sign-off's slack clocks electrical routing and ir,-311.8,-107800,-38.2,65,142,-,closure_eighth.rst
+61,rop_slice,run 58's placement with the lookup SRAMs' clocks by slack through routing and the ECO with the neighbours' nets (figures of the setup round extracted; the hold round's route had not ended),-238.0,-66721,-57.5,85,7,-,closure_eighth.rst
+62,rop_slice,keep-out inside the macro halo (1.08 um west 2.16 um east 1.08 um down) to global route (placement as run 48's; stopped there),-286.3,-132626,-,-,-,-,closure_eighth.rst

@@ -112,7 +112,10 @@ runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst,
 runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst):
 
 - The post-route ECO runs in two rounds, setup and then hold, each routed and
-  extracted before the next repair. In one round its hold repair ran where the nets
+  extracted before the next repair. It also takes the wires off the nets of the
+  cells beside each changed one, and in run 61 its setup round then routed without
+  a stop on a pin without access (7 violations after the last pass), while its hold
+  round still stopped once. In one round its hold repair ran where the nets
   just changed had no parasitics, found 1,395 endpoints and put 999 buffers in,
   some on the slice's worst setup path. On run 53's routed slice (run 59 against run
   53) sign-off then read setup -109.4 ps against -138.2 ps, and hold met at every
@@ -187,12 +190,16 @@ runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst):
 
 Open (signoff/pending lists each miss with its figure and cause):
 
-- `make signoff` does not yet reach the top's routing: in run 47 the top's global
-  route stopped on `DPL-0036` in the legalisation after its hold repair (2 h 15 min,
+- `make signoff` has not yet routed the top: in run 47 the top's global route
+  stopped on `DPL-0036` in the legalisation after its hold repair (2 h 15 min,
   2,140 endpoints to -37.7 ps), so that run has no routed top, no top sign-off and
-  no own checks. The step now legalises again over the whole die when the first
-  legalisation fails; that retry has not yet run. Since this round the top's tree
-  waits for the routed slice's views, and `make signoff` has not run in that order.
+  no own checks. Since then the top's tree waits for the routed slice's views, and
+  `make signoff` has not run in that order. Outside it, run 60 routed run 56's top
+  tree with the flow's steps: hold repair at global route took 99 minutes and ended
+  at -100.9 ps on `u_fill.fill_araddr[21]`, the legalisation after it passed at the
+  first try, and the detailed router left 142 violations after its 11 passes (run
+  33: 851), all but two in one box of the horizontal channel west of the vertical
+  channel (runs/closure_eighth.rst).
 - The top's clocks still come out later at global route than the tree built them
   (27.6 ps at the median, 109.3 ps at worst in run 56), and its setup at global
   route starts at -308.2 ps. The top's register groups sit at 964 ps at SS behind a
@@ -208,7 +215,9 @@ Open (signoff/pending lists each miss with its figure and cause):
   restarts on pins without access; the hold round took them to 41. Its route left
   violations at the residency lines SRAM's south-east corner in runs 48, 52 and 53
   (17 shorts in run 53), where about 50 cells fill the rows under the macro's lowest
-  pins; a placement keep-out there has not been tried. In run 48 it moved 145 port
+  pins. Rows cut back at the lookup macros' pin edges (runs 58 and 61) cost the
+  lookup SRAMs' paths about 90 ps at global route, so that keep-out is not in the
+  flow. In run 48 it moved 145 port
   registers to one clock leaf and left one M2 spacing error at the residency lines
   SRAM's pin edge, which a reroute of the net did not clear (run 51). With at most
   four moved registers a leaf (run 52) hold at FF came back to -18.2 ps, but setup
