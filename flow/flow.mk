@@ -18,8 +18,9 @@ SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views
 MACRO_LIST = $(ROP_BUILD)/macros.mk
 CHECK_FLOORPLAN = $(ROP_ROOT)/scripts/check_floorplan.tcl
 
-# Post-route ECO (route_eco.tcl). On the slice it repairs with extracted parasitics and
-# routes the touched nets again in about an hour, and it is part of the slice's flow
+# Post-route ECO (route_eco.tcl), a setup round and then a hold round. On the slice
+# each round repairs with extracted parasitics and routes the touched nets again in
+# under an hour, and it is part of the slice's flow
 # (run 40 on the release run's slice: hold -10.6 to +6.3 ps, 273 slew and capacitance
 # misses to 67, no routing violation left). At the top it runs only when asked for
 # with ROP_ECO=1, since its detailed route would take hours there.
