@@ -145,6 +145,14 @@ The flow was the longest group (709 s), because the slice's global placement got
 only 1.5 cores and took 396 s against 180 to 244 s alone. On 6 cores the groups
 wait on each other for processors, not for results.
 
+Later trials
+------------
+
+The release check of the combine buffer (``make entry-release``) now follows the
+slice's bench in its group, which took 3 minutes in all on a loaded machine. A
+clean-clone trial of a329163 on this 15-core machine, with a slice run on 4 other
+threads, took 9 min 29 s and ended with exit 0.
+
 What was not checked
 --------------------
 
