@@ -264,9 +264,11 @@ Open (signoff/pending lists each miss with its figure and cause):
 - The top's setup (-292.7 ps at SS in run 33; at its global route the top's clock
   arrivals came out up to 258 ps later than the tree built them, because the
   tree's third-level trunk nets run 2 to 4 times their half-perimeter on M4 with
-  slews up to 595 ps), its routing, LVS and DRC (851 router violations after 11
-  passes, from a global route with 124 gcells over), the skew between the clocks
-  after routing (112.1 ps at SS), and the flat timing across both levels.
+  slews up to 595 ps; -311.8 ps in run 60), its routing, LVS and DRC (851 router
+  violations after 11 passes in run 33, from a global route with 124 gcells over;
+  142 in run 60, from 65), its port register skew (204.8 ps at SS in run 60), the
+  skew between the clocks after routing (112.1 ps at SS in run 33), and the flat
+  timing across both levels.
 - The descriptor tables in their strips (design review, R10). Fences put every flop
   there (run 25), but the global route then overflowed in the strips (49,757 gcells
   against 229), so the fences are out of the flow and the strips need room.
