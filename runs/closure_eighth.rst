@@ -183,9 +183,12 @@ nets off (607 cells changed, 5,329 beside them), and the route ran in one go, fr
 threads). The extracted result read -238.0 ps against -283.6 ps before the ECO,
 with hold at -57.5 ps for the hold round. The hold round (337 endpoints, 60
 buffers, ending at -27.2 ps on a translation way SRAM's write data) took 4,715 nets
-off, and its route still stopped once on a pin without access, this time a flop's
-data pin (``u_evict.g_bank[0].u_bank.g_row[3].row_data[47]``), and restarted. That
-route had not ended when the runs were stopped, so run 61 has no sign-off.
+off, and its route still stopped twice on pins without access, this time flops'
+data pins (``u_evict.g_bank[0].u_bank.g_row[3].row_data[47]`` and
+``u_combine.write_data[80]``), whose nets run to untouched drivers, and restarted
+each time. That route had not ended when the runs were stopped, so run 61 has no
+sign-off. Taking off the neighbours' nets is not enough, and the restart in the same
+session stays the weak point of the ECO's route.
 
 The top routed on the slice's routed views (run 60)
 ----------------------------------------------------

@@ -115,7 +115,7 @@ runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst):
   extracted before the next repair. It also takes the wires off the nets of the
   cells beside each changed one, and in run 61 its setup round then routed without
   a stop on a pin without access (7 violations after the last pass), while its hold
-  round still stopped once. In one round its hold repair ran where the nets
+  round still stopped twice. In one round its hold repair ran where the nets
   just changed had no parasitics, found 1,395 endpoints and put 999 buffers in,
   some on the slice's worst setup path. On run 53's routed slice (run 59 against run
   53) sign-off then read setup -109.4 ps against -138.2 ps, and hold met at every
