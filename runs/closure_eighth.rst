@@ -185,8 +185,7 @@ with hold at -57.5 ps for the hold round. The hold round (337 endpoints, 60
 buffers, ending at -27.2 ps on a translation way SRAM's write data) took 4,715 nets
 off, and its route still stopped twice on pins without access, this time flops'
 data pins (``u_evict.g_bank[0].u_bank.g_row[3].row_data[47]`` and
-``u_combine.write_data[80]``), whose nets run to untouched drivers, and restarted
-each time. That route had not ended when the runs were stopped, so run 61 has no
+``u_combine.write_data[80]``), and restarted each time. That route had not ended when the runs were stopped, so run 61 has no
 sign-off. Taking off the neighbours' nets is not enough, and the restart in the same
 session stays the weak point of the ECO's route.
 
