@@ -76,7 +76,7 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
 
 # post-route ECO on the routed database (route_eco.tcl)
-$(SLICE_STAMPS)/eco: $(addprefix $(SLICE_SCRIPTS)/,route_eco.tcl eco_extract.tcl clock_eco.tcl) rop-flow-force
+$(SLICE_STAMPS)/eco: $(addprefix $(SLICE_SCRIPTS)/,route_eco.tcl eco_droute.tcl eco_extract.tcl clock_eco.tcl) rop-flow-force
 	$(call content_stamp,)
 
 # It runs in two rounds, setup (5_4_eco) and then hold (5_5_eco), each routed and

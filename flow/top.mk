@@ -84,7 +84,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # Post-route ECO on the routed database (route_eco.tcl, with top_eco.tcl ahead of
 # the repair). It reads the routed slice's views, which sign-off judges, in place of
 # the tree-stage views that the flow ran on.
-$(ROP_BUILD)/rop_write/stamps/eco: $(addprefix $(ROP_ROOT)/flow/scripts/,route_eco.tcl top_eco.tcl) rop-flow-force
+$(ROP_BUILD)/rop_write/stamps/eco: $(addprefix $(ROP_ROOT)/flow/scripts/,route_eco.tcl eco_droute.tcl eco_extract.tcl top_eco.tcl) rop-flow-force
 	$(call content_stamp,)
 
 # It runs in two rounds, setup (5_4_eco) and then hold (5_5_eco), as in the slice.

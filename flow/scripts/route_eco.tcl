@@ -234,32 +234,48 @@ proc strip_wires {block names} {
 # all 1,700 cells' nets.)
 puts "route_eco: [dict size $touched] touched nets, wires of [strip_wires $block [dict keys $touched]] taken off here"
 
-# Detailed route as the flow's step runs it. It can stop on a pin that the wires left
-# in place leave without access (DRT-1231), on an untouched cell beside a new one, as
-# on the slices of runs 19 and 42, each time at a scan flop's enable pin in the first
-# pass. The named pin's net then loses its wires as well and the route starts again,
+# Detailed route, in a session of its own (eco_droute.tcl) for each try. It can stop
+# on a pin that the wires left in place leave without access (DRT-1231), on an
+# untouched cell beside a changed one (runs 19, 42, 53, 59 and 61). Up to run 61 the
+# named pin's net lost its wires and the route started again in the same session,
+# and each route that ran after such a stop in its session ended far from clean:
+# run 42's whole-level route left 848 violations, run 59's setup round held at
+# 10,420 after two restarts, and run 61's hold round had not ended after two; the
+# routes that ran first in their session ended with 7 to 31. Now the named pin's net
+# loses its wires here, the database is written again, and a new session routes it,
 # up to six times. Only then is every signal wire taken off and the level routed
-# again on its guides, which on run 42's slice took 80 minutes at 14 threads and
-# left 848 violations at its last pass.
-set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# The error's own text names the pin only in the log, so each try is logged to a file
-# of its own as well.
-set route_log $::env(LOG_DIR)/${stem}_route.log
-set routed 0
-for {set attempt 1} {$attempt <= 6 && !$routed} {incr attempt} {
-  if {![catch {tee -file $route_log [list log_cmd detailed_route {*}$arguments]} message]} {
-    set routed 1
-    break
-  }
-  set channel [open $route_log]
+# again on its guides.
+orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
+set route_db ${stem}_groute.odb
+set ::env(ROP_ECO_ROUTE_DB) $route_db
+set ::env(ROP_ECO_ROUTE_SDC) $stem.sdc
+set ::env(ROP_ECO_ROUTE_STEM) $stem
+set ::env(ROP_ECO_ROUTE_OUT) $stem.odb
+file delete -force $::env(RESULTS_DIR)/$stem.odb
+proc route_session {route_db attempt} {
+  orfs_write_db $::env(RESULTS_DIR)/$route_db
+  set log $::env(LOG_DIR)/$::env(ROP_ECO_ROUTE_STEM)_route_$attempt.log
+  set status [catch {exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+                       $::eco_scripts/eco_droute.tcl > $log 2>@1} message]
+  set channel [open $log]
   set text [read $channel]
   close $channel
+  foreach line [split $text "\n"] {
+    if {[regexp {^(route_eco:|\[INFO DRT-0199\]|\[ERROR)} $line]} { puts $line }
+  }
+  if {$status == 0 && [file exists $::env(RESULTS_DIR)/$::env(ROP_ECO_ROUTE_OUT)]} {
+    return [list 1 $text]
+  }
+  puts "route_eco: route session $attempt stopped ($log)"
+  return [list 0 $text]
+}
+set routed 0
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  lassign [route_session $route_db $attempt] routed text
+  if {$routed} break
   if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]
       && ![regexp {No access point for (\S+)/(\S+) } $text -> inst_name pin_name]} {
-    puts "route_eco: detailed route stopped ($message)"
+    puts "route_eco: the route stopped on no pin without access"
     break
   }
   set inst [$block findInst $inst_name]
@@ -274,16 +290,12 @@ if {!$routed} {
   set names {}
   foreach net [$block getNets] { lappend names [$net getName] }
   puts "route_eco: wires of [strip_wires $block $names] nets taken off"
-  log_cmd detailed_route {*}$arguments
+  lassign [route_session $route_db all] routed text
+  if {!$routed} {
+    error "route_eco: the route of the whole level stopped as well"
+  }
 }
 
-# fill and supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/$stem.odb
-orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
 
 # the repaired level, extracted in a session of its own
 extract_routed $stem.odb $stem.sdc ${stem}_repaired
