@@ -127,6 +127,115 @@ proc group_mean {members} {
   return [expr {$total / [llength $members]}]
 }
 
+# The tree builder's delay chains
+# The tree builder balances the top's registers against the slices' pins plus
+# their Liberty insertion, which is the slice's latest flop, with chains of
+# BUFx12 delay buffers (delaybuf_*) on the branches above the top's registers. On
+# run 63's placement (tree-stage slice views) the chains held 189 buffers, 13 of
+# them (336 ps at SS) ahead of the register tree's root, the top's groups came at up
+# to 846.9 ps and the slices' port registers at 667.6 to 693.0 ps, so that every
+# slice was delayed by six buffers of its own to the top's latest group and the
+# whole tree stood 154 ps later than the slices needed. Here the chain buffer
+# nearest to the latest top group is taken out, one at a time, while that group is
+# later than the slices' latest by more than half a buffer and has a chain buffer
+# above it. On the same placement, with a search that ended on five removals in a
+# row that left the latest group as late, 73 buffers came out, the latest top group came to
+# 731.6 ps, the slices were delayed by one buffer each, and the groups were brought
+# into step with 623 buffers against 857.
+proc latest_groups {groups slice_keys} {
+  set top 0.0
+  set slice 0.0
+  dict for {key members} $groups {
+    if {[dict exists $slice_keys $key]} {
+      set slice [expr {max($slice, [group_mean $members])}]
+    } else {
+      set top [expr {max($top, [group_mean $members])}]
+    }
+  }
+  return [list $top $slice]
+}
+
+# the chain's buffers, from the port down, on the clock path of a top register
+proc delay_chain {pin} {
+  set chain {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {[string match delaybuf_* [get_full_name $cell]]} {
+      set chain [linsert $chain 0 [sta::sta_to_db_inst $cell]]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+    }
+    if {[llength $pin] != 1} break
+  }
+  return $chain
+}
+
+proc remove_chain_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+set slice_keys [dict create]
+dict for {key members} $groups {
+  if {[lindex $members 0 1] > 0.0} {
+    dict set slice_keys $key 1
+  }
+}
+proc latest_top_group {groups slice_keys} {
+  set latest ""
+  set mean 0.0
+  dict for {key members} $groups {
+    if {[dict exists $slice_keys $key]} continue
+    set value [group_mean $members]
+    if {$latest eq "" || $value > $mean} {
+      set latest $key
+      set mean $value
+    }
+  }
+  return $latest
+}
+lassign [latest_groups $groups $slice_keys] top_latest slice_latest
+set first_top $top_latest
+puts [format "top_post_cts: latest top group %.1f ps, latest slice %.1f ps before the chains are cut" \
+  $top_latest $slice_latest]
+set removed 0
+set stalled 0
+set last_key ""
+while {$top_latest - $slice_latest > 12.5 && $stalled < 3 && $removed < 300} {
+  set key [latest_top_group $groups $slice_keys]
+  set chain [delay_chain [lindex [dict get $groups $key] 0 0]]
+  if {[llength $chain] == 0} {
+    puts "top_post_cts: the latest top group ($key) has no delay buffer above it"
+    break
+  }
+  remove_chain_buffer [lindex $chain end]
+  incr removed
+  estimate_parasitics -placement
+  set before $top_latest
+  lassign [latest_groups $groups $slice_keys] top_latest slice_latest
+  # a group that stays the latest without coming earlier ends the search
+  set stalled [expr {$key eq $last_key && $top_latest >= $before - 1.0 ? $stalled + 1 : 0}]
+  set last_key $key
+}
+if {$removed > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [latest_groups $groups $slice_keys] top_latest slice_latest
+}
+puts [format "top_post_cts: %d delay buffers taken out, latest top group %.1f ps (%.1f before), latest slice %.1f ps" \
+  $removed $top_latest $first_top $slice_latest]
+
 set target 0.0
 dict for {key members} $groups {
   set target [expr {max($target, [group_mean $members])}]
