@@ -138,10 +138,10 @@ proc group_mean {members} {
 # whole tree stood 154 ps later than the slices needed. Here the chain buffer
 # nearest to the latest top group is taken out, one at a time, while that group is
 # later than the slices' latest by more than half a buffer and has a chain buffer
-# above it. On the same placement, with a search that ended on five removals in a
-# row that left the latest group as late, 73 buffers came out, the latest top group came to
-# 731.6 ps, the slices were delayed by one buffer each, and the groups were brought
-# into step with 623 buffers against 857.
+# above it. On the same placement 88 buffers came out and the latest top group came
+# to 701.4 ps. (A search that ended on any five removals in a row that left the
+# latest group as late stopped at 73 buffers and 731.6 ps, with the slices delayed by
+# one buffer each and the groups brought into step with 623 buffers against 857.)
 proc latest_groups {groups slice_keys} {
   set top 0.0
   set slice 0.0
