@@ -1329,7 +1329,9 @@ allows about 450 ps of uncommon insertion:
      - 450 ps
      - 850 ps (run 24, 343 groups); 964 ps (run 56, 344 groups); in run 55, 274 ps
        at FF went to 20 BUFx12 that the tree builder puts ahead of the register
-       tree to match the slices' Liberty insertion delay
+       tree to match the slices' Liberty insertion delay; 716.4 ps at the top's flops (run 63, 345 groups), with 111 of the tree
+       builder's delay buffers taken out until the latest group met the slices'
+       port registers (runs/closure_ninth.rst)
 
 The trees of runs 20, 23 and 24 are up to twice the budget. The top's flops follow the
 slices' own insertion, so the slice tree is the first to shorten: its delay

@@ -151,7 +151,9 @@ Later trials
 The release check of the combine buffer (``make entry-release``) now follows the
 slice's bench in its group, which took 3 minutes in all on a loaded machine. A
 clean-clone trial of a329163 on this 15-core machine, with a slice run on 4 other
-threads, took 9 min 29 s and ended with exit 0.
+threads, took 9 min 29 s and ended with exit 0. A clean-clone trial of fa9d91a, on
+a new machine of the same kind and beside run 63's top global route on 9 threads,
+took 7 min 34 s and ended with exit 0.
 
 What was not checked
 --------------------

@@ -109,7 +109,28 @@ the release run's signed databases.
 
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
 runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst,
-runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst):
+runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst,
+runs/closure_ninth.rst):
+
+- Run 63 is `make signoff` on a clean clone in an empty build folder, the first in
+  the order where the top's tree waits for the routed slice's views. Its slice
+  signed `SIGNOFF FAIL` with 21 checks passed: setup -89.1 ps at SS on 591
+  endpoints (TNS -13.9 ns, run 59: -109.4 ps on 1,158), hold -3.1 ps at FF on two
+  scan links, 92 slew pins, clock slew and port skew on the translation LRU
+  registers, and the ECO's route violations at the residency lines SRAM's
+  south-east corner, which fail routing, LVS (10 shorts) and DRC (6 findings).
+  The run stopped after the slice on the floorplan check of the placed top (the
+  descriptor tables, R10), which no longer stops the flow (fa9d91a), and went on in
+  the same build folder with the top.
+- The post-route ECO routes each try in a session of its own (eco_droute.tcl). In
+  run 63 its setup round routed in one session to 87 violations, and its hold round
+  stopped once on a pin without access and routed to 42 in a new session, where
+  restarts in one session had held at 10,420 (run 59).
+- The top's tree takes out the tree builder's delay buffers while its latest
+  register group is later than the slices' port registers. In run 63 111 came out,
+  the top's register groups came to 716.4 ps at SS against 964 ps in run 56, the
+  tree stage's hold repair needed 4,484 buffers against 8,165, and the skew between
+  the clocks at the tree stage came to 41.4 ps against 58.1 ps.
 
 - The post-route ECO runs in two rounds, setup and then hold, each routed and
   extracted before the next repair. It also takes the wires off the nets of the
@@ -190,22 +211,24 @@ runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst):
 
 Open (signoff/pending lists each miss with its figure and cause):
 
-- `make signoff` has not yet routed the top: in run 47 the top's global route
-  stopped on `DPL-0036` in the legalisation after its hold repair (2 h 15 min,
-  2,140 endpoints to -37.7 ps), so that run has no routed top, no top sign-off and
-  no own checks. Since then the top's tree waits for the routed slice's views, and
-  `make signoff` has not run in that order. Outside it, run 60 routed run 56's top
-  tree with the flow's steps: hold repair at global route took 99 minutes and ended
-  at -100.9 ps on `u_fill.fill_araddr[21]`, the legalisation after it passed at the
-  first try, and the detailed router left 142 violations after its 11 passes (run
-  33: 851), all but two in one box of the horizontal channel west of the vertical
-  channel (runs/closure_eighth.rst).
+- `make signoff` has not yet routed the top. Run 63 (the order where the top's tree
+  waits for the routed slice's views) was still in the top's global route when this
+  record was written: 94 gcells over, setup repair from 576 endpoints. Outside it,
+  run 60 routed run 56's top tree with the flow's steps: hold repair at global route
+  took 99 minutes and ended at -100.9 ps on `u_fill.fill_araddr[21]`, and the
+  detailed router left 142 violations after its 11 passes (run 33: 851), all but two
+  in one box of the horizontal channel west of the vertical channel
+  (runs/closure_eighth.rst).
+- The combine buffer's entry-ahead index starts most of the slice's setup misses
+  before its ECO (1,145 of 1,799 in run 63). A one-hot copy of it gained about 50 ps
+  on those paths, but the changed netlist placed with 5% more wire and over a
+  thousand gcells over at global route (runs 68 to 70), so it is not in the RTL.
 - The top's clocks still come out later at global route than the tree built them
-  (27.6 ps at the median, 109.3 ps at worst in run 56), and its setup at global
-  route starts at -308.2 ps. The top's register groups sit at 964 ps at SS behind a
-  chain of delay buffers that the tree builder puts ahead of the register tree to
-  match the slices' Liberty insertion, well over the insertion budget of
-  doc/plan.rst.
+  (27.6 ps at the median, 109.3 ps at worst in run 56; 33.6 ps at the median and
+  101.8 ps at one pin in ten in run 63). With the delay chains cut the top's register
+  groups sit at 716.4 ps at SS (run 63), still over the insertion budget of
+  doc/plan.rst, and setup after the tree stage's repair read -177.1 ps on a scan
+  output against -122.2 ps in run 56.
 - The slice's post-route ECO does not reach the setup that its own repair estimates.
   In one round it signed worse than the routed database it started from in runs 47,
   50 and 53 (run 47: -96.0 ps routed, -131.0 ps signed; run 48: -179.3 and -109.7 ps;
