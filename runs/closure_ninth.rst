@@ -256,13 +256,23 @@ step (the post-tree script took 942 seconds).
    * - Clock arrivals at global route against the tree, median / one pin in ten
      - 27.6 / 51.9 ps
      - 33.6 / 101.8 ps
+   * - Setup repair at global route (the flow's own step)
+     - -271.1 to -291.4 ps, TNS -29.5 ns, 655 endpoints left (``scan_out[8]``)
+     - -246.4 to -205.5 ps, TNS -3.0 ns, 123 endpoints left
+       (``u_crossbar.g_slice[3].has_credit``), 7 minutes
+   * - Hold repair at global route, start
+     - 1,435 endpoints from -215.7 ps, TNS -31.3 ns
+     - 1,719 endpoints from -103.3 ps, TNS -56.3 ns
 
 The insertion at the top's registers is 248 ps lower than run 56's, hold repair
 after the tree needed about half the buffers, and the skew between the clocks at the
 tree stage came nearer to its limit of 30 ps. Setup after the tree stage's repair
 is worse, on a scan output, and the clocks at global route spread further from the
-tree than in run 56; neither was read further. The top's global route was still in
-its repair when the figures for this record were taken.
+tree than in run 56; neither was read further. At global route, setup repair ended
+86 ps better than run 56's and with a tenth of its TNS. Hold repair there starts
+from a worst miss half as deep but on more endpoints; it was still running when
+this record was written (run 60's took 99 minutes), and the session's end stops
+run 63 there, with no routed top and no top sign-off.
 
 The combine buffer's entry ahead, one-hot (runs 68 to 70)
 ----------------------------------------------------------

@@ -63,7 +63,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 61,rop_slice,run 58's placement with the lookup SRAMs' clocks by slack through routing and the ECO with the neighbours' nets (figures of the setup round extracted; the hold round's route had not ended),-238.0,-66721,-57.5,85,7,-,closure_eighth.rst
 62,rop_slice,keep-out inside the macro halo (1.08 um west 2.16 um east 1.08 um down) to global route (placement as run 48's; stopped there),-286.3,-132626,-,-,-,-,closure_eighth.rst
 63,rop_slice,make signoff of 03fb007 on a clean clone in an empty build folder: routed with the two-round ECO (each route in a session of its own) and signed (FAIL: drc and lvs at the residency lines SRAM's corner; slack clocks electrical and routing open),-89.1,-13890,-3.1,0,42,-,closure_ninth.rst
-63,rop_write,make signoff resumed at fa9d91a: tree with the delay chains cut (figures after the tree stage's repair; global route over 94 gcells; not routed when the record was written),-177.1,-,0.0,94,-,-,closure_ninth.rst
+63,rop_write,make signoff resumed at fa9d91a: tree with the delay chains cut to global route (figures after global route's setup repair and at the start of its hold repair; stopped there with the session),-205.5,-2985,-103.3,94,-,-,closure_ninth.rst
 64,rop_write,tree on run 63's placement with the tree-stage slice views and the flow's settings (stopped before hold repair; groups at 846.9 ps),-,-,-,-,-,-,closure_ninth.rst
 65,rop_write,run 64 with -no_insertion_delay (no delay chains; groups from 385.6 to 686.2 ps; not kept),-,-,-,-,-,-,closure_ninth.rst
 66,rop_write,run 64 with the delay chains cut by a search that ended on five removals in a row without gain (73 buffers; groups at 731.6 ps),-,-,-,-,-,-,closure_ninth.rst

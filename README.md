@@ -212,8 +212,10 @@ runs/closure_ninth.rst):
 Open (signoff/pending lists each miss with its figure and cause):
 
 - `make signoff` has not yet routed the top. Run 63 (the order where the top's tree
-  waits for the routed slice's views) was still in the top's global route when this
-  record was written: 94 gcells over, setup repair from 576 endpoints. Outside it,
+  waits for the routed slice's views) reached the top's global route: 94 gcells
+  over, setup repair to -205.5 ps and TNS -3.0 ns (run 56: -291.4 ps, -29.5 ns),
+  and hold repair from 1,719 endpoints at -103.3 ps, which was still running when
+  the session ended. Outside it,
   run 60 routed run 56's top tree with the flow's steps: hold repair at global route
   took 99 minutes and ended at -100.9 ps on `u_fill.fill_araddr[21]`, and the
   detailed router left 142 violations after its 11 passes (run 33: 851), all but two
