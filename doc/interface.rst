@@ -166,8 +166,9 @@ Outcome where writes meet:
      - Applied in port order.
    * - Two quads on one block from two ports
      - Both are applied, in slice order, so overlapping bytes take the value of the
-       later one in slice order. That order is free unless the second quad was
-       offered after the first one's ``perf_merge``.
+       later one in slice order. That order is the order of transfer while neither
+       port is held up (section Order), and is otherwise free unless the second quad
+       was offered after the first one's ``perf_merge``.
    * - A quad on a block that is closing or leaving
      - The quad opens a new block, which leaves after the first.
    * - A write-through quad behind a whole quad of its block in slice order
@@ -185,8 +186,8 @@ East write ports
 ----------------
 
 Blocks from slices 0 and 2 leave on ``wr0``, blocks from slices 1 and 3 on ``wr1``.
-Each block is two beats, rows 0-1 then rows 2-3, with the same address. The two
-beats of a block are back to back on their port unless ``wrM_ready`` is low. Data
+Each block is two beats, rows 0-1 then rows 2-3, with the same address. The second
+beat of a block is offered in the cycle after the first one's transfer. Data
 bytes whose byte enable is clear carry no defined value and must be ignored.
 
 .. list-table::
@@ -286,9 +287,9 @@ tile ``t`` of the surface is resident. A bitmap read fetches the 16 bytes at
 Error responses. A response with an error installs nothing. The quad that waited for
 it is dropped (unless a fence holds it, section Remap fence) and counted in
 FILL_ERROR_DROPS, STATUS.FILL_ERROR is set and, if it was clear, FILL_ERROR_ADDR
-keeps bits 35:4 of the failing read's address. An error
-response in the same core cycle as a write to FILL_ERROR_CLEAR is kept.
-STATUS.FILL_ERROR stays set and FILL_ERROR_ADDR takes the new address.
+keeps bits 35:4 of the failing read's address. An error that a write to
+FILL_ERROR_CLEAR keeps (section Registers) leaves STATUS.FILL_ERROR set and
+FILL_ERROR_ADDR holding its address.
 
 Misses. A slice's pipeline is in order and stops on a miss. It asks for the
 residency line first when it misses both. A quad is translated again after every
@@ -328,13 +329,14 @@ Registers
      - STATUS
      - RO
      - 0
-     - 0 INIT_BUSY (reset walk running, 0 while the core is in reset), 1 FENCE_BUSY
+     - 0 INIT_BUSY (set from the end of a core reset until the west ports open, apart
+       from a hold, and 0 while the core is in reset), 1 FENCE_BUSY
        (a fence is running or queued), 2 FENCE_HELD (a fence with HOLD has completed
        and waits for RELEASE), 3 FENCE_QUEUED (a START waits to begin), 4 FILL_ERROR
        (sticky).
    * - 0x008
      - FENCE
-     - WO
+     - WO, reads as zero
      - 
      - 0 START, 1 HOLD (with START), 2 RELEASE.
    * - 0x00C
@@ -344,7 +346,7 @@ Registers
      - Bits 35:4 of the first failing fill address since the last clear.
    * - 0x010
      - FILL_ERROR_CLEAR
-     - WO
+     - WO, reads as zero
      - 
      - A write clears STATUS.FILL_ERROR and FILL_ERROR_ADDR.
    * - 0x014
@@ -393,16 +395,18 @@ Registers
      - 0
      - 23:0 residency bitmap base, PA[35:12].
 
-Counters are 32 bits and wrap. Unused bits read as zero. A count is in the register
-within 20 cycles of its event. A counter write and an event in the same cycle leave
-the counter at zero.
+Counters are 32 bits and wrap. Unused bits read as zero. A count, and a fill error in
+STATUS.FILL_ERROR and FILL_ERROR_ADDR, is in the register within 20 cycles of its
+event. A write that clears a counter, or FILL_ERROR_CLEAR, clears a block whose last
+beat, or a fill error whose R beat, is transferred at or before the write's W
+transfer, and keeps one transferred later.
 
 Remap fence
 -----------
 
 Software updates tile tables and bitmaps in memory and then writes FENCE.START. The
-fence starts within 4 cycles of the later of the START write's AW and W transfers (two
-in this implementation). The unit
+fence starts within 4 cycles of the later of the START write's AW and W transfers and
+the completion of the fence before it (two in this implementation). The unit
 stops passing quads to the slices and lets every quad already past a slice's input
 queue finish under the cached mapping. It then closes and sends every open block,
 clears all lookup caches and waits until no fill is outstanding. Quads held in the
@@ -418,10 +422,12 @@ A quad that waits for a fill when the fence starts does not finish. Its slice ho
 it as if it were still queued, ahead of the quads queued behind it, and translates it
 again after the fence under the new mapping. It will usually miss then and fetch its
 line once more. The same holds for a quad that misses while the fence runs, and such
-a quad raises no fill. The response to a fill that was outstanding at the start
-installs nothing. If it is an error, no quad is dropped or counted in
-FILL_ERROR_DROPS, but STATUS.FILL_ERROR and FILL_ERROR_ADDR record it as for any
-other error.
+a quad raises no fill. The read of a quad that missed before the start can still be
+presented after it. The response to that quad's fill installs nothing, even when its
+read is presented after the start. If it is an error, no quad is dropped or counted
+in FILL_ERROR_DROPS, but STATUS.FILL_ERROR and FILL_ERROR_ADDR record it as for any
+other error. Whether an error response whose R transfer is within 4 cycles of the
+START's W transfer drops its quad is free.
 
 Fence with HOLD. A START with HOLD first closes the west ports. Every
 ``quadN_ready`` is low after the fifth rising edge of ``core_clk`` that follows the W
@@ -444,7 +450,7 @@ HOLD runs, are applied at once.
 
 A second START written while one is queued merges with it, and their HOLD bits are
 ORed. A fence begins only once the previous one has fully ended, so a START written
-just as a fence completes can show FENCE_QUEUED for a few cycles. A START written
+just as a fence completes can show FENCE_QUEUED. A START written
 while a completed fence is held begins a new fence at once. The hold still ends only
 with RELEASE, so the west ports stay closed through the new fence. A write with both
 START and RELEASE releases the held fence first and then starts the new one. RELEASE

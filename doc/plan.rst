@@ -288,8 +288,10 @@ and needs no bits to tell them apart.
 
 Replacement is least recently used within the set. Each set has one LRU bit in flops
 (256 in all) that names the way to replace. An install goes to an invalid way if
-there is one (way 0 before way 1), otherwise to the way named by the bit. The bit is
-updated on a hit, one cycle after the compare, and on an install, to point at the
+there is one (way 0 before way 1), otherwise to the way named by the bit. A hit
+updates the bit, one cycle after its compare, only when that compare ends the lookup
+(the quad is written or dropped as unmapped), and not when the quad then waits for
+its residency line. An install updates it too. Each update points the bit at the
 other way. The walks clear it.
 
 Residency cache. 256 direct-mapped lines of 64 tiles. The bits are in the
@@ -570,10 +572,11 @@ than a few gates, so that the wires across the die get most of a cycle.
      - At most one miss is outstanding. The slice raises ``miss_valid`` with the key
        and holds it until ``rsp_valid``, a one-cycle pulse from the top. The slice
        clears ``miss_valid`` at the edge that samples ``rsp_valid``, so the top
-       never sees a stale request. A translation response carries the tile-table
-       entry, mapped in bit 20 and the PFN in bits 19:0. A residency response
-       carries the 64-bit bitmap line of the quad's 64 tiles. ``rsp_error`` marks a
-       fill error, with no data.
+       never sees a stale request. ``rsp_valid`` comes at least 3 cycles after
+       ``miss_valid`` rises. A translation response carries the tile-table entry,
+       mapped in bit 20 and the PFN in bits 19:0. Bits 63:21 are ignored. A residency
+       response carries the 64-bit bitmap line of the quad's 64 tiles. ``rsp_error``
+       marks a fill error, with no data.
    * - Blocks out
      - ``blk_valid``, ``blk_ready``, ``blk_addr`` (30), ``blk_data`` (256), ``blk_be``
        (32), ``blk_last``
