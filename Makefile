@@ -155,10 +155,10 @@ signoff-level:
 
 # An own check passes when its command ends with status 0 and has printed a PASS
 # line. Its line quotes the last PASS or FAIL line, or else the last message of the
-# check's own. A failure that signoff/pending lists under the check's name counts as
-# open.
+# check's own. A FAIL verdict that signoff/pending lists under the check's name counts
+# as open. A check with no verdict fails.
 define own_result
-	if grep -q '^$(1)[[:space:]]' signoff/pending; then result=OPEN; else result=FAIL; fi
+	if echo "$$verdict" | grep -q FAIL && grep -q '^$(1)[[:space:]]' signoff/pending; then result=OPEN; else result=FAIL; fi
 endef
 
 define own_check
@@ -202,6 +202,7 @@ own-checks:
 	  ROP_CHECK_ODB=$(SLICE_RESULTS)/6_final.odb)
 	$(call own_check,floorplan_top,$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan \
 	  ROP_CHECK_ODB=$(TOP_RESULTS)/6_final.odb)
+	$(call own_verdict,floorplan_top_tables,floorplan_top,floorplan_tables)
 	$(call own_check,withdrawn,tclsh scripts/check_withdrawn.tcl $(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v \
 	  $(SLICE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)

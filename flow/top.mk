@@ -60,12 +60,10 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(ROP_BUILD)/rop_writ
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
-# The floorplan check on the placed top is read here and does not stop the flow: it
-# failed on the descriptor tables outside their strips (review finding R10, open in
-# signoff/pending) and stopped run 63's make signoff after the top's placement. The
-# own check floorplan_top judges the final database at the end of make signoff.
+# The floorplan check stops the flow on any failure of its own. The descriptor
+# tables' verdict (floorplan_tables) is printed apart and does not stop it.
 top-place: $(TOP_RESULTS)/3_place.odb
-	-$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=3_check_floorplan ROP_CHECK_ODB=$<
+	$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=3_check_floorplan ROP_CHECK_ODB=$<
 
 # Clock tree to GDS, on the routed slice's views, which sign-off reads. The tree
 # balances the top's registers against the slices' insertion delay as those views
