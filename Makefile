@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 CI_OUT = build/signoff/ci
 
-.PHONY: all ci ci-function ci-flow ci-xreset bench model mutant-proofs entry-release xreset clean
+.PHONY: all ci ci-function ci-flow ci-xreset bench model mutant-proofs entry-release slice-bench xreset clean
 .PHONY: signoff signoff-level own-checks flat-timing rebank-paths integration-tables
 
 all: ci
@@ -15,6 +15,12 @@ include flow/flow.mk
 bench:
 	$(SIGNOFF) run signoff/rop_write.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench/rop_write
 	$(SIGNOFF) run signoff/rop_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench/rop_slice
+
+# directed runs at the slice's own ports (the top never lowers fence_req early)
+SLICE_BENCH_OUT ?= build/slice_bench
+
+slice-bench:
+	tests/slice_bench/run.sh $(SLICE_BENCH_OUT)
 
 # four-state reset simulation in Icarus
 xreset:
@@ -41,10 +47,10 @@ entry-release:
 	grep 'releases entry' $(ENTRY_RELEASE_OUT)/case.txt
 
 # Continuous integration: the testbench with its mutants and coverage at the top,
-# the slice's testbench and the release check, the slice through global placement
-# with the project's own checks, the early sign-off of every level (the slice on its
-# globally placed database, the top on its synthesized netlist) and the four-state
-# reset run. The four groups run side by side, on 6 + 4 + 4 + 1 threads of a
+# the slice's testbench, the release check and the directed runs at the slice's
+# ports, the slice through global placement with the project's own checks, the early
+# sign-off of every level (the slice on its globally placed database, the top on its
+# synthesized netlist) and the four-state reset run. The four groups run side by side, on 6 + 4 + 4 + 1 threads of a
 # 15-core machine.
 CI_FUNCTION_JOBS ?= 6
 CI_SLICE_JOBS ?= 4
@@ -62,6 +68,7 @@ ci-function:
 ci-slice-bench:
 	$(SIGNOFF) run signoff/rop_slice.toml --only lock,design,bench -j $(CI_SLICE_JOBS) --out $(CI_OUT)/rop_slice
 	$(MAKE) entry-release ENTRY_RELEASE_OUT=$(CI_OUT)/entry_release
+	$(MAKE) slice-bench SLICE_BENCH_OUT=$(CI_OUT)/slice_bench
 
 # The top's synthesis reads the slice's Liberty only as a black box, so in CI it
 # takes the views of the slice once its pins are placed, straight from their own

@@ -45,6 +45,18 @@ module rop_tb_fill
   bit [35:0]  previous_araddr;
   bit [3:0]   previous_arid;
 
+  // Directed beats for IDs with no read outstanding, and an address held off once presented
+  longint     directed_cycle[$];
+  bit [3:0]   directed_id[$];
+  int         hold_off_cycles;
+  int         hold_off_beat;
+  bit [3:0]   hold_off_id;
+  int         hold_off_left;
+
+  // cycle and ID of every address as it first appears on the port
+  longint     address_cycle[$];
+  bit [3:0]   address_id[$];
+
   initial begin
     arready_q = 1'b0;
     rvalid_q = 1'b0;
@@ -61,6 +73,10 @@ module rop_tb_fill
     previous_arready = 0;
     previous_araddr = '0;
     previous_arid = '0;
+    hold_off_cycles = 0;
+    hold_off_beat = -1;
+    hold_off_id = '0;
+    hold_off_left = 0;
     foreach (busy[i]) begin
       busy[i] = 0;
       read_addr[i] = '0;
@@ -183,14 +199,49 @@ module rop_tb_fill
       beat_taken = 0;
     end
 
+    // new address, which may start a hold-off
+    if (core_rst_n && arvalid && (!previous_arvalid || previous_arready)) begin
+      address_cycle.push_back(now);
+      address_id.push_back(arid);
+      if (hold_off_cycles > 0) begin
+        hold_off_left = hold_off_cycles;
+        hold_off_cycles = 0;
+        if (hold_off_beat >= 0) begin
+          directed_cycle.push_back(now + hold_off_beat);
+          directed_id.push_back(hold_off_id);
+        end
+      end
+    end
+
     if (free && core_rst_n) begin
       int pick;
       int count;
+      int directed;
       pick = -1;
       count = 0;
+      directed = -1;
+      foreach (directed_cycle[i]) begin
+        if (directed_cycle[i] == now) begin
+          directed = i;
+        end
+      end
+
+      // a directed beat with zero data, sent whatever the port is doing
+      if (directed >= 0) begin
+        if (busy[directed_id[directed]]) begin
+          env.fail($sformatf("bench: directed beat with ID %0d while a read with that ID is outstanding", directed_id[directed]));
+        end
+        rid <= directed_id[directed];
+        rdata <= '0;
+        rresp <= RESP_OKAY;
+        rlast <= 1'b1;
+        rvalid_q <= 1'b1;
+        answer_real = 0;
+        directed_cycle.delete(directed);
+        directed_id.delete(directed);
 
       // a response to an ID with nothing outstanding, which the unit must take and ignore
-      if (env.fill_stray_id.size() != 0 && !(env.fill_stray_id[0] < 8 && busy[env.fill_stray_id[0]])
+      end else if (env.fill_stray_id.size() != 0 && !(env.fill_stray_id[0] < 8 && busy[env.fill_stray_id[0]])
           && !arvalid) begin
         rid <= env.fill_stray_id.pop_front();
         rdata <= random.wide();
@@ -223,8 +274,34 @@ module rop_tb_fill
       end
     end
 
-    arready_q <= !stray_cycle && random.chance(env.fill_arready_percent);
+    foreach (directed_cycle[i]) begin
+      if (directed_cycle[i] <= now) begin
+        env.fail($sformatf("bench: directed beat for cycle %0d not sent, the read data channel was busy", directed_cycle[i]));
+        directed_cycle.delete(i);
+        directed_id.delete(i);
+        break;
+      end
+    end
+
+    arready_q <= !stray_cycle && random.chance(env.fill_arready_percent) && hold_off_left == 0;
+    if (hold_off_left > 0) begin
+      hold_off_left--;
+    end
   end
+
+  // A beat with this ID and zero data in the given cycle
+  function automatic void beat_at(longint cycle, bit [3:0] id);
+    directed_cycle.push_back(cycle);
+    directed_id.push_back(id);
+  endfunction
+
+  // The next new address waits with fill_arready low for this many cycles, and a beat with
+  // this ID comes beat cycles after the address appears (none if beat is negative)
+  function automatic void hold_off_next(int cycles, int beat, bit [3:0] id);
+    hold_off_cycles = cycles;
+    hold_off_beat = beat;
+    hold_off_id = id;
+  endfunction
 
   // Held reads become due now
   function automatic void release_all();

@@ -1916,6 +1916,8 @@ module rop_write_tb;
     fill_error_during_fence();
     section("translation_lru");
     translation_lru();
+    wait_settled(20);
+    fill_early();
   endtask
 
   // A residency fill and a table fill answered SLVERR, in normal traffic and then with a fence
@@ -3746,6 +3748,220 @@ module rop_write_tb;
     end
   endtask
 
+  // Fill beats that come before their read's address transfer
+
+  int merge_events [SLICES];
+  int drop_events [SLICES];
+
+  always @(posedge core_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      merge_events[s] += int'(core_rst_n && perf_merge[s] === 1'b1);
+      drop_events[s] += int'(core_rst_n && perf_drop[s] === 1'b1);
+    end
+  end
+
+  // residency lines read by each slice, {slice, surface, tile >> 6}, and table lines read, {surface, tile >> 2}
+  bit early_line_read [bit [31:0]];
+  bit early_table_read [bit [31:0]];
+
+  // A mapped tile of the slice in a residency line that the slice has not read, and for a
+  // table read a second one in the same line to bring that line in first
+  function automatic bit early_tile(int slice, bit table_read, output int s, output int warm, output int tile);
+    int surfaces[4] = '{0, 1, 2, 4};
+    foreach (surfaces[k]) begin
+      for (int line = 0; line < (surfaces[k] < 2 ? 8 : 4); line++) begin
+        bit [31:0] key = {8'(slice), 8'(surfaces[k]), 16'(line)};
+        if (!early_line_read.exists(key)) begin
+          warm = -1;
+          tile = -1;
+          for (int t = 64 * line; t < 64 * line + 64; t++) begin
+            if (env.model.slice_of(4'(surfaces[k]), 18'(t)) == slice && kind_of(surfaces[k], t) == KIND_MAPPED
+                && !early_table_read.exists({8'(surfaces[k]), 24'(t >> 2)})) begin
+              if (table_read && warm < 0) begin
+                warm = t;
+              end else if (tile < 0) begin
+                tile = t;
+              end
+            end
+          end
+          if (tile >= 0 && (warm >= 0 || !table_read)) begin
+            s = surfaces[k];
+            early_line_read[key] = 1;
+            early_table_read[{8'(s), 24'(tile >> 2)}] = 1;
+            if (warm >= 0) begin
+              early_table_read[{8'(s), 24'(warm >> 2)}] = 1;
+            end
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Wait for the slice's next merge or drop event and the fills behind it. The wait uses the
+  // ports, not the model, because the model would wait for a wrongly dropped quad until
+  // the end of the run and the later cases would not be reached.
+  task automatic early_wait(int slice, int merges, int drops);
+    for (int waited = 0; merge_events[slice] == merges && drop_events[slice] == drops && waited < 2000; waited++) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(20);
+    for (int waited = 0; env.fill_outstanding != 0 && waited < 500; waited++) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic early_settle(int slice, rop_quad q);
+    int merges = merge_events[slice];
+    int drops = drop_events[slice];
+    env.push(slice, q);
+    early_wait(slice, merges, drops);
+  endtask
+
+  // Cycles from a quad's transfer to the first cycle of its fill address, on an idle unit
+  task automatic early_lag(bit table_read, output longint lag);
+    int      s;
+    int      warm;
+    int      tile;
+    int      mark;
+    rop_quad q;
+    string   kind;
+
+    if (table_read) begin
+      kind = "table line";
+    end else begin
+      kind = "bitmap line";
+    end
+    lag = 0;
+    if (!early_tile(0, table_read, s, warm, tile)) begin
+      env.fail("bench: no fresh line left to time the fill address");
+      return;
+    end
+    if (table_read) begin
+      early_settle(0, quad(s, warm, 0, 0, 16'hFFFF));
+    end
+    mark = u_fill.address_cycle.size();
+    q = quad(s, tile, 0, 0, 16'hFFFF);
+    early_settle(0, q);
+    if (u_fill.address_cycle.size() <= mark || u_fill.address_id[mark] != (table_read ? 4 : 0)) begin
+      env.fail($sformatf("bench: no %s read after the quad that times it", kind));
+      return;
+    end
+    lag = u_fill.address_cycle[mark] - q.cycle;
+    $display("fill_early: %s read address %0d cycles after the quad's transfer", kind, lag);
+  endtask
+
+  // One beat with the read's ID and zero data, either offset cycles before the read's
+  // address appears in cycle N, or offset cycles after it with fill_arready low in cycles
+  // N to N+5. A beat before the address transfer belongs to no read and must be ignored,
+  // so the quad is written from the real response.
+  task automatic early_case(int slice, bit table_read, bit hold_off, int offset, longint lag);
+    bit [3:0]  id = 4'(table_read ? 4 + slice : slice);
+    string     what;
+    int        errors = env.model.errors;
+    int        s;
+    int        warm;
+    int        tile;
+    int        reads;
+    int        merges;
+    int        drops;
+    int        mark;
+    int        departed;
+    bit [35:0] line;
+    bit [19:0] pfn;
+    longint    address;
+    rop_quad   q;
+
+    if (hold_off) begin
+      what = $sformatf("ID %0d, beat in cycle N+%0d with fill_arready low in N to N+5", id, offset);
+    end else begin
+      what = $sformatf("ID %0d, beat in cycle N-%0d", id, offset);
+    end
+    if (table_read) begin
+      what = {"tile-table line, ", what};
+    end else begin
+      what = {"residency line, ", what};
+    end
+    if (!early_tile(slice, table_read, s, warm, tile)) begin
+      env.fail($sformatf("bench: no fresh line left for %s", what));
+      return;
+    end
+    if (table_read) begin
+      early_settle(slice, quad(s, warm, 1, 0, 16'hFFFF));
+    end
+    line = table_read ? table_line_addr(s, tile) : bitmap_line_addr(s, tile);
+    reads = fill_reads(line);
+    merges = merge_events[slice];
+    drops = drop_events[slice];
+    mark = u_fill.address_cycle.size();
+    departed = env.model.departures.size();
+
+    // a write-through quad, so that its block leaves at once
+    q = quad(s, tile, 2, env.random.range(0, 3), partial_be());
+    if (hold_off) begin
+      u_fill.hold_off_next(6, offset, id);
+    end
+    env.push(slice, q);
+    while (!q.accepted) begin
+      @(negedge core_clk);
+    end
+    if (!hold_off) begin
+      u_fill.beat_at(q.cycle + lag - offset, id);
+    end
+    early_wait(slice, merges, drops);
+
+    // the beat came where it was placed
+    if (u_fill.address_cycle.size() <= mark || u_fill.address_id[mark] != id) begin
+      env.fail($sformatf("bench: %s: the quad's first fill address is not the read with ID %0d", what, id));
+    end else begin
+      address = u_fill.address_cycle[mark];
+      if (!hold_off && address != q.cycle + lag) begin
+        env.fail($sformatf("bench: %s: the address appeared %0d cycles after the quad's transfer, not %0d, so the beat missed its cycle",
+                           what, address - q.cycle, lag));
+      end
+    end
+
+    // the quad is translated from the real response and written
+    void'(env.model.translate(4'(s), 18'(tile), pfn));
+    if (drop_events[slice] != drops) begin
+      env.fail($sformatf("%s: the quad on tile %0d of surface %0d was dropped (perf_drop), so the beat was taken as its read's response",
+                         what, tile, s));
+    end else if (merge_events[slice] == merges) begin
+      env.fail($sformatf("%s: the quad on tile %0d of surface %0d was neither written nor dropped", what, tile, s));
+    end else begin
+      check_block(what, {pfn, q.addr[15:6]}, 0, departed, '{q});
+    end
+    if (fill_reads(line) - reads != 1) begin
+      env.fail($sformatf("%s: line %h read %0d times, expected once", what, line, fill_reads(line) - reads));
+    end
+    $display("fill_early: %s: %s", what, env.model.errors == errors ? "pass" : "fail");
+  endtask
+
+  // The miss run ends with these cases. They read lines of surface 0, which the rest of
+  // that run leaves alone, so every line that they take is still fresh.
+  task automatic fill_early();
+    longint residency_lag;
+    longint table_lag;
+    int     index = 0;
+
+    section("fill_early");
+    early_lag(0, residency_lag);
+    early_lag(1, table_lag);
+    for (int table_read = 0; table_read < 2; table_read++) begin
+      // one cycle early, with two and three cycles early as controls
+      for (int offset = 1; offset <= 3; offset++) begin
+        early_case(index % SLICES, table_read, 0, offset, table_read ? table_lag : residency_lag);
+        index++;
+      end
+      for (int offset = 0; offset <= 5; offset++) begin
+        early_case(index % SLICES, table_read, 1, offset, 0);
+        index++;
+      end
+    end
+  endtask
+
   // One directed section of a regular run, by itself, for triage
 
   task automatic single_section(string name);
@@ -3755,6 +3971,7 @@ module rop_write_tb;
     section(name);
     case (name)
       "hold_fence": hold_fence_drains_first();
+      "fill_early": fill_early();
       "fence_fill": fence_waiting_miss();
       "drain_fill": begin
         for (int s = 0; s < 4; s++) begin
@@ -3786,7 +4003,7 @@ module rop_write_tb;
       "workload", "latency", "drain", "merge", "miss", "drops", "order", "fence", "core_reset",
       "ctrl_reset", "backpressure", "hold_fence", "fence_fill", "drain_fill", "stale_residency",
       "alias", "alias_illegal", "one_quad_blocks", "reset_csr", "fence_miss_during_fence",
-      "fence_close_after_cycle4", "hold_descriptor_behind_queued_start": ;
+      "fence_close_after_cycle4", "hold_descriptor_behind_queued_start", "fill_early": ;
       default: begin
         env.fail($sformatf("unknown test %s", test));
         end_run();
