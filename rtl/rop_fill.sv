@@ -3,8 +3,9 @@
 // surface's table or bitmap base and registers it with the low byte of the sum already
 // added, so the last stage only carries into the upper base bits. The read goes out with ID s (residency line of slice s) or 4+s (table line
 // for slice s) through an AR output register with a one-entry skid, so fill_arready
-// only reaches a few enables. Responses are taken in any order and passed on by ID. A
-// response whose ID has no read outstanding is ignored.
+// only reaches a few enables. Responses are taken in any order and passed on by ID. An
+// ID is outstanding from its AR transfer, and a response whose ID has no read
+// outstanding is ignored.
 module rop_fill
   import rop_pkg::*;
 (
@@ -245,8 +246,8 @@ module rop_fill
   always_comb begin
     issued = '0;
     answered = '0;
-    if (operand_move) begin
-      issued[read_id[2:0]] = 1'b1;
+    if (ar_fire) begin
+      issued[fill_arid[2:0]] = 1'b1;
     end
     if (expected) begin
       answered[beat_id[2:0]] = 1'b1;
