@@ -65,6 +65,7 @@ module rop_lookup
 
   // miss handling
   logic                      victim_way;
+  logic                      lru_pending;
   logic                      install_valid;
   logic                      install_error;
   logic                      install_clk;
@@ -217,12 +218,16 @@ module rop_lookup
   end
 
   // miss request
+  // A hit in cycle 5 writes its set's LRU bit only at the end of that cycle, so a
+  // miss on the same set right behind it takes its victim from the hit's way.
+  assign lru_pending = stage5_valid && stage5_translated && stage5_set == stage4_tile[9:2];
+
   always_ff @(posedge clk) begin
     if (miss) begin
       miss_kind <= residency_hit ? MISS_TRANSLATION : MISS_RESIDENCY;
       miss_surface <= stage4_surface;
       miss_tile <= stage4_tile;
-      victim_way <= translation_victim;
+      victim_way <= lru_pending ? !stage5_way : translation_victim;
     end
   end
 
