@@ -25,6 +25,7 @@ module rop_slice_fence (
   } fence_state_t;
 
   fence_state_t state;
+  logic         fence_fell;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -33,6 +34,7 @@ module rop_slice_fence (
       init_done <= 1'b0;
       state <= FENCE_IDLE;
       fence_done <= 1'b0;
+      fence_fell <= 1'b0;
     end else begin
       // walk
       if (walk_active) begin
@@ -58,7 +60,12 @@ module rop_slice_fence (
           end
         end
         FENCE_WORK: begin
-          if (!walk_active && buffer_empty && fence_req) begin
+          // The slice takes quads again while fence_req is low, so a new rise before
+          // the work ends gets its own closes and walk.
+          fence_fell <= (fence_fell || !fence_req) && (walk_active || !buffer_empty);
+          if (!walk_active && buffer_empty && fence_req && fence_fell) begin
+            state <= FENCE_DRAIN;
+          end else if (!walk_active && buffer_empty && fence_req) begin
             state <= FENCE_DONE;
             fence_done <= 1'b1;
           end else if (!walk_active && buffer_empty) begin
