@@ -70,11 +70,11 @@ ci-slice-bench:
 	$(MAKE) entry-release ENTRY_RELEASE_OUT=$(CI_OUT)/entry_release
 	$(MAKE) slice-bench SLICE_BENCH_OUT=$(CI_OUT)/slice_bench
 
-# The top's synthesis reads the slice's Liberty only as a black box, so in CI it
-# takes the views of the slice once its pins are placed, straight from their own
-# folder, and runs beside the slice's global placement. The flow's copy of the
-# views (views_top) is left as it was. The slice's two checks and its early
-# sign-off follow the global placement side by side.
+# In CI the top's synthesis and its early sign-off take the views of the slice once
+# its pins are placed, straight from their own folder, beside the slice's global
+# placement. With the slice's Liberty the early sign-off judges the paths into and
+# out of the slices. The flow's copy of the views (views_top) is left as it was. The
+# slice's two checks and its early sign-off follow the global placement side by side.
 CI_SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views_3_2_place_iop
 
 ci-flow:
@@ -87,7 +87,7 @@ ci-slice-early: ci-place
 ci-top: $(SLICE_STAMPS)/views_3_2_place_iop
 	$(MAKE) $(TOP_RESULTS)/1_2_yosys.v SLICE_TOP_VIEWS=$(CI_SLICE_VIEWS) ROP_SLICE_VIEWS=$(CI_SLICE_VIEWS)
 	$(SIGNOFF) run signoff/rop_write.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_EARLY_JOBS) \
-	  --out $(CI_OUT)/rop_write.early
+	  -D slice_views=$(CI_SLICE_VIEWS) --out $(CI_OUT)/rop_write.early
 
 ci-xreset: xreset
 

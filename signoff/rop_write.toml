@@ -7,9 +7,11 @@ design = "designs/rop_write.json"
 # "Clocking"): the paths between them are timed, not synchronised.
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# a build folder other than the main one: -D build=build/NAME
+# a build folder other than the main one: -D build=build/NAME; the slice's timing
+# views, -D slice_views=FOLDER (CI's early run takes the placed slice's)
 [vars]
 build = "build"
+slice_views = "$build/rop_slice/views"
 
 [files]
 synth = "$build/rop_write/results/asap7/rop_write/base/1_2_yosys.v"
@@ -68,9 +70,9 @@ sdc = ["constraints/rop_write.shift.sdc"]
 # view.
 [[macro]]
 name = "rop_slice"
-lef = "$build/rop_slice/views/rop_slice.lef"
+lef = "$slice_views/rop_slice.lef"
 gds = "$build/rop_slice/results/asap7/rop_slice/base/6_final.gds"
-lib = { slow = "$build/rop_slice/views/rop_slice_slow.lib", typical = "$build/rop_slice/views/rop_slice_typical.lib", fast = "$build/rop_slice/views/rop_slice_fast.lib" }
+lib = { slow = "$slice_views/rop_slice_slow.lib", typical = "$slice_views/rop_slice_typical.lib", fast = "$slice_views/rop_slice_fast.lib" }
 
 # SRAMs, in the slices and in the L2
 [[macro]]
