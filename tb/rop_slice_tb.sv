@@ -328,6 +328,7 @@ module rop_slice_tb;
   bit [255:0] held_data;
   bit [31:0] held_be;
   int        merges_seen = 0;
+  int        blocks_seen = 0;
 
   function automatic slice_quad make_quad(bit [3:0] surface, bit [17:0] tile, int block, int row, bit [15:0] be,
                                           int gap = 0);
@@ -397,6 +398,7 @@ module rop_slice_tb;
 
   function automatic void block_arrived(bit [29:0] addr, bit [511:0] data, bit [63:0] be);
     bit [511:0] lanes;
+    blocks_seen++;
     if (!expected.exists(addr)) begin
       fail($sformatf("block %h (be %h) left, which no quad was sent to", addr, be));
       return;
@@ -697,12 +699,217 @@ module rop_slice_tb;
     end
   endtask
 
+  // Fences aborted by an early fall of fence_req
+
+  // On an empty slice one walk, the pipeline and a last block fit in the drain limit of
+  // 300 cycles, while a second walk would take at least 512.
+  localparam int WALK_CYCLES = 256;
+  localparam int FENCE_LIMIT = 300;
+
+  // fence_req held high until fence_done, which must come after the rise's own walk
+  task automatic plain_fence(string what, output longint delay);
+    longint rise;
+    fence_req = 1'b1;
+    rise = cycle;
+    for (int waited = 0; !(done_rise > rise); waited++) begin
+      if (waited == 1000) begin
+        fail($sformatf("%s: fence_done not raised within 1000 cycles of the rise", what));
+        break;
+      end
+      @(negedge core_clk);
+    end
+    delay = done_rise > rise ? done_rise - rise : -1;
+    if (delay >= 0 && delay < WALK_CYCLES) begin
+      fail($sformatf("%s: fence_done rose %0d cycles after the rise, expected at least %0d for its walk", what, delay,
+                     WALK_CYCLES));
+    end
+    if (delay > FENCE_LIMIT) begin
+      fail($sformatf("%s: fence_done rose %0d cycles after the rise, expected at most %0d", what, delay,
+                     FENCE_LIMIT));
+    end
+    wait_quiet({what, ", blocks closed by the fence"});
+    check_delivered({what, ", blocks closed by the fence"});
+
+    wait_cycles(3);
+    fence_req = 1'b0;
+    wait_cycles(4);
+    if (delay >= 0 && (fence_done || done_fall != request_fall + 1)) begin
+      fail($sformatf("%s: fence_req fell in cycle %0d and fence_done in cycle %0d", what, request_fall, done_fall));
+    end
+  endtask
+
+  // fence_req falls fall_at cycles after its rise and stays low until the walk is over
+  // and every block has left. A block port held low opens release_at cycles after the
+  // rise.
+  task automatic abort_fence(string what, int fall_at, int release_at);
+    longint rise;
+    fence_req = 1'b1;
+    rise = cycle;
+    while (cycle < rise + fall_at) begin
+      @(negedge core_clk);
+    end
+    if (done_rise > rise) begin
+      fail($sformatf("%s: fence_done rose in cycle %0d before the work was finished", what, done_rise));
+    end
+    fence_req = 1'b0;
+
+    while (cycle < rise + release_at) begin
+      @(negedge core_clk);
+    end
+    sink_ready = 1;
+    while (cycle < rise + FENCE_LIMIT) begin
+      @(negedge core_clk);
+    end
+    wait_quiet({what, ", blocks closed by the aborted fence"});
+    check_delivered({what, ", blocks closed by the aborted fence"});
+    wait_cycles(20);
+    if (done_rise > rise) begin
+      fail($sformatf("%s: fence_done rose %0d cycles after the rise of fence_req, which fell after %0d", what,
+                     done_rise - rise, fall_at));
+    end
+  endtask
+
+  function automatic string abort_name(int fall_at, int release_at);
+    if (release_at == 0) begin
+      return $sformatf("fall at %0d, blocks not held", fall_at);
+    end
+    return $sformatf("fall at %0d, blocks held to %0d", fall_at, release_at);
+  endfunction
+
+  // A few blocks are open when fence_req rises and falls again. Afterwards four quads
+  // on one block must merge into one block, and a plain fence must close an open block
+  // and complete after a walk of its own.
+  task automatic abort_case(int index, int fall_at, int release_at);
+    bit [3:0]  surface = 4'd3;
+    bit [17:0] open_tile = tile_in_set(surface, 4 + index, 12);
+    bit [17:0] merge_tile = tile_in_set(surface, 8 + index, 20);
+    string     name = abort_name(fall_at, release_at);
+    longint    delay;
+    int        merges;
+    int        blocks;
+
+    map_tile(surface, open_tile, {2'b01, open_tile});
+    map_tile(surface, merge_tile, {2'b01, merge_tile});
+    response_delay = 3 + index;
+
+    // three open blocks
+    merges = merges_seen;
+    for (int block = 0; block < 3; block++) begin
+      send(make_quad(surface, open_tile, block, block, 16'hFFFF));
+    end
+    wait_merges({name, ", open blocks"}, merges + 3);
+    wait_cycles(10);
+    sink_ready = release_at == 0;
+    wait_cycles(2);
+
+    abort_fence(name, fall_at, release_at);
+
+    // four quads on one block, a few cycles apart
+    merges = merges_seen;
+    blocks = blocks_seen;
+    for (int row = 0; row < 4; row++) begin
+      send(make_quad(surface, merge_tile, 1, row, 16'hFFFF, 6));
+    end
+    wait_quiet({name, ", merge after the abort"});
+    check_delivered({name, ", merge after the abort"});
+    if (merges_seen - merges != 4) begin
+      fail($sformatf("%s, merge after the abort: %0d quads written, expected 4", name, merges_seen - merges));
+    end
+    if (blocks_seen - blocks != 1) begin
+      fail($sformatf("%s, merge after the abort: four quads on one block left as %0d blocks, expected one", name,
+                     blocks_seen - blocks));
+    end
+
+    // an open block for the plain fence to close
+    merges = merges_seen;
+    send(make_quad(surface, merge_tile, 2, 0, 16'hFFFF));
+    wait_merges({name, ", open block"}, merges + 1);
+    wait_cycles(10);
+    if (expected.size() != 1) begin
+      fail($sformatf("%s, open block: the quad's block left before the fence", name));
+    end
+    plain_fence({name, ", fence after the abort"}, delay);
+    done_delay = delay;
+  endtask
+
+  task automatic test_fence_abort();
+    int fall_at[3] = '{100, 100, 300};
+    int release_at[3] = '{0, 400, 350};
+    for (int index = 0; index < 3; index++) begin
+      int errors_before = errors;
+      abort_case(index, fall_at[index], release_at[index]);
+      $display("fence_abort %s: %s, next fence_done %0d cycles after its rise", abort_name(fall_at[index],
+               release_at[index]), errors == errors_before ? "pass" : "fail", done_delay);
+    end
+  endtask
+
+  // After an aborted fence a plain fence on the empty slice must complete within one
+  // walk, and the quad after it must read the tile's new entry.
+  task automatic after_abort_case(int index, int fall_at, int release_at);
+    bit [3:0]  surface = 4'd4;
+    bit [17:0] tile = tile_in_set(surface, 4 + index, 30);
+    string     name = abort_name(fall_at, release_at);
+    longint    delay;
+    int        mark;
+    int        merges;
+
+    map_tile(surface, tile, {2'b01, tile});
+    response_delay = 3 + index;
+
+    // an open block, held when the case asks for it
+    merges = merges_seen;
+    send(make_quad(surface, tile, 0, 0, 16'hFFFF));
+    wait_merges({name, ", open block"}, merges + 1);
+    wait_cycles(10);
+    sink_ready = release_at == 0;
+    wait_cycles(2);
+
+    abort_fence(name, fall_at, release_at);
+
+    // the tile's old entry is cached again
+    mark = miss_log.size();
+    send(make_quad(surface, tile, 1, 1, THROUGH_BE));
+    wait_quiet({name, ", quad before the remap"});
+    check_misses({name, ", quad before the remap"}, mark,
+                 '{miss_of(MISS_RESIDENCY, surface, tile), miss_of(MISS_TRANSLATION, surface, tile)});
+    check_delivered({name, ", quad before the remap"});
+
+    // the tile moves, then a plain fence on the empty slice
+    map_tile(surface, tile, {2'b10, tile});
+    wait_cycles(10);
+    plain_fence({name, ", fence after the abort"}, delay);
+    done_delay = delay;
+
+    // the next quad must read the new entry
+    mark = miss_log.size();
+    merges = merges_seen;
+    send(make_quad(surface, tile, 2, 2, THROUGH_BE));
+    wait_quiet({name, ", quad after the remap"});
+    check_misses({name, ", quad after the remap (the fence's walk clears both caches)"}, mark,
+                 '{miss_of(MISS_RESIDENCY, surface, tile), miss_of(MISS_TRANSLATION, surface, tile)});
+    check_delivered({name, ", quad after the remap"});
+    if (merges_seen - merges != 1) begin
+      fail($sformatf("%s: the quad after the remap was not written", name));
+    end
+  endtask
+
+  task automatic test_fence_after_abort();
+    int fall_at[3] = '{100, 100, 300};
+    int release_at[3] = '{0, 400, 350};
+    for (int index = 0; index < 3; index++) begin
+      int errors_before = errors;
+      after_abort_case(index, fall_at[index], release_at[index]);
+      $display("fence_after_abort %s: %s, fence_done %0d cycles after the rise", abort_name(fall_at[index],
+               release_at[index]), errors == errors_before ? "pass" : "fail", done_delay);
+    end
+  endtask
+
   // Test selection
 
   initial begin
     void'($value$plusargs("test=%s", test));
     case (test)
-      "lru_neighbour", "fence_rerise": ;
+      "lru_neighbour", "fence_rerise", "fence_abort", "fence_after_abort": ;
       default: begin
         fail($sformatf("unknown test '%s'", test));
         end_run();
@@ -711,6 +918,8 @@ module rop_slice_tb;
     start_run();
     case (test)
       "lru_neighbour": test_lru_neighbour();
+      "fence_abort": test_fence_abort();
+      "fence_after_abort": test_fence_after_abort();
       default: test_fence_rerise();
     endcase
     wait_quiet("end of run");

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/slice_bench}
 rtl=${ROP_RTL:-$root/rtl}
 rtl=$(cd "$rtl" && pwd) || { echo "SLICE BENCH FAIL: no RTL folder ${ROP_RTL:-rtl}"; exit 1; }
-tests=(lru_neighbour fence_rerise)
+tests=(lru_neighbour fence_rerise fence_abort fence_after_abort)
 
 rm -rf "$out"
 mkdir -p "$out"
