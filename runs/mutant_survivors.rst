@@ -34,6 +34,17 @@ Survivors and what happened to them
      - rtl/rop_combine.sv line 351, ``stage6_valid`` stuck at 1 in the mask gate's
        enable ``stage6_valid && !stage6_through && target[e]``
      - equivalent, proved with ``tests/mutants/run.sh combine_mask``
+   * - top, 99 (control), from commit 3f95462
+     - rtl/rop_slice_fence.sv line 68, bit 1 of the next state stuck at 1 after the
+       branch that raises ``fence_done``, so a fence whose work ends with
+       ``fence_req`` low stays in FENCE_WORK and keeps ``fence_close`` asserted
+     - not shown by the top's testbench; killed by the slice bench's
+       ``fence_abort`` and ``fence_after_abort``
+   * - top, 103 (control), from commit 3f95462
+     - rtl/rop_slice_fence.sv line 65, ``walk_active`` stuck at 1 in the clear of
+       ``fence_fell``
+     - not shown by the top's testbench; killed by the slice bench's
+       ``fence_rerise``, ``fence_abort`` and ``fence_after_abort``
 
 Close order bypass (slice 1)
 ----------------------------
@@ -397,3 +408,29 @@ as closing entries that are not closed and unfreed and proving the order's size 
 the bank queues, was stopped undecided after 25 minutes, so that rule stays an
 assumption. The sign-off's own equivalence analysis still counts both mutants as
 survivors, because it did not decide them within its time.
+
+Survivors 99 and 103 (fence after an early fall)
+------------------------------------------------
+
+The draw of the top's control mutants in the CI trial of commit 32fb097 took two
+mutants in the slice fence's new flag, which tracks a fall of ``fence_req`` during
+the fence's work. Sign-off's mutants check runs the top's testbench, and the top
+never lowers ``fence_req`` before every ``fence_done`` has risen, so no input of the
+top reaches either change. The slice's own boundary allows that fall (the plan,
+Slice boundary, Fence), and the slice bench (``tests/slice_bench/run.sh``) drives it.
+tests/cases/fence_stays_closing.sed and tests/cases/fence_fell_kept.sed make the two
+mutants by hand, and on each the slice bench failed:
+
+.. code-block:: text
+
+   fence_stays_closing.sed (99):
+   FAIL fence_abort: fall at 100, blocks not held, merge after the abort: four quads on one block left as 3 blocks, expected one
+   FAIL fence_abort: ... fence after the abort: fence_done rose 1 cycles after the rise, expected at least 256 for its walk
+   fence_fell_kept.sed (103):
+   FAIL fence_after_abort: fall at 100, blocks not held, fence after the abort: fence_done not raised within 1000 cycles of the rise
+
+Sign-off's mutants check still counts both as survivors (18 of 20 control mutants
+at 32fb097, against a floor of 70%), because it does not run the slice bench. Whether
+the hand-made changes are exactly the tool's mutants was judged from the tool's
+description of each, not from its netlist.
+

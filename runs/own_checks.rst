@@ -194,6 +194,37 @@ The check was not run on a placed top that keeps the tables in their strips, sin
 none exists yet. The new stitch and reorder have not yet run inside the flow, and the
 stitch reports of a build get the order only from its next placement and tree.
 
+The descriptor tables' verdict
+------------------------------
+
+From commit 60b26ce the floorplan check prints the descriptor-table findings as
+``tables FAIL`` lines under a verdict of their own (``floorplan_tables``), which the
+own check floorplan_top_tables reads and signoff/pending lists as open (R10). Every
+other rule decides the check's own verdict and exit status, and the top's placement
+stops on it. On run 71's placed top the check passed with the table findings apart:
+
+.. code-block:: text
+
+   pass: slices in a 2x2 array, channels 10.80 and 10.78 um
+   tables FAIL: 694 of 912 u_range_table flops outside the west strip (x 1.08 to 25.92 um): 692 in the horizontal channel, 2 in the vertical channel
+   tables FAIL: 768 of 768 u_base_table flops outside the east strip (x 401.33 to 432.65 um): 441 in the vertical channel, 327 in the horizontal channel
+   floorplan_tables: FAIL, 6 finding(s)
+   check_floorplan: PASS
+
+A copy of that database with the east slices moved by tests/cases/top_wide_channel.tcl
+failed, with exit status 2 through the flow:
+
+.. code-block:: text
+
+   FAIL: row ROW_408_3 inside the halo of u_slice2
+   FAIL: channels 15.12 and 10.78 um, limit 12
+   floorplan_tables: FAIL, 6 finding(s)
+   check_floorplan: FAIL, 6 finding(s)
+
+The Makefile's reading of the verdicts was tried on made-up logs: a channel failure
+reads ``FAIL floorplan_top``, a table failure ``OPEN floorplan_top_tables``, and a
+missing log ``FAIL``.
+
 Mutant proofs
 -------------
 
