@@ -332,7 +332,8 @@ its own walk once its pipeline is empty.
 
 Fill unit. A slice has at most one miss outstanding, so each fill ID (interface
 specification, section Fill port) has at most one read outstanding. The fill unit
-keeps one outstanding bit for each of the eight IDs and the read address of each
+keeps one outstanding bit for each of the eight IDs, set at the read's AR transfer,
+and the read address of each
 slice's current fill, for FILL_ERROR_ADDR. The slice and the kind of a response
 follow from its ID, so no reorder buffer is needed. Requests from the four slices
 are taken round robin. Two slices that miss in one L2 line each read it under their
