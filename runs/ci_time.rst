@@ -155,6 +155,13 @@ threads, took 9 min 29 s and ended with exit 0. A clean-clone trial of fa9d91a, 
 a new machine of the same kind and beside run 63's top global route on 9 threads,
 took 7 min 34 s and ended with exit 0.
 
+From commit 32fb097 the top's early run reads the placed slice's views, and the
+slice bench's directed runs follow the release check. A clean-clone trial of
+32fb097, beside run 71's slice at global route (8 threads) and probe 72's top tree
+(7 threads), took 18 min 1 s and ended with exit 0. Its top mutant draw caught 29
+of 30 and 18 of 20 control mutants, and its coverage read 98.4% of lines and 97.8%
+of branches.
+
 What was not checked
 --------------------
 
@@ -162,7 +169,7 @@ CI is laid out for 15 cores (6 + 4 + 4 + 1 threads), but both clean-clone trials
 ran confined to 6 cores, so the time on a free machine was not measured. The sign-off
 command compiles each model with ``make -j 4`` whatever its own ``-j``, so the
 groups' shares are nominal while two models build at once. The top's early run
-still leaves out the paths into the slices, because it finds no Liberty of the
-routed slice, as before this change.
+reads the Liberty of the placed slice, whose port timing differs from the routed
+slice's that the whole run reads.
 The gate-level simulation of ``make signoff`` runs the same testbench, and it was
 not run again with the tests in processes of their own.

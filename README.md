@@ -52,8 +52,8 @@ and the top's on the slice's abstract, so they are estimates.
 | Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, runs 32 and 33 | d5cfa33 |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 32; testbench `test=drain` | d5cfa33, 6ecbe5e |
-| RTL coverage, lines / branches | at least 90% / 90% | slice 98.2% / 97.5% (run 32); top 98.6% / 98.0% (run 33) | signoff coverage, runs 32 and 33 | d5cfa33 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 33, survivor 3 at rtl/rop_evict_bank.sv line 167); at 72b4506 the top's control draw is 19 of 20, survivor 107 proved equivalent given two stated rules of the combine buffer (`tests/mutants/run.sh combine_mask`, runs/mutant_survivors.rst) | signoff mutants, runs 32 and 33; sign-off's mutants check on 72b4506 | d5cfa33; 72b4506 |
+| RTL coverage, lines / branches | at least 90% / 90% | slice 98.2% / 97.5% (run 32); top 98.6% / 98.0% (run 33); top 98.4% / 97.8% at 32fb097 (CI trial) | signoff coverage, runs 32 and 33; CI trial of 32fb097 | d5cfa33; 32fb097 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 30 of 30 / 19 of 20 (run 32, survivor 102 in runs/mutant_survivors.rst); top's draw 29 of 30 / 20 of 20 (run 33, survivor 3 at rtl/rop_evict_bank.sv line 167); at 72b4506 the top's control draw is 19 of 20, survivor 107 proved equivalent given two stated rules of the combine buffer (`tests/mutants/run.sh combine_mask`, runs/mutant_survivors.rst); at 32fb097 the top's draw is 29 of 30 / 18 of 20, control survivors 99 and 103 in the slice fence, which the top's ports cannot reach and the slice bench kills | signoff mutants, runs 32 and 33; sign-off's mutants check on 72b4506; CI trial of 32fb097 | d5cfa33; 72b4506; 32fb097 |
 | Cells per slice | about 25,000 | 34,392 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 32 | d5cfa33 |
 | Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate | ORFS synthesis and sign-off's size check, run 33 | d5cfa33 |
 | Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -111.2 ps (539 endpoints, TNS -24.3 ns), met at TT and FF (run 32); top -292.7 ps (994 endpoints, TNS -44.8 ns), -83.0 ps at TT, -23.3 ps at FF (run 33, an estimate on the slice's view); flat -437.1 ps (run 33) | signoff slack, runs 32 and 33; flat timing, own checks of run 33 | d5cfa33 |
@@ -77,7 +77,7 @@ and the top's on the slice's abstract, so they are estimates.
 
 The RTL is frozen at commit 37e302e. From here an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit. Since the freeze
-there have been three: 71100fe, which makes three slice checks wait until reset has
+there have been six: 71100fe, which makes three slice checks wait until reset has
 acted once (simulation only; it names the gate-level simulation report line of run
 20), c31a0db, in which the lookup's cycle-4 and cycle-5 registers load on issue
 and on the tag compare's result under clock gates that open on register conditions,
@@ -87,8 +87,13 @@ combine entries' and the L2 answer registers' clock gates open on conditions tha
 registers decide and the allocation decision and the L2 tag compare select the
 registers' new values, for sign-off's setup miss of 131.0 ps at a combine mask gate's
 enable in run 47 and global route's 374.8 ps at the L2 answer gate's enable in the
-same run (runs/closure_sixth.rst). The slice synthesizes to
-34,400 cells with the first; the release run predates the second.
+same run (runs/closure_sixth.rst), and three mends of defects found at the ports,
+each for a test that failed (97af951): 0876180 (the fill unit takes an ID as
+outstanding from its AR transfer, for the miss run's section `fill_early`), b500756
+(a translation miss right behind a hit in its set replaces the other way, for the
+slice bench's `lru_neighbour`) and 3f95462 (a rise of `fence_req` after an early fall
+gets its own closes and walk, for `fence_rerise`). The slice synthesizes to
+34,400 cells with the first; the release run predates all but the first.
 
 The planned size is corrected to 34,400 cells a slice and 43,600 in the top's own
 logic at 48 combine entries (the lowest setting), about 181,000 in all. This is a
@@ -308,10 +313,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` and
-`--only lock,design,bench` on `rop_slice`, takes the slice through global placement
-with the project's own placement and floorplan checks, runs `signoff run --early` on
-the globally placed slice and on the top's synthesized netlist, and runs the
-four-state reset simulation. The four groups run side by side, and the top is
+`--only lock,design,bench` on `rop_slice`, the directed runs at the slice's own ports
+(`make slice-bench`), takes the slice through global placement with the project's
+own placement and floorplan checks, runs `signoff run --early` on the globally
+placed slice and on the top's synthesized netlist with the placed slice's views,
+and runs the four-state reset simulation. The four groups run side by side, and the top is
 synthesized beside the slice's global placement. Once each test had a process of
 its own, which cut the testbench's compile from about 11 minutes to under 2,
 clean-clone trials took 12 to 13 minutes (runs/ci_time.rst); on the machine of the
@@ -325,6 +331,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing runs beside the top's synthesis and placement (8 and 7 threads), which start from the slice's views after its clock tree, and the top's tree and routing, on the routed slice's views, run beside the slice's sign-off (9 and 6 threads); 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min; not yet run in the present order |
 | `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
 | `make bench` | lock, design and testbench at both levels |
+| `make slice-bench` | the slice's directed runs at its own ports (`tests/slice_bench/run.sh`: translation LRU behind a hit, fence rises after an early fall), which the top's testbench cannot reach |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make slice-place`, `make slice-final` | the slice through detailed placement, or to GDS |
 | `make slice-abstract`, `make slice-tree-views`, `make slice-views` | the slice's views (LEF, Liberty at SS, TT and FF) from the placed slice or the slice after its tree, for the top's flow, or from the routed slice with its netlist and SPEF, for sign-off |
