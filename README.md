@@ -43,7 +43,11 @@ Each figure names the run that made it and the commit it ran at; runs are record
 in [runs/](runs/runs.csv). runs/signoff.csv is written by `signoff run --record`
 inside `make signoff` and holds both levels' figures of the release run (runs 32
 and 33). Figures of the SRAMs rest on their typical-only views,
-and the top's on the slice's abstract, so they are estimates.
+and the top's on the slice's abstract, so they are estimates. The layout figures
+predate the RTL mends of 0876180, b500756 and 3f95462. No layout of the mended RTL
+has been signed yet: run 71 (`make signoff` of the mended design) had routed the
+slice and was in its post-route ECO when this record was written
+(runs/closure_tenth.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -115,7 +119,20 @@ the release run's signed databases.
 Done in the closure rounds (runs/closure_first.rst, runs/closure_second.rst,
 runs/closure_third.rst, runs/closure_fourth.rst, runs/closure_fifth.rst,
 runs/closure_sixth.rst, runs/closure_seventh.rst, runs/closure_eighth.rst,
-runs/closure_ninth.rst):
+runs/closure_ninth.rst, runs/closure_tenth.rst):
+
+- Three defects found at the ports are mended, each with a test that failed before
+  (runs/closure_tenth.rst): a fill beat before its read's AR transfer was taken as
+  its response (0876180), a translation miss right behind a hit in its set replaced
+  the way just hit (b500756), and a rise of `fence_req` after an early fall got no
+  walk (3f95462). The slice bench (`make slice-bench`) drives the slice's own
+  ports, which the top cannot reach, and also kills the two control mutants of the
+  new fence flag that the top's draw leaves (runs/mutant_survivors.rst).
+- The top's floorplan check reports the descriptor tables under a verdict of its
+  own (floorplan_top_tables, open for R10), so every other rule fails the check
+  again, and the top's placement stops on it (60b26ce). CI's early sign-off of the
+  top reads the placed slice's views and judges the paths into and out of the
+  slices (32fb097).
 
 - Run 63 is `make signoff` on a clean clone in an empty build folder, the first in
   the order where the top's tree waits for the routed slice's views. Its slice
@@ -215,6 +232,17 @@ runs/closure_ninth.rst):
   and the floorplan check holds the descriptor tables to their strips.
 
 Open (signoff/pending lists each miss with its figure and cause):
+
+- The mended RTL is not yet laid out and signed at either level. Run 71 routed the
+  slice to 179 violations after the detailed router's ten passes, and read setup
+  -124.1 ps (TNS -44.4 ns) and hold -31.4 ps before its ECO; its top was placed
+  and waited for the routed slice's views when this record was written.
+- The slice's placement does not hold under small netlist changes. With the mends,
+  as with the one-hot trials, global placement ran 1,842 iterations to 220.6 mm of
+  wire against run 63's 808 and 204.8 mm, and global route ended 1,381 gcells over
+  (run 63: none), over and beside the residency lines SRAM. Placed with the
+  routability mode off (probe 73), the same slice had more overflow, so that mode is
+  not the cause (runs/closure_tenth.rst).
 
 - `make signoff` has not yet routed the top. Run 63 (the order where the top's tree
   waits for the routed slice's views) reached the top's global route: 94 gcells
