@@ -121,6 +121,13 @@ post-route ECO's first extraction read the routed slice:
      - 183
      - 63
 
+.. figure:: pictures/rop_slice_run71_route.png
+
+   Run 71's routed slice with its fill, cell outlines drawn by
+   scripts/layout_picture.sh from 5_3_fillcell.odb: the four lookup SRAMs along
+   the north edge, the residency lines SRAM the widest of them, and the combine
+   SRAMs east of the centre.
+
 Probe 72: the top's tree on the slice's tree-stage views
 --------------------------------------------------------
 
