@@ -121,6 +121,17 @@ post-route ECO's first extraction read the routed slice:
      - 183
      - 63
 
+The ECO's setup round then split clock leaves and clocked late gates later, and its
+setup repair ended at -55.6 ps in its own view (TNS -0.15 ns, 7 endpoints, the worst
+at ``u_lookup.u_translation.lru[234]`` D), with 415 cells new, resized, moved or
+removed and the wires of 7,472 nets taken off with their neighbours'. Its first
+route session stopped on a pin without access
+(``u_combine.stage6_data[102]`` SE, ``DRT-1231``) after two passes (35,358 and
+6,261 violations); the stage took that net off and started a second session, as it
+is built to, which was still routing when this record was written at 03:45. The
+hold round, the slice's views, both sign-offs, the top's tree and routing and the
+own checks had not run then, so no figure of this round is signed.
+
 .. figure:: pictures/rop_slice_run71_route.png
 
    Run 71's routed slice with its fill, cell outlines drawn by
@@ -134,7 +145,8 @@ Probe 72: the top's tree on the slice's tree-stage views
 Probe 72 copied run 71's placed top and built its tree and global route on 7
 threads with the slice's views after its tree (``ROP_SLICE_VIEWS`` at views_4_cts),
 while the slice was still in global route. It was stopped during slew repair at
-global route, to give the CI trial and the slice's detailed route their threads.
+global route, to give the CI trial and the slice's detailed route their threads,
+and its global route step was run again from the tree once those had ended.
 
 .. list-table:: The top's tree stage, run 63 (routed slice's views) against probe 72
    (tree-stage views)
@@ -158,6 +170,13 @@ global route, to give the CI trial and the slice's detailed route their threads.
    * - Gcells over at global route
      - 94
      - 93 (M2 12, M4 25, M6 56)
+   * - Setup after global route's repair
+     - -205.5 ps, TNS -3.0 ns
+     - -382.6 ps, TNS -29.1 ns (``u_slice1/rsp_data[9]``, a miss response into
+       the slice)
+   * - Hold repair at global route
+     - from 1,719 endpoints at -103.3 ps
+     - from 1,023 endpoints (running when this record was written)
 
 The slices' latest port register group read 665.8 ps on run 71's tree-stage views
 against 703.4 ps on run 63's routed views, so the probe's figures are not those that
@@ -196,3 +215,14 @@ stays on. Run 71's own global route, after the tree and its buffers, had its
 overflow over the residency lines SRAM as probe 73 has without the tree. Why
 overflow is counted on M2 and M4 over that macro, which blocks those layers, and why
 run 63's placement of nearly the same netlist had none, was not worked out.
+
+Not run or not checked
+----------------------
+
+Run 71 had not finished when this record was written, so the mends are not yet
+signed at either level, and the figures of runs/signoff.csv and the pending rows
+are still those of runs 32, 33 and 63. The top's floorplan check with the tables
+apart ran on run 71's placed top only, not on a final top. The cause of the slice's
+overflow over the residency lines SRAM was not found. Probe 72's setup at global
+route rests on the slice's tree-stage views, whose port timing the routed views
+will change, and its worst path (a miss response into a slice) was not read.

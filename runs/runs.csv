@@ -73,5 +73,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 70,rop_slice,synthesis to global route with only the one-hot copy of the combine's entry ahead (figures after global route's setup repair; not kept),-369.8,-167536,-22.6,1135,-,-,closure_ninth.rst
 71,rop_slice,make signoff of the mended RTL (3f95462) on a clean clone in an empty build folder: routed (figures of the post-route ECO's first extraction; the ECO was running when the record was written),-124.1,-44437,-31.4,1381,179,-,closure_tenth.rst
 71,rop_write,make signoff of 3f95462: top synthesized and placed (floorplan check passed with the descriptor tables apart); waiting for the routed slice's views when the record was written,-,-,-,-,-,-,closure_tenth.rst
-72,rop_write,tree and global route on run 71's placed top with the slice's tree-stage views (figures after the tree stage's setup repair and gcells over at global route),-93.1,-,-,93,-,-,closure_tenth.rst
+72,rop_write,tree and global route on run 71's placed top with the slice's tree-stage views (setup after global route's repair; the tree stage's was -93.1 ps; hold repair running when recorded),-382.6,-29119,-,93,-,-,closure_tenth.rst
 73,rop_slice,run 71's RTL placed with the routability mode off and routed globally alone (overflow against 266 for run 71's placement the same way; not kept),-,-,-,1152,-,-,closure_tenth.rst

@@ -235,8 +235,10 @@ Open (signoff/pending lists each miss with its figure and cause):
 
 - The mended RTL is not yet laid out and signed at either level. Run 71 routed the
   slice to 179 violations after the detailed router's ten passes, and read setup
-  -124.1 ps (TNS -44.4 ns) and hold -31.4 ps before its ECO; its top was placed
-  and waited for the routed slice's views when this record was written.
+  -124.1 ps (TNS -44.4 ns) and hold -31.4 ps before its ECO, whose setup round was
+  routing when this record was written; its top was placed and waited for the
+  routed slice's views. On the slice's tree-stage views the top's global route
+  ended setup repair at -382.6 ps on a miss response into a slice (probe 72).
 - The slice's placement does not hold under small netlist changes. With the mends,
   as with the one-hot trials, global placement ran 1,842 iterations to 220.6 mm of
   wire against run 63's 808 and 204.8 mm, and global route ended 1,381 gcells over
