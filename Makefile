@@ -94,8 +94,10 @@ ci-xreset: xreset
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on the
 # slice and then on the top, and the project's own checks. The slice goes through
 # its clock tree first, and its views from there let the top's flow run beside the
-# slice's routing (8 threads for the slice, 10 for the top). The top's GDS takes the
-# routed slice's, and the top's sign-off reads the routed slice's views. Each
+# slice's routing: the top's synthesis, placement, clock tree and global route
+# (7 threads) beside the slice's route, post-route ECO and views (8), and the top's
+# detailed route (9) beside the slice's sign-off (6). The top's final report and
+# GDS take the routed slice's views and GDS, and so does the top's sign-off. Each
 # level's verdict goes to build/signoff/levels.txt and each own check's to
 # build/signoff/own_checks.txt. A failed level or check does not stop the later
 # ones, and the target fails at the end if any of them failed. The hand-off views
@@ -110,7 +112,7 @@ SLICE_REPORTS = $(ROP_BUILD)/rop_slice/reports/asap7/rop_slice/base
 TOP_REPORTS = $(ROP_BUILD)/rop_write/reports/asap7/rop_write/base
 FLAT_THREADS ?= 4
 # Threads of the steps that run side by side, 15 or fewer in all. The top's
-# routing runs beside the slice's sign-off, which takes 6.
+# detailed route runs beside the slice's sign-off, which takes 6.
 SLICE_CORES = 8
 TOP_CORES = 7
 TOP_ROUTE_CORES = 9
@@ -130,9 +132,10 @@ signoff:
 	@! grep -qv '^PASS \|^OPEN ' $(LEVELS)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)
 
-# The slice's routing and views run beside the top's synthesis and placement, and
-# the slice's sign-off beside the top's clock tree and routing, which read the
-# routed slice's views. The top's sign-off reads the slice's verdict.
+# The slice's routing and views run beside the top's synthesis, placement, clock
+# tree and global route, and the slice's sign-off beside the top's detailed route.
+# Up to its detailed route the top reads the slice's tree-stage views (flow/top.mk).
+# The top's sign-off reads the slice's verdict.
 .PHONY: signoff-slice-route signoff-top-place signoff-slice-level signoff-top-route
 signoff-slice-route:
 	$(MAKE) slice-final NUM_CORES=$(SLICE_CORES)
@@ -140,6 +143,7 @@ signoff-slice-route:
 
 signoff-top-place:
 	$(MAKE) top-place NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-grt NUM_CORES=$(TOP_CORES)
 
 signoff-slice-level:
 	$(MAKE) signoff-level LEVEL=rop_slice JOBS=$(SLICE_SIGNOFF_CORES)

@@ -1300,13 +1300,13 @@ the tree builder clocks each gate about 90 ps ahead of its flops and its enable
 loses that time. The buffers under a gate are removed, a gate of up to 16 flops
 drives them itself as an ICGx4 SLVT, a larger one drives BUFx12 cells of up to 17
 flops as an ICGx5 SLVT, and BUFx12 cells above the gate bring its flops back to
-their old arrival. The top's synthesis and placement read the slice's views
-written after the slice's tree, so they can run beside the slice's routing. From
-the tree on the top reads the views of the routed slice, which its sign-off and the
-flat timing read too, so that its tree is balanced to the slice's latency as the
-routed slice gives it. The tree-stage views' setup and hold at the slice's input
-pins differed from the routed slice's by 41 to 46 ps at the median at SS
-(run 48).
+their old arrival. The top's synthesis, placement, clock tree and routing read the
+slice's views written after the slice's tree, so that they run beside the slice's
+routing and post-route ECO. The top's final report, its GDS, its sign-off and the flat timing read the
+views of the routed slice. The top's tree is therefore balanced to the slice's
+latency as the tree-stage views give it, which is the cost of this order: the
+tree-stage views' setup and hold at the slice's input pins differed from the routed
+slice's by 41 to 46 ps at the median at SS (run 48).
 
 Insertion delay. Each register pair loses 5% of the launch clock's path and 5% of
 the capture clock's path beyond their common point to the derates, so the longer

@@ -113,7 +113,7 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 # (views_3_2_place_iop), which the top's flow never reads.
 SLICE_VIEW_CORNERS = slow typical fast
 SLICE_TOP_VIEWS = $(ROP_BUILD)/rop_slice/views_top
-SLICE_VIEW_FILES = rop_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),rop_slice_$(corner).lib)
+SLICE_VIEW_FILES = rop_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),rop_slice_$(corner).lib rop_slice_$(corner).clock)
 
 define slice_views
 	@mkdir -p $(2)

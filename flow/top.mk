@@ -1,5 +1,5 @@
 # rop_write: synthesis to GDS, with the slice from its views
-.PHONY: top-synth top-place top-cts top-fill top-route top-final top-gds
+.PHONY: top-synth top-place top-cts top-grt top-fill top-route top-final top-gds
 
 # top, with the slice as a hardened block from its views
 $(ROP_BUILD)/rop_write/stamps/synth: $(TOP_RTL_FILES) $(ROP_ROOT)/constraints/rop_write.func.sdc $(MACRO_LIST) rop-flow-force
@@ -31,7 +31,7 @@ $(ROP_BUILD)/rop_write/stamps/place: $(TOP_CONFIG) $(PLACE_HOOKS) rop-flow-force
 
 $(ROP_BUILD)/rop_write/stamps/cts: $(TOP_CONFIG) \
   $(addprefix $(ROP_ROOT)/flow/scripts/,top_cts.tcl top_post_cts.tcl post_cts.tcl) \
-  $(addprefix $(SLICE_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib rop_slice_slow.clock) rop-flow-force
+  $(addprefix $(SLICE_TOP_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib rop_slice_slow.clock) rop-flow-force
 	$(call top_stamp,global route)
 
 $(ROP_BUILD)/rop_write/stamps/route: $(TOP_CONFIG) \
@@ -65,10 +65,15 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=3_check_floorplan ROP_CHECK_ODB=$<
 
-# Clock tree to GDS, on the routed slice's views, which sign-off reads. The tree
-# balances the top's registers against the slices' insertion delay as those views
-# give it; the tree-stage views gave it up to 40 ps apart (run 48).
-TOP_ROUTE_ORFS = $(TOP_ORFS) ROP_SLICE_VIEWS=$(SLICE_VIEWS)
+# Clock tree to detailed route, on the flow's copy of the slice's views, which
+# make signoff fills from the slice after its clock tree, so that the top is routed
+# beside the slice's routing. The tree balances the top's registers against the
+# slices' insertion delay as those views give it; the routed slice's views gave
+# setup and hold at the slice's input pins 41 to 46 ps apart from the tree-stage
+# views at the median at SS (run 48). The final report and the GDS take the routed
+# slice's views and GDS, which sign-off reads.
+TOP_ROUTE_ORFS = $(TOP_ORFS)
+TOP_SIGNED_ORFS = $(TOP_ORFS) ROP_SLICE_VIEWS=$(SLICE_VIEWS)
 $(addprefix $(SLICE_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib rop_slice_slow.clock): $(SLICE_STAMPS)/views_6_final ;
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(ROP_BUILD)/rop_write/stamps/cts
@@ -106,15 +111,18 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 endif
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ROP_BUILD)/rop_write/stamps/final
-	$(TOP_ROUTE_ORFS) do-final
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ROP_BUILD)/rop_write/stamps/final \
+  $(addprefix $(SLICE_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib)
+	$(TOP_SIGNED_ORFS) do-final
 
 # The merge takes the routed slice's GDS, and fails on any other cell without a
 # layout than the fakeram macros.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
-	$(TOP_ROUTE_ORFS) do-gds
+	$(TOP_SIGNED_ORFS) do-gds
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 top-fill: $(TOP_RESULTS)/5_3_fillcell.odb
 
