@@ -94,10 +94,9 @@ ci-xreset: xreset
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on the
 # slice and then on the top, and the project's own checks. The slice goes through
 # its clock tree first, and its views from there let the top's flow run beside the
-# slice's: the top's synthesis, placement, clock tree and global route (7 threads)
-# beside the slice's route, post-route ECO, views (8) and sign-off (6), whose repair
-# steps and checks leave most threads idle. The top's detailed route then runs alone
-# (14). The top's final report and GDS take the routed slice's views and GDS, and so
+# slice's: the top's synthesis, placement, clock tree, global route and detailed
+# route (7 threads) beside the slice's route, post-route ECO, views (8) and sign-off
+# (6). The top's final report and GDS take the routed slice's views and GDS, and so
 # does the top's sign-off. Each level's verdict goes to build/signoff/levels.txt and
 # each own check's to build/signoff/own_checks.txt. A failed level or check does not
 # stop the later ones, and the target fails at the end if any of them failed. The
@@ -114,15 +113,14 @@ FLAT_THREADS ?= 4
 # Threads of the steps that run side by side, 15 or fewer in all
 SLICE_CORES = 8
 TOP_CORES = 7
-TOP_ROUTE_CORES = 14
 SLICE_SIGNOFF_CORES = 6
 
 signoff:
 	mkdir -p build
 	rm -f $(LEVELS) $(OWN_CHECKS)
 	$(MAKE) slice-tree-views NUM_CORES=$(SLICE_CORES)
-	$(MAKE) -j 2 signoff-slice-route signoff-top-place SIGNOFF_RECORD=--record
-	$(MAKE) top-gds NUM_CORES=$(TOP_ROUTE_CORES)
+	$(MAKE) -j 2 signoff-slice-route signoff-top-route SIGNOFF_RECORD=--record
+	$(MAKE) top-gds NUM_CORES=14
 	$(MAKE) signoff-level LEVEL=rop_write JOBS=14 SIGNOFF_RECORD=--record
 	-$(MAKE) own-checks
 	$(MAKE) handoff
@@ -130,19 +128,18 @@ signoff:
 	@! grep -qv '^PASS \|^OPEN ' $(LEVELS)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)
 
-# The slice's routing, views and sign-off run beside the top's synthesis,
-# placement, clock tree and global route. Up to its detailed route the top reads the
-# slice's tree-stage views (flow/top.mk). The top's sign-off reads the slice's
-# verdict.
-.PHONY: signoff-slice-route signoff-top-place
+# The slice's routing, views and sign-off run beside the top's flow up to its fill.
+# Up to there the top reads the slice's tree-stage views (flow/top.mk). The top's
+# sign-off reads the slice's verdict.
+.PHONY: signoff-slice-route signoff-top-route
 signoff-slice-route:
 	$(MAKE) slice-final NUM_CORES=$(SLICE_CORES)
 	$(MAKE) slice-views NUM_CORES=$(SLICE_CORES)
 	$(MAKE) signoff-level LEVEL=rop_slice JOBS=$(SLICE_SIGNOFF_CORES)
 
-signoff-top-place:
+signoff-top-route:
 	$(MAKE) top-place NUM_CORES=$(TOP_CORES)
-	$(MAKE) top-grt NUM_CORES=$(TOP_CORES)
+	$(MAKE) top-fill NUM_CORES=$(TOP_CORES)
 
 # make signoff writes each level's figures to runs/signoff.csv (--record), so that
 # the record rows come from the run that the README names; make signoff-level alone

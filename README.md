@@ -358,7 +358,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing, post-route ECO, views and sign-off (8 and 6 threads) run beside the top's synthesis, placement, tree and global route (7 threads), which read the slice's views after its clock tree, and the top's detailed route then runs alone (14 threads); the top's final report, GDS and sign-off read the routed slice's views and GDS; 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min; not yet run from a clean checkout in the present order |
+| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing, post-route ECO, views and sign-off (8 and 6 threads) run beside the top's synthesis, placement, tree, global route and detailed route (7 threads), which read the slice's views after its clock tree; the top's final report, GDS and sign-off read the routed slice's views and GDS; 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min; not yet run from a clean checkout in the present order |
 | `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
 | `make bench` | lock, design and testbench at both levels |
 | `make slice-bench` | the slice's directed runs at its own ports (`tests/slice_bench/run.sh`: translation LRU behind a hit, fence rises after an early fall), which the top's testbench cannot reach |
