@@ -97,7 +97,10 @@ remove_fillers
 if {$round eq "setup" && [info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
   source $::env(ROP_ECO_PRE_TCL)
 }
-log_cmd global_route -start_incremental
+# The repairs reroute their nets incrementally, and in a congested level that
+# reroute overflows. Run 71's hold round stopped there (GRT-0232), so overflow is
+# allowed as in the end of the incremental route, and the detailed route takes it.
+log_cmd global_route -start_incremental -allow_congestion
 if {$round eq "setup"} {
   # the clock edits of the routed level (clock_eco.tcl), where the level asks for them
   if {[info exists ::env(ROP_ECO_CLOCK)] && $::env(ROP_ECO_CLOCK)} {
