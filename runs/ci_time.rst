@@ -162,6 +162,10 @@ slice bench's directed runs follow the release check. A clean-clone trial of
 of 30 and 18 of 20 control mutants, and its coverage read 98.4% of lines and 97.8%
 of branches.
 
+Clean-clone trials of b0c71a8 and 67df538, which change only the order of
+``make signoff``, took 21 min 41 s beside run 71's slice ECO and top global route,
+and 16 min beside the slice's ECO route on 8 threads. Both ended with exit 0.
+
 What was not checked
 --------------------
 

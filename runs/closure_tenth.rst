@@ -70,7 +70,8 @@ its routability mode for 1,489 of 1,842 iterations, could not reach its target a
 went back to its least congested state, with 220.6 mm of wire (run 63: 204.8 mm at
 iteration 808). Global route ended 1,381 gcells over (run 63: none), 754 on M2 and
 615 on M4, nearly all of them over and beside the residency lines SRAM
-(x = 60 to 90 um, y = 56 to 99 um), whose pins face the 13 um gap to the tag SRAM.
+(x = 60 to 90 um, y = 56 to 99 um). That macro's pins are on its east edge, and the
+13 um gap to its west holds the tag SRAM's pins.
 Setup repair there still ended better than run 63's:
 
 .. list-table:: The slice at global route, after its repairs (SS)
@@ -214,7 +215,8 @@ The routability mode does keep the congestion down, so it is not the cause, and 
 stays on. Run 71's own global route, after the tree and its buffers, had its
 overflow over the residency lines SRAM as probe 73 has without the tree. Why
 overflow is counted on M2 and M4 over that macro, which blocks those layers, and why
-run 63's placement of nearly the same netlist had none, was not worked out.
+run 63's placement of nearly the same netlist had none, was not worked out. The cause
+was found later and is in runs/closure_eleventh.rst.
 
 Not run or not checked
 ----------------------
