@@ -434,3 +434,30 @@ at 32fb097, against a floor of 70%), because it does not run the slice bench. Wh
 the hand-made changes are exactly the tool's mutants was judged from the tool's
 description of each, not from its netlist.
 
+
+Survivors 8 and 104 of the slice's draw (run 71)
+------------------------------------------------
+
+Run 71's sign-off drew two survivors in the slice, both through the top's
+testbench. tests/cases/slice_survivor_8.sed makes survivor 8 by hand (the fence's
+``fence_fell`` is never updated in ``FENCE_WORK``, so it keeps its reset value),
+and the slice bench fails on it:
+
+.. code-block:: text
+
+   SLICE TEST fence_rerise FAIL: 15 errors, first: fall at 300, ready 1 after the rise:
+   fence_done rose 10 cycles after the second rise of fence_req (quad written 10 cycles
+   before it), expected at least 256 for the rise's own walk
+
+Survivor 104 loads ``append_index`` into the last age slot of bank 0 when the slot
+is the first past the live entries and nothing is appended.
+tests/cases/slice_survivor_104.sed makes it in both banks, since the age queue has
+no bank parameter, and the slice bench passes on it. We take it as equivalent at the
+ports. Only a slot past ``count`` is written, a stale slot becomes live only through
+an append that overwrites it, and ``head_index`` differs only while ``head_valid``
+is low, when the combine buffer does not read it. A two-copy miter of
+``rop_combine_age`` (24 slots) passed k-induction under the queue's contract (no
+append without ``append_ready``, no removal past ``count``, no append when full).
+That proof ran outside the repository and is not in tests/mutants, and the contract
+is assumed there, not proved. Whether the slice bench ever reaches the mutated write
+was not checked. Sign-off's mutants check still counts both as survivors.

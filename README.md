@@ -131,7 +131,9 @@ Open (signoff/pending lists each miss with its figure and cause):
 - The post-route ECO does not reach the setup that its own repair estimates (-55.6
   ps estimated, -87.8 ps once routed and extracted in run 71), and in a congested
   slice its route sessions take close to two hours.
-- Mutant survivors 8 and 104 of the slice's draw in run 71 (runs/mutant_survivors.rst).
+- Mutant survivors 8 and 104 of the slice's draw in run 71: the slice bench's
+  `fence_rerise` kills 8 when it is made by hand, and 104 is argued equivalent under
+  the age queue's contract, which is assumed (runs/mutant_survivors.rst).
   Survivor 107 of the top's draw at 72b4506 is proved equivalent given two rules of
   the combine buffer, one of which is checked only in simulation (`make
   entry-release`). Survivors 99 and 103 of the top's draw are killed by the slice
