@@ -259,7 +259,9 @@ table's flops in the horizontal channel (692 of 912 on this placement, design re
 R10) take the room, was not worked out.
 
 The top's detailed route started at 07:04 on 7 threads: 47,389 violations after
-its first pass (1 h 16 min), 14,128 after its second.
+its first pass (1 h 16 min), 14,128 after its second, 13,379 after its third,
+2,883 after its fourth and 1,301 after its fifth, at 10:30, when this record was
+written.
 
 Not run or not checked
 ----------------------

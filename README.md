@@ -109,7 +109,7 @@ Open (signoff/pending lists each miss with its figure and cause):
 - The top of the mended RTL is not routed or signed. In run 71 its global route
   ended setup repair at -382.6 ps on one unbuffered net of 263 um from the L2
   answer registers to slice 1's `rsp_data[9]`, and its detailed route was running
-  (14,128 violations after two passes). `make signoff` has not routed a top since
+  (1,301 violations after five of its ten passes). `make signoff` has not routed a top since
   run 33. From commit b0c71a8 the top's tree and routing read the slice's tree-stage
   views so that they run beside the slice's routing, which costs up to about 40 ps
   at the slices' pins (doc/plan.rst).
