@@ -306,7 +306,9 @@ that FENCE, FILL_ERROR_CLEAR and the counters act on any write with a strobe set
 ignore a write with none. Every response is OKAY.
 Addresses that hold no register read as zero and ignore writes. A write is in effect
 in the core domain before its B response, and a descriptor write can wait there for
-a fence with HOLD (section Remap fence). A read returns the value at a core cycle
+a fence with HOLD (section Remap fence). The slave serves one access at a time, so a
+write can wait after its AW and W transfers while a read is served or the B response
+of the write before it waits. A read returns the value at a core cycle
 after the AR transfer and before the R response.
 
 Registers
@@ -398,15 +400,16 @@ Registers
 Counters are 32 bits and wrap. Unused bits read as zero. A count, and a fill error in
 STATUS.FILL_ERROR and FILL_ERROR_ADDR, is in the register within 20 cycles of its
 event. A write that clears a counter, or FILL_ERROR_CLEAR, clears a block whose last
-beat, or a fill error whose R beat, is transferred at or before the write's W
-transfer, and keeps one transferred later.
+beat, or a fill error whose R beat, is transferred at or before the later of the
+write's AW and W transfers, and keeps one transferred from the cycle in which its
+BVALID rises. One transferred in between can be cleared or kept.
 
 Remap fence
 -----------
 
 Software updates tile tables and bitmaps in memory and then writes FENCE.START. The
-fence starts within 4 cycles of the later of the START write's AW and W transfers and
-the completion of the fence before it (two in this implementation). The unit
+fence starts before the START write's BVALID rises, or within 4 cycles of the
+completion of the fence before it if that is later. The unit
 stops passing quads to the slices and lets every quad already past a slice's input
 queue finish under the cached mapping. It then closes and sends every open block,
 clears all lookup caches and waits until no fill is outstanding. Quads held in the
@@ -426,12 +429,13 @@ a quad raises no fill. The read of a quad that missed before the start can still
 presented after it. The response to that quad's fill installs nothing, even when its
 read is presented after the start. If it is an error, no quad is dropped or counted
 in FILL_ERROR_DROPS, but STATUS.FILL_ERROR and FILL_ERROR_ADDR record it as for any
-other error. Whether an error response whose R transfer is within 4 cycles of the
-START's W transfer drops its quad is free.
+other error. Whether an error response drops its quad is free when its R transfer is
+between 4 cycles before the later of the START write's AW and W transfers and the
+cycle before its BVALID rises.
 
 Fence with HOLD. A START with HOLD first closes the west ports. Every
-``quadN_ready`` is low after the fifth rising edge of ``core_clk`` that follows the W
-transfer (after the third in this implementation), and the fence waits until every
+``quadN_ready`` is low from the cycle in which the START write's BVALID rises, and the
+fence waits until every
 quad accepted before that has been written into a combine buffer or dropped. That
 includes quads in the west registers, the crossbar, the input queues and the slices,
 and a quad that waits for a fill. They are handled under the descriptors and cached

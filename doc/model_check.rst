@@ -424,8 +424,8 @@ right after its START with HOLD, whether that START runs or is queued, failed wi
    checked under the old descriptor is still in the queue. It will be translated
    after the fence, against the new table.
 
-The deferral now covers a queued START with HOLD too, from the START's W transfer to
-the completion of its fence, and the testbench section
+The deferral now covers a queued START with HOLD too, from the cycle after the slave
+takes the START write to the completion of its fence, and the testbench section
 ``hold_descriptor_behind_queued_start`` checks it. The checked model still keeps to
 the software rule (descriptors change only while STATUS.FENCE_HELD is set), so it
 does not itself exercise the wider deferral.

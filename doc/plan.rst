@@ -183,7 +183,7 @@ every combine buffer full of partial blocks.
      - one cycle later
      -
    * - Fence start
-     - W transfer of FENCE.START
+     - The slave takes the FENCE.START write
      - ``fence_req``
      - two cycles later
      -
@@ -621,10 +621,11 @@ Remap fence
 
 A fence runs in this order:
 
-1. Software writes FENCE.START. One cycle after the W transfer the drain controller
-   raises ``fence_req`` to the four slices and stops the crossbar, which stalls the
-   input of all slices in the same cycle, and the L2 starts its walk. Each slice
-   stops taking quads out of its input queue.
+1. Software writes FENCE.START. One cycle after the slave takes the write, which is
+   the later of its AW and W transfers unless the slave makes the write wait behind a
+   read or a B response, the drain controller raises ``fence_req`` to the four slices
+   and stops the crossbar, which stalls the input of all slices in the same cycle,
+   and the L2 starts its walk. Each slice stops taking quads out of its input queue.
 2. Quads past the queues (at most five, in slice cycles 4 to 8) finish under the
    cached mapping. A quad that waits for a fill in cycle 4 is parked there instead,
    as described below.
@@ -674,9 +675,9 @@ controller goes on with step 1. That test is registered, which is safe because
 nothing can enter once the ports are closed. The ports then stay closed through the
 fence and the hold, until RELEASE.
 
-Descriptor writes during a fence with HOLD. From the START's W transfer to the
-fence's completion, while the START is queued behind another fence too, the drain
-controller raises ``descriptor_blocked``. A descriptor write
+Descriptor writes during a fence with HOLD. From one cycle after the slave takes
+the START write to the fence's completion, while the START is queued behind another
+fence too, the drain controller raises ``descriptor_blocked``. A descriptor write
 that the register file captures then is not applied. The register file raises
 ``access_wait`` to the slave from its own flops, the slave keeps the strobe high and
 holds back the B response, and the register file applies the write from its captured
@@ -714,7 +715,7 @@ one block every four cycles, which is also its rate of one row a clock.
 
    * - Item
      - Cycles
-   * - From the W transfer to ``fence_req`` and the crossbar stop
+   * - From the slave taking the START write to ``fence_req`` and the crossbar stop
      - 1
    * - Last quads through the pipeline
      - about 5
