@@ -2,7 +2,11 @@ Closure, eleventh round (run 71 completed)
 ==========================================
 
 Run 71 is ``make signoff`` of the mended RTL (commit 3f95462) on a clean clone in a
-build folder that started empty (runs/closure_tenth.rst). The machine and its build
+build folder that started empty (runs/closure_tenth.rst). The clone was made at
+2a4aba5 and brought to 3f95462's RTL, constraints and flow by hand, and its
+testbench stayed at 2a4aba5's, without the sections that 97af951 added; the slice's
+sign-off below ran that testbench, and it was run again with 3f95462's testbench in
+the twelfth round (runs/closure_twelfth.rst), with the same verdict and figures. The machine and its build
 folder were kept between sessions this time, so run 71 went on in the same folder
 and its content stamps redid only the stage that had been stopped, the slice's
 post-route ECO. This round changes the order of ``make signoff`` so that the top's
@@ -178,7 +182,8 @@ setup round had ended without one, and the hold round was run again.
 The slice's sign-off (run 71)
 -----------------------------
 
-Sign-off ran every check on run 71's final slice (6 threads, 37 minutes):
+Sign-off ran every check on run 71's final slice (6 threads, 37 minutes), with the
+testbench of 2a4aba5 (the twelfth round repeated it with 3f95462's):
 ``SIGNOFF OPEN``, 21 checks passed (lock, placement, size, grid, structure, design,
 equiv, crossings, bench, parasitics, corners, coverage, power, macros, IR drop, exceptions,
 constrained, sdc, gate-level simulation, rtl, mutants), and routing, DRC, LVS,
@@ -274,3 +279,5 @@ of the slice's ECO was kept when 748fde5 changed its script, on the reasoning gi
 above, and was not run again under the new script. The smaller layer reserves were
 tried in global route alone, not in the flow or the detailed route. Why the top's
 slew repair left the 263 um net to slice 1 without repeaters was not worked out.
+The twelfth round routed and signed run 71's top and ran its own checks and hand-off
+views (runs/closure_twelfth.rst).

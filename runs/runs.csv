@@ -71,7 +71,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 68,rop_slice,synthesis to global route on 4 threads with a one-hot copy of the combine's entry ahead and the allocate signals from it (stopped in setup repair at global route),-148.1,-130528,-,1511,-,-,closure_ninth.rst
 69,rop_slice,run 68 on 8 threads (same placement; stopped at global route),-,-,-,1511,-,-,closure_ninth.rst
 70,rop_slice,synthesis to global route with only the one-hot copy of the combine's entry ahead (figures after global route's setup repair; not kept),-369.8,-167536,-22.6,1135,-,-,closure_ninth.rst
-71,rop_slice,make signoff of the mended RTL (3f95462) on a clean clone in an empty build folder; post-route ECO of 748fde5; routed and signed (OPEN: routing drc lvs slack clocks electrical),-85.2,-8705,-63.2,1381,499,18114,closure_eleventh.rst
+71,rop_slice,make signoff of the mended RTL (3f95462) on a clone made at 2a4aba5 and brought to 3f95462's RTL and flow; post-route ECO of 748fde5; routed and signed (OPEN: routing drc lvs slack clocks electrical); sign-off repeated with 3f95462's testbench with the same figures,-85.2,-8705,-63.2,1381,499,18114,closure_eleventh.rst
 71,rop_write,make signoff of 3f95462 in the order of 67df538: tree from probe 72; global route (figures after its setup repair; hold repair ended at -25.8 ps); detailed route running when recorded (1301 violations after five of ten passes),-382.6,-29119,-25.8,93,-,-,closure_eleventh.rst
 72,rop_write,tree and global route on run 71's placed top with the slice's tree-stage views (setup after global route's repair; the tree stage's was -93.1 ps; hold repair running when recorded),-382.6,-29119,-,93,-,-,closure_tenth.rst
 73,rop_slice,run 71's RTL placed with the routability mode off and routed globally alone (overflow against 266 for run 71's placement the same way; not kept),-,-,-,1152,-,-,closure_tenth.rst
+71,rop_write,make signoff of 3f95462: detailed route again from run 71's global route on 14 threads (144 violations after 11 passes); final report and GDS on the routed slice's views; signed (OPEN: routing drc lvs slack clocks electrical levels),-223.7,-18600,-28.7,93,144,-,closure_twelfth.rst

@@ -21,16 +21,16 @@ rop_write,bench_drain_cycles,190
 rop_write,bench_evict_latency_max,8
 rop_write,bench_merge_latency_max,8
 rop_write,bench_quads_per_kcycle,4000
-rop_write,cell_area_um2,8879.19
+rop_write,cell_area_um2,8455.66
 rop_write,core_area_um2,91354.3
 rop_write,die_area_um2,92748.4
 rop_write,die_aspect,2.02828
 rop_write,excepted_endpoints,0
 rop_write,exceptions,2
-rop_write,hold_slack_ns,-0.187684
+rop_write,hold_slack_ns,-0.028733
 rop_write,period_ns,0.938
-rop_write,power_mw,268.409
-rop_write,setup_slack_ns,-0.292692
-rop_write,synth_cells,43555
+rop_write,power_mw,269.415
+rop_write,setup_slack_ns,-0.223668
+rop_write,synth_cells,43969
 rop_write,timed_endpoints,47404
-rop_write,wire_length_um,966339
+rop_write,wire_length_um,895316

@@ -15,62 +15,62 @@ port, the egress and the registers.
 `rop_slice` of run 71 with its fill (182.3 x 99.4 um, cell outlines drawn by
 scripts/layout_picture.sh from its final database): the four lookup SRAMs along the
 north edge, the residency lines SRAM the widest of them, and the four combine SRAMs
-as a 2x2 group east of the centre. [The top of the release run](runs/pictures/rop_write_outline.png)
-(run 33, 433.728 x 213.84 um) has the four slices in a 2x2 array with 10.8 um
-channels, the west strip with the input registers, surface check and crossbar, and
-the east strip with the egress, the fill unit and the two L2 macros beside the
-horizontal channel.
+as a 2x2 group east of the centre. [The top of run 71](runs/pictures/rop_write_run71_route.png)
+(433.728 x 213.84 um, the routing view of the flow's final report) has the four
+slices in a 2x2 array with 10.8 um channels, the west strip with the input
+registers, surface check and crossbar, and the east strip with the egress, the fill
+unit and the two L2 macros beside the horizontal channel.
 
 **The unit is not signed off.** Run 71 is one `make signoff` of the RTL at commit
-3f95462 on a clean clone, in a build folder that started empty, carried on in the
-order of commit 67df538 with the post-route ECO of 748fde5 (runs/closure_tenth.rst
-and runs/closure_eleventh.rst). Its slice is routed and signed `SIGNOFF OPEN`: 21
-checks pass, and setup (-85.2 ps at SS), hold (-63.2 ps at FF), clock slew, port
-register skew, slew, routing, LVS (29 shorts) and DRC are open, most of the routing
-findings where the placement overflows the residency lines SRAM's column. Its top
-was in its detailed route when this record was written, so the top of the mended
-RTL is neither routed nor signed. Release 1.0 (commit d5cfa33, runs 32 and 33, both
-levels `SIGNOFF FAIL`) predates the three RTL mends of 0876180, b500756 and 3f95462,
-and its top is the last routed and signed one. `signoff run --release` was not run,
-because it needs both levels to pass.
+3f95462 in a build folder that started empty, carried on in the order of commit
+67df538 with the post-route ECO of 748fde5, and with the top's detailed route run
+again on 14 threads after a stop (runs/closure_tenth.rst to
+runs/closure_twelfth.rst). Its clone kept an older testbench at first, and the
+slice's sign-off was repeated with 3f95462's, with the same figures. Both levels are routed and signed `SIGNOFF OPEN`. The
+slice passes 21 checks, and setup (-85.2 ps at SS), hold (-63.2 ps at FF), clock
+slew, port register skew, slew, routing, LVS (29 shorts) and DRC are open, most of
+the routing findings where the placement overflows the residency lines SRAM's
+column. The top passes 22 checks, and setup (-223.7 ps at SS), hold (-28.7 ps at
+FF), clock slew, port register skew, slew, routing, LVS (18 shorts), DRC and the
+slice's verdict are open. `signoff run --release` was not run, because it needs
+both levels to pass.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at; runs are recorded
 in [runs/](runs/runs.csv). runs/signoff.csv is written by `signoff run --record`
-inside `make signoff` and holds the slice's figures of run 71 and the top's of the
-release run (run 33). Figures of the SRAMs rest on their typical-only views, and the
-top's on the slice's abstract, so they are estimates. The top's layout figures
-predate the RTL mends.
+inside `make signoff` and holds the figures of both levels of run 71. Figures of the
+SRAMs rest on their typical-only views, and the top's on the slice's abstract, so
+they are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | signoff bench, run 71 (slice) and run 33 (top) | 3f95462; d5cfa33 |
-| Blocks out per 1000 cycles | 1000 | 1000 | signoff bench, runs 71 and 33 | 3f95462; d5cfa33 |
-| Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, runs 71 and 33 | 3f95462; d5cfa33 |
-| Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, runs 71 and 33 | 3f95462; d5cfa33 |
+| Quads in per 1000 cycles (full-coverage hits) | 4000 | 4000 | signoff bench, run 71 (both levels) | 3f95462 |
+| Blocks out per 1000 cycles | 1000 | 1000 | signoff bench, run 71 | 3f95462 |
+| Hit quad merged, cycles from the west input register | at most 11 | 8 | signoff bench, run 71 | 3f95462 |
+| Evicted block's last beat at the east port, cycles | at most 9 | 8 | signoff bench, run 71 | 3f95462 |
 | Full drain of all slices, cycles | at most 300 | 190, and 192 with a 120-cycle fill pending in every slice | signoff bench, run 71; testbench `test=drain` | 3f95462; 6ecbe5e |
-| RTL coverage, lines / branches | at least 90% / 90% | slice 97.8% / 97.2% (run 71); top 98.4% / 97.8% (CI trial) | signoff coverage, run 71; CI trial of 32fb097 | 3f95462; 32fb097 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 29 of 30 / 19 of 20 (run 71, survivors 8 and 104); top's draw 29 of 30 / 18 of 20 (CI trial, survivors 99 and 103, which the slice bench kills); survivors in runs/mutant_survivors.rst | signoff mutants, run 71; CI trial of 32fb097 | 3f95462; 32fb097 |
+| RTL coverage, lines / branches | at least 90% / 90% | slice 97.8% / 97.2%; top 98.4% / 97.8% | signoff coverage, run 71 | 3f95462 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 29 of 30 / 19 of 20 (survivors 8 and 104); top's draw 29 of 30 / 18 of 20 (survivors 3, proved equivalent, and 99 and 103, which the slice bench kills); survivors in runs/mutant_survivors.rst | signoff mutants, run 71 | 3f95462 |
 | Cells per slice | about 25,000 | 34,628 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 71 | 3f95462 |
-| Cells in the top's own logic | about 15,000 | 43,555 synthesized; planned size corrected to 43,600, a deviation from the estimate | ORFS synthesis and sign-off's size check, run 33 | d5cfa33 |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -85.2 ps (552 endpoints, TNS -8.7 ns), met at TT and FF (run 71); top -292.7 ps (994 endpoints, TNS -44.8 ns), -83.0 ps at TT, -23.3 ps at FF (run 33); top -382.6 ps after global route's repair (run 71, not signed); flat -437.1 ps (run 33) | signoff slack, runs 71 and 33; flat timing, own checks of run 33 | 3f95462; d5cfa33 |
-| Worst hold slack | 0 at sign-off | slice -8.5 ps at SS, -63.2 ps at FF (6 endpoints) (run 71); top -187.7 ps at SS (1,415 endpoints), -156.5 ps at FF (3,343 endpoints) (run 33) | signoff slack, runs 71 and 33 | 3f95462; d5cfa33 |
-| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 112.1 / 108.3 ps routed (run 33) | flat timing, own checks of run 33 | d5cfa33 |
-| Clock slew at TT, port register skew | 60 ps; 46.9 ps | slice 244.8 ps on 34 pins, port skew 67.6 ps at SS on 231 of 1,391 port registers (run 71); top 135.0 ps on 13 pins, port skew 130.3 ps at SS on 1,063 of 2,395 port registers (run 33) | signoff clocks, runs 71 and 33 | 3f95462; d5cfa33 |
-| Slew at SS | 320 ps | slice 10 pins over, worst 651.1 ps (run 71); top 618 pins over, worst 1,189 ps on an L2 answer register's input (run 33) | signoff electrical, runs 71 and 33 | 3f95462; d5cfa33 |
-| Routing and LVS | clean | slice 436 router violations after the post-route ECO, 499 findings and 136 shorts at sign-off, 29 shorts in LVS (run 71; clean in run 32); top 851 router violations after 11 passes, 104 shorts in LVS (run 33) | signoff routing and lvs, runs 71 and 33 | 3f95462; d5cfa33 |
-| DRC | clean | slice 26 findings in 3 rules beside the residency lines SRAM (run 71); top 117 markers in 9 rules (run 33) | signoff drc, runs 71 and 33 | 3f95462; d5cfa33 |
-| IR drop, static | 1% slice, 2% top | slice 0.79% on VSS, 0.74% on VDD (run 71); top 1.66% on VDD, 1.80% on VSS with the rebuilt grid (run 33) | signoff ir, runs 71 and 33 | 3f95462; d5cfa33 |
-| Power, TT | | slice 58.0 mW, 44.3 mW of it in the SRAMs (run 71); top 268.4 mW with the slices at run 32's figure (run 33) | signoff power, runs 71 and 33 | 3f95462; d5cfa33 |
+| Cells in the top's own logic | about 15,000 | 43,969 synthesized (40,789 without buffers and ties); planned size corrected to 43,600, a deviation from the estimate | ORFS synthesis and sign-off's size check, run 71 | 3f95462 |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -85.2 ps (552 endpoints, TNS -8.7 ns), met at TT and FF; top -223.7 ps (555 endpoints, TNS -18.6 ns), -94.5 ps at TT, -28.6 ps at FF; flat -556.5 ps (2,190 endpoints) on the 263 um net to slice 1's `rsp_data[9]` | signoff slack and flat timing, own checks, run 71 | 3f95462 |
+| Worst hold slack | 0 at sign-off | slice -8.5 ps at SS, -63.2 ps at FF (6 endpoints); top met at SS, -15.4 ps at TT, -28.7 ps at FF (113 endpoints); flat -63.2 ps at FF (343 endpoints) | signoff slack and flat timing, own checks, run 71 | 3f95462 |
+| Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 61.5 / 42.2 ps routed | flat timing, own checks of run 71 | 3f95462 |
+| Clock slew at TT, port register skew | 60 ps; 46.9 ps | slice 244.8 ps on 34 pins, port skew 67.6 ps at SS on 231 of 1,391 port registers; top 74.0 ps on 5 pins, port skew met at SS, 49.7 ps at TT on 4 and 55.3 ps at FF on 7 of 2,405 port registers | signoff clocks, run 71 | 3f95462 |
+| Slew at SS | 320 ps | slice 10 pins over, worst 651.1 ps; top 816 pins over, worst 658.6 ps at an egress register's input | signoff electrical, run 71 | 3f95462 |
+| Routing and LVS | clean | slice 436 router violations after the post-route ECO, 499 findings and 136 shorts at sign-off, 29 shorts in LVS (clean in run 32); top 144 router violations after 11 passes, 145 findings and 40 shorts at sign-off, 18 shorts in LVS | signoff routing and lvs, run 71 | 3f95462 |
+| DRC | clean | slice 26 findings in 3 rules beside the residency lines SRAM; top 37 findings in 5 rules, most in the west strip | signoff drc, run 71 | 3f95462 |
+| IR drop, static | 1% slice, 2% top | slice 0.79% on VSS, 0.74% on VDD; top 1.65% on VDD, 1.41% on VSS | signoff ir, run 71 | 3f95462 |
+| Power, TT | | slice 58.0 mW, 44.3 mW of it in the SRAMs; top 269.4 mW with each slice at the slice's 58 mW | signoff power, run 71 | 3f95462 |
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 52.2% (cells 6,052 um2, macros 3,248 um2, core 17,811 um2) | floorplan check on run 32's final database, run outside make signoff | d5cfa33 |
-| Die area | | 433.728 x 213.84 um, 92,748 um2 (the outline is fixed) | floorplan check, own checks of run 33 | d5cfa33 |
-| Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, own checks of run 33; the same on run 71's placed top | d5cfa33; 3f95462 |
-| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 33: 96 of 912 and 0 of 768; run 71's placed top: 218 of 912 and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, own checks of run 33, top placement of run 71, and run 25 | d5cfa33; 3f95462; 8125ee6 |
-| SLVT share | at most 35% | slice 7.7%, top 3.6%, routed | `scripts/check_vt_share.tcl`, own checks of run 33 | d5cfa33 |
-| Scan chains | full scan, chains by clock | slice 2 chains of 3,905 and 3,904; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; each traced flop by flop against the stitch report and shifted through in simulation on the routed netlists | `scripts/scan_shift.sh`, own checks of run 33 | d5cfa33 |
-| Withdrawn fakeram_256x128 in any netlist | none | none in the synthesized and routed netlists of both levels | `scripts/check_withdrawn.tcl`, own checks of run 33 | d5cfa33 |
-| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), own checks of run 33 | d5cfa33 |
+| Die area | | 433.728 x 213.84 um, 92,748 um2 (the outline is fixed) | signoff size, run 71 | 3f95462 |
+| Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, own checks of run 71 | 3f95462 |
+| Descriptor flops in their strips (design review, R10) | 912 range flops west, 768 base flops east | routed top of run 71: 218 of 912 (692 in the horizontal channel) and 0 of 768; with fences in run 25: 912 and 768, but 49,757 gcells over at global route, so the fences are out | floorplan check, own checks of run 71, and run 25 | 3f95462; 8125ee6 |
+| SLVT share | at most 35% | slice 11.1%, top 3.2%, routed | `scripts/check_vt_share.tcl`, own checks of run 71 | 3f95462 |
+| Scan chains | full scan, chains by clock | slice 2 chains of 3,905 and 3,904; top 7 `core_clk` chains of 1,527 to 1,528 and one `ctrl_clk` chain of 97; each traced flop by flop against the stitch report and shifted through in simulation on the routed netlists | `scripts/scan_shift.sh`, own checks of run 71 (second run; runs/closure_twelfth.rst) | 3f95462 |
+| Withdrawn fakeram_256x128 in any netlist | none | none in the synthesized and routed netlists of both levels | `scripts/check_withdrawn.tcl`, own checks of run 71 | 3f95462 |
+| Control outputs unknown after reset | none | none | `tests/xreset/run.sh` (Icarus), own checks of run 71 | 3f95462 |
 
 ## Status
 
@@ -98,21 +98,25 @@ full size, the testbench with its reference model, the slice bench at the slice'
 own ports, the constraints for both modes at both levels, scan at both levels, the
 flow from synthesis to GDS, the integration notes (doc/integration.rst), the rebank
 record (doc/rebank.rst), and CI in 12 to 22 minutes (runs/ci_time.rst). In run 71
-the slice passes IR drop, equivalence, the bench, coverage, mutants, gate-level
-simulation and every other functional check. The hand-off views written by
-`make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) are those
-of the release run; run 71 has not reached that step. The closure rounds and what
-each run changed are recorded in runs/ (closure_first.rst to closure_eleventh.rst).
+both levels pass IR drop, equivalence, the bench, coverage, mutants, gate-level
+simulation and every other functional check. `make handoff` wrote the hand-off views
+(GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) of run 71. The closure
+rounds and what each run changed are recorded in runs/ (closure_first.rst to
+closure_twelfth.rst).
 
 Open (signoff/pending lists each miss with its figure and cause):
 
-- The top of the mended RTL is not routed or signed. In run 71 its global route
-  ended setup repair at -382.6 ps on one unbuffered net of 263 um from the L2
-  answer registers to slice 1's `rsp_data[9]`, and its detailed route was running
-  (1,301 violations after five of its ten passes). `make signoff` has not routed a top since
-  run 33. From commit b0c71a8 the top's tree and routing read the slice's tree-stage
-  views so that they run beside the slice's routing, which costs up to about 40 ps
-  at the slices' pins (doc/plan.rst).
+- Setup at the top (-223.7 ps at SS in run 71): the west input ports carry up to
+  five hold buffers from global route's hold repair, and one net of 263 um from the
+  L2 answer registers to slice 1's `rsp_data[9]` has a single BUFx24 at its driver
+  and no repeater (2.27 ns of slew at the slice's pin, -556.5 ps in flat timing).
+  The top's post-route ECO is not in `make signoff`. From commit b0c71a8 the top's
+  tree and routing read the slice's tree-stage views so that they run beside the
+  slice's routing, which costs up to about 40 ps at the slices' pins (doc/plan.rst).
+- The top's routing (144 router violations, 40 shorts at sign-off, 18 in LVS, 37 DRC
+  findings), most of it in the west strip at x = 0 to 20 um, y = 40 to 60 um, and its
+  816 slew pins at SS, 113 hold endpoints at FF, clock slew and port register skew
+  at TT and FF.
 - The slice's placement overflows the horizontal tracks of the residency lines
   SRAM's column: the macro blocks M2 and M4, the only horizontal layers of the
   slice, and about 1,450 nets cross the column south of it, where the router has
@@ -126,15 +130,15 @@ Open (signoff/pending lists each miss with its figure and cause):
   placed with over a thousand gcells over (runs 68 to 70), so it is not in the RTL.
 - Hold at FF on the translation LRU scan links (-63.2 ps in run 71), clock slew and
   port register skew on the LRU registers' late leaf, and 10 slew pins in the slice.
-  At the top the release run's hold, clock, slew, routing, LVS and DRC misses and
-  the skew between the clocks (112.1 ps) stand until a top is routed again.
+  The skew between the clocks' registers at the crossing (61.5 ps at SS in run 71).
 - The post-route ECO does not reach the setup that its own repair estimates (-55.6
   ps estimated, -87.8 ps once routed and extracted in run 71), and in a congested
   slice its route sessions take close to two hours.
 - Mutant survivors 8 and 104 of the slice's draw in run 71: the slice bench's
   `fence_rerise` kills 8 when it is made by hand, and 104 is argued equivalent under
   the age queue's contract, which is assumed (runs/mutant_survivors.rst).
-  Survivor 107 of the top's draw at 72b4506 is proved equivalent given two rules of
+  Survivor 3 of the top's draw in run 71 is proved equivalent (`make
+  mutant-proofs`), and survivor 107 of the top's draw at 72b4506 is proved equivalent given two rules of
   the combine buffer, one of which is checked only in simulation (`make
   entry-release`). Survivors 99 and 103 of the top's draw are killed by the slice
   bench, which sign-off's mutants check does not run.
