@@ -166,6 +166,9 @@ Clean-clone trials of b0c71a8 and 67df538, which change only the order of
 ``make signoff``, took 21 min 41 s beside run 71's slice ECO and top global route,
 and 16 min beside the slice's ECO route on 8 threads. A trial of 8d5c31c, beside the
 top's detailed route on 7 threads, took 15 min 5 s. All three ended with exit 0.
+A trial of 7d85bfd, beside the slice's sign-off on 7 threads and the top's final
+report, took 20 min 33 s, and a trial of aca1a68, beside the own checks, took
+16 min 0 s; both ended with exit 0.
 
 What was not checked
 --------------------
