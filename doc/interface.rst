@@ -434,9 +434,9 @@ between 4 cycles before the later of the START write's AW and W transfers and th
 cycle before its BVALID rises.
 
 Fence with HOLD. A START with HOLD first closes the west ports. Every
-``quadN_ready`` is low from the cycle in which the START write's BVALID rises, and the
-fence waits until every
-quad accepted before that has been written into a combine buffer or dropped. That
+``quadN_ready`` is low from the second ``core_clk`` cycle in which the START write's
+BVALID is high, and the fence waits until every quad accepted before that has been
+written into a combine buffer or dropped. That
 includes quads in the west registers, the crossbar, the input queues and the slices,
 and a quad that waits for a fill. They are handled under the descriptors and cached
 mappings in force, exactly as if no fence were running. Only
