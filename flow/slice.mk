@@ -130,20 +130,21 @@ define slice_top_views
 	done
 endef
 
-$(SLICE_STAMPS)/views_3_2_place_iop: $(SLICE_RESULTS)/3_2_place_iop.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
-  $(ROP_ROOT)/constraints/rop_slice.func.sdc
+# The script and the constraints count by content, as every stage's inputs do, so
+# that a new checkout with new file dates writes no view again.
+$(SLICE_STAMPS)/view_inputs: $(SLICE_SCRIPTS)/write_abstract.tcl $(ROP_ROOT)/constraints/rop_slice.func.sdc rop-flow-force
+	$(call content_stamp,)
+
+$(SLICE_STAMPS)/views_3_2_place_iop: $(SLICE_RESULTS)/3_2_place_iop.odb $(SLICE_STAMPS)/view_inputs
 	$(call slice_views,3_2_place_iop,$(ROP_BUILD)/rop_slice/views_3_2_place_iop)
 
-$(SLICE_STAMPS)/views_3_place: $(SLICE_RESULTS)/3_place.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
-  $(ROP_ROOT)/constraints/rop_slice.func.sdc
+$(SLICE_STAMPS)/views_3_place: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/view_inputs
 	$(call slice_views,3_place,$(ROP_BUILD)/rop_slice/views_3_place)
 
-$(SLICE_STAMPS)/views_4_cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
-  $(ROP_ROOT)/constraints/rop_slice.func.sdc
+$(SLICE_STAMPS)/views_4_cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/view_inputs
 	$(call slice_views,4_cts,$(ROP_BUILD)/rop_slice/views_4_cts)
 
-$(SLICE_STAMPS)/views_6_final: $(SLICE_RESULTS)/6_final.odb $(SLICE_SCRIPTS)/write_abstract.tcl \
-  $(ROP_ROOT)/constraints/rop_slice.func.sdc
+$(SLICE_STAMPS)/views_6_final: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/view_inputs
 	$(call slice_views,6_final,$(SLICE_VIEWS))
 
 # The top needs its copy of the views before it can start.
