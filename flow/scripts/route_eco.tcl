@@ -92,16 +92,19 @@ foreach inst [$block getInsts] {
   if {$names ne {}} { dict set nets_of [$inst getName] $names }
 }
 
-# repair, after the level's own edits (the top's clock root delay) in the setup round
+# repair, after the level's own edits (the top's clock root delay and long wires) in
+# the setup round
 remove_fillers
-if {$round eq "setup" && [info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
-  source $::env(ROP_ECO_PRE_TCL)
-}
 # The repairs reroute their nets incrementally, and in a congested level that
 # reroute overflows. Run 71's hold round stopped there (GRT-0232), so overflow is
 # allowed as in the end of the incremental route, and the detailed route takes it.
 log_cmd global_route -start_incremental -allow_congestion
 if {$round eq "setup"} {
+  # The level's own edits come after the start of the incremental route, so that
+  # the nets that they change get new guides as well.
+  if {[info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
+    source $::env(ROP_ECO_PRE_TCL)
+  }
   # the clock edits of the routed level (clock_eco.tcl), where the level asks for them
   if {[info exists ::env(ROP_ECO_CLOCK)] && $::env(ROP_ECO_CLOCK)} {
     source $::eco_scripts/clock_eco.tcl
