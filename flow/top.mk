@@ -88,17 +88,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(ROP_BUILD)/rop_write/stam
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell
 
-# Post-route ECO on the routed database (route_eco.tcl, with top_eco.tcl ahead of
-# the repair). It reads the routed slice's views, which sign-off judges, in place of
-# the tree-stage views that the flow ran on.
-$(ROP_BUILD)/rop_write/stamps/eco: $(addprefix $(ROP_ROOT)/flow/scripts/,route_eco.tcl eco_droute.tcl eco_extract.tcl top_eco.tcl) rop-flow-force
+# Post-route ECO on the routed database (route_eco.tcl, with top_eco.tcl and
+# top_eco_wires.tcl ahead of the repair). It reads the routed slice's views, which
+# sign-off judges, in place of the tree-stage views that the flow ran on.
+$(ROP_BUILD)/rop_write/stamps/eco: $(addprefix $(ROP_ROOT)/flow/scripts/,route_eco.tcl eco_droute.tcl eco_extract.tcl top_eco.tcl \
+  top_eco_wires.tcl) rop-flow-force
 	$(call content_stamp,)
 
 # It runs in two rounds, setup (5_4_eco) and then hold (5_5_eco), as in the slice.
 ifeq ($(ROP_ECO),1)
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROP_BUILD)/rop_write/stamps/eco $(SLICE_STAMPS)/views_6_final
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROP_ECO_ROUND=setup \
-	  ROP_ECO_PRE_TCL=$(ROP_ROOT)/flow/scripts/top_eco.tcl ROP_SLICE_VIEWS=$(SLICE_VIEWS)
+	  ROP_ECO_PRE_TCL=$(ROP_ROOT)/flow/scripts/top_eco.tcl ROP_ECO_REPAIR_TCL=$(ROP_ROOT)/flow/scripts/top_eco_wires.tcl \
+	  ROP_SLICE_VIEWS=$(SLICE_VIEWS)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco ROP_ECO_ROUND=hold \

@@ -92,18 +92,22 @@ foreach inst [$block getInsts] {
   if {$names ne {}} { dict set nets_of [$inst getName] $names }
 }
 
-# repair, after the level's own edits (the top's clock root delay and long wires) in
-# the setup round
+# repair, after the level's own edits in the setup round: ROP_ECO_PRE_TCL (the top's
+# clock root delay) before the incremental route starts, since a timing update on a
+# clock net that it has changed stops the incremental route (GRT-0703, run 74), and
+# ROP_ECO_REPAIR_TCL (the top's long wires) after it, so that the nets that it
+# changes get new guides
 remove_fillers
+if {$round eq "setup" && [info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
+  source $::env(ROP_ECO_PRE_TCL)
+}
 # The repairs reroute their nets incrementally, and in a congested level that
 # reroute overflows. Run 71's hold round stopped there (GRT-0232), so overflow is
 # allowed as in the end of the incremental route, and the detailed route takes it.
 log_cmd global_route -start_incremental -allow_congestion
 if {$round eq "setup"} {
-  # The level's own edits come after the start of the incremental route, so that
-  # the nets that they change get new guides as well.
-  if {[info exists ::env(ROP_ECO_PRE_TCL)] && $::env(ROP_ECO_PRE_TCL) ne ""} {
-    source $::env(ROP_ECO_PRE_TCL)
+  if {[info exists ::env(ROP_ECO_REPAIR_TCL)] && $::env(ROP_ECO_REPAIR_TCL) ne ""} {
+    source $::env(ROP_ECO_REPAIR_TCL)
   }
   # the clock edits of the routed level (clock_eco.tcl), where the level asks for them
   if {[info exists ::env(ROP_ECO_CLOCK)] && $::env(ROP_ECO_CLOCK)} {
