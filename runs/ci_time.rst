@@ -170,6 +170,12 @@ A trial of 7d85bfd, beside the slice's sign-off on 7 threads and the top's final
 report, took 20 min 33 s, and a trial of aca1a68, beside the own checks, took
 16 min 0 s; both ended with exit 0.
 
+A trial of c86973a, beside the top's post-route ECO in its extraction and repair
+(mostly one thread), took 20 min 20 s. A trial of 9cd7e50, run at nice 10 beside
+the ECO's detailed route on 14 threads, took 48 min 37 s. Both ended with exit 0;
+the second is the slowest trial recorded, and its time is the route's share of the
+machine, not CI's own.
+
 What was not checked
 --------------------
 
