@@ -23,7 +23,8 @@ CHECK_FLOORPLAN = $(ROP_ROOT)/scripts/check_floorplan.tcl
 # under an hour, and it is part of the slice's flow
 # (run 40 on the release run's slice: hold -10.6 to +6.3 ps, 273 slew and capacitance
 # misses to 67, no routing violation left). At the top it runs only when asked for
-# with ROP_ECO=1, since its detailed route would take hours there.
+# with ROP_ECO=1, since its detailed route takes hours there (run 74: 81,452
+# violations after the first pass of its setup round, 47 minutes on 14 threads).
 SLICE_ECO ?= 1
 ROP_ECO ?= 0
 

@@ -76,3 +76,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 72,rop_write,tree and global route on run 71's placed top with the slice's tree-stage views (setup after global route's repair; the tree stage's was -93.1 ps; hold repair running when recorded),-382.6,-29119,-,93,-,-,closure_tenth.rst
 73,rop_slice,run 71's RTL placed with the routability mode off and routed globally alone (overflow against 266 for run 71's placement the same way; not kept),-,-,-,1152,-,-,closure_tenth.rst
 71,rop_write,make signoff of 3f95462: detailed route again from run 71's global route on 14 threads (144 violations after 11 passes); final report and GDS on the routed slice's views; signed (OPEN: routing drc lvs slack clocks electrical levels),-223.7,-18600,-28.7,93,144,-,closure_twelfth.rst
+74,rop_write,post-route ECO of 9cd7e50 on run 71's routed top (setup round: one ctrl_clk root buffer out and repeaters on 128 wires over 230 um; figures of the repair's own view; detailed route stopped twice on DRT-1231 and then by hand; not routed or signed),-214.4,-1021,-,-,-,-,closure_thirteenth.rst

@@ -102,7 +102,7 @@ both levels pass IR drop, equivalence, the bench, coverage, mutants, gate-level
 simulation and every other functional check. `make handoff` wrote the hand-off views
 (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) of run 71. The closure
 rounds and what each run changed are recorded in runs/ (closure_first.rst to
-closure_twelfth.rst).
+closure_thirteenth.rst).
 
 Open (signoff/pending lists each miss with its figure and cause):
 
@@ -110,7 +110,15 @@ Open (signoff/pending lists each miss with its figure and cause):
   five hold buffers from global route's hold repair, and one net of 263 um from the
   L2 answer registers to slice 1's `rsp_data[9]` has a single BUFx24 at its driver
   and no repeater (2.27 ns of slew at the slice's pin, -556.5 ps in flat timing).
-  The top's post-route ECO is not in `make signoff`. From commit b0c71a8 the top's
+  The top's post-route ECO is not in `make signoff`. Its first run (run 74, on run
+  71's routed top, runs/closure_thirteenth.rst) took one `ctrl_clk` root buffer out
+  (skew at the crossing 28.0 ps slow on the routed parasitics), put repeaters on the
+  128 wires over 230 um, that net's among them, and took the setup misses from 459
+  endpoints to 15 on its own view, the worst then `scan_out[0]` at -214.4 ps: slice
+  0's scan output leaves the slice 744 ps after its clock pin, which the slice's
+  budget allows but the top's port budget does not. Its detailed route stopped
+  twice on a pin without access (DRT-1231), each stop costing about an hour, and it
+  was stopped by hand, so none of this is routed or signed yet. From commit b0c71a8 the top's
   tree and routing read the slice's tree-stage views so that they run beside the
   slice's routing, which costs up to about 40 ps at the slices' pins (doc/plan.rst).
 - The top's routing (144 router violations, 40 shorts at sign-off, 18 in LVS, 37 DRC
