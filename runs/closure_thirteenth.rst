@@ -80,7 +80,7 @@ The setup round at 9cd7e50
      - one buffer out; skew at the crossing 28.0 ps slow and 20.0 ps fast
    * - Long wires and slew
      - 128 long wires and 386 slew misses: 415 buffers in 393 nets and 106 cells
-       resized; a second slew pass found 137 misses and changed nothing
+       resized; a second slew pass found 137 misses and added no buffer and resized no cell
    * - Setup repair (at most 1,000 moves)
      - 459 endpoints to 15, worst from -222.2 ps to -214.4 ps, on ``scan_out[0]``,
        endpoint TNS from -14.6 ns to -1.0 ns on the repair's own view (440 cells
@@ -99,11 +99,12 @@ The setup round at 9cd7e50
    * - Third session
      - stopped by hand in its first pass
 
-The net to ``rsp_data[9]`` no longer leads the setup misses on the repair's view.
-The worst is now ``scan_out[0]``, whose path leaves slice 0's scan output 744 ps
-after the slice's clock pin (the slice's own view) against an output budget of
-469 ps; the top adds 190 ps in three buffers. That is the slice's scan exit, which
-the top cannot mend.
+The worst setup miss on the repair's view is now ``scan_out[0]``. Its path leaves
+slice 0's scan output 744 ps after the slice's clock pin (the slice's own view),
+the top adds 190 ps in three buffers, and the port's output delay takes 469 ps of
+the cycle (run 71's sign-off report at SS). The slice's own constraints give the
+same output delay at its pin, so they leave nothing for the top's wire to the
+port; that is a budget of the slice's scan exit, which the top cannot mend.
 
 Why the run was stopped
 -----------------------
@@ -114,9 +115,9 @@ the whole level again. At the top each session starts with a first pass over the
 whole die that takes 43 to 47 minutes on 14 threads, since 14,385 nets lost their
 wires all over it, and both stops came in a later pass, on pins that the first
 pass had reached. So each stop cost about an hour, with no bound on how many more
-would come, and the third session was stopped after 6 minutes so that the round could be
-recorded. The second session's count after two passes (23,914) is of the order of
-run 71's whole route after two passes (14,128), so the route itself was converging.
+would come, and the third session was stopped after 6 minutes so that the round
+could be recorded. The second session's count after two passes (23,914) is of the order of
+run 71's whole route after two passes (14,128), which suggests that the route itself was converging.
 
 Taking the wires off the nets of every cell within 0.5 um of a changed one (7,690
 cells) did not prevent the stops. A way to bound them that was not tried: find the
