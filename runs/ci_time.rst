@@ -175,6 +175,8 @@ A trial of c86973a, beside the top's post-route ECO in its extraction and repair
 the ECO's detailed route on 14 threads, took 48 min 37 s. Both ended with exit 0;
 the second is the slowest trial recorded, and its time is the route's share of the
 machine, not CI's own.
+A trial of a0f25f2, on a machine with nothing else running, took 16 min 23 s and
+ended with exit 0.
 
 What was not checked
 --------------------
