@@ -5,7 +5,7 @@ JOBS ?= 8
 CI_OUT = build/signoff/ci
 
 .PHONY: all ci ci-function ci-flow ci-xreset bench model mutant-proofs entry-release slice-bench xreset clean
-.PHONY: signoff signoff-level own-checks flat-timing rebank-paths integration-tables
+.PHONY: signoff signoff-level own-checks flat-timing rebank-paths integration-tables drc-gaps drc-gaps-case
 
 all: ci
 
@@ -25,6 +25,14 @@ slice-bench:
 # four-state reset simulation in Icarus
 xreset:
 	tests/xreset/run.sh build/xreset
+
+# metal and via gaps on the whole die of each level's GDS, and the check's own cases
+drc-gaps:
+	scripts/drc_gaps.sh $(SLICE_RESULTS)/6_final.gds rop_slice build/drc_gaps/rop_slice
+	scripts/drc_gaps.sh $(TOP_RESULTS)/6_final.gds rop_write build/drc_gaps/rop_write
+
+drc-gaps-case:
+	tests/drc_gaps/run.sh build/drc_gaps_case
 
 # protocol models, outside CI
 model:
@@ -50,8 +58,8 @@ entry-release:
 # the slice's testbench, the release check and the directed runs at the slice's
 # ports, the slice through global placement with the project's own checks, the early
 # sign-off of every level (the slice on its globally placed database, the top on its
-# synthesized netlist) and the four-state reset run. The four groups run side by side, on 6 + 4 + 4 + 1 threads of a
-# 15-core machine.
+# synthesized netlist), the four-state reset run and the gap check's cases. The four
+# groups run side by side, on 6 + 4 + 4 + 1 threads of a 15-core machine.
 CI_FUNCTION_JOBS ?= 6
 CI_SLICE_JOBS ?= 4
 CI_FLOW_CORES ?= 4
@@ -89,7 +97,7 @@ ci-top: $(SLICE_STAMPS)/views_3_2_place_iop
 	$(SIGNOFF) run signoff/rop_write.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_EARLY_JOBS) \
 	  -D slice_views=$(CI_SLICE_VIEWS) --out $(CI_OUT)/rop_write.early
 
-ci-xreset: xreset
+ci-xreset: xreset drc-gaps-case
 
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command on the
 # slice and then on the top, and the project's own checks. The slice goes through
@@ -204,6 +212,8 @@ own-checks:
 	$(call own_check,floorplan_top,$(TOP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan \
 	  ROP_CHECK_ODB=$(TOP_RESULTS)/6_final.odb)
 	$(call own_verdict,floorplan_top_tables,floorplan_top,floorplan_tables)
+	$(call own_check,drc_gaps_slice,scripts/drc_gaps.sh $(SLICE_RESULTS)/6_final.gds rop_slice $(OWN_OUT)/drc_gaps_slice)
+	$(call own_check,drc_gaps_top,scripts/drc_gaps.sh $(TOP_RESULTS)/6_final.gds rop_write $(OWN_OUT)/drc_gaps_top)
 	$(call own_check,withdrawn,tclsh scripts/check_withdrawn.tcl $(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v \
 	  $(SLICE_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v)
 	@! grep -q '^FAIL ' $(OWN_CHECKS)

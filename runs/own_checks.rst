@@ -254,3 +254,36 @@ c6a681a, and the ``combine_mask`` proof in one of caed490 with that proof added.
        open
      - ``failed assertion ... combine_mask_harness.sv:147`` at step 7 of the bounded
        run and in induction, and ``MUTANT PROOF FAIL: combine_mask`` (exit 1)
+
+Metal and via gaps
+------------------
+
+``scripts/drc_gaps.sh`` runs scripts/drc_gaps.drc on a level's whole GDS and fails
+on any gap below a layer's least spacing, in any direction and between edges of any
+length: 18 nm on M1 to M3, V1, V2 and V3, 24 nm on M4 and M5, 32 nm on M6 and M7,
+33 nm on V4 and V5 and 45 nm on V6, with line ends on one M4 to M7 track at least
+40 nm apart. ``tests/drc_gaps/run.sh`` writes a bad and a good GDS with
+tests/cases/drc_gaps_case.py and runs the check on both and on a missing file. It
+runs in CI. At this commit's scripts it printed:
+
+.. code-block:: text
+
+   drc_gaps: PASS (17 rules, 0 markers, .../cases/gaps_good.gds)
+   drc_gaps: FAIL (31 markers: GAP.M1 2, GAP.M2 6, GAP.M3 3, GAP.M4 3, GAP.M5 1, GAP.M6 1, GAP.M7 2, GAP.V1 1, GAP.V2 1, GAP.V3 1, GAP.V4 1, GAP.V5 2, GAP.V6 3, TIP.M4 1, TIP.M5 1, TIP.M6 1, TIP.M7 1)
+   drc_gaps: FAIL (no GDS at .../cases/missing.gds)
+   drc_gaps_case: PASS
+
+The flow's KLayout deck for the kit, which sign-off's drc check runs, found nothing
+on M1 and M2 in the bad case and one corner marker (M3.S.6) on M3, although the case
+holds a wire end 14 nm from the side of another M2 wire and two parallel M2 wires
+12 nm apart. Its S.1 rules drop every marker that touches an edge of 36 nm or less,
+and the ends of an 18 nm wire are such edges, so a side-to-side gap between plain
+wires touches one. The S.2 to S.5 rules drop markers on long edges. Sign-off also
+reads a large die in sampled 10 um windows. The gap check therefore runs on the
+whole die of both levels in ``make own-checks`` (``drc_gaps_slice``,
+``drc_gaps_top``), and each level's sign-off runs it as an own deck as well.
+
+The check reads metal on datatypes 0 and 251, since the flow streams a block's pins
+to 251 alone, and vias on datatype 0. It does not check the 20 nm corner rule of M1
+to M3, their larger end-of-line spacings, staggered line ends on neighbouring M4 to
+M7 tracks or wide-metal spacing, which stay with the flow's deck.

@@ -7,6 +7,11 @@ synth = "build/rop_slice/results/asap7/rop_slice/base/1_2_yosys.v"
 odb = "build/rop_slice/results/asap7/rop_slice/base/6_final.odb"
 gds = "build/rop_slice/results/asap7/rop_slice/base/6_final.gds"
 
+# Metal and via gaps at any edge length, which the kit's deck leaves out at short
+# edges (scripts/drc_gaps.drc)
+[decks]
+own = ["scripts/drc_gaps.drc"]
+
 # Port budgets of the partition, the project's own (doc/plan.rst, Slice boundary):
 # every port is a top flop's, up to 300 ps outside the slice.
 [[timing.port]]

@@ -18,6 +18,11 @@ synth = "$build/rop_write/results/asap7/rop_write/base/1_2_yosys.v"
 odb = "$build/rop_write/results/asap7/rop_write/base/6_final.odb"
 gds = "$build/rop_write/results/asap7/rop_write/base/6_final.gds"
 
+# Metal and via gaps at any edge length, which the kit's deck leaves out at short
+# edges (scripts/drc_gaps.drc)
+[decks]
+own = ["scripts/drc_gaps.drc"]
+
 # Ports that the interface leaves unused or fixed (the interface, "West quad
 # ports", "Fill port", "North AXI4-Lite port" and "Registers")
 [[allow]]

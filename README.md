@@ -158,6 +158,12 @@ Open (signoff/pending lists each miss with its figure and cause):
   against 229), so the fences are out of the flow and the strips need room.
 - The global router drops the clock tree's non-default rules under congestion, one
   root a round, so the flow takes them off; clock nets route without double spacing.
+- Sign-off's drc check runs the flow's KLayout deck on sampled 10 um windows of a
+  large die, and that deck drops M1 to M3 spacing markers that touch an edge of 36 nm
+  or less, which takes in most gaps between plain wires (runs/own_checks.rst). The
+  gap check (`scripts/drc_gaps.drc`) runs as an own deck in each level's sign-off
+  and on the whole die of both levels in `make own-checks`, where it stands in for
+  the windows that sign-off leaves out.
 - `signoff run --release`, once both levels pass.
 
 ## Use
@@ -171,7 +177,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` on `rop_write` a
 (`make slice-bench`), takes the slice through global placement with the project's
 own placement and floorplan checks, runs `signoff run --early` on the globally
 placed slice and on the top's synthesized netlist with the placed slice's views,
-and runs the four-state reset simulation. The four groups run side by side, and the top is
+and runs the four-state reset simulation and the gap check on its good and bad cases
+(`make drc-gaps-case`). The four groups run side by side, and the top is
 synthesized beside the slice's global placement. Once each test had a process of
 its own, which cut the testbench's compile from about 11 minutes to under 2,
 clean-clone trials took 12 to 13 minutes (runs/ci_time.rst); on the machine of the
@@ -183,7 +190,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing, post-route ECO, views and sign-off (8 and 6 threads) run beside the top's synthesis, placement, tree, global route and detailed route (7 threads), which read the slice's views after its clock tree; the top's final report, GDS and sign-off read the routed slice's views and GDS; 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min; not yet run from a clean checkout in the present order |
-| `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, withdrawn shape, on the sign-off runs in build/signoff |
+| `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, metal and via gaps on the whole die of both GDS, withdrawn shape, on the sign-off runs in build/signoff |
+| `make drc-gaps` | metal and via gaps below each layer's least spacing, at any edge length, on the whole die of both levels' GDS (`scripts/drc_gaps.sh`, about a minute a level) |
 | `make bench` | lock, design and testbench at both levels |
 | `make slice-bench` | the slice's directed runs at its own ports (`tests/slice_bench/run.sh`: translation LRU behind a hit, fence rises after an early fall), which the top's testbench cannot reach |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
