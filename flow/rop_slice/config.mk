@@ -95,13 +95,13 @@ export SLEW_MARGIN = 20
 # were legalised (signal 11, run 45).
 export ROP_GRT_CLOCK = 0
 export ROP_ECO_CLOCK = 1
-# With 40% of M2 held back, the global route ended with an overflow of 10 (M4 9, M5
-# 1) out of 1.6 million resources, which the detailed router can settle, so the
-# global route goes on to it (see slice_grt.tcl).
+# A small overflow is left to the detailed router, so the global route goes on to
+# it (see slice_grt.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing stops after its tenth pass, whatever is left: run 13 took 34 and
-# 49 minutes for its first two passes, and sign-off counts what remains.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing stops after 30 passes, whatever is left. Stopped after ten, the
+# router left spacing and short faults that it was still clearing (the top went
+# from 330 to 144 in its tenth pass in run 71), and only the first passes are long.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # final report and views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -111,8 +111,8 @@ export ROP_GRT_DPL_RETRY_ARGS = -max_displacement {440 220}
 # one track, most of them over the slices (capacity 4) and in the horizontal
 # channel, so it stops after 10 and goes on to the detailed router with them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# detailed routing, at most ten passes, as in the slice
-export DETAILED_ROUTE_END_ITERATION = 10
+# detailed routing, at most 30 passes, as in the slice
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(ROP_ROOT)/flow/scripts/top_final_report.tcl
