@@ -85,15 +85,26 @@ ifeq ($(SLICE_ECO),1)
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_STAMPS)/eco
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROP_ECO_ROUND=setup
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_4_eco.odb
+$(SLICE_RESULTS)/5_5_eco.odb: $(SLICE_RESULTS)/5_4_eco.odb
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco ROP_ECO_ROUND=hold
-	cp $(SLICE_RESULTS)/5_5_eco.odb $@
-	cp $(SLICE_RESULTS)/5_5_eco.sdc $(SLICE_RESULTS)/5_route.sdc
+
+SLICE_ROUTED = 5_5_eco.odb 5_5_eco.sdc 5_5_eco_drc.rpt
 else
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb
-	cp $(SLICE_RESULTS)/5_3_fillcell.odb $@
-	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/5_route.sdc
+SLICE_ROUTED = 5_3_fillcell.odb 5_1_grt.sdc 5_route_drc.rpt
 endif
+
+# The nets of the router's last violations are routed again (route_fix.tcl).
+$(SLICE_STAMPS)/fix: $(addprefix $(SLICE_SCRIPTS)/,route_fix.tcl route_fix_droute.tcl) rop-flow-force
+	$(call content_stamp,)
+
+$(SLICE_RESULTS)/5_6_fix.odb: $(SLICE_RESULTS)/$(word 1,$(SLICE_ROUTED)) $(SLICE_STAMPS)/fix
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix ROP_FIX_STEM=5_6_fix \
+	  ROP_FIX_DB=$(word 1,$(SLICE_ROUTED)) ROP_FIX_SDC=$(word 2,$(SLICE_ROUTED)) \
+	  ROP_FIX_DRC=$(ROP_BUILD)/rop_slice/reports/asap7/rop_slice/base/$(word 3,$(SLICE_ROUTED))
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_6_fix.odb
+	cp $(SLICE_RESULTS)/5_6_fix.odb $@
+	cp $(SLICE_RESULTS)/5_6_fix.sdc $(SLICE_RESULTS)/5_route.sdc
 
 # fill, final report and GDS
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final

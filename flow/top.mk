@@ -102,16 +102,27 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROP_BUILD)/rop_wri
 	  ROP_ECO_PRE_TCL=$(ROP_ROOT)/flow/scripts/top_eco.tcl ROP_ECO_REPAIR_TCL=$(ROP_ROOT)/flow/scripts/top_eco_wires.tcl \
 	  ROP_SLICE_VIEWS=$(SLICE_VIEWS)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco.odb
+$(TOP_RESULTS)/5_5_eco.odb: $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_eco ROP_ECO_ROUND=hold \
 	  ROP_SLICE_VIEWS=$(SLICE_VIEWS)
-	cp $(TOP_RESULTS)/5_5_eco.odb $@
-	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
+
+TOP_ROUTED = 5_5_eco.odb 5_5_eco.sdc 5_5_eco_drc.rpt
 else
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
-	cp $(TOP_RESULTS)/5_3_fillcell.odb $@
-	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
+TOP_ROUTED = 5_3_fillcell.odb 5_1_grt.sdc 5_route_drc.rpt
 endif
+
+# The nets of the router's last violations are routed again (route_fix.tcl).
+$(ROP_BUILD)/rop_write/stamps/fix: $(addprefix $(ROP_ROOT)/flow/scripts/,route_fix.tcl route_fix_droute.tcl) rop-flow-force
+	$(call content_stamp,)
+
+$(TOP_RESULTS)/5_6_fix.odb: $(TOP_RESULTS)/$(word 1,$(TOP_ROUTED)) $(ROP_BUILD)/rop_write/stamps/fix
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(ROP_ROOT)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix ROP_FIX_STEM=5_6_fix \
+	  ROP_FIX_DB=$(word 1,$(TOP_ROUTED)) ROP_FIX_SDC=$(word 2,$(TOP_ROUTED)) \
+	  ROP_FIX_DRC=$(ROP_BUILD)/rop_write/reports/asap7/rop_write/base/$(word 3,$(TOP_ROUTED))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_6_fix.odb
+	cp $(TOP_RESULTS)/5_6_fix.odb $@
+	cp $(TOP_RESULTS)/5_6_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ROP_BUILD)/rop_write/stamps/final \
   $(addprefix $(SLICE_VIEWS)/,rop_slice.lef rop_slice_slow.lib rop_slice_fast.lib)
