@@ -4,18 +4,18 @@ rop_slice,bench_drain_cycles,190
 rop_slice,bench_evict_latency_max,8
 rop_slice,bench_merge_latency_max,8
 rop_slice,bench_quads_per_kcycle,4000
-rop_slice,cell_area_um2,6081.06
+rop_slice,cell_area_um2,5892.92
 rop_slice,core_area_um2,17810.7
 rop_slice,die_area_um2,18113.7
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,-0.063213
+rop_slice,hold_slack_ns,-0.064515
 rop_slice,period_ns,0.938
-rop_slice,power_mw,58.0023
-rop_slice,setup_slack_ns,-0.085177
+rop_slice,power_mw,56.7172
+rop_slice,setup_slack_ns,-0.054348
 rop_slice,synth_cells,34628
-rop_slice,timed_endpoints,33170
-rop_slice,wire_length_um,370686
+rop_slice,timed_endpoints,33140
+rop_slice,wire_length_um,343610
 rop_write,bench_blocks_per_kcycle,1000
 rop_write,bench_drain_cycles,190
 rop_write,bench_evict_latency_max,8
