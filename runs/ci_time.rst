@@ -177,6 +177,9 @@ the second is the slowest trial recorded, and its time is the route's share of t
 machine, not CI's own.
 A trial of a0f25f2, on a machine with nothing else running, took 16 min 23 s and
 ended with exit 0.
+A trial of 1b6ec29, which adds the gap check's cases to the reset group, took 8 min
+40 s on a new machine beside the top's detailed route (7 threads) and the slice's
+sign-off (6 threads), and ended with exit 0.
 
 What was not checked
 --------------------

@@ -35,6 +35,17 @@ FF), clock slew, port register skew, slew, routing, LVS (18 shorts), DRC and the
 slice's verdict are open. `signoff run --release` was not run, because it needs
 both levels to pass.
 
+Run 75 (runs/closure_fourteenth.rst) rebuilt both levels at commit 1b6ec29 from an
+empty build folder, against the spacing faults that a full-die check found in run
+71's GDS beside the residency lines SRAM and in the top's west strip. Its slice,
+built without the post-route ECO (`SLICE_ECO=0`), routed globally with no overflow
+and is signed `SIGNOFF OPEN` with routing, DRC and LVS passing and no metal or via
+gap on its whole die. Setup (-54.3 ps at SS), hold (-64.5 ps at FF), clock slew,
+port register skew and slew are open. The top's detailed route ended its 30 passes
+with 4 violations in the west strip, against 144 in run 71, and its last-violation
+stage, GDS and sign-off did not run in that round, so its faults are not yet shown
+cleared.
+
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at; runs are recorded
@@ -61,6 +72,7 @@ they are estimates.
 | Slew at SS | 320 ps | slice 10 pins over, worst 651.1 ps; top 816 pins over, worst 658.6 ps at an egress register's input | signoff electrical, run 71 | 3f95462 |
 | Routing and LVS | clean | slice 436 router violations after the post-route ECO, 499 findings and 136 shorts at sign-off, 29 shorts in LVS (clean in run 32); top 144 router violations after 11 passes, 145 findings and 40 shorts at sign-off, 18 shorts in LVS | signoff routing and lvs, run 71 | 3f95462 |
 | DRC | clean | slice 26 findings in 3 rules beside the residency lines SRAM; top 37 findings in 5 rules, most in the west strip | signoff drc, run 71 | 3f95462 |
+| Routing, LVS and DRC, rebuilt | clean | slice clean: no router violation after the last-violation stage, LVS and DRC pass, no gap on the whole die (`make drc-gaps`); top 4 router violations after 30 passes, all in the west strip, not yet routed again or signed | signoff routing, lvs and drc, gap check, run 75 | 1b6ec29 |
 | IR drop, static | 1% slice, 2% top | slice 0.79% on VSS, 0.74% on VDD; top 1.65% on VDD, 1.41% on VSS | signoff ir, run 71 | 3f95462 |
 | Power, TT | | slice 58.0 mW, 44.3 mW of it in the SRAMs; top 269.4 mW with each slice at the slice's 58 mW | signoff power, run 71 | 3f95462 |
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 52.2% (cells 6,052 um2, macros 3,248 um2, core 17,811 um2) | floorplan check on run 32's final database, run outside make signoff | d5cfa33 |
@@ -102,7 +114,7 @@ both levels pass IR drop, equivalence, the bench, coverage, mutants, gate-level
 simulation and every other functional check. `make handoff` wrote the hand-off views
 (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) of run 71. The closure
 rounds and what each run changed are recorded in runs/ (closure_first.rst to
-closure_thirteenth.rst).
+closure_fourteenth.rst).
 
 Open (signoff/pending lists each miss with its figure and cause):
 
@@ -122,17 +134,25 @@ Open (signoff/pending lists each miss with its figure and cause):
   tree and routing read the slice's tree-stage views so that they run beside the
   slice's routing, which costs up to about 40 ps at the slices' pins (doc/plan.rst).
 - The top's routing (144 router violations, 40 shorts at sign-off, 18 in LVS, 37 DRC
-  findings), most of it in the west strip at x = 0 to 20 um, y = 40 to 60 um, and its
-  816 slew pins at SS, 113 hold endpoints at FF, clock slew and port register skew
-  at TT and FF.
-- The slice's placement overflows the horizontal tracks of the residency lines
-  SRAM's column: the macro blocks M2 and M4, the only horizontal layers of the
-  slice, and about 1,450 nets cross the column south of it, where the router has
-  about 1,380 tracks (runs/closure_eleventh.rst). Run 71's global route ended 1,381
-  gcells over, and its routing, LVS and DRC findings sit there. A reserve of 0.05 on
-  M4 in place of 0.15 took the overflow to 161 gcells in a global route alone, and
-  0.05 on M4 with 0.30 on M2 to none; neither is in the flow, and a lasting fix
-  takes nets out of the column (scan links, the lookup row).
+  findings in run 71), most of it in the west strip at x = 0 to 20 um, y = 40 to 60
+  um, where the cells fill 75 to 90% of the rows between y = 30 and 175 um. Run 75's
+  detailed route left 4 violations there after 30 passes; the last-violation stage,
+  the GDS and the sign-off of that top have not run. Also the top's 816 slew pins at
+  SS, 113 hold endpoints at FF, clock slew and port register skew at TT and FF (run
+  71).
+- The residency lines SRAM's column in the slice: the macro blocks M2 and M4, the
+  only horizontal layers of the slice, and about 1,450 nets cross the column south
+  of it (runs/closure_eleventh.rst). Run 71's global route ended 1,381 gcells over
+  there, with its routing, LVS and DRC findings. The flow now keeps 0.30 of M2 and
+  0.05 of M4 back in place of 0.40 and 0.15, and run 75's global route ended with no
+  overflow, but the column is left within about 5% of its capacity. A lasting fix
+  takes nets out of the column (scan links, the lookup row) and was not tried.
+- The slice's post-route ECO on run 75's routed slice stopped three times on a pin
+  without access (DRT-1231), one pin a session, and its fourth session stood at 515
+  violations after ten passes when it was stopped by hand, so run 75's slice is
+  signed without it. route_eco.tcl takes the wires off one such pin's net a session,
+  where the last-violation stage (route_fix.tcl) takes every pin that the session
+  named.
 - Setup in the slice (-85.2 ps at SS in run 71): the combine buffer's entry-ahead
   index starts most misses. A one-hot copy gained about 50 ps on those paths but
   placed with over a thousand gcells over (runs 68 to 70), so it is not in the RTL.
