@@ -18,8 +18,9 @@ signoff/pending). Sign-off's drc check had not shown them for two reasons:
 This round adds a check that measures every gap on the whole die, removes the
 slice's global-route overflow that caused its faults, lets the detailed router run
 longer, and routes the last violations again in a stage of its own. Run 75 is a
-new build of commit 2a30ae6's flow from an empty build folder on a new machine,
-with the route stage of the later commits.
+build of commit 1b6ec29's flow from an empty build folder on a new machine, the
+slice with ``SLICE_ECO=0``. Its stages up to the detailed route ran before that
+commit, with the same scripts and settings.
 
 The gap check
 -------------
