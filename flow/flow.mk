@@ -18,14 +18,15 @@ SLICE_VIEWS = $(ROP_BUILD)/rop_slice/views
 MACRO_LIST = $(ROP_BUILD)/macros.mk
 CHECK_FLOORPLAN = $(ROP_ROOT)/scripts/check_floorplan.tcl
 
-# Post-route ECO (route_eco.tcl), a setup round and then a hold round. On the slice
-# each round repairs with extracted parasitics and routes the touched nets again in
-# under an hour, and it is part of the slice's flow
-# (run 40 on the release run's slice: hold -10.6 to +6.3 ps, 273 slew and capacitance
-# misses to 67, no routing violation left). At the top it runs only when asked for
-# with ROP_ECO=1, since its detailed route takes hours there (run 74: 81,452
+# Post-route ECO (route_eco.tcl), a setup round and then a hold round, each
+# repairing with extracted parasitics and routing the touched nets again. It runs
+# only when asked for, with SLICE_ECO=1 on the slice and ROP_ECO=1 at the top: on
+# run 75's slice its detailed route stopped three times on DRT-1231 (a pin without
+# access point; route_eco.tcl releases one such pin a session) and stood at 515
+# violations after 10 passes, and at the top it takes hours (run 74: 81,452
 # violations after the first pass of its setup round, 47 minutes on 14 threads).
-SLICE_ECO ?= 1
+# Without it the slice routes clean (run 75: no violation after stage 5_6_fix).
+SLICE_ECO ?= 0
 ROP_ECO ?= 0
 
 .PHONY: macros withdrawn-check rop-flow-force
