@@ -3,9 +3,10 @@
 # The nets that the detailed router's last report names lose their wires and are
 # routed again with the rest in place (route_fix_droute.tcl, a session each round),
 # up to ROP_FIX_ROUNDS times while violations remain; from the second round on, so
-# do the nets of the instances around each violation against a supply's wires. The slice of run 75 ended its
-# 30 passes with three, two wire ends 13 nm from the residency lines SRAM's
-# obstruction, which the router's search around them did not clear.
+# do the nets of the instances around each violation against a supply's wires. The
+# slice of run 75 ended its 30 passes with three, two wire ends 13 nm from the
+# residency lines SRAM's obstruction, which the router's search around them did not
+# clear.
 set scripts [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
 set stem $::env(ROP_FIX_STEM)
