@@ -1,7 +1,6 @@
 # Route session of route_fix.tcl: the nets named in ROP_FIX_NETS lose their wires
 # and are routed again with the rest of the level in place. A line 'pin INST PIN'
-# names the net on that pin, and a line 'area X1 Y1 X2 Y2 NET...' the nets around a
-# violation against a supply's wires.
+# names the net on that pin.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROP_FIX_ROUTE_DB) $::env(ROP_FIX_SDC)
 set block [ord::get_db_block]
@@ -11,42 +10,7 @@ set channel [open $::env(ROP_FIX_NETS)]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
 set stripped 0
-set dbu [$block getDbUnitsPerMicron]
-set areas {}
 foreach name $names {
-  if {[lindex $name 0] ne "area"} continue
-  set supply 0
-  foreach net_name [lrange $name 5 end] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net isSpecial]} { set supply 1 }
-  }
-  if {$supply} {
-    lappend areas [lmap coordinate [lrange $name 1 4] {expr {round($coordinate * $dbu)}}]
-  }
-}
-# A line 'area X1 Y1 X2 Y2 NET...' (um) whose nets include a supply's names every
-# signal net on a pin of an instance that overlaps the area, clock nets left out.
-if {$areas ne {}} {
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $areas {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr stripped
-        }
-      }
-      break
-    }
-  }
-}
-foreach name $names {
-  if {[lindex $name 0] eq "area"} continue
   if {[lindex $name 0] eq "pin"} {
     set inst [$block findInst [lindex $name 1]]
     if {$inst eq "NULL" || [set iterm [$inst findITerm [lindex $name 2]]] eq "NULL"} {
@@ -65,7 +29,7 @@ foreach name $names {
     incr stripped
   }
 }
-puts "route_fix: wires of $stripped nets taken off ([llength $names] lines, [llength $areas] areas)"
+puts "route_fix: wires of $stripped of [llength $names] nets taken off"
 
 # Keep-outs beside an instance's edge, where the router left a wire end too close to
 # its obstruction: one 'LAYER X1 Y1 X2 Y2 INSTANCE' (the marker, um) a line. Each
