@@ -287,3 +287,17 @@ The check reads metal on datatypes 0 and 251, since the flow streams a block's p
 to 251 alone, and vias on datatype 0. It does not check the 20 nm corner rule of M1
 to M3, their larger end-of-line spacings, staggered line ends on neighbouring M4 to
 M7 tracks or wide-metal spacing, which stay with the flow's deck.
+
+On run 75's GDS (runs/closure_fourteenth.rst) it passed on the slice (0 markers,
+97 s) and failed on the top (6 min 16 s):
+
+.. code-block:: text
+
+   GAP.M3, first places in um
+     (13.4265, 50.7600)
+     (13.4265, 50.7600)
+   TIP.M5, first places in um
+     (126.9720, 112.4400)
+   drc_gaps: FAIL (3 markers: GAP.M3 2, TIP.M5 1)
+
+Both places are open in signoff/pending (rop_write:routing, rop_write:drc).

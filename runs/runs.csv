@@ -78,4 +78,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 71,rop_write,make signoff of 3f95462: detailed route again from run 71's global route on 14 threads (144 violations after 11 passes); final report and GDS on the routed slice's views; signed (OPEN: routing drc lvs slack clocks electrical levels),-223.7,-18600,-28.7,93,144,-,closure_twelfth.rst
 74,rop_write,post-route ECO of 9cd7e50 on run 71's routed top (setup round: one ctrl_clk root buffer out and repeaters on 128 wires over 230 um; figures of the repair's own view; detailed route stopped twice on DRT-1231 and then by hand; not routed or signed),-214.4,-1021,-,-,-,-,closure_thirteenth.rst
 75,rop_slice,rebuild of 1b6ec29 from an empty build folder without the post-route ECO (SLICE_ECO=0): global route with 0.30 on M2 and 0.05 on M4; 3 router violations after 30 passes and none after stage 5_6_fix; signed (OPEN: slack clocks electrical),-54.3,-18270,-64.5,0,0,18114,closure_fourteenth.rst
-75,rop_write,rebuild of 1b6ec29 beside run 75's slice: global route as run 71 (figures after its setup repair; hold repair ended at -25.8 ps); 4 router violations after 30 passes of detailed route; stage 5_6_fix running when recorded; not signed,-382.6,-29119,-25.8,93,4,92748,closure_fourteenth.rst
+75,rop_write,rebuild of 1b6ec29 beside run 75's slice: global route as run 71; 4 router violations after 30 passes; stage 5_6_fix round 1 (1 left) and its further rounds stopped by hand; final report and GDS at b7674fa; signed (OPEN: routing drc slack clocks electrical levels),-227.1,-17730,-35.2,93,1,92748,closure_fourteenth.rst

@@ -27,10 +27,10 @@ rop_write,die_area_um2,92748.4
 rop_write,die_aspect,2.02828
 rop_write,excepted_endpoints,0
 rop_write,exceptions,2
-rop_write,hold_slack_ns,-0.028733
+rop_write,hold_slack_ns,-0.035164
 rop_write,period_ns,0.938
-rop_write,power_mw,269.415
-rop_write,setup_slack_ns,-0.223668
+rop_write,power_mw,264.269
+rop_write,setup_slack_ns,-0.227048
 rop_write,synth_cells,43969
 rop_write,timed_endpoints,47404
-rop_write,wire_length_um,895316
+rop_write,wire_length_um,895014

@@ -37,20 +37,25 @@ both levels to pass.
 
 Run 75 (runs/closure_fourteenth.rst) rebuilt both levels at commit 1b6ec29 from an
 empty build folder, against the spacing faults that a full-die check found in run
-71's GDS beside the residency lines SRAM and in the top's west strip. Its slice,
-built without the post-route ECO (`SLICE_ECO=0`), routed globally with no overflow
-and is signed `SIGNOFF OPEN` with routing, DRC and LVS passing and no metal or via
-gap on its whole die. Setup (-54.3 ps at SS), hold (-64.5 ps at FF), clock slew,
-port register skew and slew are open. The top's detailed route ended its 30 passes
-with 4 violations in the west strip, against 144 in run 71, and its last-violation
-stage, GDS and sign-off did not run in that round, so its faults are not yet shown
-cleared.
+71's GDS beside the residency lines SRAM and in the top's west strip; the top's
+last-violation stage, final report and GDS ran later, up to commit b7674fa. Its
+slice, built without the post-route ECO (`SLICE_ECO=0`, now the default), routed
+globally with no overflow and is signed `SIGNOFF OPEN` with routing, DRC and LVS
+passing and no metal or via gap on its whole die; setup (-54.3 ps at SS), hold
+(-64.5 ps at FF), clock slew, port register skew and slew are open. Its top is
+signed `SIGNOFF OPEN` (after a first run that failed LVS only on its stale pending
+row), with LVS passing and one router violation and one DRC place left: an M3 gap
+of 3 nm to a VSS via stack at (13.427, 50.760) um in the west strip, and M5 line
+ends 26 nm apart at slice 0's south edge (126.97, 112.44) um. The gap check finds
+these two places on the top's whole die and no other; the M1 and M2 gaps of run
+71 are gone. Setup (-227.1 ps at SS), hold (-35.2 ps at FF), clock slew, port
+register skew, slew and the slice's verdict are open at the top.
 
 ## Targets and results
 
 Each figure names the run that made it and the commit it ran at; runs are recorded
 in [runs/](runs/runs.csv). runs/signoff.csv is written by `signoff run --record`
-inside `make signoff` and holds the figures of both levels of run 71. Figures of the
+and holds the figures of both levels of run 75. Figures of the
 SRAMs rest on their typical-only views, and the top's on the slice's abstract, so
 they are estimates.
 
@@ -65,16 +70,15 @@ they are estimates.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice's draw 29 of 30 / 19 of 20 (survivors 8 and 104); top's draw 29 of 30 / 18 of 20 (survivors 3, proved equivalent, and 99 and 103, which the slice bench kills); survivors in runs/mutant_survivors.rst | signoff mutants, run 71 | 3f95462 |
 | Cells per slice | about 25,000 | 34,628 synthesized (48 entries); planned size corrected to 34,400, a deviation from the estimate | signoff size, run 71 | 3f95462 |
 | Cells in the top's own logic | about 15,000 | 43,969 synthesized (40,789 without buffers and ties); planned size corrected to 43,600, a deviation from the estimate | ORFS synthesis and sign-off's size check, run 71 | 3f95462 |
-| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -85.2 ps (552 endpoints, TNS -8.7 ns), met at TT and FF; top -223.7 ps (555 endpoints, TNS -18.6 ns), -94.5 ps at TT, -28.6 ps at FF; flat -556.5 ps (2,190 endpoints) on the 263 um net to slice 1's `rsp_data[9]` | signoff slack and flat timing, own checks, run 71 | 3f95462 |
-| Worst hold slack | 0 at sign-off | slice -8.5 ps at SS, -63.2 ps at FF (6 endpoints); top met at SS, -15.4 ps at TT, -28.7 ps at FF (113 endpoints); flat -63.2 ps at FF (343 endpoints) | signoff slack and flat timing, own checks, run 71 | 3f95462 |
+| Worst setup slack, SS, OCV, uncertainty, scan, clock gates | 0 at sign-off | slice -54.3 ps (684 endpoints, TNS -18.3 ns), met at TT and FF; top -227.1 ps (519 endpoints, TNS -17.7 ns) on slice 1's `rsp_data[9]`, -103.1 ps at TT, -36.5 ps at FF; flat -556.5 ps (2,190 endpoints) on the 263 um net to slice 1's `rsp_data[9]` in run 71 | signoff slack, run 75; flat timing, own checks of run 71 | 1b6ec29, b7674fa; 3f95462 |
+| Worst hold slack | 0 at sign-off | slice met at SS, -37.7 ps at TT, -64.5 ps at FF (8 endpoints); top -4.3 ps at SS, -22.5 ps at TT, -35.2 ps at FF (235 endpoints); flat -63.2 ps at FF (343 endpoints) in run 71 | signoff slack, run 75; flat timing, own checks of run 71 | 1b6ec29, b7674fa; 3f95462 |
 | Skew between `core_clk` and `ctrl_clk` registers, SS / FF | at most 30 ps | 61.5 / 42.2 ps routed | flat timing, own checks of run 71 | 3f95462 |
-| Clock slew at TT, port register skew | 60 ps; 46.9 ps | slice 244.8 ps on 34 pins, port skew 67.6 ps at SS on 231 of 1,391 port registers; top 74.0 ps on 5 pins, port skew met at SS, 49.7 ps at TT on 4 and 55.3 ps at FF on 7 of 2,405 port registers | signoff clocks, run 71 | 3f95462 |
-| Slew at SS | 320 ps | slice 10 pins over, worst 651.1 ps; top 816 pins over, worst 658.6 ps at an egress register's input | signoff electrical, run 71 | 3f95462 |
-| Routing and LVS | clean | slice 436 router violations after the post-route ECO, 499 findings and 136 shorts at sign-off, 29 shorts in LVS (clean in run 32); top 144 router violations after 11 passes, 145 findings and 40 shorts at sign-off, 18 shorts in LVS | signoff routing and lvs, run 71 | 3f95462 |
-| DRC | clean | slice 26 findings in 3 rules beside the residency lines SRAM; top 37 findings in 5 rules, most in the west strip | signoff drc, run 71 | 3f95462 |
-| Routing, LVS and DRC, rebuilt | clean | slice clean: no router violation after the last-violation stage, LVS and DRC pass, no gap on the whole die (`make drc-gaps`); top 4 router violations after 30 passes, all in the west strip, not yet routed again or signed | signoff routing, lvs and drc, gap check, run 75 | 1b6ec29 |
+| Clock slew at TT, port register skew | 60 ps; 46.9 ps | slice 116.9 ps on 65 pins, port skew 127.2 ps at SS on 59 of 1,391 port registers; top 77.4 ps on 5 pins, port skew met at SS, 51.5 ps at TT and 57.1 ps at FF on 7 of 2,405 port registers | signoff clocks, run 75 | 1b6ec29, b7674fa |
+| Slew at SS | 320 ps | slice 35 pins over, worst 432.3 ps; top 804 pins over, worst 659.7 ps at an egress register's input | signoff electrical, run 75 | 1b6ec29, b7674fa |
+| Routing and LVS | clean | slice clean: no router violation after the last-violation stage, LVS passes; top 1 router violation and 1 finding at sign-off (an M3 gap of 3 nm to a VSS via stack in the west strip), LVS passes | signoff routing and lvs, run 75 | 1b6ec29, b7674fa |
+| DRC | clean | slice passes, no gap on the whole die; top M5.S.2 at slice 0's south edge (2 markers at one place), and the gap check finds that place and the routing finding's M3 gap on the whole die and no other | signoff drc, `make drc-gaps`, run 75 | 1b6ec29, b7674fa |
 | IR drop, static | 1% slice, 2% top | slice 0.79% on VSS, 0.74% on VDD; top 1.65% on VDD, 1.41% on VSS | signoff ir, run 71 | 3f95462 |
-| Power, TT | | slice 58.0 mW, 44.3 mW of it in the SRAMs; top 269.4 mW with each slice at the slice's 58 mW | signoff power, run 71 | 3f95462 |
+| Power, TT | | slice 56.7 mW; top 264.3 mW with each slice at the slice's 56.7 mW | signoff power, run 75 | 1b6ec29, b7674fa |
 | Slice utilisation, routed (cells with taps and macros over the core) | 53% | 52.2% (cells 6,052 um2, macros 3,248 um2, core 17,811 um2) | floorplan check on run 32's final database, run outside make signoff | d5cfa33 |
 | Die area | | 433.728 x 213.84 um, 92,748 um2 (the outline is fixed) | signoff size, run 71 | 3f95462 |
 | Channels | at most 12 um | 10.80 and 10.78 um | floorplan check, own checks of run 71 | 3f95462 |
@@ -118,10 +122,11 @@ closure_fourteenth.rst).
 
 Open (signoff/pending lists each miss with its figure and cause):
 
-- Setup at the top (-223.7 ps at SS in run 71): the west input ports carry up to
-  five hold buffers from global route's hold repair, and one net of 263 um from the
-  L2 answer registers to slice 1's `rsp_data[9]` has a single BUFx24 at its driver
-  and no repeater (2.27 ns of slew at the slice's pin, -556.5 ps in flat timing).
+- Setup at the top (-227.1 ps at SS in run 75, -223.7 ps in run 71): the west
+  input ports carry up to five hold buffers from global route's hold repair, and
+  one net of 263 um from the L2 answer registers to slice 1's `rsp_data[9]` has a
+  single BUFx24 at its driver and no repeater (2.27 ns of slew at the slice's pin
+  and -556.5 ps in flat timing in run 71).
   The top's post-route ECO is not in `make signoff`. Its first run (run 74, on run
   71's routed top, runs/closure_thirteenth.rst) took one `ctrl_clk` root buffer out
   (skew at the crossing 28.0 ps slow on the routed parasitics), put repeaters on the
@@ -133,13 +138,21 @@ Open (signoff/pending lists each miss with its figure and cause):
   was stopped by hand, so none of this is routed or signed yet. From commit b0c71a8 the top's
   tree and routing read the slice's tree-stage views so that they run beside the
   slice's routing, which costs up to about 40 ps at the slices' pins (doc/plan.rst).
-- The top's routing (144 router violations, 40 shorts at sign-off, 18 in LVS, 37 DRC
-  findings in run 71), most of it in the west strip at x = 0 to 20 um, y = 40 to 60
-  um, where the cells fill 75 to 90% of the rows between y = 30 and 175 um. Run 75's
-  detailed route left 4 violations there after 30 passes; the last-violation stage,
-  the GDS and the sign-off of that top have not run. Also the top's 816 slew pins at
-  SS, 113 hold endpoints at FF, clock slew and port register skew at TT and FF (run
-  71).
+- The top's routing in run 75: one M3 gap of 3 nm between `_17883_` and a VSS via
+  stack's 90 nm pad in the west strip at (13.427, 50.760) um, where the cells fill
+  75 to 90% of the rows between y = 30 and 175 um. The detailed route left 4
+  violations there after 30 passes and the last-violation stage 1 after its first
+  round; a second round that routed the net alone still had it after its first
+  pass, and one that took off the 103 nets around it as well made 16 violations
+  after 21 passes. The stage now drops a round that makes no progress, and its
+  second round under that rule was not run to its end on run 75's top.
+- M5 line ends 26 nm apart (M5.S.2 asks 40) at slice 0's south edge, (126.97,
+  112.44) um: a top VIA56 0.11 um inside the slice's outline on the track of one
+  of the slice's VIA45s. The router does not see that rule against the slice's
+  abstract; a band kept free of top vias inside each slice's edge would mend it,
+  and was not run.
+- The top's 804 slew pins at SS, 235 hold endpoints at FF, clock slew and port
+  register skew at TT and FF (run 75), from the global route's repairs.
 - The residency lines SRAM's column in the slice: the macro blocks M2 and M4, the
   only horizontal layers of the slice, and about 1,450 nets cross the column south
   of it (runs/closure_eleventh.rst). Run 71's global route ended 1,381 gcells over
@@ -150,14 +163,15 @@ Open (signoff/pending lists each miss with its figure and cause):
 - The slice's post-route ECO on run 75's routed slice stopped three times on a pin
   without access (DRT-1231), one pin a session, and its fourth session stood at 515
   violations after ten passes when it was stopped by hand, so run 75's slice is
-  signed without it. route_eco.tcl takes the wires off one such pin's net a session,
+  signed without it, and `SLICE_ECO` now defaults to 0. route_eco.tcl takes the wires off one such pin's net a session,
   where the last-violation stage (route_fix.tcl) takes every pin that the session
   named.
-- Setup in the slice (-85.2 ps at SS in run 71): the combine buffer's entry-ahead
-  index starts most misses. A one-hot copy gained about 50 ps on those paths but
+- Setup in the slice (-54.3 ps at SS in run 75, without the post-route ECO; -85.2
+  ps with it in run 71): the combine buffer's entry-ahead index starts most misses. A one-hot copy gained about 50 ps on those paths but
   placed with over a thousand gcells over (runs 68 to 70), so it is not in the RTL.
-- Hold at FF on the translation LRU scan links (-63.2 ps in run 71), clock slew and
-  port register skew on the LRU registers' late leaf, and 10 slew pins in the slice.
+- Hold at FF in the slice (-64.5 ps on `u_lookup.victim_way` in run 75, -63.2 ps
+  on the translation LRU scan links in run 71), clock slew (116.9 ps at TT in run
+  75), port register skew (127.2 ps at SS) and 35 slew pins in the slice.
   The skew between the clocks' registers at the crossing (61.5 ps at SS in run 71).
 - The post-route ECO does not reach the setup that its own repair estimates (-55.6
   ps estimated, -87.8 ps once routed and extracted in run 71), and in a congested
@@ -209,7 +223,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS (with the slice's post-route ECO), `signoff run` on the slice and then the top, and the own checks; the slice's routing, post-route ECO, views and sign-off (8 and 6 threads) run beside the top's synthesis, placement, tree, global route and detailed route (7 threads), which read the slice's views after its clock tree; the top's final report, GDS and sign-off read the routed slice's views and GDS; 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min; not yet run from a clean checkout in the present order |
+| `make signoff` | both levels from a clean checkout to GDS (the slice's post-route ECO only with `SLICE_ECO=1`), `signoff run` on the slice and then the top, and the own checks; the slice's routing, views and sign-off (8 and 6 threads) run beside the top's synthesis, placement, tree, global route and detailed route (7 threads), which read the slice's views after its clock tree; the top's final report, GDS and sign-off read the routed slice's views and GDS; 5 h 6 min at f8014fe; at b2a21ac (run 47) the slice was signed after 1 h 55 min and the run stopped in the top's global route after 3 h 32 min; not yet run from a clean checkout in the present order |
 | `make own-checks` | scan shift simulation at both levels, four-state reset, flat timing with the skew between the clocks, SLVT share, floorplan and channels, metal and via gaps on the whole die of both GDS, withdrawn shape, on the sign-off runs in build/signoff |
 | `make drc-gaps` | metal and via gaps below each layer's least spacing, at any edge length, on the whole die of both levels' GDS (`scripts/drc_gaps.sh`, about a minute a level) |
 | `make bench` | lock, design and testbench at both levels |
