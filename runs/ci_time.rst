@@ -181,6 +181,9 @@ A trial of 1b6ec29, which adds the gap check's cases to the reset group, took 8 
 40 s on a new machine beside the top's detailed route (7 threads) and the slice's
 sign-off (6 threads), and ended with exit 0.
 
+A trial of 393d94d (``SLICE_ECO`` off by default, stage 5_6_fix's new round rule)
+took 11 min 38 s beside the top's sign-off (12 threads), and ended with exit 0.
+
 What was not checked
 --------------------
 

@@ -208,17 +208,18 @@ Stage 5_6_fix on the top
 Stage 5_6_fix took the wires off the five signal nets of the four violations. Its
 first session stopped ten minutes in on a pin without access
 (``u_west.g_port[3].held_data[16]``, SE); the second, with that pin's net taken
-off as well, ran 30 passes on 8 threads (1 h 9 min, peak 24.6 GB). Every pass
-sweeps the whole top, and the first two took 18 minutes each:
+off as well, ran up to the router's 30th iteration on 8 threads (25 passes, the
+router skipping the other iterations; 1 h 9 min, peak 24.6 GB). Every pass sweeps
+the whole top, and the first two took 17 and 18 minutes:
 
 .. list-table:: Stage 5_6_fix on run 75's top, round 1 (violations after each pass)
    :header-rows: 1
 
    * - Passes
      - Violations
-   * - 0 to 9
+   * - first ten
      - 236; 72; 52; 31; 29; 29; 6; 6; 2; 1
-   * - 10 to 29
+   * - other fifteen
      - 1 in each
 
 The one left is an M3 gap of 3 nm between ``_17883_`` and VSS at (13.427, 50.760)
@@ -259,8 +260,8 @@ GDS had M1, M2 and M3 gaps in the west strip and the horizontal channel:
 No M1 or M2 gap is left, and none in the horizontal channel, where run 71 had one
 at (228.2, 109.2) um. The TIP.M5 marker lies 0.11 um inside slice 0's south edge:
 the top's ``net12836`` comes up on M5 at x = 126.96 to 126.984 um and goes to M6
-through a VIA56 whose M5 end is at y = 112.427 um, 26 nm below the end of one of
-the slice's own M5 wires on the same track (the kit's M5.S.2 asks 40 nm between
+through a VIA56 whose M5 end is at y = 112.427 um, 26 nm below the M5 end of one
+of the slice's own VIA45s on the same track (the kit's M5.S.2 asks 40 nm between
 line ends). The router does not see that rule against the slice's abstract, and
 its report is clean there, so stage 5_6_fix cannot find it. Keeping the top's vias
 out of a band inside each slice's edge, or an obstruction in the slice's abstract
@@ -273,7 +274,9 @@ Sign-off ran every check on run 75's final top with the routed slice's views (13
 threads, 24 minutes) and wrote the top's figures to runs/signoff.csv
 (``--record``). Its verdict was ``SIGNOFF FAIL``, and the one failed check was
 LVS, for its pending row alone: LVS found nothing, so the row is removed. Run
-again with the rows as they are now (12 threads), it gave SIGNOFF_SECOND.
+again with the rows as they are now (12 threads, 28 minutes), it gave ``SIGNOFF
+OPEN``: 23 checks passed, and routing, DRC, slack, clocks, electrical and the
+slice's verdict are open, with the same figures.
 
 .. list-table:: The top, run 71 and run 75
    :header-rows: 1
